@@ -1,0 +1,1080 @@
+========================
+Lassen-JDE specification
+========================
+
+Lassen-JDE is the jitter decomposition engine of one 64 GS/s PAM4 acquisition
+channel. The acquisition ASIC carries one engine per channel. The engine finds
+every crossing of three programmable thresholds in the sampled waveform, times
+it to 1/64 of a sample against a recovered clock, and tags it with its
+transition class and the symbols around it. Each record goes east to the
+acquisition memory at a fixed latency, and the same records are accumulated
+into 640 histogram bins. On request the engine streams the normal-equation sums
+of a least-squares jitter model over the frozen bins, which the instrument
+controller solves. Configuration and readout travel as packets on a 16-bit link
+in each direction.
+
+One core_clk cycle of 1 ns carries one frame of 64 samples. Eight identical
+lane partitions each process eight samples of every frame. Lane k holds frame
+samples 8k to 8k+7, so lane 0 has the oldest samples and lane 7 the newest. The
+top level holds the units that need the whole frame or the whole channel. The
+ports, packets and registers are specified in *Lassen-JDE interface*.
+
+Levels and parameters
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Planned cells (first estimate)
+     - Signal layers
+     - Supply
+   * - ``jde_lane``
+     - ``u_lane_0`` to ``u_lane_7``
+     - 22,000 each
+     - M1 to M6
+     - pins on M6
+   * - ``jde_top``
+     - the block
+     - 20,000 own, 196,000 with the lanes
+     - M1 to M7
+     - M8 and M9 mesh
+
+The lane is hardened once and placed eight times with no parameter override.
+Every value that differs between lanes (its recovered-clock phase, its
+neighbours' samples and symbols) reaches it on ports, so the eight copies are
+identical.
+
+The package ``jde_pkg`` holds the sizes that the RTL, the reference model and
+the testbench share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``N_TIMERS``
+     - 6 (range 4 to 8)
+     - crossing timers per lane, records per lane per cycle
+   * - ``N_LANES``
+     - 8
+     - lanes per frame
+   * - ``N_BANKS``
+     - 20
+     - class-and-threshold banks
+   * - ``N_BINS``
+     - 32
+     - bins per bank
+   * - ``QUEUE_SLOTS``
+     - 48
+     - record slots in each lane queue
+   * - ``SAMPLE_BITS``
+     - 10
+     - unsigned sample code, 0 to 1023
+   * - ``TIE_BITS``
+     - 10
+     - signed TIE in 1/64 sample
+   * - ``RECORD_BITS``
+     - 20
+     - record width
+   * - ``BANK_EMPTY``
+     - 31
+     - bank code of an empty record
+   * - ``BANK_UNCLASSIFIED``
+     - 30
+     - bank code of an unclassified crossing
+   * - ``COUNT_BITS``, ``SUM_BITS``
+     - 18, 28
+     - bin word fields
+
+Time and units
+==============
+
+A sample period is 15.625 ps. Times inside a lane are counted in samples from
+the lane's first own sample, so its samples x0 to x7 lie at lane times 0 to 7.
+The boundary sample x(-1) lies at lane time -1. It is lane k-1's x7 of the same
+frame, or for lane 0, lane 7's x7 of the previous frame. The top counts frame
+time from sample 0 of the frame, so lane k's x0 lies at frame time 8k.
+
+Crossing times and TIE are held in units of 1/64 sample (0.244 ps). The
+recovered clock is held in units of 2^-16 sample. Every calculation below is
+exact in these units, so the reference model and the RTL must agree bit for
+bit.
+
+Lane function
+=============
+
+Levels and crossings
+--------------------
+
+The three thresholds thr0, thr1 and thr2 are 10-bit configuration values and
+are meant to satisfy thr0 < thr1 < thr2. The design does not check the order.
+A sample is above threshold j when its code is greater than or equal to thr(j),
+and the level of a sample is the number of thresholds it is above (0 to 3).
+
+Interval i (i = 0 to 7) lies between x(i-1) and x(i). Threshold j is crossed in
+interval i when exactly one of the two samples is above it. The crossing is
+rising when x(i) is above. A lane therefore has 24 candidate crossings, eight
+intervals of three thresholds. There is no ninth interval because the interval
+after x7 belongs to the next lane, or for lane 7 to lane 0 of the next frame,
+and every crossing must be found exactly once.
+
+Candidates are taken in sample order: by interval, then by threshold. The
+candidate index is 3i + j.
+
+Timer select
+------------
+
+The first ``N_TIMERS`` candidates in sample order that are crossings get timers
+0 to ``N_TIMERS`` - 1 in that order. Further crossings of the lane's window in
+that frame are not timed, and their number is counted as timer overflow.
+
+The operands of a timed crossing are s0 = x(i-1), s1 = x(i) and t = thr(j).
+
+Interpolation
+-------------
+
+The fraction of the interval at which the crossing lies is computed from the
+operands::
+
+    rising  (s0 < t <= s1):  n = t - s0,  d = s1 - s0
+    falling (s0 >= t > s1):  n = s0 - t,  d = s0 - s1
+    f = floor(64 * n / d), 6 bits
+
+Because 0 <= n <= d and d >= 1, six restoring division steps give f directly.
+When n equals d the quotient 64 does not fit, and the restoring steps produce
+63, which is the defined result. The steps are split three and three over
+cycles 5 and 6.
+
+The crossing time in lane time is t_c = (i - 1) + f/64 samples, held as the
+integer 64(i - 1) + f in 1/64 sample, range -64 to 447.
+
+Recovered clock and symbols
+---------------------------
+
+The recovered clock is a sequence of symbol centres, each one unit interval T
+after the one before it. Its generation is described under `Clock recovery`_.
+For the frame that it slices, lane k receives three values aligned to its
+cycle 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Format
+     - Meaning
+   * - ``phase_centre``
+     - signed, 8 integer and 16 fraction bits
+     - the first centre after the boundary sample, in lane time (greater than -1)
+   * - ``phase_period``
+     - unsigned, 7 integer and 16 fraction bits
+     - T of this frame, 4.0 to 64.0 samples
+   * - ``phase_parity``
+     - 1 bit
+     - parity of the symbol at ``phase_centre``
+
+The lane forms the centres c(j) = ``phase_centre`` + j T for j = 0, 1, 2. It owns
+the centres with -1 < c(j) <= 7. Because T is at least 4 samples a lane owns
+none, one or two centres (n_own = 0, 1 or 2), and c(2) is never owned.
+
+The symbol at an owned centre is the level of sample x(s), where s = ceil(c(j))
+is the first own sample at or after the centre (s is 0 to 7). The parity of
+centre c(j) is ``phase_parity`` XOR (j AND 1).
+
+Symbol context
+--------------
+
+A crossing is classified by the symbol before it and the symbol after it, and
+binned by the two symbols before those. The lane alone cannot always supply
+them. A crossing before the lane's first owned centre needs the last three
+symbols decided below the lane's window, and a crossing after its last owned
+centre needs the first symbol decided above the window. The context therefore
+carries three symbols back and one ahead, one more back than the two preceding
+symbols of the record.
+
+Each lane sends the top its last sample with its valid bit, and its n_own, its
+owned symbols and its frame-valid bit. The top returns, for each lane and
+frame, the boundary sample x(-1) with its valid bit, and four context symbols,
+each with a valid bit:
+
+* back3, back2 and back1, the three symbols decided before the lane's first
+  owned centre (back1 the latest). They are searched through the lower lanes
+  of the frame and then earlier frames.
+* ahead, the first symbol decided after the lane's window. It is searched
+  through the higher lanes of the frame and then all lanes of the next frame.
+
+At the rates served (T of 64 samples or less) the centre after any window lies
+in the same frame or the next, so a one-frame look-ahead is always enough.
+
+The lane's symbol list is S(-3), S(-2), S(-1) = back3, back2, back1, then
+S(0) to S(n_own - 1) = its owned symbols, then S(n_own) = ahead.
+
+TIE, class and bank
+-------------------
+
+For a timed crossing at t_c the lane takes q, the smallest j in 0, 1, 2 with
+c(j) >= t_c, compared at full precision. Because c(n_own) > 7 > t_c, q is at
+most n_own, so the centre after the crossing always exists and its symbol is
+S(q).
+
+::
+
+    a  = S(q-1)      symbol before the crossing
+    b  = S(q)        symbol after the crossing
+    p1 = S(q-2)      first preceding symbol
+    p2 = S(q-3)      second preceding symbol
+
+    TIE_raw = t_c - (c(q) - T/2)          in 2^-16 sample
+    TIE     = TIE_raw >>> 10              in 1/64 sample, floor
+    TIE is clamped to -512 .. +511, and the record is marked clamped when it was
+
+    parity  = phase_parity XOR (q AND 1)
+
+The ideal edge is half a unit interval before the centre that follows the
+crossing, so a positive TIE is a late crossing. T/2 is truncated to 2^-16
+sample. This gives the same TIE as the exact half, because the floor to 1/64
+sample discards the half unit.
+
+The class is valid when a differs from b and threshold j lies between them in
+the crossing's direction. A rising crossing needs a < b and a <= j < b, and a
+falling crossing needs a > b and b <= j < a. Twelve ordered level pairs crossing
+one, two or three thresholds give 20 banks, numbered in order of the
+from-level, then the to-level, then the threshold.
+
+====  ====  ==  =========  ====  ====  ==  =========
+Bank  From  To  Threshold  Bank  From  To  Threshold
+====  ====  ==  =========  ====  ====  ==  =========
+0     0     1   0          10    2     0   0
+1     0     2   0          11    2     0   1
+2     0     2   1          12    2     1   1
+3     0     3   0          13    2     3   2
+4     0     3   1          14    3     0   0
+5     0     3   2          15    3     0   1
+6     1     0   0          16    3     0   2
+7     1     2   1          17    3     1   1
+8     1     3   1          18    3     1   2
+9     1     3   2          19    3     2   2
+====  ====  ==  =========  ====  ====  ==  =========
+
+The bank code of a record is decided in this order:
+
+1. 31 (empty) when the timer slot holds no crossing, the frame is invalid,
+   either of the crossing's two samples is invalid, or any of S(q-3) to S(q)
+   is invalid. An empty record is 20'hF8000 (bank 31, all other bits zero).
+2. 30 (unclassified) when the context is valid but the class is not. TIE,
+   parity and the preceding symbols are filled in as computed.
+3. 0 to 19 from the table above.
+
+Unclassified crossings come from ringing and noise near a threshold. They go
+east with their TIE so that the acquisition memory sees them, but they are
+never binned and never reach the phase detector.
+
+Record format
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [19:15]
+     - bank code (0 to 19, 30 or 31)
+   * - [14:5]
+     - TIE, two's complement, 1/64 sample
+   * - [4]
+     - parity
+   * - [3:2]
+     - p1
+   * - [1:0]
+     - p2
+
+The bin index is the low five bits {parity, p1, p2}, so the 32 bins of a bank
+are fully used. Timer r occupies bits [20r+19:20r] of the lane's record bus
+and of the ``tie_k`` pins, so records are in sample order. A record is
+binnable when its bank is 0 to 19 and its TIE was not clamped.
+
+Phase-detector value
+--------------------
+
+The lane's phase-detector value ``pd_value`` is the sum of the TIE (after the
+clamp) over its records with bank 0 to 19, clamped ones included. Empty and
+unclassified records add nothing. It is signed, 13 bits.
+
+Lane pipeline
+-------------
+
+Frame n's cycle c is core cycle n + c. The register of stage c is loaded at
+the end of cycle c. The ADC launches a frame on the adc_clk edge inside
+cycle 0, and the capture register (stage 0) takes it on the next adc_clk edge,
+inside cycle 1 and the adc-to-core phase before its end (250 ps at the
+bring-up setting).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - ``lane_capture``
+     - adc_clk register beside the west pins, with the adc-valid bit
+   * - 1
+     - ``lane_capture``
+     - core_clk transfer register, flop to flop, x7 also leaves on
+       ``ctx_out_sample``
+   * - 2
+     - ``lane_capture``
+     - own samples held one register while the boundary sample passes one top
+       register
+   * - 3
+     - ``lane_slicer``
+     - 24 threshold compares, levels, centres and symbols from the phase copy,
+       summary register for ``ctx_out``
+   * - 4
+     - ``lane_timer_select``
+     - first ``N_TIMERS`` crossings, operands selected, overflow counted
+   * - 5, 6
+     - ``lane_interpolator`` (one per timer)
+     - restoring division, three steps per stage
+   * - 7
+     - ``lane_tie``
+     - centre choice q, TIE and clamp, context symbols registered from the top
+   * - 8
+     - ``lane_tagger``
+     - class, bank, parity, bin index, record, phase-detector value
+   * - 9
+     - lane output register
+     - records and ``pd_value`` leave the lane, binnable records enter
+       ``lane_queue``
+   * - 10
+     - ``east_pipeline`` (top)
+     - one register at the ``tie_k`` pins
+
+Every unit of a lane uses the thresholds with which the frame was sliced. The
+thresholds travel with the frame from cycle 3, so a configuration write never
+gives a frame one threshold in the compare and another in the interpolator.
+
+Top units
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``symbol_context``
+     - boundary samples and the four context symbols of every lane
+   * - ``cdr_loop``
+     - phase-detector sum, loop filter, NCO, phase copies to the lanes
+   * - ``east_pipeline``
+     - one register for the 960 record bits at the east pins
+   * - ``bin_path``
+     - ``bin_arbiter``, 20 ``bin_bank`` with their ``bin_ram``, ``neq_engine``
+   * - ``link_port``
+     - link FIFOs, packet framing, registers and counters, bin and status
+       readout
+
+Context search
+--------------
+
+The boundary sample of lane k (k = 1 to 7) is lane k-1's x7 of the same frame
+through one top register. For lane 0 the top keeps lane 7's x7 one cycle
+longer, so lane 0 receives the previous frame's sample in the same cycle as
+the other lanes.
+
+The lanes' symbol summaries of frame n are registered at the end of its
+cycle 3, and those of frame n+1 one cycle later. The top searches the
+context of frame n in cycles 5 and 6 and presents it at every lane in
+cycle 7. It keeps the last three symbols decided and their valid bits from
+frame to frame, because at 1 GBd the three symbols before a lane's window span
+up to three frames. A symbol from an invalid frame is carried with its valid
+bit cleared.
+
+Clock recovery
+--------------
+
+``pd_total`` is the sum of the eight lanes' ``pd_value`` of one frame (signed,
+16 bits). The loop filter is proportional-integral. The proportional term
+changes the period of one frame and so shifts the phase of every later
+centre, and the integral term follows the frequency::
+
+    closed loop (CONTROL.CDR_CLOSED = 1), once per cycle:
+        P       = (pd_total * 1024) >>> PROP_SHIFT
+        I       = (pd_total * 1024) >>> INT_SHIFT
+        T_frame = clamp(T_int + P, 4.0, 64.0)
+        T_int  <= clamp(T_int + I, 4.0, 64.0)
+
+    open loop (CDR_CLOSED = 0):
+        T_frame = clamp(CDR_PERIOD, 4.0, 64.0)
+        T_int  <= clamp(CDR_PERIOD, 4.0, 64.0)
+
+The shifts are arithmetic (floor). P, I, T_int and T_frame are in 2^-16
+sample. T_frame is the loop filter register, and each value of it is the
+period of one frame.
+
+The NCO holds the recovered clock in the time domain, as the first centre c0
+of each frame in frame time and the parity p0 of its symbol. It advances one
+frame per cycle, with T the period of that frame::
+
+    J   = smallest j >= 1 with c0 + j*T > 63
+    c0' = c0 + J*T - 64
+    p0' = p0 XOR (J AND 1)
+
+For lane k the top derives the phase copy from the same state::
+
+    J_k            = smallest j >= 0 with c0 + j*T > 8k - 1
+    phase_centre_k = c0 + J_k*T - 8k
+    phase_period_k = T
+    phase_parity_k = p0 XOR (J_k AND 1)
+
+Every centre is one member of one sequence, each one T after the one before
+it, with the T of the frame in which the earlier centre lies. Lane k's window
+is the fixed span (8k - 1, 8k + 7] of frame time, and the windows of the eight
+lanes and of successive frames tile the time axis. Every centre therefore
+falls in exactly one lane's window, whatever the period does from one frame to
+the next, and the parity alternates along the sequence because it comes from
+the NCO's count of centres. A lane never derives its centres from a
+first-sample phase and a step of its own, which could lose or repeat a symbol
+at a frame boundary when the step changes.
+
+Core reset sets T_int and T_frame to the reset value of CDR_PERIOD, and the
+NCO to c0 = 0 and p0 = 0. The NCO runs in every cycle after release, with valid
+frames or not.
+
+The loop delay is fixed by the pipeline. The lane output register holds frame
+n's ``pd_value`` at the end of its cycle 9. In cycle 10 the top adds the eight
+values and loads the loop filter register. In cycle 11 the NCO takes the new
+period, and in cycle 12 the per-lane phase copies are registered beside the
+lanes. The value of ``pd_total`` from frame n therefore sets the period of
+frame n + 10 and every later frame (D = 10 frames), and frame n + 10 is sliced
+with it in core cycle n + 13, three cycles after the filter register was
+loaded. All eight lanes receive a new period in the same cycle.
+
+Bin path
+--------
+
+Lane queue
+~~~~~~~~~~
+
+Each lane has one queue of 48 record slots. A slot holds the bin index and the
+TIE, 15 bits. Free slots are kept on a free list, and the records of each bank
+on a ready list of their own, oldest first. The queue is shared by the lane's
+four bin ports and does not depend on ``N_TIMERS``, because the load on the
+banks does not.
+
+Binnable records are written into the queue at the end of cycle 9, the edge
+that loads the lane output register. A record is discarded instead, and
+counted, when FREEZE is set (FROZEN_DISCARD) or when no slot is free
+(QUEUE_FULL). When fewer slots are free than records enter, the later records
+in record order are discarded. A slot freed by a pop can take an entering
+record in the same cycle. No discard depends on the TIE value, so bin means
+stay unbiased.
+
+Requests and arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port class of bank b is b / 5 (banks 0 to 4 are class 0, banks 15 to 19
+class 3). Each lane has one bin port per class, and a port carries at most one
+record per cycle.
+
+Per lane and bank the request register holds valid, the age class of the
+oldest record, min(3, age / 4) with the age in cycles since entry, and more,
+set when a second record for the bank waits. The request registered at the end
+of cycle c shows the queue after the pops and entries of cycle c.
+
+The arbiter has one section per class. In each cycle a section serves its five
+banks one after another, starting from a bank that rotates through 0 to 4 by
+one per cycle. Each bank is granted to the lane, among those whose port of
+this class is still free in this cycle and which request the bank, with the
+highest age class. Ties go to the first lane in a priority order that rotates
+by one lane per cycle. Because the grant is registered, the lane still shows
+a record in the cycle after it was granted. The arbiter therefore discounts
+its own previous grant. The granted lane's request for that bank counts only
+when more is set, and then with age class 0. A bank that is busy with a clear, a link
+access or an NEQ run gets no grant.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - g
+     - arbiter decides, grant registered
+   * - g+1
+     - lane pops the record and registers the payload (bin and TIE) on its
+       port
+   * - g+2
+     - top selects the payload into the bank's update register
+   * - g+3
+     - SRAM read of the bin, address registered by the macro
+   * - g+4
+     - forwarding compare-and-select, 28-bit add and count increment,
+       saturation check, SRAM write at the end of the cycle
+
+A read and a write of one address at one clock edge return the old word, so
+the update in its read cycle gets a stale word when the update ahead of it
+writes the same bin. The bank keeps the last written address and word and
+selects that word when the addresses match. One level of forwarding is enough,
+because a write is visible to every read registered one cycle later.
+
+The bank word is a count (18 bits, unsigned) and a TIE sum (28 bits, signed).
+An update adds one to the count and the TIE to the sum. When the count is
+already 2^18 - 1 the update is dropped and counted (SATURATED_DISCARD), and
+count and sum stay as they are. Stopping the whole word keeps count and sum
+consistent and keeps the sum within 511 × (2^18 - 1), inside 28 bits.
+
+The SRAM is the kit's fakeregfile_32x46 two-port macro behind the ``bin_ram``
+wrapper. The kit's simulation model ORs a write into the old word, so the
+project simulates its own model of the macro's pins, in which a write stores
+wdata under wmask.
+
+Clear and freeze
+~~~~~~~~~~~~~~~~
+
+A clear waits until the updates already granted have been written, then writes
+zero to all 32 bins of every bank at once over 32 cycles. No grant is issued
+during the clear, so records wait in the lane queues and are binned after it.
+A clear runs after every core reset and on a CLEAR_BINS request.
+
+FREEZE stops records from entering the queues. Records already queued are
+still binned. The bin path is idle when every lane queue is empty and no
+update is in flight between grant and write.
+
+Normal-equation engine
+----------------------
+
+The engine fits every binned record with the model::
+
+    TIE = mu(b) + e*delta + x1*h1 + x2*h2 + residual
+
+    mu(b)  level-dependent mean of bank b (20 unknowns)
+    delta  even-odd term,   e  = +1 for parity 1, -1 for parity 0
+    h1, h2 linear-response taps, x1 = lvl(p1), x2 = lvl(p2)
+    lvl(0), lvl(1), lvl(2), lvl(3) = -3, -1, +1, +3
+
+There are 23 unknowns. Every record in one bin has the same regressors, so
+the sums over records reduce to sums over bins of the count and the TIE sum.
+The engine walks bank 0 to 19 and bin 0 to 31 within each bank, and streams
+109 values, each a 48-bit two's complement integer, in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Value
+     - Sum over bins
+   * - 5b
+     - N(b)
+     - count, over bank b
+   * - 5b + 1
+     - P(b)
+     - count × e, over bank b
+   * - 5b + 2
+     - X1(b)
+     - count × x1, over bank b
+   * - 5b + 3
+     - X2(b)
+     - count × x2, over bank b
+   * - 5b + 4
+     - S(b)
+     - sum, over bank b
+   * - 100
+     - NN
+     - count, over all banks
+   * - 101
+     - NPX1
+     - count × e × x1
+   * - 102
+     - NPX2
+     - count × e × x2
+   * - 103
+     - NX11
+     - count × x1 × x1
+   * - 104
+     - NX12
+     - count × x1 × x2
+   * - 105
+     - NX22
+     - count × x2 × x2
+   * - 106
+     - SP
+     - sum × e
+   * - 107
+     - SX1
+     - sum × x1
+   * - 108
+     - SX2
+     - sum × x2
+
+With the unknowns ordered mu(0) to mu(19), delta, h1, h2, the normal matrix
+has N(b) on the mean diagonal, P(b), X1(b) and X2(b) in the mean rows, NN,
+NPX1, NPX2, NX11, NX12 and NX22 in the lower right block, and the right-hand
+side is S(b), SP, SX1 and SX2. The value for (e, e) is NN because e squared is
+one. The engine runs only with the bins frozen and the bin path idle, and
+holds every bank busy while it runs.
+
+Link port
+---------
+
+The link port carries 16-bit words on ctl_clk in each direction. Each
+direction has an asynchronous FIFO with Gray-coded pointers between ctl_clk
+and core_clk. Requests are executed on the core side one at a time, in
+arrival order, and a request starts only when the previous one has put its
+last response word into the transmit FIFO. The two directions otherwise run
+independently. Packets, registers and counters are specified in
+*Lassen-JDE interface*.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Contents
+   * - ``bin_ram``
+     - fakeregfile_32x46, read and write clocks tied to the bank clock tap
+   * - ``clock_gate``
+     - ICG cell with its test enable on scan_en
+   * - ``clock_mux``
+     - functional clock or scan_clk, selected by test_mode
+   * - ``reset_sync``
+     - synchronizer of a raw reset pin into one clock domain
+   * - ``sync_cell``
+     - two-flop synchronizer (three stages where the parameter asks)
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Mode
+     - Contents
+   * - core_clk
+     - ``core_clk``, north
+     - 1.0 ns
+     - func
+     - lane back ends, top, SRAMs
+   * - adc_clk_0 to adc_clk_7
+     - ``adc_clk_k``, west, with lane k
+     - 1.0 ns
+     - func
+     - lane k's capture register only
+   * - ctl_clk
+     - ``ctl_clk``, north
+     - 4.0 ns, asynchronous
+     - func
+     - link port's ctl side
+   * - scan_clk
+     - ``scan_clk``, north
+     - 10 ns
+     - shift
+     - every scan flop, through the clock muxes
+
+Inside a lane the capture clock is named adc_clk. The modes are func
+(test_mode 0, scan_en 0) and shift (test_mode 1, scan_en 1).
+
+Each adc_clk_k is frequency-locked to core_clk and is timed as synchronous to
+it. Its bring-up setting is a lag of 750 ps behind core_clk at the block pins,
+held within +-120 ps. The setting places the capture-to-core transfer near
+mid-cycle at the typical corner. The constraints give adc_clk_k a source
+latency of 750 ps and charge the +-120 ps only between adc_clk_k and core_clk,
+as inter-clock uncertainty of 150 ps for setup and 128 ps for hold in both
+directions (the window plus the 30 ps and 8 ps clock uncertainty). A spread on
+the source latency would also be charged against the ADC pins, where data and
+clock travel together and no such window exists. A testbench models the
+bring-up setting by driving adc_clk_k as core_clk delayed by 750 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - adc_clk_k to core_clk, 80 sample bits and the valid bit
+     - synchronous transfer timed with the +-120 ps window, sample bits flop
+       to flop
+   * - ctl_clk and core_clk, link words
+     - asynchronous FIFO with Gray pointers through two-flop synchronizers
+   * - reset pins into each domain
+     - ``reset_sync`` on assertion and release
+   * - lane adc reset state into core_clk
+     - ``sync_cell``
+   * - link reset state between ctl_clk and core_clk
+     - ``sync_cell`` in each direction
+
+Resets
+======
+
+``core_rst_n``, ``ctl_rst_n`` and ``adc_rst_n`` are active low and
+asynchronous at the pins. Each passes a ``reset_sync`` in every domain it
+resets, and both assertion and release are synchronized. Registers use
+synchronous resets from these outputs, because no ASAP7 scan flop has an
+asynchronous reset, and because a reset edge that reached part of a word
+asynchronously could leave a register that the reset does not clear half
+written. Every clock must run while its resets are asserted.
+
+Every reset must be asserted for at least 16 ns. This is long enough for
+every synchronizer, pipeline and handshake behind it:
+
+* core_clk: 16 cycles cover three for the synchronizer, at most two for the
+  registers that carry the reset and ``frame_valid`` to the lanes, and eleven
+  for the lane pipeline and the east register to fill with invalid frames.
+  Every record at the ``tie_k`` pins is therefore empty before the minimum
+  reset ends, whatever the state at assertion, and the bin path (five stages
+  from grant to write) is cleared with it.
+* ctl_clk: 16 ns is four ctl_clk periods, so whatever the phase at least
+  three ctl_clk edges sample the reset well away from its assertion and
+  release. The synchronized reset is then asserted for at least three ctl_clk
+  cycles, which clears the link's ctl side and is seen by the core side
+  through its own synchronizer.
+* adc_clk: the lane's synchronizer asserts within three adc_clk cycles, and
+  the lane's reset state reaches the top in three more core cycles, well
+  inside 16 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - core reset alone
+     - ctl reset alone
+     - adc reset alone
+   * - configuration registers
+     - reset values
+     - kept
+     - kept
+   * - counters
+     - cleared
+     - kept
+     - kept
+   * - bins
+     - cleared by the 32-cycle clear after release
+     - kept
+     - kept
+   * - lane queues, grants, bank pipelines
+     - emptied
+     - kept
+     - kept, queued records are binned
+   * - loop filter and NCO
+     - T_int = CDR_PERIOD, c0 = 0, p0 = 0
+     - kept
+     - running, with zero phase-detector input
+   * - link FIFOs and packet framing, both sides
+     - reset
+     - reset
+     - not affected
+   * - ``link_reset``
+     - high
+     - high
+     - low
+   * - ``frame_valid``
+     - low
+     - not affected
+     - low
+   * - capture registers
+     - not affected
+     - not affected
+     - zero, adc-valid bit 0
+
+Each link FIFO is one reset unit. A reset of either domain resets both halves,
+and both halves are released only after both domains' synchronizers have
+released. ``link_rx_ready`` and ``link_tx_valid`` are low while ``link_reset``
+is high, and packet framing restarts on both sides. A configuration register
+is written in one core cycle from a complete packet, so a ctl reset during a
+write leaves it either untouched or fully written.
+
+No port accepts a transfer while the logic behind it is in reset. The link
+takes and sends no word while ``link_reset`` is high. Samples are not taken
+while the lane is in adc reset, and frames are invalid while the core is in
+reset or any lane is in adc reset.
+
+Frame validity
+==============
+
+A valid bit travels with the samples of every frame. The capture register
+clears it while the lane is in adc reset. Each lane reports its adc reset
+state, synchronized into core_clk, on ``stat_adc_reset``. The top drives
+``frame_valid`` to all lanes through registers of equal depth. It raises
+``frame_valid`` only when the core is out of reset, the bin clear after core
+reset has finished and every lane reports its adc reset released, and it
+drops it as soon as any lane reports reset. A lane combines ``frame_valid``
+with the frame's adc-valid bit as the frame enters the core transfer register
+(cycle 1). A sample is valid when that combined bit is set, and a frame is
+valid when its own samples are.
+
+An invalid frame gives empty records, a ``pd_value`` of zero and nothing to
+the bins, and its symbols are sent to the top as invalid. A record needs the
+four symbols S(q-3) to S(q) to be valid, so after any release the records stay
+empty until three symbols have been decided from valid samples before the
+crossing and one after it. All lanes leave reset in the same frame. Waiting
+for the bin clear keeps the first valid records from piling up in the queues
+while no grant can be issued.
+
+Test
+====
+
+The design has full scan with 16 chains. Chain 2k + j runs from ``scan_in``
+bit 2k + j through lane k's chain j and then through one sixteenth of the
+top's flops to ``scan_out`` bit 2k + j. Every chain therefore crosses adc_clk,
+core_clk and partition boundaries. A lockup latch is placed at every change
+of clock branch on a chain, and chains are ordered by placement.
+
+In test mode every scan flop is clocked by scan_clk through the ``clock_mux``
+cells. Shift is timed at 100 MHz. Every clock gate is an ICG whose test enable
+is driven by scan_en, so every gated register shifts. The flow's constraints
+leave scan_en and test_mode free, so that shift paths through the clock gates
+get hold repair. Only the sign-off modes fix them by case analysis.
+
+Floorplan
+=========
+
+The outline and the lane size below are a first estimate, made before trial
+synthesis, and are recomputed from its results.
+
+The die is a rectangle of about 195 um by 255 um, long north-south, so the
+west and east edges hold the lane buses. The eight lanes form a column on the
+west, lane 0 south, each about 150 um by 27 um with channels of 2 to 4 um
+between them (the specification's limit is 12 um). Samples enter a lane at its
+west edge. Its records, context, phase, bin, configuration and status ports
+leave at its east edge, so data flows west to east. A lane starts at 58%
+utilization.
+
+The top owns a column of about 36 um on the east, a strip of about 3 um on the
+west for the ADC port buffers, and the north end for the link, the clock
+entry, the clock muxes and the reset synchronizers. In the top column,
+``symbol_context``, ``cdr_loop`` and ``bin_arbiter`` sit near mid-height beside
+the lanes, and the east output registers sit on the die's east edge at each
+lane's height.
+
+The 20 SRAMs (6.08 um by 16.8 um each) are spread along the full height in
+five groups of four, one group under each row of bump sites, so that their
+40 mW is not drawn through one bump. Every signal pin of the macro is on M4 on
+its west edge, so macros are placed R0 or MX with their pins facing the bank
+logic on the lanes' side. M5 and M7 are vertical and M1 to M4 are blocked over
+a macro, so records cross the SRAM groups on M6 only. M6 therefore carries no
+supply strap over the SRAMs, and each bank selects its payload on the lanes'
+side of its macro. Macros get halos for their hold buffers, and soft
+blockages keep the placer out of the channel mouths between macros.
+
+Lanes route signals on M1 to M6 and have their supply pins on M6. The top
+routes signals on M1 to M7. M8 and M9 carry the supply mesh.
+
+Supply and IR drop
+==================
+
+The M8 and M9 mesh is fed at bump sites on a 50 um pitch for each rail, with
+sites over every SRAM group. It drops through M7 to the lanes' M6 supply pins
+and to the top's own straps. The specification's static IR limit of 2.5% per
+rail is shared between the levels, because their drops add. A lane gets 0.5%,
+and the top gets 2.0% because it carries the 40 mW of the SRAMs (2 mW each)
+and the current of every lane. If the top's drop exceeds its share, denser bump
+sites over the SRAM groups and wider M8 and M9 straps come before any other
+change.
+
+Clock trees
+===========
+
+core_clk enters north, passes its ``clock_mux`` and runs a trunk down the top
+column with one tap for each lane's clock pin and leaf trees for the top's
+registers. Each lane builds its own core tree, and the top balances to the
+lane's insertion delay from its timing view, holding the lanes' clock pins
+within 30 ps of each other. The adc tree of a lane serves only the 80-bit
+capture register and its lockup latches beside the west pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Skew
+     - Insertion
+   * - core_clk, across lanes and top
+     - 100 ps
+     - 595 ps
+   * - each adc_clk_k
+     - 80 ps
+     - 350 ps (about 150 ps planned)
+
+The SRAM clock pins are left out of the tree build and hung on a tap about
+60 ps ahead of the bank registers. This meets the macros' 50 ps input hold
+without buffers and gives the read path the same time back.
+
+Hold plan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - Plan
+   * - 80-bit adc-to-core transfer with +-120 ps
+     - flop to flop, mid-cycle bring-up setting, both registers beside the
+       west edge
+   * - ADC pins timed at the pin
+     - shallow adc tree, capture flops at the pins, hold buffers on the data
+       only
+   * - SRAM input hold
+     - early SRAM clock tap, bank registers beside the macro pins
+   * - scan chains across clocks and partitions
+     - lockup latches, chains ordered by placement
+   * - boundary samples and symbols through the top
+     - registered in lane and top, lane clock pins balanced within 30 ps
+
+Hold inside a lane is closed with 6 ps of margin, because flat timing across
+the hierarchy reads worse than the lane alone.
+
+Main sizes and margins
+======================
+
+Throughput
+----------
+
+In random PAM4 every ordered pair of levels occurs with probability 1/16, and a
+pair crosses as many thresholds as its levels differ. The mean is
+
+::
+
+    (2 × (3 × 1 + 2 × 2 + 1 × 3)) / 16 = 1.25 crossings per symbol
+
+At 14.1 GBd a 1 ns frame holds 14.1 symbols, so 1.25 × 14.1 = 17.6 crossings
+arrive per cycle, about 2.2 per lane. The 20 banks take one update each per
+cycle. Each class-and-threshold pair has the same probability, so every bank
+sees 0.88 updates per cycle. The highest full-capture rate is set by this
+margin and by the timers.
+
+The lane queues absorb the backlog of the banks, which exceeds ten records
+about 5% of the time. Their loss at 14.1 GBd is measured by the bin-path model
+with the exact request, grant and payload timing over at least 10^8
+crossings, and by the testbench's sustained run, which must drop nothing.
+
+At T = 4.54 samples a lane window of 8 samples contains at most two edges,
+and two full-swing edges give six crossings. Six to eight timers therefore time
+every crossing up to 14.1 GBd. With four or five timers the full-capture rate
+falls to 8 GBd, because two full-swing edges can share a lane window above
+that rate. Below about 0.5 GBd the next centre can lie two frames ahead, so
+the served range is 1 to 14.1 GBd (T = 64 to 4.54 samples). The period
+register accepts 4.0 to 64.0 samples.
+
+TIE range and bin widths
+------------------------
+
+A TIE of 10 bits at 1/64 sample covers -8 to +7.98 samples, which is +-125 ps
+at 64 GS/s. The raw TIE always lies within +-T/2, so at 14.1 GBd (T/2 = 2.27
+samples) nothing is clamped. Clamping starts below 4 GBd (T above 16
+samples), where large level-dependent offsets can leave the range, and the
+CLAMPED counter shows it.
+
+With the count stopped at 2^18 - 1, the sum magnitude stays below
+511 × 2^18 < 2^27, so 28 signed bits hold it. At 0.88 updates per bank per
+cycle spread over 32 bins, a bin saturates after about 9.5 ms of 14.1 GBd
+random data.
+
+The largest NEQ value is a TIE sum weighted by 3 over 640 bins, below
+640 × 3 × 2^27 < 2^38, so 48 bits never overflow.
+
+Latency
+-------
+
+The record of a frame leaves the east register at the end of cycle 10. The ADC
+launched the frame inside cycle 0, one adc_clk period before the capture edge,
+which lies the adc-to-core phase before the end of cycle 1. ADC pin to TIE pin
+is therefore 10 core cycles plus the adc-to-core phase, 10.25 ns at the
+bring-up setting and at most 11 cycles. Counted in core_clk edges, the record
+is launched at the eleventh core_clk edge after the adc_clk edge that launched
+the sample. The path has the same registers on every lane, so the latency is
+identical on all eight, within the specification's 12 cycles.
+
+A CDR correction reaches all lanes three cycles after the loop filter register
+is loaded (four after the lane output register holds the phase-detector
+value), within the specification's 8 cycles.
+
+Capture-to-core transfer
+------------------------
+
+The transfer is launched by adc_clk_k at 750 ps and captured by the next
+core_clk edge at 1000 ps, both measured at the pins. With L_c and L_a the core
+and adc clock insertion delays at the two registers and D = L_c - L_a::
+
+    setup slack = 1000 + L_c - (750 + L_a) - t_cq - t_setup - 150
+                = 100 + D - t_cq - t_setup                        (ps)
+    hold slack  = 750 + L_a + t_cq - (L_c + t_hold + 128)
+                = 622 - D + t_cq - t_hold                         (ps)
+
+The two slacks are equal when D is about 300 ps, for example with about
+450 ps of core insertion at the lane against about 150 ps of adc insertion.
+Both slacks stay positive for D between about -30 ps and 650 ps, and at the
+insertion targets (595 ps and 150 ps) the hold slack is still about 200 ps.
+
+ADC pins
+--------
+
+The ADC data are timed at the pins, 60 ps to 450 ps after adc_clk_k. Setup has
+over 500 ps of slack. Hold needs the data to arrive later than the capture
+clock's insertion plus the flop's hold time plus 8 ps, so with about 150 ps of
+adc insertion each bit needs about 100 ps of delay at the fast corner, about
+four hold buffers. Every 10 ps of adc insertion costs another 10 ps of hold
+delay on each of the 80 bits, which is why the adc tree stays shallow.
+
+Pins per lane edge
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins (``N_TIMERS`` = 6)
+   * - records
+     - 120
+   * - context out and in
+     - 41
+   * - phase copy
+     - 48
+   * - phase-detector value
+     - 13
+   * - bin requests, grants and payloads
+     - 160
+   * - configuration
+     - 31
+   * - status
+     - 22
+   * - clocks, reset, frame valid, test
+     - 10
+   * - east edge total
+     - 445
+   * - west edge (adc_clk, adc_data, adc_rst_n)
+     - 82
+
+Each ``N_TIMERS`` step adds 20 pins. The 27 um east edge has 562 tracks on M4
+(48 nm pitch) and 421 on M6 (64 nm pitch). The flow's stock pin spacing of
+two tracks on M4 alone gives about 266 slots, too few, so pins are placed on M4
+and M6 at one-track spacing, filling 45% of the 983 tracks.
+
+Hold-buffer and SLVT budgets
+----------------------------
+
+At the first estimate a lane has about 2,400 um2 of cells, so the
+specification's 8% allows about 190 um2 of hold buffers, about 3,300 of the
+kit's smallest hold buffer (0.058 um2). The ADC pins take about 320 of them
+(80 bits × 4, under 1% of the lane's cell area). The rest is left for scan
+paths, the boundary ports and the transfer at the fast corner. The top's 10%
+is spent mainly at the SRAM inputs, which the early SRAM clock tap keeps
+small, and on scan paths.
+
+SLVT is limited to 32% of cells, about 7,000 cells in a lane. LVT is used by
+default, and SLVT only on paths that miss setup with LVT, which are expected
+in the timer select, the interpolator stages, the NCO and the bank
+accumulate.
+
+Area
+----
+
+A lane's 2,400 um2 of cells at 58% need about 4,100 um2, which is the 150 um by
+27 um outline. The eight lanes with their channels take about 240 um of the
+255 um height. The SRAMs take 2,040 um2 of the top column's 9,200 um2.
