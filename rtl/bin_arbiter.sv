@@ -1,0 +1,97 @@
+module bin_arbiter
+  import jde_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             reset,
+
+  input  logic [N_LANES*N_BANKS-1:0]       request_valid,
+  input  logic [2*N_LANES*N_BANKS-1:0]     request_age,
+  input  logic [N_LANES*N_BANKS-1:0]       request_more,
+  input  logic [N_LANES*N_BANKS-1:0]       request_many,
+  input  logic [N_BANKS-1:0]               bank_busy_next,
+
+  output logic [N_LANES*N_CLASSES-1:0]     grant_valid,
+  output logic [3*N_LANES*N_CLASSES-1:0]   grant_bank
+);
+
+  // rotating bank and lane order, the lane order held as a registered precedence table
+  logic [BANKS_PER_CLASS-1:0] start_bank;
+  logic [N_LANES-1:0]         first_lane;
+  logic [N_LANES-1:0]         first_lane_next;
+  logic [N_LANES-1:0]         lane_before [N_LANES];
+  logic [N_LANES-1:0]         lane_before_next [N_LANES];
+
+  assign first_lane_next = reset ? N_LANES'(1) : {first_lane[N_LANES-2:0], first_lane[N_LANES-1]};
+
+  // lane i precedes lane l when the first lane does not lie in (i, l] going round from i
+  always_comb begin
+    for (int i = 0; i < N_LANES; i++) begin
+      for (int l = 0; l < N_LANES; l++) begin
+        logic crossed;
+        crossed = 1'b0;
+        for (int step = 1; step < N_LANES; step++) begin
+          if (step <= (l - i + N_LANES) % N_LANES) begin
+            crossed = crossed | first_lane_next[(i + step) % N_LANES];
+          end
+        end
+        lane_before_next[i][l] = (i != l) & ~crossed;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_bank <= BANKS_PER_CLASS'(1);
+    end else begin
+      start_bank <= {start_bank[BANKS_PER_CLASS-2:0], start_bank[BANKS_PER_CLASS-1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_lane <= first_lane_next;
+    for (int i = 0; i < N_LANES; i++) begin
+      lane_before[i] <= lane_before_next[i];
+    end
+  end
+
+  for (genvar c = 0; c < N_CLASSES; c++) begin : g_class
+    logic [N_LANES-1:0] valid [BANKS_PER_CLASS];
+    logic [1:0]         age [BANKS_PER_CLASS][N_LANES];
+    logic [N_LANES-1:0] more [BANKS_PER_CLASS];
+    logic [N_LANES-1:0] many [BANKS_PER_CLASS];
+    logic [N_LANES-1:0] class_grant_valid;
+    logic [2:0]         class_grant_bank [N_LANES];
+
+    always_comb begin
+      for (int j = 0; j < BANKS_PER_CLASS; j++) begin
+        for (int l = 0; l < N_LANES; l++) begin
+          valid[j][l] = request_valid[N_BANKS*l + BANKS_PER_CLASS*c + j];
+          age[j][l] = request_age[2*(N_BANKS*l + BANKS_PER_CLASS*c + j) +: 2];
+          more[j][l] = request_more[N_BANKS*l + BANKS_PER_CLASS*c + j];
+          many[j][l] = request_many[N_BANKS*l + BANKS_PER_CLASS*c + j];
+        end
+      end
+    end
+
+    bin_class_arbiter u_class (
+      .clk          (clk),
+      .reset        (reset),
+      .request_valid(valid),
+      .request_age  (age),
+      .request_more (more),
+      .request_many (many),
+      .bank_busy_next(bank_busy_next[BANKS_PER_CLASS*c +: BANKS_PER_CLASS]),
+      .start_bank   (start_bank),
+      .lane_before  (lane_before),
+      .lane_before_next(lane_before_next),
+      .grant_valid  (class_grant_valid),
+      .grant_bank   (class_grant_bank)
+    );
+
+    for (genvar l = 0; l < N_LANES; l++) begin : g_lane
+      assign grant_valid[N_CLASSES*l + c] = class_grant_valid[l];
+      assign grant_bank[3*(N_CLASSES*l + c) +: 3] = class_grant_bank[l];
+    end
+  end
+
+endmodule

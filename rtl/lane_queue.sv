@@ -1,0 +1,606 @@
+module lane_queue
+  import jde_pkg::*;
+#(
+  localparam int DISCARD_BITS = (N_TIMERS > 7) ? 4 : 3
+) (
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          test_enable,
+  input  logic                          freeze,
+
+  input  logic [N_TIMERS-1:0]           entry_valid,
+  input  logic [5*N_TIMERS-1:0]         entry_bank,
+  input  logic [5*N_TIMERS-1:0]         entry_bin,
+  input  logic [TIE_BITS*N_TIMERS-1:0]  entry_tie,
+
+  output logic [N_BANKS-1:0]            bin_req_valid,
+  output logic [2*N_BANKS-1:0]          bin_req_age,
+  output logic [N_BANKS-1:0]            bin_req_more,
+  output logic [N_BANKS-1:0]            bin_req_many,
+  input  logic [N_CLASSES-1:0]          bin_grant_valid,
+  input  logic [3*N_CLASSES-1:0]        bin_grant_bank,
+  output logic [N_CLASSES-1:0]          bin_data_valid,
+  output logic [5*N_CLASSES-1:0]        bin_data_bin,
+  output logic [TIE_BITS*N_CLASSES-1:0] bin_data_tie,
+
+  output logic [DISCARD_BITS-1:0]       queue_full_count,
+  output logic [DISCARD_BITS-1:0]       frozen_count,
+  output logic                          queue_empty
+);
+
+  // eight columns of six slots, a slot named {column, row}
+  localparam int COLUMNS = 8;
+  localparam int ROWS = QUEUE_SLOTS / COLUMNS;
+  localparam int SLOT_BITS = 6;
+  localparam int AGE_BITS = 4;
+  localparam int RANK_BITS = 4;
+  localparam int LIST_BITS = 6;
+
+  logic [ROWS-1:0]      slot_free [COLUMNS];
+  logic [ROWS-1:0]      slot_linked [COLUMNS];
+  logic [4:0]           slot_bin [COLUMNS][ROWS];
+  logic [TIE_BITS-1:0]  slot_tie [COLUMNS][ROWS];
+  logic [SLOT_BITS-1:0] slot_previous [COLUMNS][ROWS];
+  logic [AGE_BITS-1:0]  slot_age [COLUMNS][ROWS];
+
+  logic [SLOT_BITS-1:0] head [N_BANKS];
+  logic [SLOT_BITS-1:0] tail [N_BANKS];
+  logic [AGE_BITS-1:0]  head_age [N_BANKS];
+  logic [LIST_BITS-1:0] list_count [N_BANKS];
+
+  // allocation for this cycle, prepared from the last cycle's free slots
+  logic [2:0]           column_start;
+  logic [N_TIMERS-1:0]  column_rank [COLUMNS];
+  logic [ROWS-1:0]      column_row [COLUMNS];
+  logic [N_TIMERS-1:0]  open_columns;
+  logic [2:0]           column_row_index [COLUMNS];
+  logic [SLOT_BITS-1:0] rank_slot [N_TIMERS];
+
+  function automatic logic [AGE_BITS-1:0] age_step(input logic [AGE_BITS-1:0] age);
+    if (&age) begin
+      return age;
+    end
+    return age + 1'b1;
+  endfunction
+
+  // ones counted as a thermometer by an odd-even transposition network
+  function automatic logic [COLUMNS-1:0] thermometer(input logic [COLUMNS-1:0] bits);
+    logic [COLUMNS-1:0] sorted;
+    sorted = bits;
+    for (int pass = 0; pass < COLUMNS; pass++) begin
+      for (int i = pass % 2; i + 1 < COLUMNS; i += 2) begin
+        logic high;
+        logic low;
+        high = sorted[i] | sorted[i + 1];
+        low = sorted[i] & sorted[i + 1];
+        sorted[i] = high;
+        sorted[i + 1] = low;
+      end
+    end
+    return sorted;
+  endfunction
+
+  // number of ones as a one-hot code, counted in two halves
+  function automatic logic [COLUMNS:0] count_select(input logic [COLUMNS-1:0] bits);
+    logic [2:0]       low_count;
+    logic [2:0]       high_count;
+    logic [COLUMNS:0] result;
+    low_count = 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
+    high_count = 3'(bits[4]) + 3'(bits[5]) + 3'(bits[6]) + 3'(bits[7]);
+    result = '0;
+    for (int low = 0; low <= COLUMNS / 2; low++) begin
+      for (int high = 0; high <= COLUMNS / 2; high++) begin
+        if (low_count == 3'(low) && high_count == 3'(high)) begin
+          result[low + high] = 1'b1;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // entries packed in record order and staged one cycle
+  logic [N_TIMERS-1:0]  entry_open;
+  logic [RANK_BITS-1:0] entry_rank [N_TIMERS];
+  logic [RANK_BITS-1:0] open_count;
+  logic [RANK_BITS-1:0] valid_count;
+  logic [N_TIMERS-1:0]  packed_valid;
+  logic [4:0]           packed_bank [N_TIMERS];
+  logic [4:0]           packed_bin [N_TIMERS];
+  logic [TIE_BITS-1:0]  packed_tie [N_TIMERS];
+  logic [N_TIMERS-1:0]  packed_same [N_TIMERS];
+
+  always_comb begin
+    open_count = '0;
+    valid_count = '0;
+    for (int r = 0; r < N_TIMERS; r++) begin
+      entry_open[r] = entry_valid[r] & ~freeze;
+      entry_rank[r] = open_count;
+      open_count = open_count + RANK_BITS'(entry_open[r]);
+      valid_count = valid_count + RANK_BITS'(entry_valid[r]);
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < N_TIMERS; k++) begin
+      packed_valid[k] = 1'b0;
+      packed_bank[k] = '0;
+      packed_bin[k] = '0;
+      packed_tie[k] = '0;
+      for (int r = k; r < N_TIMERS; r++) begin
+        if (entry_open[r] && entry_rank[r] == RANK_BITS'(k)) begin
+          packed_valid[k] = 1'b1;
+          packed_bank[k] = packed_bank[k] | entry_bank[5*r +: 5];
+          packed_bin[k] = packed_bin[k] | entry_bin[5*r +: 5];
+          packed_tie[k] = packed_tie[k] | entry_tie[TIE_BITS*r +: TIE_BITS];
+        end
+      end
+    end
+    for (int k = 0; k < N_TIMERS; k++) begin
+      for (int other = 0; other < N_TIMERS; other++) begin
+        packed_same[k][other] = (other != k) & (packed_bank[other] == packed_bank[k]);
+      end
+    end
+  end
+
+  logic [N_TIMERS-1:0]  staged_valid;
+  logic [4:0]           staged_bank [N_TIMERS];
+  logic [4:0]           staged_bin [N_TIMERS];
+  logic [TIE_BITS-1:0]  staged_tie [N_TIMERS];
+  logic [N_TIMERS-1:0]  staged_same [N_TIMERS];
+  logic                 staged_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      staged_valid <= '0;
+    end else begin
+      staged_valid <= packed_valid;
+    end
+  end
+
+  clock_gate u_staged_gate (
+    .clk        (clk),
+    .enable     (|entry_open),
+    .test_enable(test_enable),
+    .gated_clk  (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    for (int k = 0; k < N_TIMERS; k++) begin
+      staged_bank[k] <= packed_bank[k];
+      staged_bin[k] <= packed_bin[k];
+      staged_tie[k] <= packed_tie[k];
+      staged_same[k] <= packed_same[k];
+    end
+  end
+
+  // slot that the k-th staged entry would take
+  always_comb begin
+    for (int k = 0; k < N_TIMERS; k++) begin
+      rank_slot[k] = '0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (column_rank[c][k]) begin
+          rank_slot[k] = rank_slot[k] | {3'(c), column_row_index[c]};
+        end
+      end
+    end
+  end
+
+  // the k-th staged entry goes to the k-th open column from a start column that turns every cycle
+  // staged entries form a prefix, so their valid bits are already a thermometer of their count
+  logic [N_TIMERS-1:0]  accepted;
+  logic [COLUMNS-1:0]   column_take;
+
+  always_comb begin
+    accepted = staged_valid & open_columns;
+    for (int c = 0; c < COLUMNS; c++) begin
+      column_take[c] = |(column_rank[c] & accepted);
+    end
+  end
+
+  // pops, one per port on the registered grant
+  // a popped head's successor is the live slot that names it as its predecessor
+  logic [N_CLASSES-1:0] pop_listed;
+  logic [N_CLASSES-1:0] pop;
+  logic [SLOT_BITS-1:0] pop_slot [N_CLASSES];
+  logic [COLUMNS-1:0]   pop_column [N_CLASSES];
+  logic [ROWS-1:0]      pop_row [N_CLASSES];
+  logic [ROWS-1:0]      follow_select [N_CLASSES][COLUMNS];
+  logic [SLOT_BITS-1:0] follow_slot [N_CLASSES];
+  logic [AGE_BITS-1:0]  follow_age [N_CLASSES];
+  logic [4:0]           pop_bin [N_CLASSES];
+  logic [TIE_BITS-1:0]  pop_tie [N_CLASSES];
+  logic [ROWS-1:0]      slot_released [COLUMNS];
+  logic [ROWS-1:0]      slot_promoted [COLUMNS];
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      slot_released[c] = '0;
+      slot_promoted[c] = '0;
+    end
+    for (int p = 0; p < N_CLASSES; p++) begin
+      pop_listed[p] = 1'b0;
+      pop_slot[p] = '0;
+      for (int j = 0; j < BANKS_PER_CLASS; j++) begin
+        if (bin_grant_bank[3*p +: 3] == 3'(j)) begin
+          pop_listed[p] = bin_req_valid[BANKS_PER_CLASS*p + j];
+          pop_slot[p] = head[BANKS_PER_CLASS*p + j];
+        end
+      end
+      pop[p] = bin_grant_valid[p] & pop_listed[p];
+      for (int c = 0; c < COLUMNS; c++) begin
+        pop_column[p][c] = (pop_slot[p][5:3] == 3'(c));
+      end
+      for (int r = 0; r < ROWS; r++) begin
+        pop_row[p][r] = (pop_slot[p][2:0] == 3'(r));
+      end
+
+      follow_slot[p] = '0;
+      follow_age[p] = '0;
+      pop_bin[p] = '0;
+      pop_tie[p] = '0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        logic [4:0]          row_bin;
+        logic [TIE_BITS-1:0] row_tie;
+        row_bin = '0;
+        row_tie = '0;
+        for (int r = 0; r < ROWS; r++) begin
+          if (pop_row[p][r]) begin
+            row_bin = row_bin | slot_bin[c][r];
+            row_tie = row_tie | slot_tie[c][r];
+          end
+          follow_select[p][c][r] = slot_linked[c][r] & (slot_previous[c][r] == pop_slot[p]);
+          if (follow_select[p][c][r]) begin
+            follow_slot[p] = follow_slot[p] | {3'(c), 3'(r)};
+            follow_age[p] = follow_age[p] | slot_age[c][r];
+          end
+        end
+        if (pop_column[p][c]) begin
+          pop_bin[p] = pop_bin[p] | row_bin;
+          pop_tie[p] = pop_tie[p] | row_tie;
+        end
+        if (pop[p] && pop_column[p][c]) begin
+          slot_released[c] = slot_released[c] | pop_row[p];
+        end
+        if (pop[p]) begin
+          slot_promoted[c] = slot_promoted[c] | follow_select[p][c];
+        end
+      end
+    end
+  end
+
+  logic [N_BANKS-1:0] bank_popped;
+  logic [N_BANKS-1:0] remaining_one;
+
+  always_comb begin
+    for (int b = 0; b < N_BANKS; b++) begin
+      logic [1:0] p;
+      p = 2'(b / BANKS_PER_CLASS);
+      bank_popped[b] = pop[p] & (bin_grant_bank[3*p +: 3] == 3'(b % BANKS_PER_CLASS));
+      remaining_one[b] = bank_popped[b] ? bin_req_more[b] : bin_req_valid[b];
+    end
+  end
+
+  // each accepted entry links to its bank's tail or to an earlier entry of this cycle
+  logic [N_TIMERS-1:0]  earlier_same;
+  logic [N_TIMERS-1:0]  later_same;
+  logic [N_TIMERS-1:0]  entry_linked;
+  logic [SLOT_BITS-1:0] entry_previous [N_TIMERS];
+
+  always_comb begin
+    for (int k = 0; k < N_TIMERS; k++) begin
+      earlier_same[k] = 1'b0;
+      later_same[k] = 1'b0;
+      entry_previous[k] = tail[staged_bank[k]];
+      for (int other = 0; other < N_TIMERS; other++) begin
+        if (other < k && staged_same[k][other]) begin
+          earlier_same[k] = 1'b1;
+          entry_previous[k] = rank_slot[other];
+        end
+        if (other > k && accepted[other] && staged_same[k][other]) begin
+          later_same[k] = 1'b1;
+        end
+      end
+      entry_linked[k] = earlier_same[k] | remaining_one[staged_bank[k]];
+    end
+  end
+
+  logic [N_BANKS-1:0]   bank_entered;
+  logic [RANK_BITS-1:0] bank_entries [N_BANKS];
+  logic [SLOT_BITS-1:0] bank_first [N_BANKS];
+  logic [SLOT_BITS-1:0] bank_last [N_BANKS];
+
+  always_comb begin
+    for (int b = 0; b < N_BANKS; b++) begin
+      bank_entered[b] = 1'b0;
+      bank_entries[b] = '0;
+      bank_first[b] = '0;
+      bank_last[b] = '0;
+      for (int k = 0; k < N_TIMERS; k++) begin
+        if (accepted[k] && staged_bank[k] == 5'(b)) begin
+          bank_entered[b] = 1'b1;
+          bank_entries[b] = bank_entries[b] + 1'b1;
+          if (!earlier_same[k]) begin
+            bank_first[b] = bank_first[b] | rank_slot[k];
+          end
+          if (!later_same[k]) begin
+            bank_last[b] = bank_last[b] | rank_slot[k];
+          end
+        end
+      end
+    end
+  end
+
+  // lists and requests after this cycle's pops and entries
+  logic [LIST_BITS-1:0] list_count_next [N_BANKS];
+  logic [N_BANKS-1:0]   request_valid_next;
+  logic [N_BANKS-1:0]   request_more_next;
+  logic [N_BANKS-1:0]   request_many_next;
+  logic [SLOT_BITS-1:0] head_next [N_BANKS];
+  logic [AGE_BITS-1:0]  head_age_next [N_BANKS];
+
+  always_comb begin
+    for (int b = 0; b < N_BANKS; b++) begin
+      logic [1:0]           p;
+      logic [LIST_BITS-1:0] entered_count;
+      p = 2'(b / BANKS_PER_CLASS);
+      entered_count = list_count[b] + LIST_BITS'(bank_entries[b]);
+      if (bank_popped[b]) begin
+        list_count_next[b] = entered_count - 1'b1;
+        request_valid_next[b] = entered_count > LIST_BITS'(1);
+        request_more_next[b] = entered_count > LIST_BITS'(2);
+        request_many_next[b] = entered_count > LIST_BITS'(3);
+      end else begin
+        list_count_next[b] = entered_count;
+        request_valid_next[b] = entered_count > LIST_BITS'(0);
+        request_more_next[b] = entered_count > LIST_BITS'(1);
+        request_many_next[b] = entered_count > LIST_BITS'(2);
+      end
+      if (!remaining_one[b]) begin
+        head_next[b] = bank_first[b];
+        head_age_next[b] = '0;
+      end else if (bank_popped[b]) begin
+        head_next[b] = follow_slot[p];
+        head_age_next[b] = age_step(follow_age[p]);
+      end else begin
+        head_next[b] = head[b];
+        head_age_next[b] = age_step(head_age[b]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bin_req_valid <= '0;
+      bin_req_more <= '0;
+      bin_req_many <= '0;
+      bin_req_age <= '0;
+      queue_empty <= 1'b1;
+      for (int b = 0; b < N_BANKS; b++) begin
+        list_count[b] <= '0;
+      end
+    end else begin
+      bin_req_valid <= request_valid_next;
+      bin_req_more <= request_more_next;
+      bin_req_many <= request_many_next;
+      for (int b = 0; b < N_BANKS; b++) begin
+        bin_req_age[2*b +: 2] <= head_age_next[b][AGE_BITS-1 -: 2];
+        list_count[b] <= list_count_next[b];
+      end
+      queue_empty <= ~|request_valid_next & ~|packed_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < N_BANKS; b++) begin
+      head[b] <= head_next[b];
+      head_age[b] <= head_age_next[b];
+      if (bank_entered[b]) begin
+        tail[b] <= bank_last[b];
+      end
+    end
+  end
+
+  // allocation for the next cycle from the free slots after this cycle
+  logic [ROWS-1:0]      slot_free_next [COLUMNS];
+  logic [2:0]           column_start_next;
+  logic [COLUMNS-1:0]   column_open_next;
+  logic [ROWS-1:0]      column_row_next [COLUMNS];
+  logic [2:0]           column_row_index_next [COLUMNS];
+  logic [N_TIMERS-1:0]  column_rank_next [COLUMNS];
+  logic [N_TIMERS-1:0]  open_columns_next;
+  logic [COLUMNS-1:0]   column_before [COLUMNS];
+
+  always_comb begin
+    column_start_next = column_start + 1'b1;
+
+    for (int c = 0; c < COLUMNS; c++) begin
+      slot_free_next[c] = (slot_free[c] & ~({ROWS{column_take[c]}} & column_row[c])) | slot_released[c];
+      column_open_next[c] = |slot_free_next[c];
+      column_row_next[c] = '0;
+      column_row_index_next[c] = '0;
+      for (int r = ROWS - 1; r >= 0; r--) begin
+        if (slot_free_next[c][r]) begin
+          column_row_next[c] = '0;
+          column_row_next[c][r] = 1'b1;
+          column_row_index_next[c] = 3'(r);
+        end
+      end
+    end
+
+    open_columns_next = N_TIMERS'(thermometer(column_open_next));
+    for (int c = 0; c < COLUMNS; c++) begin
+      logic [COLUMNS:0] ahead;
+      ahead = count_select(column_open_next & column_before[c]);
+      for (int k = 0; k < N_TIMERS; k++) begin
+        column_rank_next[c][k] = column_open_next[c] & ahead[k];
+      end
+    end
+  end
+
+  // column d comes before column c in the next cycle's order
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int d = 0; d < COLUMNS; d++) begin
+        logic [2:0] start;
+        start = reset ? 3'd1 : column_start + 3'd2;
+        column_before[c][d] <= (3'(d) - start) < (3'(c) - start);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      column_start <= '0;
+      open_columns <= '1;
+      for (int c = 0; c < COLUMNS; c++) begin
+        column_row[c] <= ROWS'(1);
+        column_row_index[c] <= '0;
+        column_rank[c] <= (c < N_TIMERS) ? N_TIMERS'(1) << c : '0;
+      end
+    end else begin
+      column_start <= column_start_next;
+      open_columns <= open_columns_next;
+      for (int c = 0; c < COLUMNS; c++) begin
+        column_row[c] <= column_row_next[c];
+        column_row_index[c] <= column_row_index_next[c];
+        column_rank[c] <= column_rank_next[c];
+      end
+    end
+  end
+
+  // slots, written through one bus per column
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    logic [4:0]           bus_bin;
+    logic [TIE_BITS-1:0]  bus_tie;
+    logic [SLOT_BITS-1:0] bus_previous;
+    logic                 bus_linked;
+
+    always_comb begin
+      bus_bin = '0;
+      bus_tie = '0;
+      bus_previous = '0;
+      bus_linked = 1'b0;
+      for (int k = 0; k < N_TIMERS; k++) begin
+        if (column_rank[c][k]) begin
+          bus_bin = bus_bin | staged_bin[k];
+          bus_tie = bus_tie | staged_tie[k];
+          bus_previous = bus_previous | entry_previous[k];
+          bus_linked = bus_linked | entry_linked[k];
+        end
+      end
+    end
+
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      logic                 written;
+      logic                 payload_clk;
+      logic                 free_q;
+      logic                 linked_q;
+      logic [AGE_BITS-1:0]  age_q;
+      logic [4:0]           bin_q;
+      logic [TIE_BITS-1:0]  tie_q;
+      logic [SLOT_BITS-1:0] previous_q;
+
+      assign written = column_take[c] & column_row[c][r];
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          free_q <= 1'b1;
+          linked_q <= 1'b0;
+        end else begin
+          free_q <= slot_free_next[c][r];
+          linked_q <= written ? bus_linked : (linked_q & ~slot_promoted[c][r]);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        age_q <= written ? '0 : age_step(age_q);
+      end
+
+      clock_gate u_payload_gate (
+        .clk        (clk),
+        .enable     (written),
+        .test_enable(test_enable),
+        .gated_clk  (payload_clk)
+      );
+
+      always_ff @(posedge payload_clk) begin
+        bin_q <= bus_bin;
+        tie_q <= bus_tie;
+        previous_q <= bus_previous;
+      end
+
+      assign slot_free[c][r] = free_q;
+      assign slot_linked[c][r] = linked_q;
+      assign slot_age[c][r] = age_q;
+      assign slot_bin[c][r] = bin_q;
+      assign slot_tie[c][r] = tie_q;
+      assign slot_previous[c][r] = previous_q;
+    end
+  end
+
+  // payload to the bank, one cycle after the grant
+  for (genvar p = 0; p < N_CLASSES; p++) begin : g_port
+    logic                data_clk;
+    logic [4:0]          bin_q;
+    logic [TIE_BITS-1:0] tie_q;
+
+    clock_gate u_data_gate (
+      .clk        (clk),
+      .enable     (pop[p]),
+      .test_enable(test_enable),
+      .gated_clk  (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      bin_q <= pop_bin[p];
+      tie_q <= pop_tie[p];
+    end
+
+    assign bin_data_bin[5*p +: 5] = bin_q;
+    assign bin_data_tie[TIE_BITS*p +: TIE_BITS] = tie_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bin_data_valid <= '0;
+    end else begin
+      bin_data_valid <= pop;
+    end
+  end
+
+  // discards
+  logic [RANK_BITS-1:0] staged_count;
+  logic [RANK_BITS-1:0] accepted_count;
+
+  always_comb begin
+    staged_count = '0;
+    accepted_count = '0;
+    for (int k = 0; k < N_TIMERS; k++) begin
+      staged_count = staged_count + RANK_BITS'(staged_valid[k]);
+      accepted_count = accepted_count + RANK_BITS'(accepted[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frozen_count <= '0;
+      queue_full_count <= '0;
+    end else begin
+      frozen_count <= freeze ? DISCARD_BITS'(valid_count) : '0;
+      queue_full_count <= DISCARD_BITS'(staged_count) - DISCARD_BITS'(accepted_count);
+    end
+  end
+
+  // entries carry a binnable bank, grants name a bank of the class
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int r = 0; r < N_TIMERS; r++) begin
+        assert (!entry_valid[r] || entry_bank[5*r +: 5] < 5'(N_BANKS));
+      end
+      for (int p = 0; p < N_CLASSES; p++) begin
+        assert (!bin_grant_valid[p] || bin_grant_bank[3*p +: 3] < 3'(BANKS_PER_CLASS));
+      end
+    end
+  end
+
+endmodule
