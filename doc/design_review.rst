@@ -5,12 +5,19 @@ Lassen-JDE design review
 The design was reviewed against the requirements before any design work, by
 working concrete cases through its plan and recomputing its budgets. Findings
 R1 to R17 come from that review, and C1 to C4 from a second reading of the
-plan. Every fix is part of *Lassen-JDE specification*. The state is that of
-the test or run that covers the finding.
+plan. R18 was found by the bin-path loss model after the RTL was written.
+Every fix is part of *Lassen-JDE specification*.
+
+The state column says what has run. A finding is planned while nothing that
+covers it has run. The testbench has seven runs (test=workload, slow_rate,
+cdr_step, resets, reset_min, bin_path and link), and none of them passes
+against the RTL yet, because record mismatches and counter differences are
+still open. Where a model, a synthesis or a check has run, the state gives its
+result.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 20 7
+   :widths: 5 28 7 26 20 14
 
    * - ID
      - Failing case
@@ -25,49 +32,53 @@ the test or run that covers the finding.
        were lost or false.
      - Serious
      - Each lane holds its own samples one register and slices in cycle 3,
-       with the boundary sample through one top register. The east path
-       keeps one top register, so the latency stays at 11 cycles or less.
-     - Bench: crossings in the first interval of every lane, lane 0 across
-       the frame edge included, against the reference model.
-     - planned
+       with the boundary sample through one top register (two for lane 0). The
+       east path keeps one top register, so the latency stays at 11 cycles or
+       less.
+     - Bench test=slow_rate, crossings in the first interval of every lane,
+       lane 0 across the frame edge included, against the reference model.
+     - bench run written, failing
    * - R2
      - Four fixed 12-record port queues per lane lost several records per
-       million at 14.1 GBd (about 53 in a million cycles), against the goal
-       of no loss.
+       million at 14.1 GBd (about 53 in a million cycles), against the goal of
+       no loss.
      - Serious
-     - One 48-record queue per lane, shared by the four ports through a free
-       list and one ready list per bank.
-     - Bin-path model over at least 10^8 crossings with the exact grant
-       timing. Bench workload run, dropped_crossings = 0.
-     - planned
+     - One 48-record queue per lane, shared by the four ports, with one ready
+       list per bank.
+     - Bin-path loss model over at least 10^8 crossings with the exact grant
+       timing. Bench test=workload, dropped_crossings = 0.
+     - model run, no loss in 10^9 crossings, and bench run written,
+       failing
    * - R3
      - A registered grant left the record in the next request, so the arbiter
-       granted it twice. Bank capacity fell to about 0.5 a cycle and about
-       40% of records were lost.
+       granted it twice. Bank capacity fell to about 0.5 a cycle and about 40%
+       of records were lost.
      - Serious
-     - The request carries, per bank, the oldest record's age class and
-       whether a second record waits. The arbiter discounts its own grant of
-       the previous cycle.
-     - Bench: one record for a bank in each of two lanes, one update per
-       record and no idle bank cycle. Bin-path model with the exact loop.
-     - planned
+     - The request carries, per bank, valid, more, many and the oldest
+       record's age class. The arbiter discounts the two grants of its own
+       that the requests do not yet show.
+     - Bench test=bin_path, one record for a bank in each of two lanes, one
+       update per record and no idle bank cycle. Bin-path loss model with the
+       exact loop.
+     - model run, its checks passed, and bench run written, failing
    * - R4
      - The five banks of a port class chose lanes independently, so a bank
        that lost a port conflict idled while other lanes held its records.
        Banks were served 78% of cycles against 88% needed.
      - Serious
      - Within a class the banks are served in rotating order, each taking the
-       free lane port whose oldest record for it is oldest.
-     - Bin-path model throughput. Bench workload run, binned_per_kcycle.
-     - planned
+       best free lane port that requests it.
+     - Bin-path loss model throughput. Bench test=workload, binned_per_kcycle.
+     - model run, updates in 88.1% of bank cycles, and bench run written,
+       failing
    * - R5
      - A +-120 ps spread on the adc_clk source latency was charged to both
-       launch and capture at the ADC pins, so every ADC bit needed over
-       350 ps of hold delay and missed setup by 155 to 186 ps.
+       launch and capture at the ADC pins, so every ADC bit needed over 350 ps
+       of hold delay and missed setup by 155 to 186 ps.
      - Serious
-     - adc_clk_k has one source latency (the bring-up setting), and the
-       window is inter-clock uncertainty between adc_clk_k and core_clk
-       (150 ps setup, 128 ps hold), with its reason in the constraints.
+     - adc_clk_k has one source latency (the bring-up setting), and the window
+       is inter-clock uncertainty between adc_clk_k and core_clk (150 ps
+       setup, 128 ps hold), with its reason in the constraints.
      - Sign-off timing in func mode at SS and FF, lane and top.
      - planned
    * - R6
@@ -77,28 +88,29 @@ the test or run that covers the finding.
      - Serious
      - For every lane the search runs through the lanes above and then all
        lanes of the next frame.
-     - Bench run at 2 GBd or lower against the reference model.
-     - planned
+     - Bench test=slow_rate at 2 GBd and 1 GBd against the reference model.
+     - bench run written, failing
    * - R7
      - A 10-bit TIE covers +-125 ps. At 2 GBd some level-dependent offsets
        leave that range, and clipped values bias their bins.
      - Serious
      - TIE is clamped to -512 and +511. A clamped record goes east, is not
        binned and is counted in CLAMPED.
-     - Bench: a TIE beyond the range, checking the record, the unchanged bin
-       and the counter.
-     - planned
+     - Bench test=bin_path, a TIE beyond the range, checking the record, the
+       unchanged bin and the counter.
+     - bench run written, failing
    * - R8
      - With each half of a link FIFO reset by its own domain, a ctl reset
        alone made the core replay stale words as packets, and a core reset
        alone let the link take packets while the core was in reset.
      - Serious
      - Each link FIFO is one reset unit. Either reset resets both halves,
-       release waits for both, ready and valid stay low meanwhile, and
-       framing restarts on both sides.
-     - Bench: each reset alone in mid-packet and in each cycle of a pointer
-       transfer, and an access in the first cycle after each reset.
-     - planned
+       release waits for both, ready and valid stay low meanwhile, and framing
+       restarts on both sides.
+     - Bench test=resets and test=reset_min, each reset alone in mid-packet
+       and in each cycle of a pointer transfer, and an access in the first
+       cycle after each reset.
+     - bench runs written, failing
    * - R9
      - Without a valid flag an adc reset alone turned a steady level 3 into a
        3-to-0 step, whose three false records were sent east, binned and fed
@@ -106,27 +118,27 @@ the test or run that covers the finding.
      - Serious
      - The top brings each lane's adc reset state into core_clk and restarts
        all lanes in one frame. A valid bit travels with the samples, and
-       invalid frames give empty records and a zero phase-detector value
-       until three symbols are decided from valid samples.
-     - Bench: adc reset alone and core reset alone in mid-traffic, with no
-       record, bin or CDR change from invalid frames and an equal restart on
-       all lanes.
-     - planned
+       invalid frames give empty records and a zero phase-detector value until
+       three symbols are decided from valid samples.
+     - Bench test=resets, adc reset alone and core reset alone in mid-traffic,
+       with no record, bin or CDR change from invalid frames and an equal
+       restart on all lanes.
+     - bench run written, failing
    * - R10
-     - With four timers, two full-swing edges can share a lane window above
-       8 GBd, and about 4% of crossings at 14.1 GBd go untimed.
+     - With four timers, two full-swing edges can share a lane window above 8
+       GBd, and about 4% of crossings at 14.1 GBd go untimed.
      - Serious
-     - Full capture is stated as 14.1 GBd for 6 to 8 timers and 8 GBd for 4
-       or 5. The sign-off goals assume 6 or more, and a smaller choice is
-       reported so that the goals can be restated.
-     - Trial synthesis report of cells per ``N_TIMERS`` and the choice made.
-     - planned
+     - Full capture is stated as 14.1 GBd for 6 to 8 timers and 8 GBd for 4 or
+       5. The sign-off goals assume 6 or more. Trial synthesis kept N_TIMERS
+       at 6, because the lane queue does not scale with it.
+     - Trial synthesis report of cells per N_TIMERS and the choice made.
+     - synthesized at 6 timers only (41,886 cells), other values estimated
    * - R11
      - Twenty SRAMs in one strip of about 24 um by 170 um drew 40 mW through
        few bumps, and the drop exceeded a 1.5% share for the top.
      - Serious
-     - Five groups of four SRAMs under the bump rows with sites over them.
-       The 2.5% limit is shared as 0.5% in a lane and 2.0% in the top.
+     - Five groups of four SRAMs under the bump rows with sites over them. The
+       2.5% limit is shared as 0.5% in a lane and 2.0% in the top.
      - Sign-off IR at lane and top with sources at the stated bump sites.
      - planned
    * - R12
@@ -134,29 +146,31 @@ the test or run that covers the finding.
      - Minor
      - Eight intervals and 24 candidates per lane.
      - The specification's count. Bench first-interval case (R1).
-     - planned
+     - stated in the specification, and bench run written, failing
    * - R13
      - Saturating only the count lets the sum drift and overflow.
      - Minor
      - The whole bin word stops at count 2^18 - 1, and the dropped update is
        counted.
-     - Bench: a bin preset by WRITE_BIN near saturation and driven past it.
-     - planned
+     - Bench test=bin_path, a bin preset by WRITE_BIN near saturation and
+       driven past it.
+     - bench run written, failing
    * - R14
      - Records can cross the SRAM groups only on M6, because M5 and M7 are
        vertical and M1 to M4 are blocked over the macros.
      - Minor
-     - Banks select their payload on the lanes' side, and M6 carries no
-       strap over the SRAMs.
+     - Banks select their payload on the lanes' side, and M6 carries no strap
+       over the SRAMs.
      - Global route overflow map of the top.
      - planned
    * - R15
-     - At the stock pin spacing the lane's 27 um east edge has about 266
-       slots for its east pins.
+     - At the stock pin spacing the lane's east edge has too few slots for its
+       east pins, about 266 on the 27 um edge first estimated and about 427 on
+       the 41.04 um edge for 467 pins.
      - Minor
-     - Pins on M4 and M6 at one-track spacing.
+     - Pins alternate between M4 and M6, each on a track of its layer.
      - Floorplan script and the floorplan check in CI.
-     - planned
+     - CI check passed on the lane, top not checked
    * - R16
      - If the flow's constraints fix scan_en, no clock passes the clock gates
        in shift and the gated registers get no hold repair.
@@ -170,19 +184,34 @@ the test or run that covers the finding.
        the context search.
      - Minor
      - The served range is stated as 1 to 14.1 GBd.
-     - The specification's range. Bench slow-rate run (R6).
-     - planned
+     - The specification's range. Bench test=slow_rate (R6).
+     - stated in the specification, and bench run written, failing
+   * - R18
+     - With the age class alone a bank can idle while every lane that requests
+       it has already given its port of that class to another bank, and the
+       deepest lane queues overflow. The loss model lost 155 records in 10^8
+       crossings at 14.1 GBd under the one-stage arbiter first specified, and
+       778 under the RTL as first written.
+     - Serious
+     - Each lane sends the fill class of its queue, which the arbiter compares
+       ahead of the age class. The queue columns, the fill thresholds and the
+       requests were then adjusted until the model lost no record.
+     - Run record *Bin-path loss model*. Bench test=workload,
+       dropped_crossings = 0.
+     - model run, no loss in 10^9 crossings, and bench run written,
+       failing
    * - C1
      - With each lane deriving its centres from a first-sample phase and a
        step, a step change at the frame boundary could lose or repeat a
-       symbol. A centre at phase 1.0 with the step going from 0.2200 to
-       0.2198 fell between lane 7 of one frame and lane 0 of the next.
+       symbol. A centre at phase 1.0 with the step going from 0.2200 to 0.2198
+       fell between lane 7 of one frame and lane 0 of the next.
      - Serious
      - The NCO holds the recovered clock in the time domain. Every centre is
        one member of one sequence, each lane's window is a fixed span of
        sample times, and parity comes from the NCO's symbol count.
-     - Bench run with a CDR step whose centre falls at the frame boundary.
-     - planned
+     - Bench test=cdr_step, with centres that cross the frame boundary while
+       the period steps.
+     - bench run written, failing
    * - C2
      - A reset asserted asynchronously into synchronous-reset logic could
        clear part of a word in mid-write. ctl_rst_n alone during a
@@ -191,24 +220,24 @@ the test or run that covers the finding.
      - Serious
      - Every reset is synchronized on assertion and release before it drives
        any register. Configuration is reset by core reset only.
-     - Bench reset runs (ctl reset in mid-packet, configuration kept). The
+     - Bench test=resets (ctl reset in mid-packet, configuration kept). The
        metastability itself is not visible in RTL simulation, and the
        crossings check of sign-off covers the structure.
-     - planned
+     - bench run written, failing, and sign-off planned
    * - C3
      - The controller could not tell a link reset from back-pressure, so
        packet framing was lost.
      - Serious
-     - New output ``link_reset``, high for at least two ctl_clk cycles around
+     - New output link_reset, high for at least two ctl_clk cycles around
        every link reset, after which the controller drops partial packets in
        both directions.
-     - Bench reset runs.
-     - planned
+     - Bench test=resets and test=reset_min.
+     - bench runs written, failing
    * - C4
-     - A crossing whose symbol pair does not span the crossed threshold in
-       its direction had no defined record.
+     - A crossing whose symbol pair does not span the crossed threshold in its
+       direction had no defined record.
      - Serious
-     - Bank code 30 (unclassified), sent east with its TIE, not binned, not
-       in the phase detector, counted in UNCLASSIFIED.
-     - Bench directed case.
-     - planned
+     - Bank code 30 (unclassified), sent east with its TIE, not binned, not in
+       the phase detector, counted in UNCLASSIFIED.
+     - Bench test=bin_path, an unclassified glitch.
+     - bench run written, failing

@@ -5,9 +5,10 @@ Lassen-JDE integration notes
 ``jde_top`` is a hard block that the acquisition ASIC places once per 64 GS/s
 channel. It takes the channel's eight ADC slices on its west edge, drives the
 channel's TIE records to the acquisition memory on its east edge, and talks to
-the instrument controller over a 16-bit link on its north edge. At the first
-estimate it is about 195 um wide and 255 um tall. The final outline comes from
-layout and is given by the block's LEF. Ports, packets and registers are
+the instrument controller over a 16-bit link on its north edge. From trial
+synthesis and the lane's placement its floorplan is 291.44 um wide and
+377.46 um tall. The block has not been routed, and the final outline is the
+one in the block's LEF. Ports, packets and registers are
 specified in *Lassen-JDE interface*, and the function in
 *Lassen-JDE specification*.
 
@@ -77,7 +78,7 @@ assertion and release in every domain.
 
 After core reset is released the block clears its bins for 32 core cycles.
 STATUS.FRAMES_VALID rises when that clear has finished and every lane is out
-of adc reset. The first records follow once three symbols have been decided
+of adc reset, 35 core cycles after the block's synchronized release. The first records follow once three symbols have been decided
 from valid samples. While the core is in reset every record on the
 ``tie_k`` pins is empty.
 
@@ -107,7 +108,9 @@ Bring-up
    for the symbol rate (64 divided by the rate in GBd, in samples).
 5. When STATUS.FRAMES_VALID is set, close the loop with CONTROL.CDR_CLOSED
    and follow CDR_PERIOD_NOW until it settles.
-6. Clear the counters and send CLEAR_BINS to start a measurement.
+6. Clear the counters and send CLEAR_BINS to start a measurement. A counter
+   stops at 2^32 - 1, which CROSSINGS reaches after about 0.24 s at
+   14.1 GBd.
 7. To read out, set CONTROL.FREEZE, wait for STATUS.BIN_PATH_IDLE, then send
    NEQ or READ_BIN requests.
 

@@ -137,17 +137,64 @@ samples. Chain c of the scan chains runs from ``scan_in[c]`` to
 Lane ports
 ==========
 
-Every lane output is driven straight from a register in the lane, and every
-lane input except ``bin_grant_valid`` and ``bin_grant_bank`` goes straight to
-a register. The grant inputs steer the queue's pop in the cycle in which they
-arrive. The lane's constraints give east inputs an input delay of 50 to 400 ps
-and east outputs an output delay of 0 to 400 ps, against core_clk. The west
-ports carry the block's ADC budget at the lane pins, and any skew that the
-top's port buffers add between a lane's data and its clock is charged to the
-top.
+Every lane output is driven straight from a register in the lane.
+``scan_out`` is tied low in the RTL and is connected when the chains are
+stitched. Four inputs go straight to a register: ``ctx_in_sample_valid``,
+``ctx_in_symbols``, ``ctx_in_symbols_valid`` and ``cfg_threshold``.
+``adc_rst_n`` goes straight to the first flop of its synchronizer. Every other
+input passes logic before its first register.
 
-The last column gives the cycle of frame n in which a port carries that
-frame's values (see the lane pipeline in *Lassen-JDE specification*).
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Logic ahead of the first register
+   * - ``adc_data``
+     - synchronous reset of the capture register
+   * - ``ctx_in_sample``
+     - threshold compare of interval 0, beside the slicer register
+   * - ``phase_centre``, ``phase_period``, ``phase_parity``
+     - ownership compare and symbol select of the centres
+   * - ``frame_valid``
+     - AND with the adc-valid bit into the transfer register
+   * - ``core_reset``
+     - synchronous reset of the lane's control registers
+   * - ``cfg_freeze``
+     - discard of the entering records and their count
+   * - ``bin_grant_valid``, ``bin_grant_bank``
+     - pop of the queue, in the cycle in which the grant arrives
+   * - ``test_mode``, ``scan_en``
+     - clock mux select and clock-gate test enable
+
+The lane's constraints time every east port against the mean core_clk
+arrival at the lane's registers. The west ports carry the block's ADC budget
+at the lane pins, widened by 20 ps each way for a mismatch between the top's
+port buffers on a lane's data and its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget, max and min (ps)
+   * - ``ctx_in_*``, ``phase_*``, ``bin_grant_*``, ``cfg_*``,
+       ``core_reset``, ``frame_valid``
+     - input 250 and -15
+   * - ``rec_records``
+     - output 300 and -30
+   * - ``bin_data_*``, ``stat_*``
+     - output 400 and -30
+   * - ``ctx_out_*``
+     - output 500 and -30
+   * - ``pd_value``, ``bin_req_*``
+     - output 600 and -30
+   * - ``adc_data``
+     - input 470 and 40 from adc_clk
+
+The frame cycle column gives the cycle of frame n in which a port carries that
+frame's values (see the lane pipeline in *Lassen-JDE specification*). An
+input with a frame cycle is used for that frame in that cycle and registered
+at its end. The bin ports follow the timing of the bin path in the same
+document.
 
 .. list-table::
    :header-rows: 1
@@ -265,19 +312,31 @@ frame's values (see the lane pipeline in *Lassen-JDE specification*).
      - 20
      - core_clk
      -
-     - bank b in bit b, a record for bank b waits
-   * - ``bin_req_age``
-     - out
-     - 40
-     - core_clk
-     -
-     - bank b in [2b+1:2b], age class of its oldest record
+     - bank b in bit b, at least one record for bank b
    * - ``bin_req_more``
      - out
      - 20
      - core_clk
      -
-     - bank b in bit b, a second record waits
+     - bank b in bit b, at least two records
+   * - ``bin_req_many``
+     - out
+     - 20
+     - core_clk
+     -
+     - bank b in bit b, at least three records
+   * - ``bin_req_age``
+     - out
+     - 40
+     - core_clk
+     -
+     - bank b in [2b+1:2b], age class of its oldest written record
+   * - ``bin_req_fill``
+     - out
+     - 2
+     - core_clk
+     -
+     - fill class of the lane's queue
    * - ``bin_grant_valid``
      - in
      - 4
@@ -312,50 +371,50 @@ frame's values (see the lane pipeline in *Lassen-JDE specification*).
      - in
      - 30
      - core_clk
-     -
+     - 1
      - thr(j) in [10j+9:10j]
    * - ``cfg_freeze``
      - in
      - 1
      - core_clk
-     -
+     - 10
      - FREEZE
-   * - ``stat_crossings``
-     - out
-     - 3
-     - core_clk
-     -
-     - records with bank 0 to 19 this cycle
-   * - ``stat_unclassified``
-     - out
-     - 3
-     - core_clk
-     -
-     - records with bank 30 this cycle
-   * - ``stat_clamped``
-     - out
-     - 3
-     - core_clk
-     -
-     - records with bank 0 to 19 and a clamped TIE this cycle
    * - ``stat_overflow``
      - out
      - 5
      - core_clk
-     -
+     - 5
      - crossings of a valid frame left without a timer (0 to 18)
-   * - ``stat_queue_full``
+   * - ``stat_crossings``
      - out
      - 3
      - core_clk
-     -
-     - records discarded for want of a slot this cycle
+     - 10
+     - records with bank 0 to 19
+   * - ``stat_unclassified``
+     - out
+     - 3
+     - core_clk
+     - 10
+     - records with bank 30
+   * - ``stat_clamped``
+     - out
+     - 3
+     - core_clk
+     - 10
+     - records with bank 0 to 19 and a clamped TIE
    * - ``stat_frozen``
      - out
      - 3
      - core_clk
-     -
-     - records discarded because of FREEZE this cycle
+     - 11
+     - records discarded because of FREEZE
+   * - ``stat_queue_full``
+     - out
+     - 3
+     - core_clk
+     - 12
+     - records discarded for want of an open column
    * - ``stat_adc_reset``
      - out
      - 1
@@ -367,13 +426,13 @@ frame's values (see the lane pipeline in *Lassen-JDE specification*).
      - 1
      - core_clk
      -
-     - lane queue holds no record
+     - lane queue holds no record, staged ones included
    * - ``core_clk``
      - in
      - 1
      -
      -
-     - core clock, from the top's trunk
+     - core clock, straight from the top's ``core_clk`` port
    * - ``core_reset``
      - in
      - 1
@@ -397,7 +456,7 @@ frame's values (see the lane pipeline in *Lassen-JDE specification*).
      - 1
      - static
      -
-     - selects scan_clk
+     - selects scan_clk at the lane's clock muxes
    * - ``scan_en``
      - in
      - 1
@@ -501,14 +560,17 @@ sent high word first.
 The bin word is V = {2'b00, count[17:0], sum[27:0]}. WRITE_BIN ignores
 V[47:46], and READ_BIN returns them as zero. Bits [11:10] of a READ_BIN or
 WRITE_BIN word 0 and the field of NEQ and CLEAR_BINS are ignored and echoed
-where word 0 is returned. Banks 20 to 31 do not exist. A READ_BIN of them
-returns V = 0 and a WRITE_BIN to them changes nothing, both with the normal
-response.
+where word 0 is returned.
 
-NEQ and WRITE_BIN are executed only when CONTROL.FREEZE is 1 and
-STATUS.BIN_PATH_IDLE is 1. Otherwise the response is the error word
-{4'hE, opcode, 8'h00} (16'hE400 or 16'hE600) alone. A refused WRITE_BIN still
-consumes its three value words and changes no bin. The 109 NEQ values are
+Some requests are refused, and then the response is the error word
+{4'hE, opcode, 8'h00} alone:
+
+* READ_BIN and WRITE_BIN that name bank 20 or above, which does not exist
+  (16'hE300 or 16'hE600);
+* NEQ and WRITE_BIN unless CONTROL.FREEZE is 1 and STATUS.BIN_PATH_IDLE is 1
+  (16'hE400 or 16'hE600).
+
+A refused WRITE_BIN still consumes its three value words and changes no bin. The 109 NEQ values are
 48-bit two's complement, in the order given in *Lassen-JDE specification*,
 section Normal-equation engine.
 
@@ -545,7 +607,7 @@ ignored. A READ_REG returns all 32 bits as sampled in one core cycle.
    * - 0x002
      - STATUS
      - RO
-     - 0x0000_0006 during the clear after reset
+     - 0x0000_0004 during the clear after reset
      - [0] FRAMES_VALID, [1] BIN_PATH_IDLE, [2] CLEAR_BUSY, [3] NEQ_BUSY
    * - 0x003
      - THRESHOLD_0
@@ -596,30 +658,34 @@ ignored. A READ_REG returns all 32 bits as sampled in one core cycle.
    * - STATUS.FRAMES_VALID
      - the top's ``frame_valid``
    * - STATUS.BIN_PATH_IDLE
-     - every lane queue empty and no update between grant and write
+     - every lane queue empty, no update between grant and write, and no
+       clear pending or running
    * - STATUS.CLEAR_BUSY
-     - a bin clear is running
+     - a bin clear is pending or running
    * - STATUS.NEQ_BUSY
      - an NEQ run is in progress
    * - CDR_PERIOD
-     - period used in open loop and loaded into T_int there, clamped to 4.0
-       to 64.0 samples when used, read back as written
+     - period used in open loop and loaded into T_int there, and the value
+       of T_int after core reset. It is clamped to 4.0 to 64.0 samples when
+       used and read back as written.
    * - CDR_GAIN
-     - arithmetic right shifts of the proportional and integral terms
+     - arithmetic right shifts of the proportional and integral terms,
+       applied one stage ahead of the loop filter register
    * - CDR_PERIOD_NOW
-     - the loop's current T_int
+     - the loop's current T_int, clamped in open loop as in closed loop
 
 Because requests execute one at a time, a STATUS read never overlaps a
-CLEAR_BINS clear or an NEQ run, so through the link CLEAR_BUSY is seen only
-during the clear after core reset, and NEQ_BUSY reads 0.
+CLEAR_BINS clear or an NEQ run. Through the link CLEAR_BUSY is therefore seen
+only during the clear after core reset, and NEQ_BUSY reads 0, unless a link
+reset cut such a request short while it was still running.
 
 Counters
 --------
 
-Each counter is 32 bits, counts events of valid frames, and wraps from
-2^32 - 1 to 0. A write of any value clears it. When a clear and events fall in
-the same cycle, the counter takes that cycle's events, so none is lost. At
-14.1 GBd CROSSINGS and BINNED wrap after about 0.24 s.
+Each counter is 32 bits, counts events of valid frames, and stops at
+2^32 - 1. A write of any value clears it. When a clear and events fall in the
+same cycle, the counter restarts with that cycle's events, so none is lost.
+At 14.1 GBd CROSSINGS and BINNED reach 2^32 - 1 after about 0.24 s.
 
 .. list-table::
    :header-rows: 1
@@ -641,7 +707,7 @@ the same cycle, the counter takes that cycle's events, so none is lost. At
      - crossings left without a timer
    * - 0x014
      - QUEUE_FULL
-     - binnable records discarded for want of a queue slot
+     - binnable records discarded for want of an open queue column
    * - 0x015
      - FROZEN_DISCARD
      - binnable records discarded because FREEZE was set
@@ -654,10 +720,11 @@ the same cycle, the counter takes that cycle's events, so none is lost. At
 
 Every record with bank 0 to 19 is counted in exactly one of CLAMPED,
 FROZEN_DISCARD, QUEUE_FULL, SATURATED_DISCARD and BINNED once it has left the
-bin path. A lane reports all its per-record counts of a frame in the same
-cycle, so when the counters were last cleared with the bin path idle, and the
-bin path is idle again, CROSSINGS equals the sum of those five. WRITE_BIN and
-clears are not counted.
+bin path. A lane reports these counts of one frame in different cycles (the
+frame cycles of the ``stat_`` ports), so the sums agree only while nothing is
+in flight. When the counters were cleared while no crossings arrived and the
+bin path was idle, and are read in that state again, CROSSINGS equals the sum
+of those five. WRITE_BIN and clears are not counted.
 
 Requests that meet
 ==================
@@ -701,8 +768,10 @@ address or resource has either a defined outcome or an order that is free.
        values come from the frozen bins alone. Otherwise it gets the error
        response.
    * - A bin request during the clear after core reset
-     - READ_BIN, WRITE_BIN, CLEAR_BINS and NEQ wait until the clear has
-       finished and then see cleared bins.
+     - READ_BIN waits until the clear has finished and then reads a cleared
+       bin. CLEAR_BINS waits and then runs its own clear. WRITE_BIN and NEQ
+       get the error response, because BIN_PATH_IDLE is low while a clear
+       runs.
    * - Configuration write in mid-traffic
      - The new value takes effect in one frame, the same for every lane and
        unit. Which frame is free, but the value is in use before the first
@@ -728,8 +797,10 @@ address or resource has either a defined outcome or an order that is free.
    * - ``link_reset`` with a request partly received
      - The partial request is dropped and never executed.
    * - ``link_reset`` with a response partly sent
-     - The rest of the response is dropped. An NEQ run stops. A write that
-       was fully received has been applied in full, a bin clear in progress
+     - The rest of the response is dropped. An NEQ run or a bin access
+       already under way completes inside the block with its result dropped,
+       and the next READ_BIN, WRITE_BIN or NEQ waits for it. A write that was
+       fully received has been applied in full, a bin clear in progress
        completes, and any other effect of that request is free.
    * - Core reset during any request
      - The request is lost with the link, and the registers, counters, bins

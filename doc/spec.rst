@@ -27,19 +27,23 @@ Levels and parameters
 
    * - Level
      - Instances
-     - Planned cells (first estimate)
+     - Cells
      - Signal layers
      - Supply
    * - ``jde_lane``
      - ``u_lane_0`` to ``u_lane_7``
-     - 22,000 each
+     - about 42,000 each (trial synthesis)
      - M1 to M6
      - pins on M6
    * - ``jde_top``
      - the block
-     - 20,000 own, 196,000 with the lanes
+     - 20,000 own (first estimate)
      - M1 to M7
      - M8 and M9 mesh
+
+The first estimate gave each lane 22,000 cells. Trial synthesis found about
+twice that, and the sizes derived from it are given under
+`Main sizes and margins`_.
 
 The lane is hardened once and placed eight times with no parameter override.
 Every value that differs between lanes (its recovered-clock phase, its
@@ -64,6 +68,9 @@ the testbench share.
    * - ``N_BANKS``
      - 20
      - class-and-threshold banks
+   * - ``N_CLASSES``, ``BANKS_PER_CLASS``
+     - 4, 5
+     - bin port classes, banks sharing a port
    * - ``N_BINS``
      - 32
      - bins per bank
@@ -321,20 +328,23 @@ bring-up setting).
      - ``lane_capture``
      - adc_clk register beside the west pins, with the adc-valid bit
    * - 1
-     - ``lane_capture``
-     - core_clk transfer register, flop to flop, x7 also leaves on
-       ``ctx_out_sample``
+     - ``lane_capture``, ``lane_slicer``
+     - core_clk transfer register, flop to flop, with the valid bit gated by
+       ``frame_valid``. x7 also leaves on ``ctx_out_sample``. The lane's
+       threshold register takes ``cfg_threshold``.
    * - 2
-     - ``lane_capture``
-     - own samples held one register while the boundary sample passes one top
-       register
+     - ``lane_slicer``
+     - own samples compared with the thresholds, crossings of intervals 1 to
+       7 counted, hold register. The boundary sample passes the top.
    * - 3
      - ``lane_slicer``
-     - 24 threshold compares, levels, centres and symbols from the phase copy,
-       summary register for ``ctx_out``
+     - boundary sample compared, interval 0, rank of each interval's first
+       crossing, levels, centres and symbols from the phase copy, slicer
+       register with the summary for ``ctx_out``
    * - 4
      - ``lane_timer_select``
-     - first ``N_TIMERS`` crossings, operands selected, overflow counted
+     - first ``N_TIMERS`` crossings, operands selected (a falling crossing
+       mirrored), overflow counted
    * - 5, 6
      - ``lane_interpolator`` (one per timer)
      - restoring division, three steps per stage
@@ -343,18 +353,28 @@ bring-up setting).
      - centre choice q, TIE and clamp, context symbols registered from the top
    * - 8
      - ``lane_tagger``
-     - class, bank, parity, bin index, record, phase-detector value
+     - class, bank, parity, bin index, record, phase-detector terms
    * - 9
      - lane output register
-     - records and ``pd_value`` leave the lane, binnable records enter
-       ``lane_queue``
+     - records, ``pd_value`` and the record counts leave the lane, binnable
+       flags for the queue
    * - 10
-     - ``east_pipeline`` (top)
-     - one register at the ``tie_k`` pins
+     - ``east_pipeline`` (top), ``lane_queue``
+     - one register at the ``tie_k`` pins. The queue packs the binnable
+       records into its entry stage.
+   * - 11
+     - ``lane_queue``
+     - staged records written into slots
+
+``lane_tie`` forms the centre and ideal edge times of the frame from the
+slicer register in cycles 4 to 6, beside the timer select and the
+interpolators, so that cycle 7 holds only the compare, the subtraction and
+the clamp.
 
 Every unit of a lane uses the thresholds with which the frame was sliced. The
-thresholds travel with the frame from cycle 3, so a configuration write never
-gives a frame one threshold in the compare and another in the interpolator.
+lane's threshold register is loaded at the end of cycle 1 and the values
+travel with the frame from there, so a configuration write never gives a
+frame one threshold in the compare and another in the interpolator.
 
 Top units
 =========
@@ -371,18 +391,22 @@ Top units
    * - ``east_pipeline``
      - one register for the 960 record bits at the east pins
    * - ``bin_path``
-     - ``bin_arbiter``, 20 ``bin_bank`` with their ``bin_ram``, ``neq_engine``
+     - ``bin_arbiter`` with one ``bin_class_arbiter`` per port class, 20
+       ``bin_bank`` with their ``bin_ram``, ``neq_engine``
+   * - ``event_counters``
+     - the eight status counters
    * - ``link_port``
-     - link FIFOs, packet framing, registers and counters, bin and status
+     - link FIFOs, link reset, packet framing, registers, bin and status
        readout
 
 Context search
 --------------
 
 The boundary sample of lane k (k = 1 to 7) is lane k-1's x7 of the same frame
-through one top register. For lane 0 the top keeps lane 7's x7 one cycle
-longer, so lane 0 receives the previous frame's sample in the same cycle as
-the other lanes.
+through one top register. Lane 0's boundary sample is lane 7's x7 of the
+previous frame, which passes two top registers, a one-frame hold and then the
+register that every lane has. Every lane therefore receives its boundary
+sample in its cycle 3.
 
 The lanes' symbol summaries of frame n are registered at the end of its
 cycle 3, and those of frame n+1 one cycle later. The top searches the
@@ -439,18 +463,51 @@ the NCO's count of centres. A lane never derives its centres from a
 first-sample phase and a step of its own, which could lose or repeat a symbol
 at a frame boundary when the step changes.
 
-Core reset sets T_int and T_frame to the reset value of CDR_PERIOD, and the
-NCO to c0 = 0 and p0 = 0. The NCO runs in every cycle after release, with valid
-frames or not.
+Core reset sets T_int and T_frame to the reset value of CDR_PERIOD. It sets
+the NCO to c0 = 0 and p0 = 0 for the frame captured in the first cycle in
+which the top's synchronized core reset is low. The NCO runs in every cycle
+after release, with valid frames or not.
 
-The loop delay is fixed by the pipeline. The lane output register holds frame
-n's ``pd_value`` at the end of its cycle 9. In cycle 10 the top adds the eight
-values and loads the loop filter register. In cycle 11 the NCO takes the new
-period, and in cycle 12 the per-lane phase copies are registered beside the
-lanes. The value of ``pd_total`` from frame n therefore sets the period of
-frame n + 10 and every later frame (D = 10 frames), and frame n + 10 is sliced
-with it in core cycle n + 13, three cycles after the filter register was
-loaded. All eight lanes receive a new period in the same cycle.
+The loop delay is fixed by the pipeline. For the ``pd_value`` of frame n the
+registers below are loaded at the end of the core cycle given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core cycle
+     - Register
+   * - n + 9
+     - lane output register, ``pd_value``
+   * - n + 10
+     - ``pd_total``
+   * - n + 11
+     - P and I, with the gains of this cycle
+   * - n + 12
+     - loop filter register (T_frame and T_int), with CDR_CLOSED and
+       CDR_PERIOD of this cycle
+   * - n + 13
+     - multiples of T for the NCO
+   * - n + 14
+     - NCO state and the centres of frame n + 14
+   * - n + 15
+     - phase copy of each lane
+   * - n + 16
+     - delivery register beside each lane, the ``phase_`` ports
+   * - n + 17
+     - slicer register of frame n + 14 (its cycle 3)
+
+The value of ``pd_total`` from frame n therefore sets the period of frame
+n + 14 and every later frame (D = 14 frames). From the filter register the
+correction passes four register stages to the lanes, and the slicers use it
+five cycles after the filter register is loaded, eight after the lane output
+register. All eight lanes receive a new period in the same cycle. The delay
+from the lane output register to the filter register is three cycles, so a
+testbench that finds the first corrected frame m after a timing step in frame
+n measures the filter-to-lane delay as (m + 3) - (n + 12).
+
+Because the gains are applied in the stage ahead of the filter register, a
+write to CDR_GAIN reaches the filter one cycle after a write to CONTROL or
+CDR_PERIOD made in the same cycle.
 
 Bin path
 --------
@@ -458,42 +515,88 @@ Bin path
 Lane queue
 ~~~~~~~~~~
 
-Each lane has one queue of 48 record slots. A slot holds the bin index and the
-TIE, 15 bits. Free slots are kept on a free list, and the records of each bank
-on a ready list of their own, oldest first. The queue is shared by the lane's
-four bin ports and does not depend on ``N_TIMERS``, because the load on the
-banks does not.
+Each lane has one queue of 48 record slots, the capacity of eight entries of
+six records. The slots are arranged as 16 columns of three. A slot holds the
+bin index and the TIE (15 bits), the record's age and a link to the record
+before it of the same bank. The records of each bank form a ready list of
+their own, oldest first. The queue is shared by the lane's four bin ports and
+does not depend on ``N_TIMERS``, because the load on the banks does not.
 
-Binnable records are written into the queue at the end of cycle 9, the edge
-that loads the lane output register. A record is discarded instead, and
-counted, when FREEZE is set (FROZEN_DISCARD) or when no slot is free
-(QUEUE_FULL). When fewer slots are free than records enter, the later records
-in record order are discarded. A slot freed by a pop can take an entering
-record in the same cycle. No discard depends on the TIE value, so bin means
-stay unbiased.
+The queue takes the binnable records of the lane output register in cycle 10,
+packs them in record order and loads them into its entry stage at the end of
+cycle 10. They are written into slots at the end of cycle 11. A column takes
+at most one record a cycle, so the k-th staged record goes to the k-th open
+column. A column is open when it has a free slot at the start of cycle 11.
+The open columns are ranked by the free slots they had at the start of cycle
+10, emptier first and ties to the lower column. The ranking lags the writes
+and pops by one cycle to keep it off the paths from the grant and the write.
+A slot popped in a cycle can be written from the next cycle on.
 
-Requests and arbitration
-~~~~~~~~~~~~~~~~~~~~~~~~
+Records are discarded instead, and counted, in two cases:
+
+* FREEZE is set when they are presented in cycle 10 (FROZEN_DISCARD);
+* fewer columns are open in cycle 11 than records are staged (QUEUE_FULL).
+  The later records in record order are discarded.
+
+No discard depends on the TIE value, so bin means stay unbiased.
+
+Requests
+~~~~~~~~
 
 The port class of bank b is b / 5 (banks 0 to 4 are class 0, banks 15 to 19
 class 3). Each lane has one bin port per class, and a port carries at most one
 record per cycle.
 
-Per lane and bank the request register holds valid, the age class of the
-oldest record, min(3, age / 4) with the age in cycles since entry, and more,
-set when a second record for the bank waits. The request registered at the end
-of cycle c shows the queue after the pops and entries of cycle c.
+Per lane and bank the request register holds four fields:
 
-The arbiter has one section per class. In each cycle a section serves its five
-banks one after another, starting from a bank that rotates through 0 to 4 by
-one per cycle. Each bank is granted to the lane, among those whose port of
-this class is still free in this cycle and which request the bank, with the
-highest age class. Ties go to the first lane in a priority order that rotates
-by one lane per cycle. Because the grant is registered, the lane still shows
-a record in the cycle after it was granted. The arbiter therefore discounts
-its own previous grant. The granted lane's request for that bank counts only
-when more is set, and then with age class 0. A bank that is busy with a clear, a link
-access or an NEQ run gets no grant.
+* valid, more and many, set when at least one, two and three records of the
+  bank are held or staged;
+* the age class of the bank's oldest written record, min(3, age / 4) with the
+  age in cycles since its write, and 0 when the bank's records are all
+  staged.
+
+The request register loaded at the end of cycle c shows the queue after the
+pops and writes of cycle c, together with the records loaded into the entry
+stage at that edge. A staged record counts because it is written one cycle
+before any grant based on that register can pop it. A staged record that is
+requested and then discarded leaves one grant that finds no record, and the
+bank idles for that cycle.
+
+Each lane also registers its fill class ``bin_req_fill``, the number of the
+thresholds 30, 36 and 42 that its record count reaches. The count is taken
+like the requests, after the cycle's pops and writes and with the staged
+records.
+
+Arbitration
+~~~~~~~~~~~
+
+The arbiter has two register stages and one section per port class. A grant
+registered at the end of cycle t is decided from the request registers
+loaded at the end of cycle t - 2. The grants registered at the end of cycles
+t - 1 and t - 2 are not yet seen in those requests, so the arbiter discounts
+them. A lane's request for a bank counts when valid is set if neither of those
+grants gave it that bank, when more is set if one did, and when many is set
+if both did. A discounted request keeps its fill class and ranks with age
+class 0.
+
+In cycle t a section serves its five banks one after another, starting at
+bank (t mod 5) of the class, with t counted from the first cycle after core
+reset. Each bank is granted to the lane, among those whose port of this class
+is still free in this cycle and whose request for the bank counts, with the
+highest fill class, and among equal fill classes the highest age class.
+Remaining ties go to the first lane in a priority order that starts at lane
+(t mod 8). A bank gets no grant at the end of cycle t when in cycle t - 1 a
+clear was pending or running, an NEQ run was starting or running, or a link
+access to that bank was accepted.
+
+The fill class is compared ahead of the age class because with age alone a
+bank can idle while every lane that requests it has already given its port of
+that class to another bank, and the deepest queues then overflow. The
+bin-path loss model (run record *Bin-path loss model*) lost 155 records in
+10^8 crossings at 14.1 GBd with age alone under the one-stage arbiter first
+specified, and none with the fill class.
+With the queue, requests and arbiter described here it lost no record in
+10^9 crossings, and the largest lane occupancy was 46 records.
 
 Bank pipeline
 ~~~~~~~~~~~~~
@@ -509,24 +612,35 @@ Bank pipeline
      - lane pops the record and registers the payload (bin and TIE) on its
        port
    * - g+2
-     - top selects the payload into the bank's update register
+     - bank selects the payload into its lookup register, which drives the
+       SRAM read pins
    * - g+3
-     - SRAM read of the bin, address registered by the macro
+     - SRAM read, registered in the macro, forwarding compare registered
    * - g+4
-     - forwarding compare-and-select, 28-bit add and count increment,
-       saturation check, SRAM write at the end of the cycle
+     - forwarding select, 28-bit add and count increment, saturation check,
+       store register loaded
+   * - g+5
+     - store register drives the SRAM write pins, write at the end of the
+       cycle
 
-A read and a write of one address at one clock edge return the old word, so
-the update in its read cycle gets a stale word when the update ahead of it
-writes the same bin. The bank keeps the last written address and word and
-selects that word when the addresses match. One level of forwarding is enough,
-because a write is visible to every read registered one cycle later.
+A read and a write of one address at one clock edge return the old word. An
+update can therefore find its bin still being changed by either of the two
+updates ahead of it, the one in the store register and the one written at its
+own read edge. The bank compares the read address with both as the read is
+registered and selects the newer word in the accumulate cycle, so that cycle
+holds only the select and the add.
 
 The bank word is a count (18 bits, unsigned) and a TIE sum (28 bits, signed).
 An update adds one to the count and the TIE to the sum. When the count is
 already 2^18 - 1 the update is dropped and counted (SATURATED_DISCARD), and
 count and sum stay as they are. Stopping the whole word keeps count and sum
 consistent and keeps the sum within 511 × (2^18 - 1), inside 28 bits.
+
+A link access accepted in cycle a reserves its bank, which gets no grant at
+the end of cycle a+1. The access enters the lookup register at the end of
+cycle a+3, in the slot that the grant would have used. A read word is
+registered at the end of cycle a+5 and ``access_done`` is high in cycle a+6.
+A write reaches the SRAM at the end of cycle a+6.
 
 The SRAM is the kit's fakeregfile_32x46 two-port macro behind the ``bin_ram``
 wrapper. The kit's simulation model ORs a write into the old word, so the
@@ -536,14 +650,16 @@ wdata under wmask.
 Clear and freeze
 ~~~~~~~~~~~~~~~~
 
-A clear waits until the updates already granted have been written, then writes
-zero to all 32 bins of every bank at once over 32 cycles. No grant is issued
-during the clear, so records wait in the lane queues and are binned after it.
-A clear runs after every core reset and on a CLEAR_BINS request.
+A clear stops the grants, waits until the updates already granted have been
+written, and then writes zero to all 32 bins of every bank at once over 32
+cycles. Records wait in the lane queues meanwhile and are binned after it. A
+clear runs after every core reset and on a CLEAR_BINS request. After core
+reset it runs in cycles 1 to 32, counted from the first cycle in which the
+top's synchronized reset is low.
 
 FREEZE stops records from entering the queues. Records already queued are
-still binned. The bin path is idle when every lane queue is empty and no
-update is in flight between grant and write.
+still binned. The bin path is idle when every lane queue is empty, no update
+is in flight between grant and write, and no clear is pending or running.
 
 Normal-equation engine
 ----------------------
@@ -624,9 +740,12 @@ Link port
 The link port carries 16-bit words on ctl_clk in each direction. Each
 direction has an asynchronous FIFO with Gray-coded pointers between ctl_clk
 and core_clk. Requests are executed on the core side one at a time, in
-arrival order, and a request starts only when the previous one has put its
-last response word into the transmit FIFO. The two directions otherwise run
-independently. Packets, registers and counters are specified in
+arrival order, and a request starts only when the response of the one before
+it has been taken for sending. The two directions otherwise run
+independently. A link reset returns the packet framing to word 0 on both
+sides. A bin access or an NEQ run that was under way inside the bin path
+still completes, its result is dropped, and the next bin request waits for
+it. Packets, registers and counters are specified in
 *Lassen-JDE interface*.
 
 Wrappers
@@ -683,6 +802,11 @@ Clocks
 Inside a lane the capture clock is named adc_clk. The modes are func
 (test_mode 0, scan_en 0) and shift (test_mode 1, scan_en 1).
 
+Every level muxes its own clocks with scan_clk. A lane receives core_clk
+straight from the top's ``core_clk`` port, and muxes it with scan_clk in its
+own ``clock_mux``, as it does adc_clk. The top's own registers sit behind the
+top's muxes of core_clk and ctl_clk. test_mode selects every mux together.
+
 Each adc_clk_k is frequency-locked to core_clk and is timed as synchronous to
 it. Its bring-up setting is a lag of 750 ps behind core_clk at the block pins,
 held within +-120 ps. The setting places the capture-to-core transfer near
@@ -725,12 +849,12 @@ written. Every clock must run while its resets are asserted.
 Every reset must be asserted for at least 16 ns. This is long enough for
 every synchronizer, pipeline and handshake behind it:
 
-* core_clk: 16 cycles cover three for the synchronizer, at most two for the
+* core_clk: 16 cycles cover three for the synchronizer, one for the
   registers that carry the reset and ``frame_valid`` to the lanes, and eleven
   for the lane pipeline and the east register to fill with invalid frames.
   Every record at the ``tie_k`` pins is therefore empty before the minimum
-  reset ends, whatever the state at assertion, and the bin path (five stages
-  from grant to write) is cleared with it.
+  reset ends, whatever the state at assertion. The lane queues, the arbiter
+  and the bank pipelines are cleared by the reset itself.
 * ctl_clk: 16 ns is four ctl_clk periods, so whatever the phase at least
   three ctl_clk edges sample the reset well away from its assertion and
   release. The synchronized reset is then asserted for at least three ctl_clk
@@ -810,6 +934,12 @@ with the frame's adc-valid bit as the frame enters the core transfer register
 (cycle 1). A sample is valid when that combined bit is set, and a frame is
 valid when its own samples are.
 
+Counted from the first cycle in which the top's synchronized core reset is
+low, the bin clear runs in cycles 1 to 32 and ``frame_valid`` is high at the
+lanes from cycle 35 on, when no lane is in adc reset. ``frame_valid`` follows
+the lanes' ``stat_adc_reset`` two cycles later, through one register that
+collects the eight reports and the register that drives the lanes.
+
 An invalid frame gives empty records, a ``pd_value`` of zero and nothing to
 the bins, and its symbols are sent to the top as invalid. A record needs the
 four symbols S(q-3) to S(q) to be valid, so after any release the records stay
@@ -828,7 +958,7 @@ core_clk and partition boundaries. A lockup latch is placed at every change
 of clock branch on a chain, and chains are ordered by placement.
 
 In test mode every scan flop is clocked by scan_clk through the ``clock_mux``
-cells. Shift is timed at 100 MHz. Every clock gate is an ICG whose test enable
+cells of its own level. Shift is timed at 100 MHz. Every clock gate is an ICG whose test enable
 is driven by scan_en, so every gated register shifts. The flow's constraints
 leave scan_en and test_mode free, so that shift paths through the clock gates
 get hold repair. Only the sign-off modes fix them by case analysis.
@@ -836,33 +966,39 @@ get hold repair. Only the sign-off modes fix them by case analysis.
 Floorplan
 =========
 
-The outline and the lane size below are a first estimate, made before trial
-synthesis, and are recomputed from its results.
+The lane size below comes from trial synthesis and the fourth placement of
+the lane (run record *Lane placement*), and the die from the top's floorplan
+script with that lane. Neither the top nor the lane has been routed.
 
-The die is a rectangle of about 195 um by 255 um, long north-south, so the
-west and east edges hold the lane buses. The eight lanes form a column on the
-west, lane 0 south, each about 150 um by 27 um with channels of 2 to 4 um
-between them (the specification's limit is 12 um). Samples enter a lane at its
-west edge. Its records, context, phase, bin, configuration and status ports
-leave at its east edge, so data flows west to east. A lane starts at 58%
-utilization.
+The die is a rectangle of 291.44 um by 377.46 um (1.30 to 1), long
+north-south, so the west and east edges hold the lane buses. The eight lanes
+form a column on the west, lane 0 south, each 233.66 um by 41.04 um (152
+rows), with channels of 3.24 um between them (the specification's limit is
+12 um). Samples enter a lane at its west edge. Its records, context, phase,
+bin, configuration, status, clock and test ports leave at its east edge, so
+data flows west to east. A lane starts at 58% utilization, and its width is
+set by its cell area at that utilization. The capture, transfer and hold
+registers are kept in a band of 8.64 um beside the lane's west pins.
 
-The top owns a column of about 36 um on the east, a strip of about 3 um on the
-west for the ADC port buffers, and the north end for the link, the clock
-entry, the clock muxes and the reset synchronizers. In the top column,
+The top owns a column of 50.22 um on the east, a strip of 2.16 um on the west
+for the ADC port buffers, and a north strip of 19.98 um for the link, the
+clock entry, the clock muxes and the reset synchronizers. In the top column,
 ``symbol_context``, ``cdr_loop`` and ``bin_arbiter`` sit near mid-height beside
 the lanes, and the east output registers sit on the die's east edge at each
-lane's height.
+lane's height. Each ``tie_k`` and ``adc_data_k`` pin faces the matching lane
+pin on the same layer and the nearest track.
 
-The 20 SRAMs (6.08 um by 16.8 um each) are spread along the full height in
-five groups of four, one group under each row of bump sites, so that their
-40 mW is not drawn through one bump. Every signal pin of the macro is on M4 on
-its west edge, so macros are placed R0 or MX with their pins facing the bank
-logic on the lanes' side. M5 and M7 are vertical and M1 to M4 are blocked over
-a macro, so records cross the SRAM groups on M6 only. M6 therefore carries no
-supply strap over the SRAMs, and each bank selects its payload on the lanes'
-side of its macro. Macros get halos for their hold buffers, and soft
-blockages keep the placer out of the channel mouths between macros.
+The 20 SRAMs (6.08 um by 16.8 um each) are spread along the lane column's
+height in five groups of four, one group under each row of bump sites, so
+that their 40 mW is not drawn through one bump. Every signal pin of the macro
+is on M4 on its west edge. Each group holds two columns of two macros, all
+R0, and each macro column has a channel of 6.48 um on its west side for its
+bank logic and hold buffers. M5 and M7 are vertical and M1 to M4 are blocked
+over a macro, so records cross the SRAM groups on M6 only. M6 therefore
+carries no supply strap over the SRAMs, and each bank selects its payload on
+the lanes' side of its macro. Every macro has a halo of 0.54 um, and soft
+blockages of 2.16 um at both ends of each group keep the placer out of the
+channel mouths.
 
 Lanes route signals on M1 to M6 and have their supply pins on M6. The top
 routes signals on M1 to M7. M8 and M9 carry the supply mesh.
@@ -882,11 +1018,12 @@ change.
 Clock trees
 ===========
 
-core_clk enters north, passes its ``clock_mux`` and runs a trunk down the top
-column with one tap for each lane's clock pin and leaf trees for the top's
-registers. Each lane builds its own core tree, and the top balances to the
-lane's insertion delay from its timing view, holding the lanes' clock pins
-within 30 ps of each other. The adc tree of a lane serves only the 80-bit
+core_clk enters north and runs a trunk down the top column with one tap for
+each lane's ``core_clk`` pin. The lanes are fed ahead of the top's
+``clock_mux``, because each lane muxes core_clk with scan_clk itself. The
+top's own registers hang on leaf trees behind the top's mux. Each lane builds
+its own core tree, and the top balances to the lane's insertion delay from
+its timing view, holding the lanes' clock pins within 30 ps of each other. The adc tree of a lane serves only the 80-bit
 capture register and its lockup latches beside the west pins.
 
 .. list-table::
@@ -950,9 +1087,13 @@ sees 0.88 updates per cycle. The highest full-capture rate is set by this
 margin and by the timers.
 
 The lane queues absorb the backlog of the banks, which exceeds ten records
-about 5% of the time. Their loss at 14.1 GBd is measured by the bin-path model
-with the exact request, grant and payload timing over at least 10^8
-crossings, and by the testbench's sustained run, which must drop nothing.
+about 5% of the time. The bin-path model, with the queue, request, grant and
+payload timing of the RTL, lost no record at 14.1 GBd in 10^9 crossings with
+one seed and in 10^8 with each of two others. The largest lane occupancy was
+46 of the 48 slots and the mean 15.4, and the banks took an update in 88.1% of
+their cycles. The margin is small, because at 14.6 GBd the same model lost 6
+records in 3 × 10^7 crossings. The model ran only with 0.3 UI edges and no
+jitter. The testbench's sustained run must drop nothing.
 
 At T = 4.54 samples a lane window of 8 samples contains at most two edges,
 and two full-swing edges give six crossings. Six to eight timers therefore time
@@ -991,9 +1132,9 @@ is launched at the eleventh core_clk edge after the adc_clk edge that launched
 the sample. The path has the same registers on every lane, so the latency is
 identical on all eight, within the specification's 12 cycles.
 
-A CDR correction reaches all lanes three cycles after the loop filter register
-is loaded (four after the lane output register holds the phase-detector
-value), within the specification's 8 cycles.
+A CDR correction reaches the slicers of all lanes five cycles after the loop
+filter register is loaded (eight after the lane output register holds the
+phase-detector value), within the specification's 8 cycles.
 
 Capture-to-core transfer
 ------------------------
@@ -1039,7 +1180,7 @@ Pins per lane edge
    * - phase-detector value
      - 13
    * - bin requests, grants and payloads
-     - 160
+     - 182
    * - configuration
      - 31
    * - status
@@ -1047,34 +1188,52 @@ Pins per lane edge
    * - clocks, reset, frame valid, test
      - 10
    * - east edge total
-     - 445
+     - 467
    * - west edge (adc_clk, adc_data, adc_rst_n)
      - 82
 
-Each ``N_TIMERS`` step adds 20 pins. The 27 um east edge has 562 tracks on M4
-(48 nm pitch) and 421 on M6 (64 nm pitch). The flow's stock pin spacing of
-two tracks on M4 alone gives about 266 slots, too few, so pins are placed on M4
-and M6 at one-track spacing, filling 45% of the 983 tracks.
+Each ``N_TIMERS`` step adds 20 pins. The 41.04 um east edge has 855 tracks on
+M4 (48 nm pitch) and 641 on M6 (64 nm pitch). The flow's stock pin spacing of
+two tracks on M4 alone gives about 427 slots, too few, so pins alternate
+between M4 and M6, each on a track of its layer, filling 31% of the 1,496
+tracks.
 
 Hold-buffer and SLVT budgets
 ----------------------------
 
-At the first estimate a lane has about 2,400 um2 of cells, so the
-specification's 8% allows about 190 um2 of hold buffers, about 3,300 of the
+From trial synthesis and placement a lane has about 5,500 um2 of cells, so the
+specification's 8% allows about 440 um2 of hold buffers, about 7,500 of the
 kit's smallest hold buffer (0.058 um2). The ADC pins take about 320 of them
-(80 bits × 4, under 1% of the lane's cell area). The rest is left for scan
+(80 bits × 4, under 0.4% of the lane's cell area). The rest is left for scan
 paths, the boundary ports and the transfer at the fast corner. The top's 10%
-is spent mainly at the SRAM inputs, which the early SRAM clock tap keeps
-small, and on scan paths.
+of about 9,500 um2 is spent mainly at the SRAM inputs, which the early SRAM
+clock tap keeps small, and on scan paths.
 
-SLVT is limited to 32% of cells, about 7,000 cells in a lane. LVT is used by
-default, and SLVT only on paths that miss setup with LVT, which are expected
-in the timer select, the interpolator stages, the NCO and the bank
-accumulate.
+SLVT is limited to 32% of cells, about 13,000 cells in a lane. LVT is used by
+default, and SLVT only on paths that miss setup with LVT. In the lane these
+are mainly the paths from the grant inputs through the queue's pops to its
+request registers, and 5.7% of the placed cells were SLVT in the third lane
+placement.
 
 Area
 ----
 
-A lane's 2,400 um2 of cells at 58% need about 4,100 um2, which is the 150 um by
-27 um outline. The eight lanes with their channels take about 240 um of the
-255 um height. The SRAMs take 2,040 um2 of the top column's 9,200 um2.
+Trial synthesis at ``N_TIMERS`` = 6 gave a lane of 41,886 cells and 5,145 um2
+before scan replacement, and 5,429 um2 with it, about twice the first estimate of
+22,000 cells and 2,400 um2. ``lane_queue`` takes 21,106 of the cells and the six
+interpolators 11,172. The queue does not scale with ``N_TIMERS``, and a timer
+costs about 2,000 cells, so four timers would still leave about 38,000 cells.
+Fewer than six timers would also lose the specification's full capture at
+14.1 GBd. ``N_TIMERS`` therefore stays 6.
+
+At 58% a lane needs about 9,400 um2 of core. At the planned 27 um height it
+would be about 350 um wide and the die wider than tall, so the lane is 41.04
+um tall (152 rows) and its width follows from its cell area. The fourth
+placement gave 233.66 um with 5,537 um2 of cells at 59%. The top column was
+widened from the first estimate of 36 um to 50.22 um after the first synthesis of the
+top gave about 9,500 um2 of its own cells. The die is then::
+
+    width  = 1.08 + 2.16 + 233.66 + 3.24 + 50.22 + 1.08     = 291.44 um
+    height = 1.08 + 1.08 + 8 × 41.04 + 8 × 3.24 + 19.98 + 1.08 = 377.46 um
+
+which is 1.30 to 1. The SRAMs take 2,040 um2 of the top column.

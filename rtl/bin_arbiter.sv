@@ -8,6 +8,7 @@ module bin_arbiter
   input  logic [2*N_LANES*N_BANKS-1:0]     request_age,
   input  logic [N_LANES*N_BANKS-1:0]       request_more,
   input  logic [N_LANES*N_BANKS-1:0]       request_many,
+  input  logic [2*N_LANES-1:0]             request_fill,
   input  logic [N_BANKS-1:0]               bank_busy_next,
 
   output logic [N_LANES*N_CLASSES-1:0]     grant_valid,
@@ -47,6 +48,24 @@ module bin_arbiter
     end
   end
 
+  // fill class order of the lanes, shared by every class, held for stage 2 with the requests
+  logic [N_LANES-1:0] fill_above_next [N_LANES];
+  logic [N_LANES-1:0] fill_above [N_LANES];
+
+  always_comb begin
+    for (int i = 0; i < N_LANES; i++) begin
+      for (int l = 0; l < N_LANES; l++) begin
+        fill_above_next[i][l] = request_fill[2*i +: 2] > request_fill[2*l +: 2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N_LANES; i++) begin
+      fill_above[i] <= fill_above_next[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     first_lane <= first_lane_next;
     for (int i = 0; i < N_LANES; i++) begin
@@ -80,6 +99,8 @@ module bin_arbiter
       .request_age  (age),
       .request_more (more),
       .request_many (many),
+      .fill_above_next(fill_above_next),
+      .fill_above   (fill_above),
       .bank_busy_next(bank_busy_next[BANKS_PER_CLASS*c +: BANKS_PER_CLASS]),
       .start_bank   (start_bank),
       .lane_before  (lane_before),

@@ -49,7 +49,6 @@ module bin_bank
   logic [COUNT_BITS-1:0] current_count;
   logic [SUM_BITS-1:0]  current_sum;
   logic                 count_full;
-  logic [SUM_BITS-1:0]  tie_extended;
   logic [WORD_BITS-1:0] updated_word;
   logic                 store_load;
   logic [WORD_BITS-1:0] store_next;
@@ -123,13 +122,39 @@ module bin_bank
   assign current_sum = current_word[SUM_BITS-1:0];
   assign count_full = &current_count;
 
-  assign tie_extended = {{(SUM_BITS-TIE_BITS){accumulate_tie[TIE_BITS-1]}}, accumulate_tie};
+  // the TIE moves the upper sum bits by -1, 0 or +1; both neighbours are formed from AND terms
+  // beside the low add and selected by its carry, which keeps the path from the macro's read
+  // pins short whatever adder the mapper would choose
+  logic [TIE_BITS:0]             sum_low;
+  logic [SUM_BITS-TIE_BITS-1:0]  sum_high;
+  logic [SUM_BITS-TIE_BITS-1:0]  sum_high_up;
+  logic [SUM_BITS-TIE_BITS-1:0]  sum_high_down;
+  logic [SUM_BITS-TIE_BITS-1:0]  sum_high_next;
 
   always_comb begin
+    sum_low = (TIE_BITS+1)'(current_sum[TIE_BITS-1:0]) + (TIE_BITS+1)'(accumulate_tie);
+    sum_high = current_sum[SUM_BITS-1:TIE_BITS];
+    for (int i = 0; i < SUM_BITS - TIE_BITS; i++) begin
+      logic below_ones;
+      logic below_zeros;
+      below_ones = 1'b1;
+      below_zeros = 1'b1;
+      for (int j = 0; j < i; j++) begin
+        below_ones = below_ones & sum_high[j];
+        below_zeros = below_zeros & ~sum_high[j];
+      end
+      sum_high_up[i] = sum_high[i] ^ below_ones;
+      sum_high_down[i] = sum_high[i] ^ below_zeros;
+    end
+    case ({accumulate_tie[TIE_BITS-1], sum_low[TIE_BITS]})
+      2'b01: sum_high_next = sum_high_up;
+      2'b10: sum_high_next = sum_high_down;
+      default: sum_high_next = sum_high;
+    endcase
     if (count_full) begin
       updated_word = current_word;
     end else begin
-      updated_word = {current_count + 1'b1, current_sum + tie_extended};
+      updated_word = {current_count + 1'b1, sum_high_next, sum_low[TIE_BITS-1:0]};
     end
   end
 

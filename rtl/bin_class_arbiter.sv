@@ -8,6 +8,8 @@ module bin_class_arbiter
   input  logic [1:0]                 request_age [BANKS_PER_CLASS][N_LANES],
   input  logic [N_LANES-1:0]         request_more [BANKS_PER_CLASS],
   input  logic [N_LANES-1:0]         request_many [BANKS_PER_CLASS],
+  input  logic [N_LANES-1:0]         fill_above_next [N_LANES],
+  input  logic [N_LANES-1:0]         fill_above [N_LANES],
   input  logic [BANKS_PER_CLASS-1:0] bank_busy_next,
   input  logic [BANKS_PER_CLASS-1:0] start_bank,
   input  logic [N_LANES-1:0]         lane_before [N_LANES],
@@ -44,7 +46,7 @@ module bin_class_arbiter
   end
 
   // winner of one slot from its staged table, given the lane granted last cycle and the free ports
-  // a lane granted last cycle ranks with age class 0 and needs one record more
+  // a lane granted last cycle keeps its fill class, ranks with age class 0 and needs one record more
   function automatic logic [N_LANES-1:0] slot_winner(
     input logic [N_LANES-1:0]         plain,
     input logic [N_LANES-1:0]         once,
@@ -53,6 +55,7 @@ module bin_class_arbiter
     input logic                       busy,
     input logic [N_LANES-1:0]         granted,
     input logic [N_LANES*N_LANES-1:0] order,
+    input logic [N_LANES*N_LANES-1:0] above,
     input logic [N_LANES-1:0]         free
   );
     logic [N_LANES-1:0] eligible;
@@ -63,12 +66,14 @@ module bin_class_arbiter
       beaten = 1'b0;
       for (int i = 0; i < N_LANES; i++) begin
         logic leads;
+        logic level;
+        level = ~above[N_LANES*i + l] & ~above[N_LANES*l + i];
         if (i == l) begin
           leads = 1'b0;
         end else if (granted[i]) begin
-          leads = zero[l] & order[N_LANES*i + l];
+          leads = above[N_LANES*i + l] | (level & zero[l] & order[N_LANES*i + l]);
         end else if (granted[l]) begin
-          leads = ~zero[i] | order[N_LANES*i + l];
+          leads = above[N_LANES*i + l] | (level & (~zero[i] | order[N_LANES*i + l]));
         end else if (i < l) begin
           leads = ahead[pair(i, l)];
         end else begin
@@ -82,12 +87,14 @@ module bin_class_arbiter
   endfunction
 
   logic [N_LANES*N_LANES-1:0] before_now;
-  logic [N_LANES*N_LANES-1:0] before_next;
+  logic [N_LANES*N_LANES-1:0] above_now;
+  logic [N_LANES*N_LANES-1:0] above_next;
 
   always_comb begin
     for (int i = 0; i < N_LANES; i++) begin
       before_now[N_LANES*i +: N_LANES] = lane_before[i];
-      before_next[N_LANES*i +: N_LANES] = lane_before_next[i];
+      above_now[N_LANES*i +: N_LANES] = fill_above[i];
+      above_next[N_LANES*i +: N_LANES] = fill_above_next[i];
     end
   end
 
@@ -134,19 +141,53 @@ module bin_class_arbiter
       for (int i = 0; i < N_LANES; i++) begin
         zero_next[s][i] = (age[i] == 2'd0);
         for (int l = i + 1; l < N_LANES; l++) begin
-          ahead_next[s][pair(i, l)] = (age[i] > age[l]) | ((age[i] == age[l]) & lane_before_next[i][l]);
+          logic level;
+          level = ~above_next[N_LANES*i + l] & ~above_next[N_LANES*l + i];
+          ahead_next[s][pair(i, l)] = above_next[N_LANES*i + l] |
+                                      (level & ((age[i] > age[l]) | ((age[i] == age[l]) & lane_before_next[i][l])));
         end
       end
     end
   end
 
-  // the first slot is also solved here, once for each lane that the chain now running may grant it
-  logic [N_LANES-1:0] first_next [N_LANES+1];
+  // the first slot is solved here: the best lane, the second best, and whether the best still wins
+  // as age class 0 if the chain now running grants it this bank
+  logic [N_LANES-1:0] eligible_first;
+  logic [N_LANES-1:0] first_best_next;
+  logic [N_LANES-1:0] first_second_next;
+  logic               first_keep_next;
 
   always_comb begin
-    for (int h = 0; h <= N_LANES; h++) begin
-      first_next[h] = slot_winner(plain_next[0], once_next[0], zero_next[0], ahead_next[0], busy_next[0],
-                                  N_LANES'(h < N_LANES) << (h % N_LANES), before_next, '1);
+    eligible_first = plain_next[0] & ~{N_LANES{busy_next[0]}};
+    first_keep_next = 1'b0;
+    for (int l = 0; l < N_LANES; l++) begin
+      logic [N_LANES-1:0] beaten_by;
+      for (int i = 0; i < N_LANES; i++) begin
+        logic leads;
+        if (i == l) begin
+          leads = 1'b0;
+        end else if (i < l) begin
+          leads = ahead_next[0][pair(i, l)];
+        end else begin
+          leads = ~ahead_next[0][pair(l, i)];
+        end
+        beaten_by[i] = eligible_first[i] & leads;
+      end
+      first_best_next[l] = eligible_first[l] & ~|beaten_by;
+      first_second_next[l] = eligible_first[l] & (beaten_by != '0) & ((beaten_by & (beaten_by - 1'b1)) == '0);
+    end
+    for (int i = 0; i < N_LANES; i++) begin
+      for (int l = 0; l < N_LANES; l++) begin
+        logic level;
+        level = ~above_next[N_LANES*i + l] & ~above_next[N_LANES*l + i];
+        if (i != l && first_best_next[i] && first_second_next[l] && once_next[0][i]) begin
+          first_keep_next = first_keep_next | above_next[N_LANES*i + l] |
+                            (level & zero_next[0][l] & lane_before_next[i][l]);
+        end
+      end
+      if (first_best_next[i] && once_next[0][i] && first_second_next == '0) begin
+        first_keep_next = 1'b1;
+      end
     end
   end
 
@@ -155,50 +196,53 @@ module bin_class_arbiter
   logic [N_LANES-1:0] staged_zero [SLOTS];
   logic [PAIRS-1:0]   staged_ahead [SLOTS];
   logic [SLOTS-1:0]   staged_busy;
-  logic [N_LANES-1:0] staged_first [N_LANES+1];
+  logic [N_LANES-1:0] staged_best;
+  logic [N_LANES-1:0] staged_second;
+  logic               staged_keep;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       staged_busy <= '0;
-      for (int s = 0; s < SLOTS; s++) begin
+      staged_best <= '0;
+      staged_second <= '0;
+      staged_keep <= 1'b0;
+      for (int s = 1; s < SLOTS; s++) begin
         staged_plain[s] <= '0;
         staged_once[s] <= '0;
       end
-      for (int h = 0; h <= N_LANES; h++) begin
-        staged_first[h] <= '0;
-      end
     end else begin
       staged_busy <= busy_next;
-      for (int s = 0; s < SLOTS; s++) begin
+      staged_best <= first_best_next;
+      staged_second <= first_second_next;
+      staged_keep <= first_keep_next;
+      for (int s = 1; s < SLOTS; s++) begin
         staged_plain[s] <= plain_next[s];
         staged_once[s] <= once_next[s];
-      end
-      for (int h = 0; h <= N_LANES; h++) begin
-        staged_first[h] <= first_next[h];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
+    for (int s = 1; s < SLOTS; s++) begin
       staged_zero[s] <= zero_next[s];
       staged_ahead[s] <= ahead_next[s];
     end
   end
 
   // stage 2: slots in order, each taking the best lane whose port is still free
+  // a grant of last cycle only lowers the lane it names, so the first slot keeps its best lane
+  // unless that lane was just granted this bank
   always_comb begin
     logic [N_LANES-1:0] port_free;
-    slot_win[0] = (last_win[1] == '0) ? staged_first[N_LANES] : '0;
-    for (int h = 0; h < N_LANES; h++) begin
-      if (last_win[1][h]) begin
-        slot_win[0] = slot_win[0] | staged_first[h];
-      end
+    if ((last_win[1] & staged_best) == '0 || staged_keep) begin
+      slot_win[0] = staged_best;
+    end else begin
+      slot_win[0] = staged_second;
     end
     port_free = ~slot_win[0];
     for (int s = 1; s < SLOTS; s++) begin
       slot_win[s] = slot_winner(staged_plain[s], staged_once[s], staged_zero[s], staged_ahead[s], staged_busy[s],
-                                last_win[(s + 1) % SLOTS], before_now, port_free);
+                                last_win[(s + 1) % SLOTS], before_now, above_now, port_free);
       port_free = port_free & ~slot_win[s];
     end
   end

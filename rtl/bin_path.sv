@@ -9,6 +9,7 @@ module bin_path
   input  logic [2*N_LANES*N_BANKS-1:0]            bin_req_age,
   input  logic [N_LANES*N_BANKS-1:0]              bin_req_more,
   input  logic [N_LANES*N_BANKS-1:0]              bin_req_many,
+  input  logic [2*N_LANES-1:0]                    bin_req_fill,
   output logic [N_LANES*N_CLASSES-1:0]            bin_grant_valid,
   output logic [3*N_LANES*N_CLASSES-1:0]          bin_grant_bank,
   input  logic [N_LANES*N_CLASSES-1:0]            bin_data_valid,
@@ -50,6 +51,7 @@ module bin_path
     .request_age   (bin_req_age),
     .request_more  (bin_req_more),
     .request_many  (bin_req_many),
+    .request_fill  (bin_req_fill),
     .bank_busy_next(bank_busy_next),
     .grant_valid   (bin_grant_valid),
     .grant_bank    (bin_grant_bank)

@@ -66,6 +66,7 @@ module jde_top (
   logic [319:0]            bin_req_age;
   logic [159:0]            bin_req_more;
   logic [159:0]            bin_req_many;
+  logic [15:0]             bin_req_fill;
   logic [31:0]             bin_grant_valid;
   logic [95:0]             bin_grant_bank;
   logic [31:0]             bin_data_valid;
@@ -103,6 +104,7 @@ module jde_top (
   logic [45:0]             access_rdata;
   logic                    clear_start;
   logic                    clear_busy;
+  logic                    startup_clear;
   logic                    neq_start;
   logic                    neq_valid;
   logic [47:0]             neq_value;
@@ -140,10 +142,20 @@ module jde_top (
     adc_reset_seen <= |stat_adc_reset;
   end
 
+  // frames stay invalid until the bin clear that follows core reset is over,
+  // because no grant is issued during it and the lane queues would overflow
+  always_ff @(posedge top_clk) begin
+    if (core_reset) begin
+      startup_clear <= 1'b1;
+    end else if (!clear_busy) begin
+      startup_clear <= 1'b0;
+    end
+  end
+
   always_ff @(posedge top_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_core_reset[lane] <= core_reset;
-      lane_frame_valid[lane] <= !core_reset && !adc_reset_seen;
+      lane_frame_valid[lane] <= !core_reset && !adc_reset_seen && !startup_clear;
       lane_threshold[lane] <= threshold;
       lane_freeze[lane] <= freeze;
     end
@@ -174,6 +186,7 @@ module jde_top (
     .bin_req_age         (bin_req_age[39:0]),
     .bin_req_more        (bin_req_more[19:0]),
     .bin_req_many        (bin_req_many[19:0]),
+    .bin_req_fill        (bin_req_fill[1:0]),
     .bin_grant_valid     (bin_grant_valid[3:0]),
     .bin_grant_bank      (bin_grant_bank[11:0]),
     .bin_data_valid      (bin_data_valid[3:0]),
@@ -221,6 +234,7 @@ module jde_top (
     .bin_req_age         (bin_req_age[79:40]),
     .bin_req_more        (bin_req_more[39:20]),
     .bin_req_many        (bin_req_many[39:20]),
+    .bin_req_fill        (bin_req_fill[3:2]),
     .bin_grant_valid     (bin_grant_valid[7:4]),
     .bin_grant_bank      (bin_grant_bank[23:12]),
     .bin_data_valid      (bin_data_valid[7:4]),
@@ -268,6 +282,7 @@ module jde_top (
     .bin_req_age         (bin_req_age[119:80]),
     .bin_req_more        (bin_req_more[59:40]),
     .bin_req_many        (bin_req_many[59:40]),
+    .bin_req_fill        (bin_req_fill[5:4]),
     .bin_grant_valid     (bin_grant_valid[11:8]),
     .bin_grant_bank      (bin_grant_bank[35:24]),
     .bin_data_valid      (bin_data_valid[11:8]),
@@ -315,6 +330,7 @@ module jde_top (
     .bin_req_age         (bin_req_age[159:120]),
     .bin_req_more        (bin_req_more[79:60]),
     .bin_req_many        (bin_req_many[79:60]),
+    .bin_req_fill        (bin_req_fill[7:6]),
     .bin_grant_valid     (bin_grant_valid[15:12]),
     .bin_grant_bank      (bin_grant_bank[47:36]),
     .bin_data_valid      (bin_data_valid[15:12]),
@@ -362,6 +378,7 @@ module jde_top (
     .bin_req_age         (bin_req_age[199:160]),
     .bin_req_more        (bin_req_more[99:80]),
     .bin_req_many        (bin_req_many[99:80]),
+    .bin_req_fill        (bin_req_fill[9:8]),
     .bin_grant_valid     (bin_grant_valid[19:16]),
     .bin_grant_bank      (bin_grant_bank[59:48]),
     .bin_data_valid      (bin_data_valid[19:16]),
@@ -409,6 +426,7 @@ module jde_top (
     .bin_req_age         (bin_req_age[239:200]),
     .bin_req_more        (bin_req_more[119:100]),
     .bin_req_many        (bin_req_many[119:100]),
+    .bin_req_fill        (bin_req_fill[11:10]),
     .bin_grant_valid     (bin_grant_valid[23:20]),
     .bin_grant_bank      (bin_grant_bank[71:60]),
     .bin_data_valid      (bin_data_valid[23:20]),
@@ -456,6 +474,7 @@ module jde_top (
     .bin_req_age         (bin_req_age[279:240]),
     .bin_req_more        (bin_req_more[139:120]),
     .bin_req_many        (bin_req_many[139:120]),
+    .bin_req_fill        (bin_req_fill[13:12]),
     .bin_grant_valid     (bin_grant_valid[27:24]),
     .bin_grant_bank      (bin_grant_bank[83:72]),
     .bin_data_valid      (bin_data_valid[27:24]),
@@ -503,6 +522,7 @@ module jde_top (
     .bin_req_age         (bin_req_age[319:280]),
     .bin_req_more        (bin_req_more[159:140]),
     .bin_req_many        (bin_req_many[159:140]),
+    .bin_req_fill        (bin_req_fill[15:14]),
     .bin_grant_valid     (bin_grant_valid[31:28]),
     .bin_grant_bank      (bin_grant_bank[95:84]),
     .bin_data_valid      (bin_data_valid[31:28]),
@@ -613,6 +633,7 @@ module jde_top (
     .bin_req_age     (bin_req_age),
     .bin_req_more    (bin_req_more),
     .bin_req_many    (bin_req_many),
+    .bin_req_fill    (bin_req_fill),
     .bin_grant_valid (bin_grant_valid),
     .bin_grant_bank  (bin_grant_bank),
     .bin_data_valid  (bin_data_valid),

@@ -17,6 +17,7 @@ module lane_queue
   output logic [2*N_BANKS-1:0]          bin_req_age,
   output logic [N_BANKS-1:0]            bin_req_more,
   output logic [N_BANKS-1:0]            bin_req_many,
+  output logic [1:0]                    bin_req_fill,
   input  logic [N_CLASSES-1:0]          bin_grant_valid,
   input  logic [3*N_CLASSES-1:0]        bin_grant_bank,
   output logic [N_CLASSES-1:0]          bin_data_valid,
@@ -28,13 +29,18 @@ module lane_queue
   output logic                          queue_empty
 );
 
-  // eight columns of six slots, a slot named {column, row}
-  localparam int COLUMNS = 8;
+  // sixteen columns of three slots, a slot named {column, row}
+  localparam int COLUMNS = 16;
   localparam int ROWS = QUEUE_SLOTS / COLUMNS;
-  localparam int SLOT_BITS = 6;
+  localparam int COLUMN_BITS = 4;
+  localparam int ROW_BITS = 2;
+  localparam int SLOT_BITS = COLUMN_BITS + ROW_BITS;
   localparam int AGE_BITS = 4;
   localparam int RANK_BITS = 4;
   localparam int LIST_BITS = 6;
+  localparam int FILL_LOW = 30;
+  localparam int FILL_MIDDLE = 36;
+  localparam int FILL_HIGH = 42;
 
   logic [ROWS-1:0]      slot_free [COLUMNS];
   logic [ROWS-1:0]      slot_linked [COLUMNS];
@@ -47,13 +53,14 @@ module lane_queue
   logic [SLOT_BITS-1:0] tail [N_BANKS];
   logic [AGE_BITS-1:0]  head_age [N_BANKS];
   logic [LIST_BITS-1:0] list_count [N_BANKS];
+  logic [N_BANKS-1:0]   list_filled;
+  logic [N_BANKS-1:0]   list_double;
 
   // allocation for this cycle, prepared from the last cycle's free slots
-  logic [2:0]           column_start;
   logic [N_TIMERS-1:0]  column_rank [COLUMNS];
   logic [ROWS-1:0]      column_row [COLUMNS];
   logic [N_TIMERS-1:0]  open_columns;
-  logic [2:0]           column_row_index [COLUMNS];
+  logic [ROW_BITS-1:0]  column_row_index [COLUMNS];
   logic [SLOT_BITS-1:0] rank_slot [N_TIMERS];
 
   function automatic logic [AGE_BITS-1:0] age_step(input logic [AGE_BITS-1:0] age);
@@ -63,39 +70,21 @@ module lane_queue
     return age + 1'b1;
   endfunction
 
-  // ones counted as a thermometer by an odd-even transposition network
-  function automatic logic [COLUMNS-1:0] thermometer(input logic [COLUMNS-1:0] bits);
-    logic [COLUMNS-1:0] sorted;
-    sorted = bits;
-    for (int pass = 0; pass < COLUMNS; pass++) begin
-      for (int i = pass % 2; i + 1 < COLUMNS; i += 2) begin
-        logic high;
-        logic low;
-        high = sorted[i] | sorted[i + 1];
-        low = sorted[i] & sorted[i + 1];
-        sorted[i] = high;
-        sorted[i + 1] = low;
-      end
+  // ones of a column vector, added as a balanced tree
+  function automatic logic [4:0] count_ones(input logic [COLUMNS-1:0] bits);
+    logic [1:0] pairs [8];
+    logic [2:0] quads [4];
+    logic [3:0] halves [2];
+    for (int i = 0; i < 8; i++) begin
+      pairs[i] = 2'(bits[2*i]) + 2'(bits[2*i + 1]);
     end
-    return sorted;
-  endfunction
-
-  // number of ones as a one-hot code, counted in two halves
-  function automatic logic [COLUMNS:0] count_select(input logic [COLUMNS-1:0] bits);
-    logic [2:0]       low_count;
-    logic [2:0]       high_count;
-    logic [COLUMNS:0] result;
-    low_count = 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
-    high_count = 3'(bits[4]) + 3'(bits[5]) + 3'(bits[6]) + 3'(bits[7]);
-    result = '0;
-    for (int low = 0; low <= COLUMNS / 2; low++) begin
-      for (int high = 0; high <= COLUMNS / 2; high++) begin
-        if (low_count == 3'(low) && high_count == 3'(high)) begin
-          result[low + high] = 1'b1;
-        end
-      end
+    for (int i = 0; i < 4; i++) begin
+      quads[i] = 3'(pairs[2*i]) + 3'(pairs[2*i + 1]);
     end
-    return result;
+    for (int i = 0; i < 2; i++) begin
+      halves[i] = 4'(quads[2*i]) + 4'(quads[2*i + 1]);
+    end
+    return 5'(halves[0]) + 5'(halves[1]);
   endfunction
 
   // entries packed in record order and staged one cycle
@@ -179,13 +168,13 @@ module lane_queue
       rank_slot[k] = '0;
       for (int c = 0; c < COLUMNS; c++) begin
         if (column_rank[c][k]) begin
-          rank_slot[k] = rank_slot[k] | {3'(c), column_row_index[c]};
+          rank_slot[k] = rank_slot[k] | {COLUMN_BITS'(c), column_row_index[c]};
         end
       end
     end
   end
 
-  // the k-th staged entry goes to the k-th open column from a start column that turns every cycle
+  // the k-th staged entry goes to the k-th open column, one entry at most in each column
   // staged entries form a prefix, so their valid bits are already a thermometer of their count
   logic [N_TIMERS-1:0]  accepted;
   logic [COLUMNS-1:0]   column_take;
@@ -222,16 +211,16 @@ module lane_queue
       pop_slot[p] = '0;
       for (int j = 0; j < BANKS_PER_CLASS; j++) begin
         if (bin_grant_bank[3*p +: 3] == 3'(j)) begin
-          pop_listed[p] = bin_req_valid[BANKS_PER_CLASS*p + j];
+          pop_listed[p] = list_filled[BANKS_PER_CLASS*p + j];
           pop_slot[p] = head[BANKS_PER_CLASS*p + j];
         end
       end
       pop[p] = bin_grant_valid[p] & pop_listed[p];
       for (int c = 0; c < COLUMNS; c++) begin
-        pop_column[p][c] = (pop_slot[p][5:3] == 3'(c));
+        pop_column[p][c] = (pop_slot[p][SLOT_BITS-1:ROW_BITS] == COLUMN_BITS'(c));
       end
       for (int r = 0; r < ROWS; r++) begin
-        pop_row[p][r] = (pop_slot[p][2:0] == 3'(r));
+        pop_row[p][r] = (pop_slot[p][ROW_BITS-1:0] == ROW_BITS'(r));
       end
 
       follow_slot[p] = '0;
@@ -250,7 +239,7 @@ module lane_queue
           end
           follow_select[p][c][r] = slot_linked[c][r] & (slot_previous[c][r] == pop_slot[p]);
           if (follow_select[p][c][r]) begin
-            follow_slot[p] = follow_slot[p] | {3'(c), 3'(r)};
+            follow_slot[p] = follow_slot[p] | {COLUMN_BITS'(c), ROW_BITS'(r)};
             follow_age[p] = follow_age[p] | slot_age[c][r];
           end
         end
@@ -276,7 +265,7 @@ module lane_queue
       logic [1:0] p;
       p = 2'(b / BANKS_PER_CLASS);
       bank_popped[b] = pop[p] & (bin_grant_bank[3*p +: 3] == 3'(b % BANKS_PER_CLASS));
-      remaining_one[b] = bank_popped[b] ? bin_req_more[b] : bin_req_valid[b];
+      remaining_one[b] = bank_popped[b] ? list_double[b] : list_filled[b];
     end
   end
 
@@ -330,6 +319,18 @@ module lane_queue
     end
   end
 
+  // records of each bank entering the stage, counted before packing
+  logic [2:0] packed_entries [N_BANKS];
+
+  always_comb begin
+    for (int b = 0; b < N_BANKS; b++) begin
+      packed_entries[b] = '0;
+      for (int r = 0; r < N_TIMERS; r++) begin
+        packed_entries[b] = packed_entries[b] + 3'(entry_open[r] && entry_bank[5*r +: 5] == 5'(b));
+      end
+    end
+  end
+
   // lists and requests after this cycle's pops and entries
   logic [LIST_BITS-1:0] list_count_next [N_BANKS];
   logic [N_BANKS-1:0]   request_valid_next;
@@ -338,22 +339,27 @@ module lane_queue
   logic [SLOT_BITS-1:0] head_next [N_BANKS];
   logic [AGE_BITS-1:0]  head_age_next [N_BANKS];
 
+  // requests also count the records staged this cycle, since they are written before any grant
+  // that these requests can give returns
   always_comb begin
     for (int b = 0; b < N_BANKS; b++) begin
       logic [1:0]           p;
       logic [LIST_BITS-1:0] entered_count;
+      logic [4:0]           request_count;
       p = 2'(b / BANKS_PER_CLASS);
       entered_count = list_count[b] + LIST_BITS'(bank_entries[b]);
+      request_count = (list_count[b] > LIST_BITS'(3)) ? 5'd4 : 5'(list_count[b]);
+      request_count = request_count + 5'(bank_entries[b]) + 5'(packed_entries[b]);
       if (bank_popped[b]) begin
         list_count_next[b] = entered_count - 1'b1;
-        request_valid_next[b] = entered_count > LIST_BITS'(1);
-        request_more_next[b] = entered_count > LIST_BITS'(2);
-        request_many_next[b] = entered_count > LIST_BITS'(3);
+        request_valid_next[b] = request_count > 5'd1;
+        request_more_next[b] = request_count > 5'd2;
+        request_many_next[b] = request_count > 5'd3;
       end else begin
         list_count_next[b] = entered_count;
-        request_valid_next[b] = entered_count > LIST_BITS'(0);
-        request_more_next[b] = entered_count > LIST_BITS'(1);
-        request_many_next[b] = entered_count > LIST_BITS'(2);
+        request_valid_next[b] = request_count > 5'd0;
+        request_more_next[b] = request_count > 5'd1;
+        request_many_next[b] = request_count > 5'd2;
       end
       if (!remaining_one[b]) begin
         head_next[b] = bank_first[b];
@@ -390,6 +396,13 @@ module lane_queue
     end
   end
 
+  always_comb begin
+    for (int b = 0; b < N_BANKS; b++) begin
+      list_filled[b] = list_count[b] != '0;
+      list_double[b] = list_count[b] > LIST_BITS'(1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < N_BANKS; b++) begin
       head[b] <= head_next[b];
@@ -400,21 +413,69 @@ module lane_queue
     end
   end
 
-  // allocation for the next cycle from the free slots after this cycle
-  logic [ROWS-1:0]      slot_free_next [COLUMNS];
-  logic [2:0]           column_start_next;
-  logic [COLUMNS-1:0]   column_open_next;
-  logic [ROWS-1:0]      column_row_next [COLUMNS];
-  logic [2:0]           column_row_index_next [COLUMNS];
-  logic [N_TIMERS-1:0]  column_rank_next [COLUMNS];
-  logic [N_TIMERS-1:0]  open_columns_next;
-  logic [COLUMNS-1:0]   column_before [COLUMNS];
+  // emptier columns are taken first, ranked by their free slots at the start of this cycle with
+  // ties going to the lower column; the ranking lags the writes and pops by a cycle, which keeps
+  // it off the paths from the grant and from the write
+  logic [ROWS-1:0]    column_remaining [COLUMNS];
+  logic [COLUMNS-1:0] column_kept_open;
+  logic [1:0]         column_space [COLUMNS];
+  logic [COLUMNS-1:0] column_ahead [COLUMNS];
 
   always_comb begin
-    column_start_next = column_start + 1'b1;
+    for (int c = 0; c < COLUMNS; c++) begin
+      column_remaining[c] = slot_free[c] & ~({ROWS{column_take[c]}} & column_row[c]);
+      column_kept_open[c] = |column_remaining[c];
+      column_space[c] = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        column_space[c] = column_space[c] + 2'(slot_free[c][r]);
+      end
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int d = 0; d < COLUMNS; d++) begin
+        column_ahead[c][d] = (column_space[d] > column_space[c]) | ((column_space[d] == column_space[c]) & (d < c));
+      end
+    end
+  end
+
+  // columns opened by this cycle's pops, each counted once, at most one a port
+  logic [COLUMNS-1:0] column_reopened [N_CLASSES];
+
+  always_comb begin
+    logic [COLUMNS-1:0] seen;
+    seen = column_kept_open;
+    for (int p = 0; p < N_CLASSES; p++) begin
+      column_reopened[p] = {COLUMNS{pop[p]}} & pop_column[p] & ~seen;
+      seen = seen | column_reopened[p];
+    end
+  end
+
+  // allocation for the next cycle from the free slots after this cycle
+  // the open columns ahead of each column are counted in two parts, those open before the pops,
+  // which are known early, and up to four reopened by the pops, which come late from the grant
+  logic [ROWS-1:0]      slot_free_next [COLUMNS];
+  logic [COLUMNS-1:0]   column_open_next;
+  logic [ROWS-1:0]      column_row_next [COLUMNS];
+  logic [ROW_BITS-1:0]  column_row_index_next [COLUMNS];
+  logic [N_TIMERS-1:0]  column_rank_next [COLUMNS];
+  logic [N_TIMERS-1:0]  open_columns_next;
+
+  function automatic logic [N_CLASSES:0] reopened_number(input logic [N_CLASSES-1:0] hits);
+    logic [2:0]           count;
+    logic [N_CLASSES:0]   number;
+    count = 3'(hits[0]) + 3'(hits[1]) + 3'(hits[2]) + 3'(hits[3]);
+    for (int n = 0; n <= N_CLASSES; n++) begin
+      number[n] = (count == 3'(n));
+    end
+    return number;
+  endfunction
+
+  always_comb begin
+    logic [N_CLASSES-1:0] hits;
+    logic [N_CLASSES:0]   late;
+    logic [4:0]           early;
 
     for (int c = 0; c < COLUMNS; c++) begin
-      slot_free_next[c] = (slot_free[c] & ~({ROWS{column_take[c]}} & column_row[c])) | slot_released[c];
+      slot_free_next[c] = column_remaining[c] | slot_released[c];
       column_open_next[c] = |slot_free_next[c];
       column_row_next[c] = '0;
       column_row_index_next[c] = '0;
@@ -422,35 +483,41 @@ module lane_queue
         if (slot_free_next[c][r]) begin
           column_row_next[c] = '0;
           column_row_next[c][r] = 1'b1;
-          column_row_index_next[c] = 3'(r);
+          column_row_index_next[c] = ROW_BITS'(r);
         end
       end
     end
 
-    open_columns_next = N_TIMERS'(thermometer(column_open_next));
-    for (int c = 0; c < COLUMNS; c++) begin
-      logic [COLUMNS:0] ahead;
-      ahead = count_select(column_open_next & column_before[c]);
-      for (int k = 0; k < N_TIMERS; k++) begin
-        column_rank_next[c][k] = column_open_next[c] & ahead[k];
+    for (int p = 0; p < N_CLASSES; p++) begin
+      hits[p] = |column_reopened[p];
+    end
+    late = reopened_number(hits);
+    early = count_ones(column_kept_open);
+    for (int k = 0; k < N_TIMERS; k++) begin
+      open_columns_next[k] = 1'b0;
+      for (int n = 0; n <= N_CLASSES; n++) begin
+        open_columns_next[k] = open_columns_next[k] | (late[n] & (early + 5'(n) > 5'(k)));
       end
     end
-  end
 
-  // column d comes before column c in the next cycle's order
-  always_ff @(posedge clk) begin
     for (int c = 0; c < COLUMNS; c++) begin
-      for (int d = 0; d < COLUMNS; d++) begin
-        logic [2:0] start;
-        start = reset ? 3'd1 : column_start + 3'd2;
-        column_before[c][d] <= (3'(d) - start) < (3'(c) - start);
+      for (int p = 0; p < N_CLASSES; p++) begin
+        hits[p] = |(column_reopened[p] & column_ahead[c]);
+      end
+      late = reopened_number(hits);
+      early = count_ones(column_kept_open & column_ahead[c]);
+      for (int k = 0; k < N_TIMERS; k++) begin
+        column_rank_next[c][k] = 1'b0;
+        for (int n = 0; n <= N_CLASSES; n++) begin
+          column_rank_next[c][k] = column_rank_next[c][k] | (late[n] & (early + 5'(n) == 5'(k)));
+        end
+        column_rank_next[c][k] = column_open_next[c] & column_rank_next[c][k];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      column_start <= '0;
       open_columns <= '1;
       for (int c = 0; c < COLUMNS; c++) begin
         column_row[c] <= ROWS'(1);
@@ -458,7 +525,6 @@ module lane_queue
         column_rank[c] <= (c < N_TIMERS) ? N_TIMERS'(1) << c : '0;
       end
     end else begin
-      column_start <= column_start_next;
       open_columns <= open_columns_next;
       for (int c = 0; c < COLUMNS; c++) begin
         column_row[c] <= column_row_next[c];
@@ -588,6 +654,53 @@ module lane_queue
     end else begin
       frozen_count <= freeze ? DISCARD_BITS'(valid_count) : '0;
       queue_full_count <= DISCARD_BITS'(staged_count) - DISCARD_BITS'(accepted_count);
+    end
+  end
+
+  // fill class from the records held after this cycle and those staged for the next
+  // the thresholds are compared for every number of pops before the pops are known, because the
+  // pops come late from the grant
+  localparam int FILL_THRESHOLD [3] = '{FILL_LOW, FILL_MIDDLE, FILL_HIGH};
+
+  logic [LIST_BITS-1:0] held;
+  logic [LIST_BITS-1:0] held_next;
+  logic [LIST_BITS-1:0] held_early;
+  logic [LIST_BITS-1:0] filled_early;
+  logic [N_CLASSES:0]   pop_number;
+  logic [1:0]           fill_by_pops [N_CLASSES+1];
+  logic [1:0]           fill_next;
+
+  always_comb begin
+    logic [2:0] pop_count;
+    pop_count = '0;
+    for (int p = 0; p < N_CLASSES; p++) begin
+      pop_count = pop_count + 3'(pop[p]);
+    end
+    for (int n = 0; n <= N_CLASSES; n++) begin
+      pop_number[n] = (pop_count == 3'(n));
+    end
+    held_early = held + LIST_BITS'(accepted_count);
+    held_next = held_early - LIST_BITS'(pop_count);
+    filled_early = held_early + LIST_BITS'(open_count);
+    fill_next = '0;
+    for (int n = 0; n <= N_CLASSES; n++) begin
+      fill_by_pops[n] = '0;
+      for (int j = 0; j < 3; j++) begin
+        fill_by_pops[n] = fill_by_pops[n] + 2'(filled_early >= LIST_BITS'(FILL_THRESHOLD[j] + n));
+      end
+      if (pop_number[n]) begin
+        fill_next = fill_by_pops[n];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held <= '0;
+      bin_req_fill <= '0;
+    end else begin
+      held <= held_next;
+      bin_req_fill <= fill_next;
     end
   end
 

@@ -24,13 +24,6 @@ module neq_engine
   localparam int BANK_VALUES = 5;
   localparam int TOTAL_VALUES = 9;
 
-  // accumulator widths from 32 bins per bank and 640 bins in all, 2^18 - 1 counts and 28-bit sums,
-  // and regressor products of at most 9 in magnitude
-  localparam int BANK_COUNT_BITS = 27;
-  localparam int BANK_SUM_BITS = 34;
-  localparam int TOTAL_COUNT_BITS = 34;
-  localparam int TOTAL_SUM_BITS = 40;
-  localparam int PRODUCT_BITS = 32;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -131,16 +124,38 @@ module neq_engine
   assign bank_restart = (state == EMIT_BANK) & emit_load & (emit_index == 4'(BANK_VALUES - 1));
   assign total_restart = (state == IDLE) & start;
 
-  // products of the word with the bin's regressors
+  // regressors of a bin, decoded before the product register to keep them off the adders' path
   // e = +1 for parity 1, x1 and x2 the levels -3, -1, +1, +3 of the two preceding symbols
-  logic                          product_valid;
-  logic [4:0]                    product_bin;
-  logic [PRODUCT_BITS-1:0]       count_one;
-  logic [PRODUCT_BITS-1:0]       count_three;
-  logic [PRODUCT_BITS-1:0]       count_nine;
-  logic signed [PRODUCT_BITS+7:0] sum_one;
-  logic signed [PRODUCT_BITS+7:0] sum_three;
-  logic                          product_clk;
+  typedef struct packed {
+    logic parity_negative;
+    logic first_negative;
+    logic second_negative;
+    logic first_three;
+    logic second_three;
+  } regressor_t;
+
+  function automatic regressor_t regressors(input logic [4:0] bin);
+    regressor_t result;
+    result.parity_negative = ~bin[4];
+    result.first_negative = ~bin[3];
+    result.second_negative = ~bin[1];
+    result.first_three = (bin[3:2] == 2'd0) | (bin[3:2] == 2'd3);
+    result.second_three = (bin[1:0] == 2'd0) | (bin[1:0] == 2'd3);
+    return result;
+  endfunction
+
+  // word registered with its multiples: count by 3 and 9, the sum by 3 in its low 20 bits
+  localparam int LOW_BITS = 20;
+
+  logic                       product_valid;
+  regressor_t                 product_regressors;
+  logic [COUNT_BITS-1:0]      count_one;
+  logic [COUNT_BITS+1:0]      count_three;
+  logic [COUNT_BITS+3:0]      count_nine;
+  logic signed [SUM_BITS-1:0] sum_one;
+  logic [LOW_BITS-1:0]        sum_three_low;
+  logic                       sum_three_carry;
+  logic                       product_clk;
 
   always_ff @(posedge clk) begin
     if (reset || total_restart) begin
@@ -163,192 +178,194 @@ module neq_engine
 
   always_ff @(posedge product_clk) begin
     logic [COUNT_BITS-1:0] count;
-    logic signed [SUM_BITS-1:0] sum;
+    logic [SUM_BITS-1:0]   sum;
     count = word[WORD_BITS-1:SUM_BITS];
     sum = word[SUM_BITS-1:0];
-    product_bin <= receive_bin;
-    count_one <= PRODUCT_BITS'(count);
-    count_three <= PRODUCT_BITS'(count) + (PRODUCT_BITS'(count) << 1);
-    count_nine <= PRODUCT_BITS'(count) + (PRODUCT_BITS'(count) << 3);
-    sum_one <= (PRODUCT_BITS+8)'(sum);
-    sum_three <= (PRODUCT_BITS+8)'(sum) + ((PRODUCT_BITS+8)'(sum) <<< 1);
+    product_regressors <= regressors(receive_bin);
+    count_one <= count;
+    count_three <= (COUNT_BITS+2)'(count) + {count, 1'b0};
+    count_nine <= (COUNT_BITS+4)'(count) + {count, 3'b000};
+    sum_one <= sum;
+    {sum_three_carry, sum_three_low} <= (LOW_BITS+1)'(sum[LOW_BITS-1:0]) + (LOW_BITS+1)'({sum[LOW_BITS-2:0], 1'b0});
   end
 
-  // signed terms, one per accumulator
-  localparam int TERM_BITS = PRODUCT_BITS + 8;
-
-  logic parity_negative;
-  logic first_negative;
-  logic second_negative;
-  logic first_three;
-  logic second_three;
-
-  assign parity_negative = ~product_bin[4];
-  assign first_negative = ~product_bin[3];
-  assign second_negative = ~product_bin[1];
-  assign first_three = (product_bin[3:2] == 2'd0) | (product_bin[3:2] == 2'd3);
-  assign second_three = (product_bin[1:0] == 2'd0) | (product_bin[1:0] == 2'd3);
-
-  function automatic logic signed [TERM_BITS-1:0] signed_term(
-    input logic signed [TERM_BITS-1:0] magnitude,
-    input logic                        negative
-  );
-    return negative ? -magnitude : magnitude;
-  endfunction
-
-  logic [PRODUCT_BITS-1:0] count_cross;
-
-  always_comb begin
-    if (first_three && second_three) begin
-      count_cross = count_nine;
-    end else if (first_three || second_three) begin
-      count_cross = count_three;
-    end else begin
-      count_cross = count_one;
-    end
-  end
-
-  logic                        term_valid;
-  logic signed [BANK_COUNT_BITS-1:0] term_count;
-  logic signed [BANK_COUNT_BITS-1:0] term_parity;
-  logic signed [BANK_COUNT_BITS-1:0] term_first;
-  logic signed [BANK_COUNT_BITS-1:0] term_second;
-  logic signed [BANK_SUM_BITS-1:0] term_sum;
-  logic signed [TOTAL_COUNT_BITS-1:0] term_parity_first;
-  logic signed [TOTAL_COUNT_BITS-1:0] term_parity_second;
-  logic signed [TOTAL_COUNT_BITS-1:0] term_first_first;
-  logic signed [TOTAL_COUNT_BITS-1:0] term_first_second;
-  logic signed [TOTAL_COUNT_BITS-1:0] term_second_second;
-  logic signed [TOTAL_SUM_BITS-1:0] term_sum_parity;
-  logic signed [TOTAL_SUM_BITS-1:0] term_sum_first;
-  logic signed [TOTAL_SUM_BITS-1:0] term_sum_second;
-  logic                        term_clk;
+  // upper bits of the multiples, one cycle later for the upper halves of the sums
+  logic                       delayed_valid;
+  regressor_t                 delayed_regressors;
+  logic [1:0]                 count_nine_high;
+  logic [SUM_BITS-LOW_BITS-1:0] sum_one_high;
+  logic [9:0]                 sum_three_high;
+  logic                       delayed_clk;
 
   always_ff @(posedge clk) begin
     if (reset || total_restart) begin
-      term_valid <= 1'b0;
+      delayed_valid <= 1'b0;
     end else begin
-      term_valid <= product_valid;
+      delayed_valid <= product_valid;
     end
   end
 
-  clock_gate u_term_gate (
+  clock_gate u_delayed_gate (
     .clk        (clk),
     .enable     (product_valid),
     .test_enable(test_enable),
-    .gated_clk  (term_clk)
+    .gated_clk  (delayed_clk)
   );
 
-  always_ff @(posedge term_clk) begin
-    term_count <= BANK_COUNT_BITS'(TERM_BITS'(count_one));
-    term_parity <= BANK_COUNT_BITS'(signed_term(TERM_BITS'(count_one), parity_negative));
-    term_first <= BANK_COUNT_BITS'(signed_term(TERM_BITS'(first_three ? count_three : count_one), first_negative));
-    term_second <= BANK_COUNT_BITS'(signed_term(TERM_BITS'(second_three ? count_three : count_one), second_negative));
-    term_sum <= BANK_SUM_BITS'(sum_one);
-    term_parity_first <= TOTAL_COUNT_BITS'(signed_term(TERM_BITS'(first_three ? count_three : count_one), parity_negative ^ first_negative));
-    term_parity_second <= TOTAL_COUNT_BITS'(signed_term(TERM_BITS'(second_three ? count_three : count_one), parity_negative ^ second_negative));
-    term_first_first <= TOTAL_COUNT_BITS'(TERM_BITS'(first_three ? count_nine : count_one));
-    term_first_second <= TOTAL_COUNT_BITS'(signed_term(TERM_BITS'(count_cross), first_negative ^ second_negative));
-    term_second_second <= TOTAL_COUNT_BITS'(TERM_BITS'(second_three ? count_nine : count_one));
-    term_sum_parity <= TOTAL_SUM_BITS'(signed_term(sum_one, parity_negative));
-    term_sum_first <= TOTAL_SUM_BITS'(signed_term(first_three ? sum_three : sum_one, first_negative));
-    term_sum_second <= TOTAL_SUM_BITS'(signed_term(second_three ? sum_three : sum_one, second_negative));
+  always_ff @(posedge delayed_clk) begin
+    delayed_regressors <= product_regressors;
+    count_nine_high <= count_nine[COUNT_BITS+3:LOW_BITS];
+    sum_one_high <= sum_one[SUM_BITS-1:LOW_BITS];
+    sum_three_high <= {{2{sum_one[SUM_BITS-1]}}, sum_one[SUM_BITS-1:LOW_BITS]} +
+                      {sum_one[SUM_BITS-1], sum_one[SUM_BITS-1:LOW_BITS-1]} + 10'(sum_three_carry);
   end
 
-  // accumulators: five per bank, nine over all banks
-  logic signed [BANK_COUNT_BITS-1:0]  bank_count;
-  logic signed [BANK_COUNT_BITS-1:0]  bank_parity;
-  logic signed [BANK_COUNT_BITS-1:0]  bank_first;
-  logic signed [BANK_COUNT_BITS-1:0]  bank_second;
-  logic signed [BANK_SUM_BITS-1:0]    bank_sum;
-  logic signed [TOTAL_COUNT_BITS-1:0] total_count;
-  logic signed [TOTAL_COUNT_BITS-1:0] total_parity_first;
-  logic signed [TOTAL_COUNT_BITS-1:0] total_parity_second;
-  logic signed [TOTAL_COUNT_BITS-1:0] total_first_first;
-  logic signed [TOTAL_COUNT_BITS-1:0] total_first_second;
-  logic signed [TOTAL_COUNT_BITS-1:0] total_second_second;
-  logic signed [TOTAL_SUM_BITS-1:0]   total_sum_parity;
-  logic signed [TOTAL_SUM_BITS-1:0]   total_sum_first;
-  logic signed [TOTAL_SUM_BITS-1:0]   total_sum_second;
-  logic                               accumulate_clk;
+  // widths from 32 bins per bank and 640 in all, 2^18 - 1 counts, 28-bit sums and weights up to 9
+  localparam int SUMS = BANK_VALUES + TOTAL_VALUES;
+  localparam int WIDTH [SUMS] = '{27, 27, 27, 27, 34, 34, 34, 34, 34, 34, 34, 40, 40, 40};
 
-  clock_gate u_accumulate_gate (
+  // weight of a bin in each sum: from the sum word or the count, by 1, 3 or 9, and its sign
+
+  typedef struct packed {
+    logic from_sum;
+    logic three;
+    logic nine;
+    logic negative;
+  } weight_t;
+
+  function automatic weight_t weight(input int index, input regressor_t bin);
+    logic    parity_negative;
+    logic    first_negative;
+    logic    second_negative;
+    logic    first_three;
+    logic    second_three;
+    weight_t result;
+    parity_negative = bin.parity_negative;
+    first_negative = bin.first_negative;
+    second_negative = bin.second_negative;
+    first_three = bin.first_three;
+    second_three = bin.second_three;
+    result = '0;
+    case (index)
+      1: result.negative = parity_negative;
+      2: result = '{1'b0, first_three, 1'b0, first_negative};
+      3: result = '{1'b0, second_three, 1'b0, second_negative};
+      4: result.from_sum = 1'b1;
+      6: result = '{1'b0, first_three, 1'b0, parity_negative ^ first_negative};
+      7: result = '{1'b0, second_three, 1'b0, parity_negative ^ second_negative};
+      8: result.nine = first_three;
+      9: result = '{1'b0, first_three ^ second_three, first_three & second_three, first_negative ^ second_negative};
+      10: result.nine = second_three;
+      11: result = '{1'b1, 1'b0, 1'b0, parity_negative};
+      12: result = '{1'b1, first_three, 1'b0, first_negative};
+      13: result = '{1'b1, second_three, 1'b0, second_negative};
+      default: result = '0;
+    endcase
+    return result;
+  endfunction
+
+  // accumulators: five per bank, nine over all banks
+  // each adds its low 20 bits with the product and its upper bits a cycle later with the carry,
+  // so no carry chain is longer than 20 bits; a negative term is added as its complement plus one
+  logic signed [47:0] sum_value [SUMS];
+  logic               bank_clear;
+  logic               low_clk;
+  logic               high_clk;
+
+  assign bank_clear = bank_restart | total_restart;
+
+  clock_gate u_low_gate (
     .clk        (clk),
-    .enable     (term_valid | bank_restart | total_restart),
+    .enable     (product_valid | bank_clear),
     .test_enable(test_enable),
-    .gated_clk  (accumulate_clk)
+    .gated_clk  (low_clk)
   );
 
-  always_ff @(posedge accumulate_clk) begin
-    if (bank_restart || total_restart) begin
-      bank_count <= '0;
-      bank_parity <= '0;
-      bank_first <= '0;
-      bank_second <= '0;
-      bank_sum <= '0;
-    end else begin
-      bank_count <= bank_count + term_count;
-      bank_parity <= bank_parity + term_parity;
-      bank_first <= bank_first + term_first;
-      bank_second <= bank_second + term_second;
-      bank_sum <= bank_sum + term_sum;
+  clock_gate u_high_gate (
+    .clk        (clk),
+    .enable     (delayed_valid | bank_clear),
+    .test_enable(test_enable),
+    .gated_clk  (high_clk)
+  );
+
+  for (genvar a = 0; a < SUMS; a++) begin : g_sum
+    localparam int HIGH = WIDTH[a] - LOW_BITS;
+
+    weight_t             low_weight;
+    weight_t             high_weight;
+    logic [LOW_BITS-1:0] low_term;
+    logic [HIGH-1:0]     high_term;
+    logic [LOW_BITS-1:0] low_q;
+    logic [HIGH-1:0]     high_q;
+    logic                carry_q;
+    logic                clear;
+
+    assign clear = (a < BANK_VALUES) ? bank_clear : total_restart;
+    assign low_weight = weight(a, product_regressors);
+    assign high_weight = weight(a, delayed_regressors);
+
+    always_comb begin
+      logic [LOW_BITS-1:0] magnitude;
+      if (low_weight.from_sum) begin
+        magnitude = low_weight.three ? sum_three_low : sum_one[LOW_BITS-1:0];
+      end else if (low_weight.nine) begin
+        magnitude = count_nine[LOW_BITS-1:0];
+      end else if (low_weight.three) begin
+        magnitude = count_three[LOW_BITS-1:0];
+      end else begin
+        magnitude = LOW_BITS'(count_one);
+      end
+      low_term = magnitude ^ {LOW_BITS{low_weight.negative}};
     end
-    if (total_restart) begin
-      total_count <= '0;
-      total_parity_first <= '0;
-      total_parity_second <= '0;
-      total_first_first <= '0;
-      total_first_second <= '0;
-      total_second_second <= '0;
-      total_sum_parity <= '0;
-      total_sum_first <= '0;
-      total_sum_second <= '0;
-    end else if (term_valid) begin
-      total_count <= total_count + TOTAL_COUNT_BITS'(term_count);
-      total_parity_first <= total_parity_first + term_parity_first;
-      total_parity_second <= total_parity_second + term_parity_second;
-      total_first_first <= total_first_first + term_first_first;
-      total_first_second <= total_first_second + term_first_second;
-      total_second_second <= total_second_second + term_second_second;
-      total_sum_parity <= total_sum_parity + term_sum_parity;
-      total_sum_first <= total_sum_first + term_sum_first;
-      total_sum_second <= total_sum_second + term_sum_second;
+
+    always_comb begin
+      logic [HIGH-1:0] magnitude;
+      if (high_weight.from_sum) begin
+        magnitude = high_weight.three ? HIGH'(signed'(sum_three_high)) : HIGH'(signed'(sum_one_high));
+      end else if (high_weight.nine) begin
+        magnitude = HIGH'(count_nine_high);
+      end else begin
+        magnitude = '0;
+      end
+      high_term = magnitude ^ {HIGH{high_weight.negative}};
     end
+
+    always_ff @(posedge low_clk) begin
+      if (clear) begin
+        low_q <= '0;
+        carry_q <= 1'b0;
+      end else if (product_valid) begin
+        {carry_q, low_q} <= (LOW_BITS+1)'(low_q) + (LOW_BITS+1)'(low_term) + (LOW_BITS+1)'(low_weight.negative);
+      end
+    end
+
+    always_ff @(posedge high_clk) begin
+      if (clear) begin
+        high_q <= '0;
+      end else if (delayed_valid) begin
+        high_q <= high_q + high_term + HIGH'(carry_q);
+      end
+    end
+
+    assign sum_value[a] = 48'(signed'({high_q, low_q}));
   end
 
   always_ff @(posedge clk) begin
     if (reset || total_restart || bank_restart) begin
       accumulated <= '0;
-    end else if (term_valid) begin
+    end else if (delayed_valid) begin
       accumulated <= accumulated + 1'b1;
     end
   end
 
-  // output register, values sign-extended to 48 bits
+  // output register
   logic [VALUE_BITS-1:0] value_next;
 
   always_comb begin
-    value_next = '0;
     if (state == EMIT_BANK) begin
-      case (emit_index)
-        4'd0: value_next = VALUE_BITS'(bank_count);
-        4'd1: value_next = VALUE_BITS'(bank_parity);
-        4'd2: value_next = VALUE_BITS'(bank_first);
-        4'd3: value_next = VALUE_BITS'(bank_second);
-        default: value_next = VALUE_BITS'(bank_sum);
-      endcase
+      value_next = sum_value[emit_index];
     end else begin
-      case (emit_index)
-        4'd0: value_next = VALUE_BITS'(total_count);
-        4'd1: value_next = VALUE_BITS'(total_parity_first);
-        4'd2: value_next = VALUE_BITS'(total_parity_second);
-        4'd3: value_next = VALUE_BITS'(total_first_first);
-        4'd4: value_next = VALUE_BITS'(total_first_second);
-        4'd5: value_next = VALUE_BITS'(total_second_second);
-        4'd6: value_next = VALUE_BITS'(total_sum_parity);
-        4'd7: value_next = VALUE_BITS'(total_sum_first);
-        default: value_next = VALUE_BITS'(total_sum_second);
-      endcase
+      value_next = sum_value[BANK_VALUES + int'(emit_index)];
     end
   end
 

@@ -5,3 +5,70 @@ patience = 2
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["model/fakeregfile_32x46.sv"]
+
+# port budgets of the lane, from the top's registers beside its east edge
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "adc_data*"
+input_ns = [0.06, 0.45]
+against = "pin"
+
+[[timing.port]]
+name = "ctx_in_*"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "phase_*"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "bin_grant_*"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "frame_valid"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "core_reset"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "rec_records*"
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "bin_data_*"
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "stat_*"
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "ctx_out_*"
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "pd_value*"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "bin_req_*"
+output_ns = [0.0, 0.6]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jde_lane_func.sdc", "constraints/jde_lane.sdc", "constraints/jde_lane_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jde_lane_shift.sdc", "constraints/jde_lane.sdc", "constraints/jde_lane_scan.sdc"]

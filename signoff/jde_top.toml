@@ -5,3 +5,43 @@ patience = 4
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["model/fakeregfile_32x46.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jde_top_func.sdc", "constraints/jde_top.sdc", "constraints/jde_top_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jde_top_shift.sdc", "constraints/jde_top.sdc", "constraints/jde_top_scan.sdc"]
+
+[[macro]]
+name = "jde_lane"
+
+# drivers and loads of the chip around the block
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# scan chains, strobed at the pins by the tester
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+# in shift the tester clocks every functional port on scan_clk, at the functional budgets
+[[timing.port]]
+name = "adc_data_*"
+modes = ["shift"]
+input_ns = [0.060, 0.450]
+
+[[timing.port]]
+name = "tie_*"
+modes = ["shift"]
+output_ns = [0.040, 0.500]
+
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]

@@ -17,6 +17,8 @@ constexpr int kSamplesPerFrame = 64;
 constexpr int kSamplesPerLane = 8;
 constexpr int kKilocycle = 1000;
 constexpr int kMaxLaneCrossings = 32;
+constexpr int kMaxTimers = 24;
+constexpr int kMaxColumns = 16;
 constexpr int kLatencyBins = 4096;
 
 // bank of (from, to, threshold), -1 where the threshold is not crossed
@@ -161,34 +163,42 @@ private:
     LaneFrame next_[kLanes];
 };
 
-// per-bank ready list of entry cycles, oldest first
+// per-bank ready list of written records, oldest first
+struct Record {
+    int64_t written;
+    int column;
+};
+
 struct ReadyList {
-    int64_t entry[64];
+    Record entry[64];
     int head = 0;
     int size = 0;
 
-    void push(int64_t cycle) { entry[(head + size++) & 63] = cycle; }
-    int64_t pop()
+    void push(Record record) { entry[(head + size++) & 63] = record; }
+    Record pop()
     {
-        int64_t cycle = entry[head];
+        Record record = entry[head];
         head = (head + 1) & 63;
         --size;
-        return cycle;
+        return record;
     }
-    int64_t oldest() const { return entry[head]; }
+    const Record &oldest() const { return entry[head]; }
 };
 
 struct Request {
     bool valid = false;
     bool more = false;
+    bool many = false;
     int age = 0;
 };
 
 struct Payload {
     bool valid = false;
     int bank = 0;
-    int64_t entry = 0;
+    int64_t written = 0;
 };
+
+enum class Allocation { shared, rotating, emptiest };
 
 struct Options {
     uint64_t seed = 1;
@@ -197,15 +207,35 @@ struct Options {
     double rise = 0.3;
     int timers = 6;
     int slots = 48;
+    int columns = 16;
+    Allocation allocation = Allocation::emptiest;
+    int entry_cycle = 10;
+    int arbiter_stages = 2;
     bool discount = true;
     bool fill_first = true;
+    bool request_staged = true;
+    int fill_threshold[3] = {30, 36, 42};
 };
+
+const char *allocation_name(Allocation allocation)
+{
+    switch (allocation) {
+    case Allocation::shared:
+        return "shared";
+    case Allocation::rotating:
+        return "rotating";
+    default:
+        return "emptiest";
+    }
+}
 
 void usage()
 {
     std::fprintf(stderr,
                  "usage: binpath_model [--seed N] [--crossings N] [--rate GBD] [--rise UI] [--timers N]\n"
-                 "                     [--slots N] [--no-discount] [--age-only]\n");
+                 "                     [--slots N] [--columns N] [--allocation shared|rotating|emptiest]\n"
+                 "                     [--entry-cycle 9|10] [--arbiter-stages 1|2] [--no-discount]\n"
+                 "                     [--request-written] [--age-only] [--fill-thresholds A,B,C]\n");
     std::exit(2);
 }
 
@@ -231,16 +261,43 @@ Options parse(int argc, char **argv)
             options.timers = std::atoi(value());
         else if (name == "--slots")
             options.slots = std::atoi(value());
+        else if (name == "--columns")
+            options.columns = std::atoi(value());
+        else if (name == "--allocation") {
+            std::string kind = value();
+            if (kind == "shared")
+                options.allocation = Allocation::shared;
+            else if (kind == "rotating")
+                options.allocation = Allocation::rotating;
+            else if (kind == "emptiest")
+                options.allocation = Allocation::emptiest;
+            else
+                usage();
+        } else if (name == "--entry-cycle")
+            options.entry_cycle = std::atoi(value());
+        else if (name == "--arbiter-stages")
+            options.arbiter_stages = std::atoi(value());
         else if (name == "--no-discount")
             options.discount = false;
+        else if (name == "--request-written")
+            options.request_staged = false;
         else if (name == "--age-only")
             options.fill_first = false;
+        else if (name == "--fill-thresholds") {
+            int *threshold = options.fill_threshold;
+            if (std::sscanf(value(), "%d,%d,%d", &threshold[0], &threshold[1], &threshold[2]) != 3)
+                usage();
+        }
         else
             usage();
     }
+    bool columns_fit = options.allocation == Allocation::shared ||
+                       (options.columns >= 1 && options.columns <= kMaxColumns && options.slots % options.columns == 0);
     if (options.rate <= 1.0 || options.rate > 16.0 || options.rise < 0.0 || options.rise >= 1.0 ||
-        options.timers < 1 || options.timers > 24 || options.slots < 1 || options.slots > 64 ||
-        options.crossings < 1)
+        options.timers < 1 || options.timers > kMaxTimers || options.slots < 1 || options.slots > 64 ||
+        options.crossings < 1 || !columns_fit || (options.entry_cycle != 9 && options.entry_cycle != 10) ||
+        (options.arbiter_stages != 1 && options.arbiter_stages != 2) || options.fill_threshold[0] < 1 ||
+        options.fill_threshold[1] < options.fill_threshold[0] || options.fill_threshold[2] < options.fill_threshold[1])
         usage();
     return options;
 }
@@ -261,6 +318,17 @@ struct Spread {
     double mean() const { return count ? static_cast<double>(sum) / count : 0.0; }
 };
 
+struct Lane {
+    ReadyList ready[kBanks];
+    int occupancy = 0;
+    int column_used[kMaxColumns] = {};
+    int released[kMaxColumns] = {};
+    int ranked_used[kMaxColumns] = {};
+    int settled_used[kMaxColumns] = {};
+    int staged = 0;
+    int staged_bank[kMaxTimers];
+};
+
 } // namespace
 
 int main(int argc, char **argv)
@@ -271,6 +339,9 @@ int main(int argc, char **argv)
     Random random(options.seed);
     double ui = kSamplesPerFrame / options.rate;
     Traffic traffic(random, ui, options.rise);
+    bool columned = options.allocation != Allocation::shared;
+    int columns = columned ? options.columns : 1;
+    int column_slots = options.slots / columns;
 
     std::printf("seed %llu\n", static_cast<unsigned long long>(options.seed));
     std::printf("symbol_rate_gbd %.3f\n", options.rate);
@@ -279,25 +350,39 @@ int main(int argc, char **argv)
     std::printf("edge_rise_ui %.3f\n", options.rise);
     std::printf("timers_per_lane %d\n", options.timers);
     std::printf("queue_slots %d\n", options.slots);
+    if (columned)
+        std::printf("allocation %s, %d columns of %d\n", allocation_name(options.allocation), columns, column_slots);
+    else
+        std::printf("allocation shared\n");
+    std::printf("entry_cycle %d\n", options.entry_cycle);
+    std::printf("arbiter_stages %d\n", options.arbiter_stages);
     std::printf("grant_discount %s\n", options.discount ? "on" : "off");
-    std::printf("arbitration %s\n", options.fill_first ? "fill_then_age" : "age_only");
+    std::printf("request_counts_staged %s\n", options.request_staged ? "on" : "off");
+    if (options.fill_first)
+        std::printf("arbitration fill_then_age, fill thresholds %d %d %d\n", options.fill_threshold[0],
+                    options.fill_threshold[1], options.fill_threshold[2]);
+    else
+        std::printf("arbitration age_only\n");
 
-    // lane queues and registers
-    static ReadyList ready[kLanes][kBanks];
-    int occupancy[kLanes] = {};
-    int bank_backlog[kBanks] = {};
-    Request request[kLanes][kBanks];
-    int fill[kLanes] = {};
-    int grant[kLanes][kClasses];
+    // lane queues, request registers and grant registers
+    // request[0] is the register loaded at the end of the last cycle, request[1] the one before;
+    // grant[0] was chosen in the last cycle and pops now, grant[1] the cycle before
+    static Lane lane_state[kLanes];
+    Request request[2][kLanes][kBanks];
+    int fill[2][kLanes] = {};
+    int grant[2][kLanes][kClasses];
     Payload payload[kLanes][kClasses];
-    for (auto &lane : grant)
-        std::fill(lane, lane + kClasses, -1);
+    int bank_backlog[kBanks] = {};
+    for (auto &history : grant)
+        for (auto &lane : history)
+            std::fill(lane, lane + kClasses, -1);
 
     // statistics
     uint64_t crossings = 0;
     uint64_t timer_overflow = 0;
     uint64_t entered = 0;
     uint64_t lost = 0;
+    uint64_t lost_column = 0;
     uint64_t lost_per_lane[kLanes] = {};
     uint64_t loss_events = 0;
     int64_t first_loss_cycle = -1;
@@ -306,7 +391,8 @@ int main(int argc, char **argv)
     uint64_t double_bank_updates = 0;
     uint64_t idle_on_conflict = 0;
     uint64_t bank_cycles_over_ten = 0;
-    std::vector<uint64_t> occupancy_histogram(options.slots + 1, 0);
+    std::vector<uint64_t> occupancy_histogram(options.slots + kMaxTimers + 1, 0);
+    std::vector<uint64_t> full_columns_histogram(kMaxColumns + 1, 0);
     std::vector<uint64_t> latency_histogram(kLatencyBins, 0);
     uint64_t latency_sum = 0;
     int64_t latency_max = 0;
@@ -331,7 +417,7 @@ int main(int argc, char **argv)
                 if (bank_updated[word.bank])
                     ++double_bank_updates;
                 bank_updated[word.bank] = true;
-                int64_t latency = cycle - word.entry;
+                int64_t latency = cycle - word.written;
                 latency_sum += latency;
                 latency_max = std::max(latency_max, latency);
                 ++latency_histogram[std::min<int64_t>(latency, kLatencyBins - 1)];
@@ -340,30 +426,37 @@ int main(int argc, char **argv)
             }
         }
 
-        // pop on last cycle's grant, payload registered
-        int popped[kLanes] = {};
+        // pop on the grant chosen last cycle, payload registered
+        // a popped slot is released at the end of the cycle and serves writes from the next cycle
+        // (the shared queue is one column that takes any number of records a cycle)
         for (int lane = 0; lane < kLanes; ++lane) {
+            Lane &queue = lane_state[lane];
             for (int port = 0; port < kClasses; ++port) {
                 Payload &word = payload[lane][port];
                 word.valid = false;
-                if (grant[lane][port] < 0)
+                if (grant[0][lane][port] < 0)
                     continue;
-                int bank = port * kBanksPerClass + grant[lane][port];
-                ReadyList &list = ready[lane][bank];
+                int bank = port * kBanksPerClass + grant[0][lane][port];
+                ReadyList &list = queue.ready[bank];
                 if (list.size == 0) {
                     ++empty_grants;
                     continue;
                 }
+                Record record = list.pop();
                 word.valid = true;
                 word.bank = bank;
-                word.entry = list.pop();
-                --occupancy[lane];
-                ++popped[lane];
+                word.written = record.written;
+                ++queue.released[record.column];
+                --queue.occupancy;
                 --bank_backlog[bank];
             }
         }
 
-        // arbitration on the registered requests
+        // arbitration
+        // one stage grants on the requests of the last register, discounting the grant that pops now;
+        // two stages grant on the register before, discounting the last two grants
+        const Request (&seen)[kLanes][kBanks] = request[options.arbiter_stages - 1];
+        const int (&seen_fill)[kLanes] = fill[options.arbiter_stages - 1];
         int next_grant[kLanes][kClasses];
         for (auto &lane : next_grant)
             std::fill(lane, lane + kClasses, -1);
@@ -380,24 +473,28 @@ int main(int argc, char **argv)
                 bool requested = false;
                 for (int turn = 0; turn < kLanes; ++turn) {
                     int lane = (first_lane + turn) % kLanes;
-                    const Request &wanted = request[lane][bank];
+                    const Request &wanted = seen[lane][bank];
                     if (!wanted.valid)
                         continue;
                     int age = wanted.age;
 
-                    // last cycle's grant is popped only now, so the request and the fill class still count its
-                    // record, and only the age class is discounted
-                    if (options.discount && grant[lane][port] == offset) {
-                        if (!wanted.more)
+                    // grants not yet seen in the request take its first records, and the next one ranks as age 0
+                    if (options.discount) {
+                        int outstanding = 0;
+                        for (int history = 0; history < options.arbiter_stages; ++history)
+                            outstanding += grant[history][lane][port] == offset;
+                        if (outstanding == 1 && !wanted.more)
                             continue;
-                        age = 0;
+                        if (outstanding == 2 && !wanted.many)
+                            continue;
+                        if (outstanding > 0)
+                            age = 0;
                     }
                     requested = true;
                     if (!port_free[lane])
                         continue;
 
-                    // fill class ahead of age class
-                    int priority = options.fill_first ? fill[lane] * 4 + age : age;
+                    int priority = options.fill_first ? seen_fill[lane] * 4 + age : age;
                     if (priority > best_priority) {
                         best_priority = priority;
                         best_lane = lane;
@@ -411,59 +508,134 @@ int main(int argc, char **argv)
                 }
             }
         }
-        std::memcpy(grant, next_grant, sizeof(grant));
+        std::memcpy(grant[1], grant[0], sizeof(grant[0]));
+        std::memcpy(grant[0], next_grant, sizeof(next_grant));
 
-        // entries of this frame
-        // a slot popped in this cycle returns to the free list at its end and serves entries from the next cycle
-        if (traffic_on) {
-            LaneFrame frame[kLanes];
+        // records of this frame, written now at entry cycle 9 or staged for the next cycle at entry cycle 10
+        LaneFrame frame[kLanes];
+        if (traffic_on)
             traffic.frame(cycle, frame);
-            for (int lane = 0; lane < kLanes; ++lane) {
+        int start_column = static_cast<int>(cycle % columns);
+        for (int lane = 0; lane < kLanes; ++lane) {
+            Lane &queue = lane_state[lane];
+            int presented = 0;
+            int presented_bank[kMaxTimers];
+            if (traffic_on) {
                 crossings += frame[lane].count;
                 kcycle_crossings += frame[lane].count;
-                int timed = std::min(frame[lane].count, options.timers);
-                timer_overflow += frame[lane].count - timed;
-                int free_slots = options.slots - occupancy[lane] - popped[lane];
-                if (timed > free_slots) {
-                    ++loss_events;
-                    if (first_loss_cycle < 0)
-                        first_loss_cycle = cycle;
+                presented = std::min(frame[lane].count, options.timers);
+                timer_overflow += frame[lane].count - presented;
+                entered += presented;
+                for (int record = 0; record < presented; ++record)
+                    presented_bank[record] = frame[lane].crossing[record].bank;
+            }
+
+            int writing = presented;
+            int *writing_bank = presented_bank;
+            if (options.entry_cycle == 10) {
+                writing = queue.staged;
+                writing_bank = queue.staged_bank;
+            }
+
+            // the k-th record takes the k-th open column in this cycle's order, at most one per column
+            int order[kMaxColumns];
+            int open = 0;
+            int free_slots = 0;
+            for (int column = 0; column < columns; ++column)
+                free_slots += column_slots - queue.column_used[column];
+            if (options.allocation == Allocation::shared) {
+                open = free_slots;
+            } else {
+                // the emptiest rule ranks columns by their free slots at the start of the last cycle, when the
+                // ranking was registered, and breaks ties by column number; the rotating rule turns its start
+                // every cycle
+                int start = options.allocation == Allocation::rotating ? start_column : 0;
+                for (int step = 0; step < columns; ++step) {
+                    int column = (start + step) % columns;
+                    if (queue.column_used[column] < column_slots)
+                        order[open++] = column;
                 }
-                for (int record = 0; record < timed; ++record) {
-                    ++entered;
-                    if (record >= free_slots) {
-                        ++lost;
-                        ++lost_per_lane[lane];
-                        continue;
-                    }
-                    int bank = frame[lane].crossing[record].bank;
-                    ready[lane][bank].push(cycle);
-                    ++bank_backlog[bank];
+                if (options.allocation == Allocation::emptiest) {
+                    std::stable_sort(order, order + open, [&](int x, int y) {
+                        return queue.ranked_used[x] < queue.ranked_used[y];
+                    });
                 }
-                occupancy[lane] += std::min(timed, std::max(free_slots, 0));
+            }
+            if (writing > open) {
+                ++loss_events;
+                if (first_loss_cycle < 0)
+                    first_loss_cycle = cycle;
+            }
+            for (int record = 0; record < writing; ++record) {
+                if (record >= open) {
+                    ++lost;
+                    ++lost_per_lane[lane];
+                    lost_column += record < free_slots;
+                    continue;
+                }
+                int column = columned ? order[record] : 0;
+                int bank = writing_bank[record];
+                queue.ready[bank].push({cycle, column});
+                ++queue.column_used[column];
+                ++queue.occupancy;
+                ++bank_backlog[bank];
+            }
+            for (int column = 0; column < columns; ++column) {
+                queue.ranked_used[column] = queue.settled_used[column];
+                queue.column_used[column] -= queue.released[column];
+                queue.released[column] = 0;
+                queue.settled_used[column] = queue.column_used[column];
+            }
+
+            queue.staged = 0;
+            if (options.entry_cycle == 10) {
+                queue.staged = presented;
+                std::copy(presented_bank, presented_bank + presented, queue.staged_bank);
             }
         }
 
-        // request register after pops and entries
+        // request registers after this cycle's pops and writes
+        // staged records count in the fill class, and in the requests unless they count written records only
+        std::memcpy(request[1], request[0], sizeof(request[0]));
+        std::memcpy(fill[1], fill[0], sizeof(fill[0]));
         for (int lane = 0; lane < kLanes; ++lane) {
-            fill[lane] = std::min(3, occupancy[lane] / 12);
+            Lane &queue = lane_state[lane];
+            int held = queue.occupancy + queue.staged;
+            fill[0][lane] = 0;
+            for (int threshold : options.fill_threshold)
+                fill[0][lane] += held >= threshold;
+            int staged_in_bank[kBanks] = {};
+            if (options.request_staged) {
+                for (int record = 0; record < queue.staged; ++record)
+                    ++staged_in_bank[queue.staged_bank[record]];
+            }
             for (int bank = 0; bank < kBanks; ++bank) {
-                const ReadyList &list = ready[lane][bank];
-                Request &out = request[lane][bank];
-                out.valid = list.size > 0;
-                out.more = list.size > 1;
-                out.age = out.valid ? static_cast<int>(std::min<int64_t>(3, (cycle - list.oldest()) / 4)) : 0;
+                const ReadyList &list = queue.ready[bank];
+                Request &out = request[0][lane][bank];
+                int size = list.size + staged_in_bank[bank];
+                out.valid = size > 0;
+                out.more = size > 1;
+                out.many = size > 2;
+                out.age = list.size > 0 ? static_cast<int>(std::min<int64_t>(3, (cycle - list.oldest().written) / 4)) : 0;
             }
         }
 
         // occupancy and throughput
         bool pipeline_busy = false;
         for (int lane = 0; lane < kLanes; ++lane) {
-            if (traffic_on)
-                ++occupancy_histogram[occupancy[lane]];
-            pipeline_busy |= occupancy[lane] > 0;
+            const Lane &queue = lane_state[lane];
+            if (traffic_on) {
+                ++occupancy_histogram[queue.occupancy + queue.staged];
+                if (columned) {
+                    int full = 0;
+                    for (int column = 0; column < columns; ++column)
+                        full += queue.column_used[column] == column_slots;
+                    ++full_columns_histogram[full];
+                }
+            }
+            pipeline_busy |= queue.occupancy > 0 || queue.staged > 0;
             for (int port = 0; port < kClasses; ++port)
-                pipeline_busy |= grant[lane][port] >= 0 || payload[lane][port].valid;
+                pipeline_busy |= grant[0][lane][port] >= 0 || grant[1][lane][port] >= 0 || payload[lane][port].valid;
         }
         if (traffic_on) {
             for (int bank = 0; bank < kBanks; ++bank)
@@ -486,13 +658,15 @@ int main(int argc, char **argv)
     }
 
     // figures
+    // occupancy counts written and staged records, as the fill class does
     uint64_t lane_cycles = static_cast<uint64_t>(traffic_cycles) * kLanes;
     double occupancy_sum = 0.0;
     int occupancy_max = 0;
     uint64_t above_24 = 0;
     uint64_t above_32 = 0;
     uint64_t above_40 = 0;
-    for (int level = 0; level <= options.slots; ++level) {
+    uint64_t above_44 = 0;
+    for (int level = 0; level < static_cast<int>(occupancy_histogram.size()); ++level) {
         uint64_t count = occupancy_histogram[level];
         occupancy_sum += static_cast<double>(level) * count;
         if (count)
@@ -500,6 +674,7 @@ int main(int argc, char **argv)
         above_24 += level > 24 ? count : 0;
         above_32 += level > 32 ? count : 0;
         above_40 += level > 40 ? count : 0;
+        above_44 += level > 44 ? count : 0;
     }
     uint64_t latency_above_8 = 0;
     uint64_t latency_above_16 = 0;
@@ -518,6 +693,7 @@ int main(int argc, char **argv)
     std::printf("timer_overflow %llu\n", static_cast<unsigned long long>(timer_overflow));
     std::printf("records_entered %llu\n", static_cast<unsigned long long>(entered));
     std::printf("records_lost_queue_full %llu\n", static_cast<unsigned long long>(lost));
+    std::printf("records_lost_with_free_slots %llu\n", static_cast<unsigned long long>(lost_column));
     std::printf("records_lost_per_lane");
     for (auto count : lost_per_lane)
         std::printf(" %llu", static_cast<unsigned long long>(count));
@@ -541,14 +717,22 @@ int main(int argc, char **argv)
                 static_cast<unsigned long long>(above_32), fraction(above_32, lane_cycles));
     std::printf("queue_occupancy_above_40 %llu lane-cycles, fraction %.3e\n",
                 static_cast<unsigned long long>(above_40), fraction(above_40, lane_cycles));
+    std::printf("queue_occupancy_above_44 %llu lane-cycles, fraction %.3e\n",
+                static_cast<unsigned long long>(above_44), fraction(above_44, lane_cycles));
+    if (columned) {
+        std::printf("full_columns_lane_cycles");
+        for (int full = 0; full <= columns; ++full)
+            std::printf(" %llu", static_cast<unsigned long long>(full_columns_histogram[full]));
+        std::printf("\n");
+    }
     std::printf("bank_backlog_above_10 fraction %.4f\n",
                 fraction(bank_cycles_over_ten, static_cast<uint64_t>(traffic_cycles) * kBanks));
     std::printf("bank_utilization %.4f\n", fraction(binned, static_cast<uint64_t>(cycle + 1) * kBanks));
     std::printf("bank_idle_on_port_conflict %llu bank-cycles, fraction %.3e\n",
                 static_cast<unsigned long long>(idle_on_conflict),
                 fraction(idle_on_conflict, static_cast<uint64_t>(cycle + 1) * kBanks));
-    std::printf("latency_entry_to_update_mean %.3f cycles\n", fraction(latency_sum, binned));
-    std::printf("latency_entry_to_update_max %lld cycles\n", static_cast<long long>(latency_max));
+    std::printf("latency_write_to_update_mean %.3f cycles\n", fraction(latency_sum, binned));
+    std::printf("latency_write_to_update_max %lld cycles\n", static_cast<long long>(latency_max));
     std::printf("latency_above_8 fraction %.3e\n", fraction(latency_above_8, binned));
     std::printf("latency_above_16 fraction %.3e\n", fraction(latency_above_16, binned));
     std::printf("latency_above_32 fraction %.3e\n", fraction(latency_above_32, binned));
@@ -557,7 +741,9 @@ int main(int argc, char **argv)
 
     // consistency of the model itself
     bool balanced = entered + timer_overflow == crossings && binned + lost == entered;
-    bool exact = !options.discount || empty_grants == 0;
+    // a staged record that is requested and then discarded leaves one grant without a record
+    uint64_t empty_grants_allowed = options.request_staged ? lost : 0;
+    bool exact = !options.discount || empty_grants <= empty_grants_allowed;
     bool ok = balanced && exact && double_bank_updates == 0;
     std::printf("check record_balance %s\n", balanced ? "pass" : "FAIL");
     if (options.discount)

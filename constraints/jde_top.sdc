@@ -1,0 +1,125 @@
+source /opt/signoff/sdc.tcl
+
+# the mode files set sdc_mode and hold test_mode and scan_en, and the flow leaves them free
+if {![info exists sdc_mode]} {
+  set sdc_mode flow
+}
+
+set lanes {0 1 2 3 4 5 6 7}
+
+# clocks
+# each mode has only the clocks that its muxes pass, and the flow has them all
+if {$sdc_mode ne "shift"} {
+  create_clock -name core_clk -period 1000 [get_ports core_clk]
+  create_clock -name ctl_clk -period 4000 [get_ports ctl_clk]
+  foreach lane $lanes {
+    create_clock -name adc_clk_$lane -period 1000 [get_ports adc_clk_$lane]
+  }
+}
+if {$sdc_mode ne "func"} {
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# each adc_clk lags core_clk by the bring-up setting at the pins
+if {$sdc_mode ne "shift"} {
+  set_clock_latency -source 750 [get_clocks adc_clk_*]
+}
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# the +-120 ps phase window of each adc_clk is charged only between it and core_clk, because
+# a spread on its source latency would also be charged against the adc pins, where data and clock travel together
+foreach lane [expr {$sdc_mode eq "shift" ? {} : $lanes}] {
+  set_clock_uncertainty -from [get_clocks adc_clk_$lane] -to [get_clocks core_clk] -setup 150
+  set_clock_uncertainty -from [get_clocks adc_clk_$lane] -to [get_clocks core_clk] -hold 128
+  set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks adc_clk_$lane] -setup 150
+  set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks adc_clk_$lane] -hold 128
+}
+
+# with test_mode free, every clock mux passes its functional clock and scan_clk at once, although
+# test_mode selects one set for every mux together, so the two sets are exclusive behind the muxes
+if {$sdc_mode eq "flow"} {
+  set_clock_groups -physically_exclusive -group [get_clocks {core_clk ctl_clk adc_clk_*}] -group [get_clocks scan_clk]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the bin memories have a typical view only, so their own delays carry 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# a budget counts from the mean clock arrival at the registers, or from the clock pin
+proc top_budget {direction clocks max min ports {reference mean}} {
+  set option {}
+  foreach clock $clocks {
+    set origin [expr {$reference eq "mean" ? [at_mean_arrival $clock] : [list -clock $clock]}]
+    set_${direction}_delay {*}$origin -max $max {*}$option $ports
+    set_${direction}_delay {*}$origin -min $min -add_delay $ports
+    set option -add_delay
+  }
+}
+
+# port clocks by mode, with the tester timing every port on scan_clk in shift
+switch $sdc_mode {
+  func {set core_ports core_clk; set ctl_ports ctl_clk; set adc_ports adc_clk}
+  shift {set core_ports scan_clk; set ctl_ports scan_clk; set adc_ports {}}
+  default {set core_ports {core_clk scan_clk}; set ctl_ports {ctl_clk scan_clk}; set adc_ports adc_clk}
+}
+
+# adc data, at the pin of each forwarded clock
+foreach lane $lanes {
+  set clocks [lmap clock $adc_ports {string cat $clock _ $lane}]
+  if {$sdc_mode ne "func"} {
+    lappend clocks scan_clk
+  }
+  top_budget input $clocks 450 60 [get_ports adc_data_$lane*] pin
+}
+
+# tie records
+top_budget output $core_ports 500 40 [get_ports tie_*]
+
+# control link
+top_budget input $ctl_ports 1600 0 [get_ports {link_rx_data* link_rx_valid link_tx_ready}]
+top_budget output $ctl_ports 1600 0 [get_ports {link_rx_ready link_tx_data* link_tx_valid link_reset}]
+
+# resets
+# the reset ports are asynchronous and enter only reset synchronizers, here and in the lanes. each input
+# delay names a destination clock, and the paths keep a bound of one core_clk cycle without a hold check
+if {$sdc_mode eq "shift"} {
+  set_input_delay -clock scan_clk 0 [get_ports {core_rst_n ctl_rst_n adc_rst_n}]
+} else {
+  set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+  set_input_delay -clock ctl_clk 0 [get_ports ctl_rst_n]
+  set_input_delay -clock adc_clk_0 0 [get_ports adc_rst_n]
+}
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ctl_rst_n adc_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n ctl_rst_n adc_rst_n}]
+
+# core_clk and ctl_clk crossings
+# the link fifo gray pointers and the link reset handshake cross between the asynchronous clocks only into
+# the first stage of a synchronizer. the bound of one core_clk cycle keeps the pointer bits within one
+# destination cycle of each other, and the hold check is void because the first stage may go metastable.
+# the first stage is stage[0], and the pattern leaves out the brackets, which the tools escape differently
+set synchronizers [get_pins -hierarchical {*_sync/stage*0*/D}]
+set_max_delay 1000 -ignore_clock_latency -to $synchronizers
+set_false_path -hold -to $synchronizers
+
+# a fifo word is written at least two destination cycles before its pointer arrives through the
+# synchronizers, so the word needs only the same bound on its way to the read register, and no hold check
+set fifo_words [get_cells -hierarchical {*gen_entry*entry_word*}]
+set fifo_reads [get_cells -hierarchical {*_fifo/read_data*}]
+set_max_delay 1000 -ignore_clock_latency -from $fifo_words -to $fifo_reads
+set_false_path -hold -from $fifo_words -to $fifo_reads

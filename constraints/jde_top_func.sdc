@@ -1,0 +1,5 @@
+set sdc_mode func
+
+# functional mode selects the functional clocks and the functional data at every scan flop
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]

@@ -1,0 +1,2 @@
+# cells added by the flow join the supply nets
+global_connect

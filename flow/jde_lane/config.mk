@@ -1,0 +1,54 @@
+export JDE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = jde_lane
+export DESIGN_NICKNAME = jde_lane
+
+# sources
+export RTL_DIR ?= $(JDE_ROOT)/rtl
+export VERILOG_FILES = $(RTL_DIR)/jde_pkg.sv \
+                       $(RTL_DIR)/clock_gate.sv \
+                       $(RTL_DIR)/clock_mux.sv \
+                       $(RTL_DIR)/reset_sync.sv \
+                       $(RTL_DIR)/sync_cell.sv \
+                       $(sort $(wildcard $(RTL_DIR)/lane_*.sv)) \
+                       $(RTL_DIR)/jde_lane.sv
+export SDC_FILE = $(JDE_ROOT)/constraints/jde_lane_flow.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# floorplan
+# 152 rows: eight lanes of 5,440 um2 of cells at 58%, eight 3.24 um channels, a 20 um north strip
+# and a 50 um top column for the top's 9,500 um2 of cells make a die 1.3 times as tall as it is wide
+export LANE_HEIGHT = 41.04
+export LANE_UTILIZATION = 58
+export PRE_FLOORPLAN_TCL = $(JDE_ROOT)/flow/jde_lane/floorplan.tcl
+export FOOTPRINT_TCL = $(JDE_ROOT)/flow/jde_lane/footprint.tcl
+export PDN_TCL = $(JDE_ROOT)/flow/jde_lane/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(JDE_ROOT)/flow/connect_supplies.tcl
+export PLACE_DENSITY = 0.66
+export POST_DETAIL_PLACE_TCL = $(JDE_ROOT)/flow/post_place.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(JDE_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 6

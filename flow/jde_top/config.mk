@@ -1,0 +1,57 @@
+export JDE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = jde_top
+export DESIGN_NICKNAME = jde_top
+
+# sources; the lanes are hardened blocks
+export RTL_DIR ?= $(JDE_ROOT)/rtl
+export VERILOG_FILES = $(RTL_DIR)/jde_pkg.sv \
+  $(filter-out %/jde_pkg.sv %/jde_lane.sv $(RTL_DIR)/lane_%,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SDC_FILE = $(JDE_ROOT)/constraints/jde_top_flow.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# blocks and memories
+# synthesis takes the lane from its slow view, which stands in for its RTL
+export LANE_VIEW_DIR = $(JDE_ROOT)/build/jde_lane/results/asap7/jde_lane/views
+export MACRO_COPIES = $(JDE_ROOT)/build/jde_top/macros
+export ADDITIONAL_LEFS = $(LANE_VIEW_DIR)/jde_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(MACRO_COPIES)/jde_lane_slow.lib $(MACRO_COPIES)/fakeregfile_32x46_slow.lib
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_COPIES)/jde_lane_slow.lib $(MACRO_COPIES)/fakeregfile_32x46_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_COPIES)/jde_lane_fast.lib $(MACRO_COPIES)/fakeregfile_32x46_fast.lib
+
+# floorplan
+export LANE_CHANNEL = 3.24
+export TOP_COLUMN = 50.22
+export NORTH_STRIP = 19.98
+export PRE_FLOORPLAN_TCL = $(JDE_ROOT)/flow/jde_top/floorplan.tcl
+export FOOTPRINT_TCL = $(JDE_ROOT)/flow/jde_top/placement.tcl
+export PDN_TCL = $(JDE_ROOT)/flow/jde_top/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(JDE_ROOT)/flow/connect_supplies.tcl
+export PLACE_DENSITY = 0.66
+export POST_DETAIL_PLACE_TCL = $(JDE_ROOT)/flow/post_place.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(JDE_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0
