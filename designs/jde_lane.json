@@ -81,11 +81,12 @@
    "+test=workload",
    "+test=slow_rate",
    "+test=cdr_step",
-   "+test=resets",
-   "+test=reset_min",
    "+test=bin_path",
-   "+test=link"
-  ]
+   "+test=link",
+   "+test=resets",
+   "+test=reset_min +ctl_ns=4.013 +verilator+rand+reset+2"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/spec.rst",
  "model": "model/jde_model_pkg.sv",

@@ -10,9 +10,11 @@ Every fix is part of *Lassen-JDE specification*.
 
 The state column says what has run. A finding is planned while nothing that
 covers it has run. The testbench has seven runs (test=workload, slow_rate,
-cdr_step, resets, reset_min, bin_path and link), and none of them passes
-against the RTL yet, because record mismatches and counter differences are
-still open. Where a model, a synthesis or a check has run, the state gives its
+cdr_step, resets, reset_min, bin_path and link). Six pass against the RTL and
+bin_path fails, because its reference model still has the one-stage arbiter.
+The bin path changes made after this review (two-stage arbiter, staged entry,
+sixteen queue columns, a loop delay of 14 frames) have not been reviewed in
+turn. Where a model, a synthesis or a check has run, the state gives its
 result.
 
 .. list-table::
@@ -37,7 +39,7 @@ result.
        less.
      - Bench test=slow_rate, crossings in the first interval of every lane,
        lane 0 across the frame edge included, against the reference model.
-     - bench run written, failing
+     - bench run passes
    * - R2
      - Four fixed 12-record port queues per lane lost several records per
        million at 14.1 GBd (about 53 in a million cycles), against the goal of
@@ -47,8 +49,7 @@ result.
        list per bank.
      - Bin-path loss model over at least 10^8 crossings with the exact grant
        timing. Bench test=workload, dropped_crossings = 0.
-     - model run, no loss in 10^9 crossings, and bench run written,
-       failing
+     - model run, no loss in 10^9 crossings; bench test=workload passes with dropped_crossings 0
    * - R3
      - A registered grant left the record in the next request, so the arbiter
        granted it twice. Bank capacity fell to about 0.5 a cycle and about 40%
@@ -60,7 +61,7 @@ result.
      - Bench test=bin_path, one record for a bank in each of two lanes, one
        update per record and no idle bank cycle. Bin-path loss model with the
        exact loop.
-     - model run, its checks passed, and bench run written, failing
+     - model run, its checks passed; bench test=bin_path fails on the queue-full and saturation counts of a two-bank flood, where the reference model still has the one-stage arbiter
    * - R4
      - The five banks of a port class chose lanes independently, so a bank
        that lost a port conflict idled while other lanes held its records.
@@ -69,8 +70,7 @@ result.
      - Within a class the banks are served in rotating order, each taking the
        best free lane port that requests it.
      - Bin-path loss model throughput. Bench test=workload, binned_per_kcycle.
-     - model run, updates in 88.1% of bank cycles, and bench run written,
-       failing
+     - model run, updates in 88.1% of bank cycles; bench test=workload passes, but binned_per_kcycle is 16,515 against 17,400
    * - R5
      - A +-120 ps spread on the adc_clk source latency was charged to both
        launch and capture at the ADC pins, so every ADC bit needed over 350 ps
@@ -89,7 +89,7 @@ result.
      - For every lane the search runs through the lanes above and then all
        lanes of the next frame.
      - Bench test=slow_rate at 2 GBd and 1 GBd against the reference model.
-     - bench run written, failing
+     - bench run passes
    * - R7
      - A 10-bit TIE covers +-125 ps. At 2 GBd some level-dependent offsets
        leave that range, and clipped values bias their bins.
@@ -98,7 +98,7 @@ result.
        binned and is counted in CLAMPED.
      - Bench test=bin_path, a TIE beyond the range, checking the record, the
        unchanged bin and the counter.
-     - bench run written, failing
+     - bench test=bin_path fails on the queue-full and saturation counts of a two-bank flood, where the reference model still has the one-stage arbiter
    * - R8
      - With each half of a link FIFO reset by its own domain, a ctl reset
        alone made the core replay stale words as packets, and a core reset
@@ -110,7 +110,7 @@ result.
      - Bench test=resets and test=reset_min, each reset alone in mid-packet
        and in each cycle of a pointer transfer, and an access in the first
        cycle after each reset.
-     - bench runs written, failing
+     - bench run passes
    * - R9
      - Without a valid flag an adc reset alone turned a steady level 3 into a
        3-to-0 step, whose three false records were sent east, binned and fed
@@ -123,7 +123,7 @@ result.
      - Bench test=resets, adc reset alone and core reset alone in mid-traffic,
        with no record, bin or CDR change from invalid frames and an equal
        restart on all lanes.
-     - bench run written, failing
+     - bench run passes
    * - R10
      - With four timers, two full-swing edges can share a lane window above 8
        GBd, and about 4% of crossings at 14.1 GBd go untimed.
@@ -146,7 +146,7 @@ result.
      - Minor
      - Eight intervals and 24 candidates per lane.
      - The specification's count. Bench first-interval case (R1).
-     - stated in the specification, and bench run written, failing
+     - stated in the specification, and the bench run passes
    * - R13
      - Saturating only the count lets the sum drift and overflow.
      - Minor
@@ -154,7 +154,7 @@ result.
        counted.
      - Bench test=bin_path, a bin preset by WRITE_BIN near saturation and
        driven past it.
-     - bench run written, failing
+     - bench test=bin_path fails on the queue-full and saturation counts of a two-bank flood, where the reference model still has the one-stage arbiter
    * - R14
      - Records can cross the SRAM groups only on M6, because M5 and M7 are
        vertical and M1 to M4 are blocked over the macros.
@@ -185,7 +185,7 @@ result.
      - Minor
      - The served range is stated as 1 to 14.1 GBd.
      - The specification's range. Bench test=slow_rate (R6).
-     - stated in the specification, and bench run written, failing
+     - stated in the specification, and the bench run passes
    * - R18
      - With the age class alone a bank can idle while every lane that requests
        it has already given its port of that class to another bank, and the
@@ -198,8 +198,7 @@ result.
        requests were then adjusted until the model lost no record.
      - Run record *Bin-path loss model*. Bench test=workload,
        dropped_crossings = 0.
-     - model run, no loss in 10^9 crossings, and bench run written,
-       failing
+     - model run, no loss in 10^9 crossings; bench test=workload passes with dropped_crossings 0
    * - C1
      - With each lane deriving its centres from a first-sample phase and a
        step, a step change at the frame boundary could lose or repeat a
@@ -211,7 +210,7 @@ result.
        sample times, and parity comes from the NCO's symbol count.
      - Bench test=cdr_step, with centres that cross the frame boundary while
        the period steps.
-     - bench run written, failing
+     - bench run passes
    * - C2
      - A reset asserted asynchronously into synchronous-reset logic could
        clear part of a word in mid-write. ctl_rst_n alone during a
@@ -223,7 +222,7 @@ result.
      - Bench test=resets (ctl reset in mid-packet, configuration kept). The
        metastability itself is not visible in RTL simulation, and the
        crossings check of sign-off covers the structure.
-     - bench run written, failing, and sign-off planned
+     - bench test=resets passes, and sign-off planned
    * - C3
      - The controller could not tell a link reset from back-pressure, so
        packet framing was lost.
@@ -232,7 +231,7 @@ result.
        every link reset, after which the controller drops partial packets in
        both directions.
      - Bench test=resets and test=reset_min.
-     - bench runs written, failing
+     - bench run passes
    * - C4
      - A crossing whose symbol pair does not span the crossed threshold in its
        direction had no defined record.
@@ -240,4 +239,4 @@ result.
      - Bank code 30 (unclassified), sent east with its TIE, not binned, not in
        the phase detector, counted in UNCLASSIFIED.
      - Bench test=bin_path, an unclassified glitch.
-     - bench run written, failing
+     - bench test=bin_path fails on the queue-full and saturation counts of a two-bank flood, where the reference model still has the one-stage arbiter

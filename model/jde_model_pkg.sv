@@ -10,7 +10,7 @@ package jde_model_pkg;
   localparam int COUNT_MAX = (1 << COUNT_BITS) - 1;
   localparam int TIE_MIN = -512;
   localparam int TIE_MAX = 511;
-  localparam int LOOP_DELAY = 10;
+  localparam int LOOP_DELAY = 14;
   localparam int QUEUE_ENTRY_CYCLE = 9;
   localparam int COUNT_REPORT_CYCLE = 10;
   localparam int CLEAR_CYCLES = 32;
@@ -181,7 +181,6 @@ package jde_model_pkg;
     longint counter[N_COUNTERS];
     longint reported[16][4];
     bit counter_uncertain[N_COUNTERS];
-    longint binnable_seen;
     longint clear_until;
     longint pd_ignored_from;
     bit bins_uncertain;
@@ -455,7 +454,6 @@ package jde_model_pkg;
       for (int index = 0; index < 16; index++)
         for (int counter = 0; counter < 4; counter++)
           s.reported[index][counter] = 0;
-      s.binnable_seen = 0;
       s.bins_uncertain = 0;
       s.clear_until = s.frame + CLEAR_CYCLES + 8;
       forget_bin_changes();
@@ -642,7 +640,6 @@ package jde_model_pkg;
             entry.entry = 32'(frame + QUEUE_ENTRY_CYCLE);
             s.entering[entry_slot][lane][s.entering_size[entry_slot][lane]] = entry;
             s.entering_size[entry_slot][lane]++;
-            s.binnable_seen++;
           end
       end
       s.predicted_frame[slot] = frame;
@@ -857,21 +854,17 @@ package jde_model_pkg;
         s.history_counter[cycle][index] = 0;
     endfunction
 
-    function longint bin_word(int bank, int bin);
-      return word_of(s.bin_count[bank][bin], s.bin_sum[bank][bin]);
-    endfunction
-
     // whether a read in the window may return this word: the bin before the window plus any of the window's updates
     function bit bin_held(int bank, int bin, longint word, longint first, longint last);
       int count = s.bin_count[bank][bin];
-      if (s.bins_uncertain)
-        return 1;
       int sum = s.bin_sum[bank][bin];
       int delta_count[$];
       int delta_sum[$];
       int total = s.bin_change_count[bank][bin];
       int oldest = (total > BIN_CHANGES) ? total - BIN_CHANGES : 0;
       bit complete = 0;
+      if (s.bins_uncertain)
+        return 1;
       for (int index = total - 1; index >= oldest; index--) begin
         bin_change_t change = s.bin_changes[bank][bin][index % BIN_CHANGES];
         if (change.cycle < first) begin

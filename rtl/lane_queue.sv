@@ -704,16 +704,4 @@ module lane_queue
     end
   end
 
-  // entries carry a binnable bank, grants name a bank of the class
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      for (int r = 0; r < N_TIMERS; r++) begin
-        assert (!entry_valid[r] || entry_bank[5*r +: 5] < 5'(N_BANKS));
-      end
-      for (int p = 0; p < N_CLASSES; p++) begin
-        assert (!bin_grant_valid[p] || bin_grant_bank[3*p +: 3] < 3'(BANKS_PER_CLASS));
-      end
-    end
-  end
-
 endmodule

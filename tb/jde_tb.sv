@@ -100,7 +100,6 @@ module jde_tb;
   // binnable records seen at the pins
   bit count_binnable = 0;
   longint binnable_at_pins = 0;
-  longint classified_at_pins = 0;
 
   // core reset bookkeeping
   longint core_release_cycle = 0;
@@ -198,11 +197,10 @@ module jde_tb;
           observed_ring[cycle % 1024][lane][r] = observed[lane][r];
           if (observed[lane][r] != RECORD_EMPTY)
             nonempty_records++;
-          if (count_binnable && observed[lane][r][19:15] < N_BANKS) begin
-            classified_at_pins++;
-            if ($signed(observed[lane][r][14:5]) > TIE_MIN && $signed(observed[lane][r][14:5]) < TIE_MAX)
-              binnable_at_pins++;
-          end
+          // at 14.1 GBd the TIE stays within half a period, so a record at the clamp values is counted as clamped
+          if (count_binnable && observed[lane][r][19:15] < N_BANKS && $signed(observed[lane][r][14:5]) > TIE_MIN
+              && $signed(observed[lane][r][14:5]) < TIE_MAX)
+            binnable_at_pins++;
         end
       record_time[cycle % 1024] = $realtime - core_period / 2;
       if (!models.check_frame(frame, observed, flexible_nonempty)) begin

@@ -121,14 +121,16 @@
   endtask
 
   task automatic read_bin(int bank, int bin, output longint value);
-    int id = post(1, {4'(OP_READ_BIN), 2'b00, 5'(bank), 5'(bin)});
+    // banks 20 to 31 do not exist and are refused with the error word
+    int id = post(1, {4'(OP_READ_BIN), 2'b00, 5'(bank), 5'(bin)}, 0, 0, 0, bank >= N_BANKS ? EXPECT_ERROR : EXPECT_OK);
     wait_request(id);
     value = request_value[id];
   endtask
 
   task automatic write_bin(int bank, int bin, longint count, longint sum, int expect_kind = EXPECT_OK);
     logic [47:0] word = {2'b00, 18'(count), 28'(sum)};
-    int id = post(4, {4'(OP_WRITE_BIN), 2'b00, 5'(bank), 5'(bin)}, word[47:32], word[31:16], word[15:0], expect_kind);
+    int id = post(4, {4'(OP_WRITE_BIN), 2'b00, 5'(bank), 5'(bin)}, word[47:32], word[31:16], word[15:0],
+                  bank >= N_BANKS ? EXPECT_ERROR : expect_kind);
     wait_request(id);
   endtask
 

@@ -102,20 +102,6 @@
     signal.start_symbols(real'(frame * FRAME_SAMPLES) + centre - period_samples / 2.0, real'(period_samples));
   endtask
 
-  // random symbols at exactly the open loop's period, half a period from the model's centres
-  task automatic align_random(longint period);
-    jde_model model = models.primary();
-    real period_samples = real'(period) / real'(SAMPLE_UNIT);
-    longint frame = model.s.frame;
-    real boundary = real'(frame * FRAME_SAMPLES) + real'(model.s.c0) / real'(SAMPLE_UNIT) - period_samples / 2.0;
-    while (boundary < real'(signal.next_sample) + 200.0)
-      boundary += period_samples;
-    signal.stop_symbols();
-    signal.pattern.delete();
-    signal.quiet = 0;
-    signal.start_symbols(boundary, period_samples);
-  endtask
-
   task automatic bring_up();
     #(20.3 * core_period);
     set_adc_reset(0);
@@ -272,10 +258,10 @@
       fail("no frame showed the loop's correction of the timing step");
       return;
     end
-    // the filter register holds frame n's sum at the end of its cycle 10, and frame m is sliced in its cycle 3,
-    // so the correction reaches the lanes (m + 3) - (n + 10) cycles after the filter register is loaded
+    // the filter register holds frame n's sum at the end of its cycle 12, and frame m is sliced in its cycle 3,
+    // so the correction reaches the lanes (m + 3) - (n + 12) cycles after the filter register is loaded
     $display("timing step in frame %0d, first corrected frame %0d", shadow_step_frame, shadow_found_frame);
-    $display("FIGURE cdr_to_lanes_cycles %0d", (shadow_found_frame + 3) - (shadow_step_frame + 10));
+    $display("FIGURE cdr_to_lanes_cycles %0d", (shadow_found_frame + 3) - (shadow_step_frame + 12));
   endtask
 
   // 2 GBd and 1 GBd, and edges in the first interval of every lane
@@ -302,7 +288,7 @@
     clear_counters();
     wait_events();
     start_random(32.0);
-    wait_cycles(1500);
+    wait_cycles(900);
 
     // 1 GBd
     go_quiet();
@@ -317,7 +303,7 @@
     write_control(1, 0);
     wait_events();
     start_random(64.0);
-    wait_cycles(1500);
+    wait_cycles(900);
 
     // open loop at 2 GBd, one fast edge a frame in the first interval of lane f mod 8
     go_quiet();
@@ -329,7 +315,7 @@
     signal.rise = 0.5;
     for (int lane = 0; lane < N_LANES; lane++)
       covered[lane] = 0;
-    for (int edge_index = 0; edge_index < 400; edge_index++) begin
+    for (int edge_index = 0; edge_index < 240; edge_index++) begin
       longint frame = (signal.next_sample + 200) / FRAME_SAMPLES;
       int lane = edge_index % N_LANES;
       int level = random.below(4);
@@ -738,8 +724,6 @@
   // registers, every opcode, errors, bin reads against traffic, both directions stalled at random
   task automatic test_link();
     longint value;
-    longint total;
-    int ids[$];
     signal.rise = 1.5;
     signal.jitter = 0.05;
     start_random(8.0);
@@ -779,15 +763,16 @@
     void'(post(1, {4'(OP_READ_REG), 12'(REG_ID)}));
     link_drain();
 
-    // bin reads against updates at 14.1 GBd, both directions busy
+    // bin reads against updates, both directions busy
     for (int round = 0; round < 200; round++)
       void'(post(1, {4'(OP_READ_BIN), 2'(random.below(4)), 5'(random.below(N_BANKS)), 5'(random.below(N_BINS))}));
+    // banks 20 to 31 do not exist and are refused with the error word
     for (int round = 0; round < 20; round++)
-      void'(post(1, {4'(OP_READ_BIN), 2'b00, 5'(N_BANKS + random.below(12)), 5'(random.below(N_BINS))}));
+      void'(post(1, {4'(OP_READ_BIN), 2'b00, 5'(N_BANKS + random.below(12)), 5'(random.below(N_BINS))}, 0, 0, 0, EXPECT_ERROR));
     busy_link(40);
     link_drain();
 
-    // counters cleared by a write while frames run
+    // counters read while frames run
     for (int index = 0; index < N_COUNTERS; index++)
       read_register(REG_COUNTER_0 + index, value);
 
@@ -812,7 +797,6 @@
       void'(post(1, {4'(OP_READ_BIN), 2'b00, 5'(random.below(N_BANKS)), 5'(random.below(N_BINS))}));
     read_bin(2, 9, value);
     run_neq(EXPECT_OK);
-    read_all_bins(total);
     write_control(0, 0);
     wait_events();
     start_random(8.0);

@@ -40,8 +40,9 @@ export NORTH_STRIP = 19.98
 export PRE_FLOORPLAN_TCL = $(JDE_ROOT)/flow/jde_top/floorplan.tcl
 export FOOTPRINT_TCL = $(JDE_ROOT)/flow/jde_top/placement.tcl
 export PDN_TCL = $(JDE_ROOT)/flow/jde_top/pdn.tcl
+# the lane channels keep no rows, so they carry wires only and need no supply rails
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_ROWS_HALO_Y = 1.62
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

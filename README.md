@@ -19,7 +19,8 @@ on the left.
 
 The design is **not signed off**. Both levels exist at full size in RTL and lint clean. The lane is
 placed on its floorplan within the placement target. The top has reached placement once, far from
-timing. The testbench exists with seven runs and none passes yet. Nothing is routed, so no level has a
+timing. The testbench has seven runs, of which six pass (workload, slow_rate, cdr_step, resets,
+reset_min, link) and one fails (bin_path). Nothing is routed, so no level has a
 GDS or a full sign-off run. Every open item stands in [signoff/pending](signoff/pending) with its
 figure.
 
@@ -33,8 +34,10 @@ Closed:
   netlist) and CI holds the lane's placed floorplan to its targets ([runs/ci_flow.rst](runs/ci_flow.rst)).
 
 Open:
-- the testbench fails in all seven runs (record mismatches from frame 305 of the workload on, counter
-  and bin read differences in the others); the reference model's CDR loop delay disagrees with the RTL's;
+- the bench run bin_path fails: the reference model still has the one-stage arbiter, so the queue-full
+  and saturation counts differ by 2 under a flood of two banks;
+- the workload bins 16,515 records per kcycle against at least 17,400, because with the 14-frame loop
+  delay about 1.1 records a frame come out unclassified;
 - the top's placement (-2.09 ns worst slack in its first run), then clock trees, routing and GDS at both
   levels, scan chains, the project's own checks and `make signoff`;
 - sizes: the lane is about 42,000 cells (lane_queue about half), twice the plan, so the die is about
@@ -44,16 +47,17 @@ Open:
 
 ## Targets
 
-Figures come from commit-time runs named in the last column; none is from a routed database.
+Figures come from the runs named in the last column; none is from a routed database. Bench figures are
+from `make bench` on the commit that carries this README.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core_clk, adc_clk_k | 1.0 GHz | lane -21.6 ps WNS after placement; top -2,086 ps | lane_place_4, top first placement |
 | Hold, SS/TT/FF | met | not measured (no clock tree) | |
-| Sample-to-TIE latency | at most 12 cycles, equal on all lanes | 10 cycles plus the adc-to-core phase by design; bench not passing | |
-| CDR correction to lanes | within 8 cycles | 5 cycles from the filter register by design; bench not passing | |
-| Dropped crossings at 14.1 GBd | 0 | 0 in 10^9 (loss model) | binpath_model, seed 1 |
-| Binned per kcycle | at least 17,400 | 17,625 mean (loss model) | binpath_model, seed 1 |
+| Sample-to-TIE latency | at most 12 cycles, equal on all lanes | 11 on every lane, spread 0 | bench test=workload |
+| CDR correction to lanes | within 8 cycles | 5 | bench test=workload |
+| Dropped crossings at 14.1 GBd | 0 | 0 of 148,619 (RTL); 0 in 10^9 (loss model) | bench test=workload; binpath_model, seed 1 |
+| Binned per kcycle | at least 17,400 | 16,515 (RTL, missed); 17,625 mean (loss model) | bench test=workload; binpath_model, seed 1 |
 | Lane cells | 44,000 (limit), about 22,000 (plan) | 41,886 before scan | lane_trial_synthesis |
 | Lane utilization | 58% at start | 59.0% after global placement | ci_flow_1 |
 | SLVT share | at most 32% | 5.7% (lane, placement) | lane_place_3 |
