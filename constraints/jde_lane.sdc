@@ -68,19 +68,26 @@ proc lane_output_budget {clocks max min ports} {
 
 # port clocks by mode, with the tester timing every port on scan_clk in shift
 switch $sdc_mode {
-  func  {set core_ports core_clk; set adc_ports adc_clk}
-  shift {set core_ports scan_clk; set adc_ports scan_clk}
-  default {set core_ports {core_clk scan_clk}; set adc_ports {adc_clk scan_clk}}
+  func {set core_ports core_clk}
+  shift {set core_ports scan_clk}
+  default {set core_ports {core_clk scan_clk}}
 }
 
 # adc data, at the pin
 # the top adds its west port buffer to the data and the clock alike, so the die edge budget
 # of 60 to 450 ps becomes 40 to 470 ps here, with 20 ps for a mismatch of the two buffers
-set option {}
-foreach clock $adc_ports {
-  set_input_delay -clock $clock -max 470 {*}$option [get_ports adc_data*]
-  set_input_delay -clock $clock -min 40 -add_delay [get_ports adc_data*]
-  set option -add_delay
+if {$sdc_mode ne "shift"} {
+  set_input_delay -clock adc_clk -max 470 [get_ports adc_data*]
+  set_input_delay -clock adc_clk -min 40 -add_delay [get_ports adc_data*]
+}
+
+# in shift the capture registers take their scan inputs, and the samples count from the mean arrival
+# of scan_clk like every other port. at the pin they would need the whole scan_clk insertion from the
+# east edge as hold delay, which would then count against the functional setup at the pin.
+if {$sdc_mode ne "func"} {
+  set option [expr {$sdc_mode eq "shift" ? {} : {-add_delay}}]
+  set_input_delay {*}[at_mean_arrival scan_clk] -max 470 {*}$option [get_ports adc_data*]
+  set_input_delay {*}[at_mean_arrival scan_clk] -min 40 -add_delay [get_ports adc_data*]
 }
 
 # east inputs, from top registers
@@ -111,8 +118,9 @@ lane_output_budget $core_ports 600 -30 [get_ports pd_value*]
 lane_output_budget $core_ports 600 -30 [get_ports bin_req_*]
 
 # adc reset
-# adc_rst_n is asynchronous and enters only the adc reset synchronizer. its input delay names the
-# destination clock, and the path keeps a bound of one adc_clk cycle without a hold check
-set_input_delay -clock adc_clk 0 [get_ports adc_rst_n]
+# adc_rst_n is asynchronous and enters only the adc reset synchronizer, so the path keeps a bound of
+# one adc_clk cycle without a hold check. its input delay names core_clk, which has no source latency,
+# so that the bound counts from the pin.
+set_input_delay -clock core_clk 0 [get_ports adc_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports adc_rst_n]
 set_false_path -hold -from [get_ports adc_rst_n]

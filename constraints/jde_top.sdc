@@ -74,18 +74,24 @@ proc top_budget {direction clocks max min ports {reference mean}} {
 
 # port clocks by mode, with the tester timing every port on scan_clk in shift
 switch $sdc_mode {
-  func {set core_ports core_clk; set ctl_ports ctl_clk; set adc_ports adc_clk}
-  shift {set core_ports scan_clk; set ctl_ports scan_clk; set adc_ports {}}
-  default {set core_ports {core_clk scan_clk}; set ctl_ports {ctl_clk scan_clk}; set adc_ports adc_clk}
+  func {set core_ports core_clk; set ctl_ports ctl_clk}
+  shift {set core_ports scan_clk; set ctl_ports scan_clk}
+  default {set core_ports {core_clk scan_clk}; set ctl_ports {ctl_clk scan_clk}}
 }
 
 # adc data, at the pin of each forwarded clock
+# in shift the samples count from the mean arrival of scan_clk like every other port, because at the
+# pin they would need the whole scan_clk insertion as hold delay, which would then count against
+# the functional setup at the pin
 foreach lane $lanes {
-  set clocks [lmap clock $adc_ports {string cat $clock _ $lane}]
-  if {$sdc_mode ne "func"} {
-    lappend clocks scan_clk
+  if {$sdc_mode ne "shift"} {
+    top_budget input adc_clk_$lane 450 60 [get_ports adc_data_$lane*] pin
   }
-  top_budget input $clocks 450 60 [get_ports adc_data_$lane*] pin
+  if {$sdc_mode ne "func"} {
+    set option [expr {$sdc_mode eq "shift" ? {} : {-add_delay}}]
+    set_input_delay {*}[at_mean_arrival scan_clk] -max 450 {*}$option [get_ports adc_data_$lane*]
+    set_input_delay {*}[at_mean_arrival scan_clk] -min 60 -add_delay [get_ports adc_data_$lane*]
+  }
 }
 
 # tie records
@@ -96,14 +102,14 @@ top_budget input $ctl_ports 1600 0 [get_ports {link_rx_data* link_rx_valid link_
 top_budget output $ctl_ports 1600 0 [get_ports {link_rx_ready link_tx_data* link_tx_valid link_reset}]
 
 # resets
-# the reset ports are asynchronous and enter only reset synchronizers, here and in the lanes. each input
-# delay names a destination clock, and the paths keep a bound of one core_clk cycle without a hold check
+# the reset ports are asynchronous and enter only reset synchronizers, here and in the lanes, so the
+# paths keep a bound of one core_clk cycle without a hold check. each input delay names a clock without
+# source latency, so that the bound counts from the pin.
 if {$sdc_mode eq "shift"} {
   set_input_delay -clock scan_clk 0 [get_ports {core_rst_n ctl_rst_n adc_rst_n}]
 } else {
-  set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+  set_input_delay -clock core_clk 0 [get_ports {core_rst_n adc_rst_n}]
   set_input_delay -clock ctl_clk 0 [get_ports ctl_rst_n]
-  set_input_delay -clock adc_clk_0 0 [get_ports adc_rst_n]
 }
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ctl_rst_n adc_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ctl_rst_n adc_rst_n}]

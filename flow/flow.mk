@@ -24,11 +24,14 @@ CHECK_FLOORPLAN = run RUN_SCRIPT=$(JDE_ROOT)/scripts/check_floorplan.tcl RUN_LOG
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-abstract lane-check
 .PHONY: top-macros top-synth top-floorplan top-place top-check ci-flow
 
-# the flow does not track its configuration, so a newer configuration starts a level again from synthesis
+# the flow tracks neither its configuration nor the constraint files that the flow's own constraints
+# read, so a newer one of either starts a level again from synthesis
+LANE_SETTINGS = $(JDE_ROOT)/flow/jde_lane/config.mk $(wildcard $(JDE_ROOT)/constraints/jde_lane*.sdc)
+TOP_SETTINGS = $(JDE_ROOT)/flow/jde_top/config.mk $(wildcard $(JDE_ROOT)/constraints/jde_top*.sdc)
 
 # lane
 lane-synth:
-	if [ $(JDE_ROOT)/flow/jde_lane/config.mk -nt $(LANE_RESULTS)/base/1_2_yosys.v ]; then $(LANE_FLOW) clean_synth; fi
+	for file in $(LANE_SETTINGS); do [ $$file -nt $(LANE_RESULTS)/base/1_2_yosys.v ] && $(LANE_FLOW) clean_synth && break; done; true
 	$(LANE_FLOW) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 	$(LANE_FLOW) $(SCAN_REPLACE)
 
@@ -75,7 +78,7 @@ top-macros: lane-abstract
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_MACROS)
 
 top-synth: top-macros
-	if [ $(JDE_ROOT)/flow/jde_top/config.mk -nt $(TOP_RESULTS)/base/1_2_yosys.v ]; then $(TOP_FLOW) clean_synth; fi
+	for file in $(TOP_SETTINGS); do [ $$file -nt $(TOP_RESULTS)/base/1_2_yosys.v ] && $(TOP_FLOW) clean_synth && break; done; true
 	$(TOP_FLOW) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 	$(TOP_FLOW) $(SCAN_REPLACE)
 

@@ -4,3 +4,4 @@ lane_place_2,jde_lane,3_place,-29.3,-2.05,-12.4,0.0991,,5524
 lane_place_3,jde_lane,3_place,-65.7,-10.16,-16.6,0.0992,,5589
 lane_place_4,jde_lane,3_place,-21.6,-1.60,-16.4,0.0992,,5537
 ci_flow_1,jde_lane,3_3_place_gp,,,,0.0995,,5445
+top_place_6,jde_top,3_place,-672.1,-221.0,-10.3,,,

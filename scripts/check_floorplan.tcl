@@ -122,7 +122,7 @@ set illegal {}
 foreach inst $macros {
   set box [$inst getBBox]
   set name [$inst getName]
-  set macro_area [expr {$macro_area + [microns [$box dx]] * [microns [$box dy]]}]
+  set macro_area [expr {$macro_area + [microns [$box getDX]] * [microns [$box getDY]]}]
   if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
     lappend illegal "$name not fixed"
   }
@@ -136,7 +136,9 @@ foreach inst $macros {
     lappend illegal "$name off grid"
   }
   foreach other $macros {
-    if {$other ne $inst && [$box overlaps [$other getBBox]] && [[$box intersect [$other getBBox]] area] > 0} {
+    set next [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] &&
+        [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
       lappend illegal "$name overlaps [$other getName]"
     }
   }
@@ -163,7 +165,8 @@ if {$level eq "jde_top"} {
     foreach net {VDD VSS} {
       foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
-          if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" && [$box xMax] > [$memory xMin] &&
+          if {![$box isVia] && [$box getWireShapeType] eq "STRIPE" && [[$box getTechLayer] getName] eq "M6" &&
+              [$box xMax] > [$memory xMin] &&
               [$box xMin] < [$memory xMax] && [$box yMax] > [$memory yMin] && [$box yMin] < [$memory yMax]} {
             incr crossing
           }

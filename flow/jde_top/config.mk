@@ -34,6 +34,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_COPIES)/jde_lane_slow.lib $
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_COPIES)/jde_lane_fast.lib $(MACRO_COPIES)/fakeregfile_32x46_fast.lib
 
 # floorplan
+# the west strip keeps 3.24 um of rows beside the lane halos for the 648 adc port buffers
+export WEST_STRIP = 4.32
 export LANE_CHANNEL = 3.24
 export TOP_COLUMN = 50.22
 export NORTH_STRIP = 19.98

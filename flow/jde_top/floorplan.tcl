@@ -8,11 +8,10 @@ set lane_width [expr {double([$lane getWidth]) / $dbu}]
 set lane_height [expr {double([$lane getHeight]) / $dbu}]
 
 set edge_margin 1.08
-set west_strip 2.16
 set south_margin 1.08
 set channel $::env(LANE_CHANNEL)
 
-set die_width [expr {$edge_margin + $west_strip + $lane_width + $channel + $::env(TOP_COLUMN) + $edge_margin}]
+set die_width [expr {$edge_margin + $::env(WEST_STRIP) + $lane_width + $channel + $::env(TOP_COLUMN) + $edge_margin}]
 set die_height [expr {$edge_margin + $south_margin + 8 * $lane_height + 8 * $channel + $::env(NORTH_STRIP) + $edge_margin}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and M9 mesh under the bumps. the top has no M6 strap, so the records cross the top column and
 # the memories on M6. M7 straps cross the lanes' M6 pins. the stacked vias through V6 and the vias
 # between M8 and M9 need the wider cut pitch that the deck's via spacing asks for.
-define_pdn_grid -name top -voltage_domains CORE
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3

@@ -24,7 +24,7 @@ set lanes [instances_of jde_lane]
 set lane_master [[lindex $lanes 0] getMaster]
 set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
 set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
-set lane_x [expr {$core_x + 2.16}]
+set lane_x [expr {$core_x + $::env(WEST_STRIP)}]
 set lane_pitch [expr {$lane_height + $::env(LANE_CHANNEL)}]
 set lane_south [expr {$core_y + 1.08}]
 
