@@ -94,7 +94,11 @@ if {$sdc_mode ne "func"} {
 # top clock-to-output (55 ps at ss), up to 110 um of buffered wire from the top column (90 ps) and 30 ps of
 # clock balance between the levels give 175 ps, so 250 ps is left to the top. the min allows a top register
 # clocked 30 ps early with 15 ps of clock-to-output at ff.
-lane_input_budget $core_ports 250 -15 [get_ports {ctx_in_* phase_* bin_grant_* cfg_* core_reset frame_valid}]
+lane_input_budget $core_ports 250 -15 [get_ports {ctx_in_* phase_* cfg_* core_reset frame_valid}]
+
+# the grants come from one register per lane beside its pins, with 20 um of wire, because the grant
+# selects, unlinks and ages a queue record inside the lane in the same cycle
+lane_input_budget $core_ports 150 -15 [get_ports bin_grant_*]
 
 # east outputs, to top registers
 # the top may clock its capture registers up to 30 ps after the lane's mean arrival, so every output

@@ -176,9 +176,11 @@ port buffers on a lane's data and its clock.
 
    * - Ports
      - Budget, max and min (ps)
-   * - ``ctx_in_*``, ``phase_*``, ``bin_grant_*``, ``cfg_*``,
-       ``core_reset``, ``frame_valid``
+   * - ``ctx_in_*``, ``phase_*``, ``cfg_*``, ``core_reset``,
+       ``frame_valid``
      - input 250 and -15
+   * - ``bin_grant_*``
+     - input 150 and -15
    * - ``rec_records``
      - output 300 and -30
    * - ``bin_data_*``, ``stat_*``

@@ -21,44 +21,70 @@ TOP_FLOW = mkdir -p $(TOP_WORK) && $(MAKE) --no-print-directory -C $(TOP_WORK) -
 SCAN_REPLACE = run RUN_SCRIPT=$(JDE_ROOT)/flow/scan_replace.tcl RUN_LOG_NAME_STEM=1_3_scan_replace
 CHECK_FLOORPLAN = run RUN_SCRIPT=$(JDE_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-abstract lane-check
-.PHONY: top-macros top-synth top-floorplan top-place top-check ci-flow
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract lane-check
+.PHONY: top-macros top-synth top-floorplan top-place top-check top-cts top-route top-final ci-flow
 
-# the flow tracks neither its configuration nor the constraint files that the flow's own constraints
-# read, so a newer one of either starts a level again from synthesis
-LANE_SETTINGS = $(JDE_ROOT)/flow/jde_lane/config.mk $(wildcard $(JDE_ROOT)/constraints/jde_lane*.sdc)
-TOP_SETTINGS = $(JDE_ROOT)/flow/jde_top/config.mk $(wildcard $(JDE_ROOT)/constraints/jde_top*.sdc)
+# stages with content stamps
+# each stage runs the flow's own step targets, which ignore dates, and records a stamp of its inputs
+# (flow/stage.sh). a stage runs again only when its stamp changes, so a new checkout of the same
+# files keeps every result.
+STAGE = sh $(JDE_ROOT)/flow/stage.sh
+define stage
+	@mkdir -p $(dir $(1))
+	stamp=$$($(STAGE) $(2) $(3) "$(4)" $(5)); \
+	if [ "$$stamp" = "$$(cat $(1) 2>/dev/null)" ]; then echo "$(notdir $(1)) is up to date"; \
+	else rm -f $(1) && $(6) && echo $$stamp > $(1); fi
+endef
 
 # lane
+LANE_CONFIG = $(JDE_ROOT)/flow/jde_lane/config.mk
+LANE_STAMPS = $(LANE_RESULTS)/base/stamps
+LANE_RTL = $(addprefix $(JDE_ROOT)/rtl/,jde_pkg.sv clock_gate.sv clock_mux.sv reset_sync.sv sync_cell.sv jde_lane.sv) \
+  $(sort $(wildcard $(JDE_ROOT)/rtl/lane_*.sv))
+LANE_SDC = $(sort $(wildcard $(JDE_ROOT)/constraints/jde_lane*.sdc))
+LANE_PLACE_TCL = $(addprefix $(JDE_ROOT)/flow/,connect_supplies.tcl post_place.tcl)
+LANE_CTS_TCL = $(addprefix $(JDE_ROOT)/flow/,pre_cts.tcl post_cts.tcl report_timing.tcl)
+
 lane-synth:
-	for file in $(LANE_SETTINGS); do [ $$file -nt $(LANE_RESULTS)/base/1_2_yosys.v ] && $(LANE_FLOW) clean_synth && break; done; true
-	$(LANE_FLOW) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
-	$(LANE_FLOW) $(SCAN_REPLACE)
+	$(call stage,$(LANE_STAMPS)/synth,none,$(LANE_CONFIG),sources synthesis timing_corners,$(LANE_RTL) $(LANE_SDC) $(JDE_ROOT)/flow/scan_replace.tcl,\
+	  $(LANE_FLOW) clean_synth && $(LANE_FLOW) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth && $(LANE_FLOW) $(SCAN_REPLACE))
 
 lane-floorplan: lane-synth
-	$(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" floorplan
+	$(call stage,$(LANE_STAMPS)/floorplan,$(LANE_STAMPS)/synth,$(LANE_CONFIG),floorplan,$(wildcard $(JDE_ROOT)/flow/jde_lane/*.tcl),\
+	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-floorplan)
 
 lane-place: lane-floorplan
-	$(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" place
+	$(call stage,$(LANE_STAMPS)/place,$(LANE_STAMPS)/floorplan,$(LANE_CONFIG),placement,$(LANE_PLACE_TCL),\
+	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-place)
 
 lane-check: lane-place
 	$(LANE_FLOW) $(CHECK_FLOORPLAN) CHECK_DB=3_place.odb
+
+lane-cts: lane-place
+	$(call stage,$(LANE_STAMPS)/cts,$(LANE_STAMPS)/place,$(LANE_CONFIG),clock_tree,$(LANE_CTS_TCL),\
+	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-cts)
+
+lane-route: lane-cts
+	$(call stage,$(LANE_STAMPS)/route,$(LANE_STAMPS)/cts,$(LANE_CONFIG),routing,$(LANE_CONFIG),\
+	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-route)
+
+lane-final: lane-route
+	$(call stage,$(LANE_STAMPS)/final,$(LANE_STAMPS)/route,$(LANE_CONFIG),routing,$(LANE_CONFIG),\
+	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-finish do-gds)
 
 # the views come from the lane after its clock tree, because before it the clock nets are unbuffered
 # and the timing model would carry their delay as insertion. one corner a session, since with both
 # corners loaded the fast view would get the slow clock-to-output. the constraints are read without
 # port drivers.
-lane-cts: lane-place
-	$(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" cts
-
 lane-abstract: lane-cts
-	mkdir -p $(LANE_RESULTS)/views
-	cp $(LANE_RESULTS)/base/4_cts.odb $(LANE_RESULTS)/views/4_cts.odb
-	cp $(JDE_ROOT)/constraints/jde_lane_flow.sdc $(LANE_RESULTS)/views/4_cts.sdc
-	for corner in slow fast; do \
-	  $(LANE_FLOW) FLOW_VARIANT=views ABSTRACT_SOURCE=4_cts CORNERS=$$corner WRITE_VIEWS=1 \
-	    do-generate_abstract || exit 1; \
-	done
+	$(call stage,$(LANE_STAMPS)/abstract,$(LANE_STAMPS)/cts,$(LANE_CONFIG),none,$(LANE_SDC),\
+	  mkdir -p $(LANE_RESULTS)/views && \
+	  cp $(LANE_RESULTS)/base/4_cts.odb $(LANE_RESULTS)/views/4_cts.odb && \
+	  cp $(JDE_ROOT)/constraints/jde_lane_flow.sdc $(LANE_RESULTS)/views/4_cts.sdc && \
+	  for corner in slow fast; do \
+	    $(LANE_FLOW) FLOW_VARIANT=views ABSTRACT_SOURCE=4_cts CORNERS=$$corner WRITE_VIEWS=1 \
+	      do-generate_abstract || exit 1; \
+	  done)
 
 # top
 # each corner reads its views under a library name of its own, since OpenSTA keeps only the first
@@ -77,19 +103,41 @@ $(TOP_WORK)/macros/jde_lane_%.lib: $(LANE_RESULTS)/views/jde_lane_%.lib
 top-macros: lane-abstract
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_MACROS)
 
+TOP_CONFIG = $(JDE_ROOT)/flow/jde_top/config.mk
+TOP_STAMPS = $(TOP_RESULTS)/base/stamps
+TOP_RTL = $(filter-out $(LANE_RTL),$(sort $(wildcard $(JDE_ROOT)/rtl/*.sv))) $(JDE_ROOT)/rtl/jde_pkg.sv
+TOP_SDC = $(sort $(wildcard $(JDE_ROOT)/constraints/jde_top*.sdc))
+TOP_VIEWS = $(TOP_MACROS) $(LANE_RESULTS)/views/jde_lane.lef
+
 top-synth: top-macros
-	for file in $(TOP_SETTINGS); do [ $$file -nt $(TOP_RESULTS)/base/1_2_yosys.v ] && $(TOP_FLOW) clean_synth && break; done; true
-	$(TOP_FLOW) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
-	$(TOP_FLOW) $(SCAN_REPLACE)
+	$(call stage,$(TOP_STAMPS)/synth,none,$(TOP_CONFIG),sources blocks_and_memories synthesis timing_corners,$(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS) $(JDE_ROOT)/flow/scan_replace.tcl,\
+	  $(TOP_FLOW) clean_synth && $(TOP_FLOW) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth && $(TOP_FLOW) $(SCAN_REPLACE))
 
 top-floorplan: top-synth
-	$(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" floorplan
+	$(call stage,$(TOP_STAMPS)/floorplan,$(TOP_STAMPS)/synth,$(TOP_CONFIG),floorplan,$(wildcard $(JDE_ROOT)/flow/jde_top/*.tcl),\
+	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-floorplan)
 
 top-place: top-floorplan
-	$(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" place
+	$(call stage,$(TOP_STAMPS)/place,$(TOP_STAMPS)/floorplan,$(TOP_CONFIG),placement,$(LANE_PLACE_TCL),\
+	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-place)
 
 top-check: top-place
 	$(TOP_FLOW) $(CHECK_FLOORPLAN) CHECK_DB=3_place.odb
+
+TOP_CTS_TCL = $(addprefix $(JDE_ROOT)/flow/,pre_cts.tcl post_cts.tcl report_timing.tcl jde_top/pre_cts.tcl \
+  jde_top/post_cts.tcl jde_top/memory_clocks.tcl)
+
+top-cts: top-place
+	$(call stage,$(TOP_STAMPS)/cts,$(TOP_STAMPS)/place,$(TOP_CONFIG),clock_tree,$(TOP_CTS_TCL),\
+	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-cts)
+
+top-route: top-cts
+	$(call stage,$(TOP_STAMPS)/route,$(TOP_STAMPS)/cts,$(TOP_CONFIG),routing,$(TOP_CONFIG),\
+	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-route)
+
+top-final: top-route
+	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/route,$(TOP_CONFIG),routing,$(TOP_CONFIG),\
+	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-finish do-gds)
 
 # continuous integration: the lane through global placement in its own variant
 CI_FLOW = $(LANE_FLOW) FLOW_VARIANT=ci SKIP_REPORT_METRICS=1 DONT_USE_CELLS="$(PLACE_DONT_USE)"

@@ -7,3 +7,7 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect
+
+set ::timing_stage 4_cts
+estimate_parasitics -placement
+source $::env(JDE_ROOT)/flow/report_timing.tcl

@@ -32,9 +32,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan
-# 152 rows: eight lanes of 5,440 um2 of cells at 58%, eight 3.24 um channels, a 20 um north strip
-# and a 50 um top column for the top's 9,500 um2 of cells make a die 1.3 times as tall as it is wide
-export LANE_HEIGHT = 41.04
+# 160 rows: eight lanes of 6,010 um2 of cells at 58%, eight 3.24 um channels, a 20 um north strip
+# and a 50 um top column make a die 1.3 times as tall as it is wide
+export LANE_HEIGHT = 43.2
 export LANE_UTILIZATION = 58
 export PRE_FLOORPLAN_TCL = $(JDE_ROOT)/flow/jde_lane/floorplan.tcl
 export FOOTPRINT_TCL = $(JDE_ROOT)/flow/jde_lane/footprint.tcl
@@ -49,6 +49,16 @@ export PLACE_DENSITY = 0.66
 export POST_DETAIL_PLACE_TCL = $(JDE_ROOT)/flow/post_place.tcl
 
 # clock tree
+export PRE_CTS_TCL = $(JDE_ROOT)/flow/pre_cts.tcl
+# the gated branches (queue payload rows, timers) are balanced against the free ones by level
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(JDE_ROOT)/flow/post_cts.tcl
+# flat timing reads hold inside a lane a few ps worse than the lane alone
 export HOLD_SLACK_MARGIN = 6
+
+# routing
+export SKIP_REPORT_METRICS = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -55,6 +55,15 @@ export PLACE_DENSITY = 0.66
 export POST_DETAIL_PLACE_TCL = $(JDE_ROOT)/flow/post_place.tcl
 
 # clock tree
+export PRE_CTS_TCL = $(JDE_ROOT)/flow/jde_top/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(JDE_ROOT)/flow/post_cts.tcl
+export POST_CTS_TCL = $(JDE_ROOT)/flow/jde_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0
+
+# routing
+export SKIP_REPORT_METRICS = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export GDS_ALLOW_EMPTY = fakeregfile.*

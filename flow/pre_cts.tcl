@@ -1,0 +1,3 @@
+# the platform estimates clock wires at 51 ohm/um, a lower-layer figure. the trees run on M5 and above,
+# so the buffer spacing and the repair ahead of routing use M5's resistance.
+set_wire_rc -clock -layer M5
