@@ -72,3 +72,15 @@ sdc = ["constraints/jde_lane_func.sdc", "constraints/jde_lane.sdc", "constraints
 [[mode]]
 name = "shift"
 sdc = ["constraints/jde_lane_shift.sdc", "constraints/jde_lane.sdc", "constraints/jde_lane_scan.sdc"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, and the RTL leaves scan_in unread and scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_chain_*_lockup_*"]
+reason = "lockup latches where a scan chain passes from the adc_clk branch to the core_clk branch"

@@ -45,3 +45,15 @@ name = "link_*"
 modes = ["shift"]
 input_ns = [0.0, 1.6]
 output_ns = [0.0, 1.6]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, and in the RTL scan_out comes straight from the lanes"
+
+[[allow]]
+what = "latch"
+names = ["scan_chain_*_lockup_*"]
+reason = "lockup latches where a scan chain passes from a lane to the top, and from the top's core_clk branch to its ctl_clk branch"

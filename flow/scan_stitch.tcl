@@ -1,0 +1,234 @@
+set block [ord::get_db_block]
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+
+# clock branches in the order a chain passes them, named by their clock mux
+set branch_order {u_adc_clock_mux u_core_clock_mux u_ctl_clock_mux}
+
+# the first stage of every sync_cell, found by instance name. crossings rejects one that ends a
+# chain, because its output would then leave the block.
+set first_stage {(_sync|_report)/stage\\?\[0\\?\]}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# the clock mux or port behind a register, through buffers and clock gates
+proc clock_branch {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [regsub {/[^/]*$} [$inst getName] {}]
+    }
+  }
+}
+
+# walk columns west to east, alternately north and south, so each step stays short
+proc serpentine {cells} {
+  if {[llength $cells] < 2} {
+    return $cells
+  }
+  set xs [lsort -integer [lmap cell $cells {lindex $cell 1}]]
+  set ys [lsort -integer [lmap cell $cells {lindex $cell 2}]]
+  set area [expr {max(1.0, double([lindex $xs end] - [lindex $xs 0]) * ([lindex $ys end] - [lindex $ys 0]))}]
+  set column_width [expr {max(1, int(2.0 * sqrt($area / [llength $cells])))}]
+
+  set columns {}
+  foreach cell $cells {
+    dict lappend columns [expr {[lindex $cell 1] / $column_width}] $cell
+  }
+  set order {}
+  set northward 1
+  foreach column [lsort -integer [dict keys $columns]] {
+    set sorted [lsort -integer -index 2 [dict get $columns $column]]
+    if {!$northward} {
+      set sorted [lreverse $sorted]
+    }
+    lappend order {*}$sorted
+    set northward [expr {!$northward}]
+  }
+  return $order
+}
+
+# registers and their clock branches
+set flops {}
+set branch_of_net {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set clock_name [$clock_net getName]
+  if {![dict exists $branch_of_net $clock_name]} {
+    set branch [clock_branch $clock_net]
+    if {$branch ni $branch_order} {
+      utl::error FLW 910 "[$inst getName] is clocked from $branch, which is no known clock branch"
+    }
+    dict set branch_of_net $clock_name $branch
+  }
+  lassign [$inst getLocation] x y
+  lappend flops [list $inst $x $y [dict get $branch_of_net $clock_name]]
+}
+
+set chain_count [llength [lsearch -all [lmap port [$block getBTerms] {$port getName}] {scan_in\[*\]}]]
+if {$chain_count == 0 || [llength $flops] < $chain_count} {
+  utl::error FLW 911 "[llength $flops] scan registers for $chain_count chains"
+}
+
+# chains by height
+# lane chains run south to north, and the top's chain 2k+j takes the sixteenth of its registers at
+# the height of lane k, so that every chain stays local
+set flops [lsort -integer -index 2 $flops]
+set chains {}
+set first 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set last [expr {($chain + 1) * [llength $flops] / $chain_count - 1}]
+  lappend chains [lrange $flops $first $last]
+  set first [expr {$last + 1}]
+}
+
+set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set latch_total 0
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+
+  # the hardened lane that this chain enters first, if any
+  set input_net [$scan_in getNet]
+  set loads [loads_of $input_net]
+  if {[llength $loads] == 1} {
+    set port_buffer [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$port_buffer getMaster] getName]]} {
+      set input_net [[$port_buffer findITerm Y] getNet]
+      set loads [loads_of $input_net]
+    }
+  }
+  set lane ""
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set lane [$iterm getInst]
+      set lane_chain [regsub {.*\[([0-9]+)\]$} [[$iterm getMTerm] getName] {\1}]
+    }
+  }
+
+  # segments by clock branch, each walked on its own
+  set segments {}
+  foreach branch $branch_order {
+    set members [lsearch -all -inline -exact -index 3 [lindex $chains $chain] $branch]
+    if {[llength $members]} {
+      lappend segments $branch [serpentine $members]
+    }
+  }
+
+  # move a synchronizer's first stage away from the end of the chain
+  set last_branch [lindex $segments end-1]
+  set walk [lindex $segments end]
+  for {set position [expr {[llength $walk] - 1}]} {$position >= 0} {incr position -1} {
+    if {![regexp $first_stage [[lindex $walk $position 0] getName]]} {
+      break
+    }
+  }
+  if {$position < 0} {
+    utl::error FLW 912 "chain $chain ends in synchronizer first stages only"
+  }
+  set walk [linsert [lreplace $walk $position $position] end [lindex $walk $position]]
+  dict set segments $last_branch $walk
+
+  puts $listing "chain $chain [$scan_in getName] [$scan_out getName]"
+  if {$lane ne ""} {
+    set source [[$lane findITerm "scan_out\[$lane_chain\]"] getNet]
+    set launch_clock [[$lane findITerm scan_clk] getNet]
+    puts $listing "lane [$lane getName] $lane_chain"
+  } else {
+    set source $input_net
+    set launch_clock ""
+  }
+
+  set flop_count 0
+  set latch_count 0
+  foreach {branch walk} $segments {
+    # lockup latch at every change of clock branch, open while the launching clock is low, so that
+    # the last bit of a branch is held for half a cycle against the skew to the next branch
+    if {$launch_clock ne ""} {
+      set latch [odb::dbInst_create $block $lockup_master "scan_chain_${chain}_lockup_$latch_count"]
+      set latch_output [odb::dbNet_create $block "scan_chain_${chain}_lockup_${latch_count}_q"]
+      [$latch findITerm D] connect $source
+      [$latch findITerm CLK] connect $launch_clock
+      [$latch findITerm Q] connect $latch_output
+      if {$flop_count > 0} {
+        set neighbour $previous
+      } else {
+        set neighbour [lindex $walk 0 0]
+      }
+      $latch setLocation {*}[$neighbour getLocation]
+      $latch setPlacementStatus PLACED
+      set source $latch_output
+      puts $listing "latch [$latch getName]"
+      incr latch_count
+    }
+
+    foreach cell $walk {
+      set flop [lindex $cell 0]
+      set scan_input [$flop findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $source
+      set source [[$flop findITerm QN] getNet]
+      set previous $flop
+      puts $listing "flop [$flop getName]"
+      incr flop_count
+    }
+    set launch_clock [[$previous findITerm CLK] getNet]
+  }
+
+  # the port keeps its own buffer if it has one. the constant that drove it until now is removed.
+  set output_net [$scan_out getNet]
+  set driver [driver_of $output_net]
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set port_buffer [[$driver getInst] findITerm A]
+    set output_net [$port_buffer getNet]
+    $port_buffer disconnect
+    $port_buffer connect $source
+  } else {
+    $scan_out connect $source
+  }
+  if {[llength [loads_of $output_net]] == 0 && [llength [$output_net getBTerms]] == 0} {
+    set driver [driver_of $output_net]
+    if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$driver getInst]
+    }
+    odb::dbNet_destroy $output_net
+  }
+
+  puts $listing "end flops $flop_count inverting [expr {$flop_count % 2}]"
+  utl::info FLW 913 "chain $chain has $flop_count registers and $latch_count lockup latches[expr {$lane ne {} ? " after [$lane getName] chain $lane_chain" : {}}]"
+  incr latch_total $latch_count
+}
+
+close $listing
+utl::info FLW 914 "[llength $flops] scan registers in $chain_count chains with $latch_total lockup latches"
+
+source $::env(JDE_ROOT)/flow/connect_supplies.tcl
