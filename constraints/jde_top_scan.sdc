@@ -1,8 +1,10 @@
 # scan ports
 # the tester drives and strobes the chains at the pins. they are timed on the port clocks of the mode,
 # so the same budget must also fit one core_clk cycle.
-top_budget input $core_ports 300 0 [get_ports scan_in*] pin
-top_budget output $core_ports 300 0 [get_ports scan_out*] pin
+# they carry scan data alone, so the flow times them on scan_clk only.
+set scan_clocks [expr {$sdc_mode eq "flow" ? "scan_clk" : $core_ports}]
+top_budget input $scan_clocks 300 0 [get_ports scan_in*] pin
+top_budget output $scan_clocks 300 0 [get_ports scan_out*] pin
 
 # test controls
 # both are static in every mode, and the flow leaves them free and times them as shift inputs
@@ -12,4 +14,11 @@ top_budget input [lindex $core_ports end] 2000 0 [get_ports {scan_en test_mode}]
 # that both clocks pass the muxes, and the clock gating checks that it gets at the muxes are void there
 if {$sdc_mode eq "flow"} {
   set_false_path -from [get_ports test_mode]
+}
+
+# functional clocks at scan inputs
+# functional mode holds scan_en low, so no functional clock captures at a scan input. the flow leaves
+# scan_en free and would otherwise add hold buffers on these paths.
+if {$sdc_mode eq "flow"} {
+  set_false_path -from [get_clocks {core_clk ctl_clk adc_clk_*}] -to [get_pins -hierarchical */SI]
 }

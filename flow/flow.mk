@@ -42,7 +42,7 @@ LANE_STAMPS = $(LANE_RESULTS)/base/stamps
 LANE_RTL = $(addprefix $(JDE_ROOT)/rtl/,jde_pkg.sv clock_gate.sv clock_mux.sv reset_sync.sv sync_cell.sv jde_lane.sv) \
   $(sort $(wildcard $(JDE_ROOT)/rtl/lane_*.sv))
 LANE_SDC = $(sort $(wildcard $(JDE_ROOT)/constraints/jde_lane*.sdc))
-LANE_PLACE_TCL = $(addprefix $(JDE_ROOT)/flow/,connect_supplies.tcl post_place.tcl)
+LANE_PLACE_TCL = $(addprefix $(JDE_ROOT)/flow/,scan_stitch.tcl connect_supplies.tcl post_place.tcl report_timing.tcl)
 LANE_CTS_TCL = $(addprefix $(JDE_ROOT)/flow/,pre_cts.tcl post_cts.tcl report_timing.tcl)
 
 lane-synth:
@@ -72,17 +72,22 @@ lane-final: lane-route
 	$(call stage,$(LANE_STAMPS)/final,$(LANE_STAMPS)/route,$(LANE_CONFIG),routing,$(LANE_CONFIG),\
 	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-finish do-gds)
 
-# the views come from the lane after its clock tree, because before it the clock nets are unbuffered
-# and the timing model would carry their delay as insertion. one corner a session, since with both
-# corners loaded the fast view would get the slow clock-to-output. the constraints are read without
-# port drivers.
-lane-abstract: lane-cts
-	$(call stage,$(LANE_STAMPS)/abstract,$(LANE_STAMPS)/cts,$(LANE_CONFIG),none,$(LANE_SDC),\
+# lane views
+# the top's timing views and abstract come from the routed lane (LANE_VIEW_STAGE = 6_final), or from
+# the lane after its clock tree (4_cts) for an early top; before the tree the clock nets are
+# unbuffered and the view would carry their delay as insertion. one corner a session, since with
+# both corners loaded the fast view would get the slow clock-to-output. the constraints are read
+# without port drivers.
+LANE_VIEW_STAGE ?= 6_final
+LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,final)
+
+lane-abstract: lane-$(LANE_VIEW_AFTER)
+	$(call stage,$(LANE_STAMPS)/abstract,$(LANE_STAMPS)/$(LANE_VIEW_AFTER),$(LANE_CONFIG),none,$(LANE_SDC) $(JDE_ROOT)/flow/flow.mk,\
 	  mkdir -p $(LANE_RESULTS)/views && \
-	  cp $(LANE_RESULTS)/base/4_cts.odb $(LANE_RESULTS)/views/4_cts.odb && \
-	  cp $(JDE_ROOT)/constraints/jde_lane_flow.sdc $(LANE_RESULTS)/views/4_cts.sdc && \
+	  cp $(LANE_RESULTS)/base/$(LANE_VIEW_STAGE).odb $(LANE_RESULTS)/views/$(LANE_VIEW_STAGE).odb && \
+	  cp $(JDE_ROOT)/constraints/jde_lane_flow.sdc $(LANE_RESULTS)/views/$(LANE_VIEW_STAGE).sdc && \
 	  for corner in slow fast; do \
-	    $(LANE_FLOW) FLOW_VARIANT=views ABSTRACT_SOURCE=4_cts CORNERS=$$corner WRITE_VIEWS=1 \
+	    $(LANE_FLOW) FLOW_VARIANT=views ABSTRACT_SOURCE=$(LANE_VIEW_STAGE) CORNERS=$$corner WRITE_VIEWS=1 \
 	      do-generate_abstract || exit 1; \
 	  done)
 

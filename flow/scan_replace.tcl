@@ -56,3 +56,15 @@ utl::info FLW 902 "$replaced registers replaced with scan registers"
 if {$replaced} {
   write_db $database
 }
+
+# constraints
+# the synthesized constraints were written before the scan inputs existed, so they are read again
+# for the exceptions that name scan pins
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_sdc $::env(LEVEL_SDC)
+write_sdc $::env(RESULTS_DIR)/1_synth.sdc

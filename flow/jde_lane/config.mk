@@ -44,7 +44,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(JDE_ROOT)/flow/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(JDE_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.66
 export POST_DETAIL_PLACE_TCL = $(JDE_ROOT)/flow/post_place.tcl
 
