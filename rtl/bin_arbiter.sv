@@ -15,16 +15,30 @@ module bin_arbiter
   output logic [3*N_LANES*N_CLASSES-1:0]   grant_bank
 );
 
-  // rotating bank and lane order, the lane order held as a registered precedence table
+  // rotating bank and lane order
   logic [BANKS_PER_CLASS-1:0] start_bank;
   logic [N_LANES-1:0]         first_lane;
   logic [N_LANES-1:0]         first_lane_next;
-  logic [N_LANES-1:0]         lane_before [N_LANES];
-  logic [N_LANES-1:0]         lane_before_next [N_LANES];
 
   assign first_lane_next = reset ? N_LANES'(1) : {first_lane[N_LANES-2:0], first_lane[N_LANES-1]};
 
+  always_ff @(posedge clk) begin
+    first_lane <= first_lane_next;
+    if (reset) begin
+      start_bank <= BANKS_PER_CLASS'(1);
+    end else begin
+      start_bank <= {start_bank[BANKS_PER_CLASS-2:0], start_bank[BANKS_PER_CLASS-1]};
+    end
+  end
+
+  // lane tables shared by every class, bit N_LANES*i + l for lane i against lane l
   // lane i precedes lane l when the first lane does not lie in (i, l] going round from i
+  logic [N_LANES*N_LANES-1:0] lane_before_next;
+  logic [N_LANES*N_LANES-1:0] fill_above_next;
+  logic [N_LANES*N_LANES-1:0] fill_above;
+  logic [N_LANES*N_LANES-1:0] level_before_next;
+  logic [N_LANES*N_LANES-1:0] level_before;
+
   always_comb begin
     for (int i = 0; i < N_LANES; i++) begin
       for (int l = 0; l < N_LANES; l++) begin
@@ -35,42 +49,22 @@ module bin_arbiter
             crossed = crossed | first_lane_next[(i + step) % N_LANES];
           end
         end
-        lane_before_next[i][l] = (i != l) & ~crossed;
+        lane_before_next[N_LANES*i + l] = (i != l) & ~crossed;
+        fill_above_next[N_LANES*i + l] = request_fill[2*i +: 2] > request_fill[2*l +: 2];
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      start_bank <= BANKS_PER_CLASS'(1);
-    end else begin
-      start_bank <= {start_bank[BANKS_PER_CLASS-2:0], start_bank[BANKS_PER_CLASS-1]};
-    end
-  end
-
-  // fill class order of the lanes, shared by every class, held for stage 2 with the requests
-  logic [N_LANES-1:0] fill_above_next [N_LANES];
-  logic [N_LANES-1:0] fill_above [N_LANES];
-
-  always_comb begin
     for (int i = 0; i < N_LANES; i++) begin
       for (int l = 0; l < N_LANES; l++) begin
-        fill_above_next[i][l] = request_fill[2*i +: 2] > request_fill[2*l +: 2];
+        level_before_next[N_LANES*i + l] = ~fill_above_next[N_LANES*i + l] & ~fill_above_next[N_LANES*l + i] &
+                                           lane_before_next[N_LANES*i + l];
       end
     end
   end
 
+  // the later slots need the lane order only among equal fill classes
   always_ff @(posedge clk) begin
-    for (int i = 0; i < N_LANES; i++) begin
-      fill_above[i] <= fill_above_next[i];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    first_lane <= first_lane_next;
-    for (int i = 0; i < N_LANES; i++) begin
-      lane_before[i] <= lane_before_next[i];
-    end
+    fill_above <= fill_above_next;
+    level_before <= level_before_next;
   end
 
   for (genvar c = 0; c < N_CLASSES; c++) begin : g_class
@@ -93,20 +87,21 @@ module bin_arbiter
     end
 
     bin_class_arbiter u_class (
-      .clk          (clk),
-      .reset        (reset),
-      .request_valid(valid),
-      .request_age  (age),
-      .request_more (more),
-      .request_many (many),
-      .fill_above_next(fill_above_next),
-      .fill_above   (fill_above),
-      .bank_busy_next(bank_busy_next[BANKS_PER_CLASS*c +: BANKS_PER_CLASS]),
-      .start_bank   (start_bank),
-      .lane_before  (lane_before),
-      .lane_before_next(lane_before_next),
-      .grant_valid  (class_grant_valid),
-      .grant_bank   (class_grant_bank)
+      .clk               (clk),
+      .reset             (reset),
+      .request_valid     (valid),
+      .request_age       (age),
+      .request_more      (more),
+      .request_many      (many),
+      .bank_busy_next    (bank_busy_next[BANKS_PER_CLASS*c +: BANKS_PER_CLASS]),
+      .start_bank        (start_bank),
+      .fill_above_next   (fill_above_next),
+      .lane_before_next  (lane_before_next),
+      .level_before_next (level_before_next),
+      .fill_above        (fill_above),
+      .level_before      (level_before),
+      .grant_valid       (class_grant_valid),
+      .grant_bank        (class_grant_bank)
     );
 
     for (genvar l = 0; l < N_LANES; l++) begin : g_lane

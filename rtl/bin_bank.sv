@@ -39,6 +39,7 @@ module bin_bank
   logic                 forward_written;
 
   logic                 store_enable;
+  logic                 store_write;
   logic                 store_update;
   logic [4:0]           store_bin;
   logic [WORD_BITS-1:0] store_word;
@@ -80,7 +81,7 @@ module bin_bank
     .read_enable (lookup_enable),
     .read_bin    (lookup_bin),
     .read_word   (ram_word),
-    .write_enable(store_enable),
+    .write_enable(store_write),
     .write_bin   (store_bin),
     .write_word  (store_word)
   );
@@ -103,8 +104,8 @@ module bin_bank
   always_ff @(posedge clk) begin
     accumulate_bin <= lookup_bin;
     accumulate_tie <= lookup_tie;
-    forward_write <= (accumulate_update | accumulate_write) & (accumulate_bin == lookup_bin);
-    forward_written <= store_enable & (store_bin == lookup_bin);
+    forward_write <= ((accumulate_update & ~count_full) | accumulate_write) & (accumulate_bin == lookup_bin);
+    forward_written <= store_write & (store_bin == lookup_bin);
   end
 
   // forward, add, saturate
@@ -151,27 +152,25 @@ module bin_bank
       2'b10: sum_high_next = sum_high_down;
       default: sum_high_next = sum_high;
     endcase
-    if (count_full) begin
-      updated_word = current_word;
-    end else begin
-      updated_word = {current_count + 1'b1, sum_high_next, sum_low[TIE_BITS-1:0]};
-    end
+    updated_word = {current_count + 1'b1, sum_high_next, sum_low[TIE_BITS-1:0]};
   end
 
   assign read_done = accumulate_read;
   assign read_word = current_word;
 
   // store register, drives the write pins
+  // an update that finds its bin full still loads the store register, but its word is neither
+  // written nor forwarded, which keeps the count test off the path into the register
   always_comb begin
     store_load = clear_write | accumulate_update | accumulate_write;
-    if (clear_write) begin
-      store_next = '0;
-    end else if (accumulate_update) begin
+    if (accumulate_update) begin
       store_next = updated_word;
     end else begin
       store_next = write_word;
     end
   end
+
+  assign store_write = store_enable & ~saturated;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -209,7 +208,7 @@ module bin_bank
   // word stored at the last edge
   clock_gate u_stored_gate (
     .clk        (clk),
-    .enable     (store_enable),
+    .enable     (store_write),
     .test_enable(test_enable),
     .gated_clk  (stored_clk)
   );

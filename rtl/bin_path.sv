@@ -167,6 +167,11 @@ module bin_path
   assign access_ready = ~access_pending & ~clear_busy & ~neq_busy;
 
   // banks
+  // a clear writes the zero word through the access write path
+  logic [WORD_BITS-1:0] bank_write_word;
+
+  assign bank_write_word = clear_active ? '0 : access_wdata_q;
+
   logic [N_BANKS-1:0]   bank_read_done;
   logic [WORD_BITS-1:0] bank_read_word [N_BANKS];
   logic [N_BANKS-1:0]   bank_binned;
@@ -185,6 +190,8 @@ module bin_path
     logic                neq_here;
 
     // payload select on the lanes' side of the bank
+    // the lane's valid bit only qualifies the update, because a payload that is not valid reaches
+    // neither the macro nor the accumulator, and the lane data then pass two gates to the register
     always_comb begin
       update_valid = 1'b0;
       update_bin = '0;
@@ -192,8 +199,8 @@ module bin_path
       for (int l = 0; l < N_LANES; l++) begin
         int port;
         port = N_CLASSES * l + CLASS;
-        if (payload_valid[port] && bin_data_valid[port] && payload_bank[3*port +: 3] == 3'(OFFSET)) begin
-          update_valid = 1'b1;
+        if (payload_valid[port] && payload_bank[3*port +: 3] == 3'(OFFSET)) begin
+          update_valid = update_valid | bin_data_valid[port];
           update_bin = update_bin | bin_data_bin[5*port +: 5];
           update_tie = update_tie | bin_data_tie[TIE_BITS*port +: TIE_BITS];
         end
@@ -212,7 +219,7 @@ module bin_path
       .write_valid   (access_here & access_write_q),
       .op_bin        (update_bin | ({5{access_here}} & access_bin_q) | ({5{neq_here}} & neq_read_bin)),
       .op_tie        (update_tie),
-      .write_word    (access_wdata_q),
+      .write_word    (bank_write_word),
       .clear_write   (clear_active),
       .clear_bin     (clear_bin),
       .read_done     (bank_read_done[b]),
