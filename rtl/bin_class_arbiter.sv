@@ -76,22 +76,30 @@ module bin_class_arbiter
 
   // slot s of a cycle serves bank (start + s) mod 5, and the start turns by one bank a cycle,
   // so slot s of one cycle is slot s + 1 of the cycle before
-  logic [SLOTS-1:0]   start_next;
-  logic [SLOTS-1:0]   slot_bank_next [SLOTS];
   logic [2:0]         slot_code [SLOTS];
   logic [N_LANES-1:0] slot_win [SLOTS];
   logic [N_LANES-1:0] last_win [SLOTS];
-
-  assign start_next = {start_bank[SLOTS-2:0], start_bank[SLOTS-1]};
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       slot_code[s] = '0;
       for (int j = 0; j < SLOTS; j++) begin
-        slot_bank_next[s][j] = start_next[(j - s + SLOTS) % SLOTS];
         if (start_bank[(j - s + SLOTS) % SLOTS]) begin
           slot_code[s] = slot_code[s] | 3'(j);
         end
+      end
+    end
+  end
+
+  // banks of next cycle's slots, one register per slot because each bit selects 40 request bits
+  logic [SLOTS-1:0] slot_bank_next [SLOTS];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (reset) begin
+        slot_bank_next[s] <= SLOTS'(1) << ((s + 1) % SLOTS);
+      end else begin
+        slot_bank_next[s] <= {slot_bank_next[s][SLOTS-2:0], slot_bank_next[s][SLOTS-1]};
       end
     end
   end

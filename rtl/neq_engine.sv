@@ -144,16 +144,20 @@ module neq_engine
     return result;
   endfunction
 
-  // word registered with its multiples: count by 3 and 9, the sum by 3 in its low 20 bits
-  localparam int LOW_BITS = 20;
+  // word registered with the low parts of its multiples: count by 3 and 9, the sum by 3
+  // every sum is added in parts of 14 bits on successive cycles, so no carry chain is longer than
+  // 14 bits; the last part of a bank is written the cycle before its first value is emitted
+  localparam int PART_BITS = 14;
 
   logic                       product_valid;
   regressor_t                 product_regressors;
   logic [COUNT_BITS-1:0]      count_one;
-  logic [COUNT_BITS+1:0]      count_three;
-  logic [COUNT_BITS+3:0]      count_nine;
-  logic signed [SUM_BITS-1:0] sum_one;
-  logic [LOW_BITS-1:0]        sum_three_low;
+  logic [PART_BITS-1:0]       count_three_low;
+  logic                       count_three_carry;
+  logic [PART_BITS-1:0]       count_nine_low;
+  logic                       count_nine_carry;
+  logic [SUM_BITS-1:0]        sum_one;
+  logic [PART_BITS-1:0]       sum_three_low;
   logic                       sum_three_carry;
   logic                       product_clk;
 
@@ -183,18 +187,23 @@ module neq_engine
     sum = word[SUM_BITS-1:0];
     product_regressors <= regressors(receive_bin);
     count_one <= count;
-    count_three <= (COUNT_BITS+2)'(count) + {count, 1'b0};
-    count_nine <= (COUNT_BITS+4)'(count) + {count, 3'b000};
+    {count_three_carry, count_three_low} <= (PART_BITS+1)'(count[PART_BITS-1:0]) + (PART_BITS+1)'({count[PART_BITS-2:0], 1'b0});
+    {count_nine_carry, count_nine_low} <= (PART_BITS+1)'(count[PART_BITS-1:0]) + (PART_BITS+1)'({count[PART_BITS-4:0], 3'b000});
     sum_one <= sum;
-    {sum_three_carry, sum_three_low} <= (LOW_BITS+1)'(sum[LOW_BITS-1:0]) + (LOW_BITS+1)'({sum[LOW_BITS-2:0], 1'b0});
+    {sum_three_carry, sum_three_low} <= (PART_BITS+1)'(sum[PART_BITS-1:0]) + (PART_BITS+1)'({sum[PART_BITS-2:0], 1'b0});
   end
 
-  // upper bits of the multiples, one cycle later for the upper halves of the sums
+  // middle part of every multiple, one cycle later
+  localparam int UPPER_BITS = SUM_BITS + 2 - PART_BITS;
+
   logic                       delayed_valid;
   regressor_t                 delayed_regressors;
-  logic [1:0]                 count_nine_high;
-  logic [SUM_BITS-LOW_BITS-1:0] sum_one_high;
-  logic [9:0]                 sum_three_high;
+  logic [PART_BITS-1:0]       count_one_middle;
+  logic [PART_BITS-1:0]       count_three_middle;
+  logic [PART_BITS-1:0]       count_nine_middle;
+  logic [PART_BITS-1:0]       sum_one_middle;
+  logic [PART_BITS-1:0]       sum_three_middle;
+  logic [1:0]                 sum_three_upper;
   logic                       delayed_clk;
 
   always_ff @(posedge clk) begin
@@ -213,11 +222,46 @@ module neq_engine
   );
 
   always_ff @(posedge delayed_clk) begin
+    logic [UPPER_BITS-1:0] sum_three_upper_bits;
+    sum_three_upper_bits = UPPER_BITS'(signed'(sum_one[SUM_BITS-1:PART_BITS])) +
+                           UPPER_BITS'(signed'(sum_one[SUM_BITS-1:PART_BITS-1])) + UPPER_BITS'(sum_three_carry);
     delayed_regressors <= product_regressors;
-    count_nine_high <= count_nine[COUNT_BITS+3:LOW_BITS];
-    sum_one_high <= sum_one[SUM_BITS-1:LOW_BITS];
-    sum_three_high <= {{2{sum_one[SUM_BITS-1]}}, sum_one[SUM_BITS-1:LOW_BITS]} +
-                      {sum_one[SUM_BITS-1], sum_one[SUM_BITS-1:LOW_BITS-1]} + 10'(sum_three_carry);
+    count_one_middle <= PART_BITS'(count_one[COUNT_BITS-1:PART_BITS]);
+    count_three_middle <= PART_BITS'(count_one[COUNT_BITS-1:PART_BITS]) + PART_BITS'(count_one[COUNT_BITS-1:PART_BITS-1]) +
+                          PART_BITS'(count_three_carry);
+    count_nine_middle <= PART_BITS'(count_one[COUNT_BITS-1:PART_BITS]) + PART_BITS'(count_one[COUNT_BITS-1:PART_BITS-3]) +
+                         PART_BITS'(count_nine_carry);
+    sum_one_middle <= sum_one[SUM_BITS-1:PART_BITS];
+    sum_three_middle <= sum_three_upper_bits[PART_BITS-1:0];
+    sum_three_upper <= sum_three_upper_bits[UPPER_BITS-1:PART_BITS];
+  end
+
+  // top part, where a sum only extends its sign
+  logic       top_valid;
+  regressor_t top_regressors;
+  logic       sum_one_sign;
+  logic [1:0] sum_three_top;
+  logic       top_stage_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset || total_restart) begin
+      top_valid <= 1'b0;
+    end else begin
+      top_valid <= delayed_valid;
+    end
+  end
+
+  clock_gate u_top_stage_gate (
+    .clk        (clk),
+    .enable     (delayed_valid),
+    .test_enable(test_enable),
+    .gated_clk  (top_stage_clk)
+  );
+
+  always_ff @(posedge top_stage_clk) begin
+    top_regressors <= delayed_regressors;
+    sum_one_sign <= sum_one_middle[PART_BITS-1];
+    sum_three_top <= sum_three_upper;
   end
 
   // widths from 32 bins per bank and 640 in all, 2^18 - 1 counts, 28-bit sums and weights up to 9
@@ -264,13 +308,31 @@ module neq_engine
     return result;
   endfunction
 
+  // one part of an accumulator, with the upper half formed for both carries from the lower half
+  localparam int HALF_BITS = PART_BITS / 2;
+
+  function automatic logic [PART_BITS:0] part_add(
+    input logic [PART_BITS-1:0] augend,
+    input logic [PART_BITS-1:0] addend,
+    input logic                 carry
+  );
+    logic [HALF_BITS:0]           lower;
+    logic [PART_BITS-HALF_BITS:0] upper_zero;
+    logic [PART_BITS-HALF_BITS:0] upper_one;
+    lower = (HALF_BITS+1)'(augend[HALF_BITS-1:0]) + (HALF_BITS+1)'(addend[HALF_BITS-1:0]) + (HALF_BITS+1)'(carry);
+    upper_zero = (PART_BITS-HALF_BITS+1)'(augend[PART_BITS-1:HALF_BITS]) + (PART_BITS-HALF_BITS+1)'(addend[PART_BITS-1:HALF_BITS]);
+    upper_one = (PART_BITS-HALF_BITS+1)'(augend[PART_BITS-1:HALF_BITS]) + (PART_BITS-HALF_BITS+1)'(addend[PART_BITS-1:HALF_BITS]) +
+                (PART_BITS-HALF_BITS+1)'(1);
+    return {lower[HALF_BITS] ? upper_one : upper_zero, lower[HALF_BITS-1:0]};
+  endfunction
+
   // accumulators: five per bank, nine over all banks
-  // each adds its low 20 bits with the product and its upper bits a cycle later with the carry,
-  // so no carry chain is longer than 20 bits; a negative term is added as its complement plus one
+  // a negative term is added as its complement, with the one carried into the low part
   logic signed [47:0] sum_value [SUMS];
   logic               bank_clear;
   logic               low_clk;
-  logic               high_clk;
+  logic               middle_clk;
+  logic               top_clk;
 
   assign bank_clear = bank_restart | total_restart;
 
@@ -281,73 +343,121 @@ module neq_engine
     .gated_clk  (low_clk)
   );
 
-  clock_gate u_high_gate (
+  clock_gate u_middle_gate (
     .clk        (clk),
     .enable     (delayed_valid | bank_clear),
     .test_enable(test_enable),
-    .gated_clk  (high_clk)
+    .gated_clk  (middle_clk)
+  );
+
+  clock_gate u_top_gate (
+    .clk        (clk),
+    .enable     (top_valid | bank_clear),
+    .test_enable(test_enable),
+    .gated_clk  (top_clk)
   );
 
   for (genvar a = 0; a < SUMS; a++) begin : g_sum
-    localparam int HIGH = WIDTH[a] - LOW_BITS;
+    localparam int MIDDLE = (WIDTH[a] - PART_BITS < PART_BITS) ? WIDTH[a] - PART_BITS : PART_BITS;
+    localparam int TOP = WIDTH[a] - 2 * PART_BITS;
 
-    weight_t             low_weight;
-    weight_t             high_weight;
-    logic [LOW_BITS-1:0] low_term;
-    logic [HIGH-1:0]     high_term;
-    logic [LOW_BITS-1:0] low_q;
-    logic [HIGH-1:0]     high_q;
-    logic                carry_q;
-    logic                clear;
+    weight_t              low_weight;
+    weight_t              middle_weight;
+    logic [PART_BITS-1:0] low_term;
+    logic [MIDDLE-1:0]    middle_term;
+    logic [PART_BITS-1:0] low_q;
+    logic [MIDDLE-1:0]    middle_q;
+    logic                 low_carry;
+    logic                 clear;
 
     assign clear = (a < BANK_VALUES) ? bank_clear : total_restart;
     assign low_weight = weight(a, product_regressors);
-    assign high_weight = weight(a, delayed_regressors);
+    assign middle_weight = weight(a, delayed_regressors);
 
     always_comb begin
-      logic [LOW_BITS-1:0] magnitude;
+      logic [PART_BITS-1:0] magnitude;
       if (low_weight.from_sum) begin
-        magnitude = low_weight.three ? sum_three_low : sum_one[LOW_BITS-1:0];
+        magnitude = low_weight.three ? sum_three_low : sum_one[PART_BITS-1:0];
       end else if (low_weight.nine) begin
-        magnitude = count_nine[LOW_BITS-1:0];
+        magnitude = count_nine_low;
       end else if (low_weight.three) begin
-        magnitude = count_three[LOW_BITS-1:0];
+        magnitude = count_three_low;
       end else begin
-        magnitude = LOW_BITS'(count_one);
+        magnitude = count_one[PART_BITS-1:0];
       end
-      low_term = magnitude ^ {LOW_BITS{low_weight.negative}};
+      low_term = magnitude ^ {PART_BITS{low_weight.negative}};
     end
 
     always_comb begin
-      logic [HIGH-1:0] magnitude;
-      if (high_weight.from_sum) begin
-        magnitude = high_weight.three ? HIGH'(signed'(sum_three_high)) : HIGH'(signed'(sum_one_high));
-      end else if (high_weight.nine) begin
-        magnitude = HIGH'(count_nine_high);
+      logic [PART_BITS-1:0] magnitude;
+      if (middle_weight.from_sum) begin
+        magnitude = middle_weight.three ? sum_three_middle : sum_one_middle;
+      end else if (middle_weight.nine) begin
+        magnitude = count_nine_middle;
+      end else if (middle_weight.three) begin
+        magnitude = count_three_middle;
       end else begin
-        magnitude = '0;
+        magnitude = count_one_middle;
       end
-      high_term = magnitude ^ {HIGH{high_weight.negative}};
+      middle_term = magnitude[MIDDLE-1:0] ^ {MIDDLE{middle_weight.negative}};
     end
 
     always_ff @(posedge low_clk) begin
       if (clear) begin
         low_q <= '0;
-        carry_q <= 1'b0;
+        low_carry <= 1'b0;
       end else if (product_valid) begin
-        {carry_q, low_q} <= (LOW_BITS+1)'(low_q) + (LOW_BITS+1)'(low_term) + (LOW_BITS+1)'(low_weight.negative);
+        {low_carry, low_q} <= part_add(low_q, low_term, low_weight.negative);
       end
     end
 
-    always_ff @(posedge high_clk) begin
-      if (clear) begin
-        high_q <= '0;
-      end else if (delayed_valid) begin
-        high_q <= high_q + high_term + HIGH'(carry_q);
-      end
-    end
+    if (TOP > 0) begin : g_top
+      weight_t        top_weight;
+      logic [TOP-1:0] top_term;
+      logic [TOP-1:0] top_q;
+      logic           middle_carry;
 
-    assign sum_value[a] = 48'(signed'({high_q, low_q}));
+      assign top_weight = weight(a, top_regressors);
+
+      always_comb begin
+        logic [TOP-1:0] magnitude;
+        if (top_weight.from_sum) begin
+          magnitude = top_weight.three ? TOP'(signed'(sum_three_top)) : {TOP{sum_one_sign}};
+        end else begin
+          magnitude = '0;
+        end
+        top_term = magnitude ^ {TOP{top_weight.negative}};
+      end
+
+      always_ff @(posedge middle_clk) begin
+        if (clear) begin
+          middle_q <= '0;
+          middle_carry <= 1'b0;
+        end else if (delayed_valid) begin
+          {middle_carry, middle_q} <= part_add(middle_q, middle_term, low_carry);
+        end
+      end
+
+      always_ff @(posedge top_clk) begin
+        if (clear) begin
+          top_q <= '0;
+        end else if (top_valid) begin
+          top_q <= top_q + top_term + TOP'(middle_carry);
+        end
+      end
+
+      assign sum_value[a] = 48'(signed'({top_q, middle_q, low_q}));
+    end else begin : g_two_parts
+      always_ff @(posedge middle_clk) begin
+        if (clear) begin
+          middle_q <= '0;
+        end else if (delayed_valid) begin
+          middle_q <= MIDDLE'(part_add(PART_BITS'(middle_q), PART_BITS'(middle_term), low_carry));
+        end
+      end
+
+      assign sum_value[a] = 48'(signed'({middle_q, low_q}));
+    end
   end
 
   always_ff @(posedge clk) begin
