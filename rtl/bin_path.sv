@@ -113,7 +113,6 @@ module bin_path
     access_write_q <= access_write;
     access_bank_q <= access_bank;
     access_bin_q <= access_bin;
-    access_wdata_q <= access_wdata;
   end
 
   // clear, also run once after core reset
@@ -152,26 +151,48 @@ module bin_path
 
   assign clear_busy = clear_pending | clear_active;
 
+  // the write word is zeroed while a clear waits, so a clear writes it like an access write
+  logic word_clear;
+  logic word_clk;
+
+  assign word_clear = clear_pending & ~access_pending;
+
+  clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (access_accept | word_clear),
+    .test_enable(test_enable),
+    .gated_clk  (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (access_accept) begin
+      access_wdata_q <= access_wdata;
+    end else begin
+      access_wdata_q <= '0;
+    end
+  end
+
   // no grants while a clear or the normal-equation walk runs
   logic neq_read_valid;
   logic [4:0] neq_read_bank;
   logic [4:0] neq_read_bin;
   logic neq_word_valid;
 
+  // a clear pending or running in the next cycle, written without the drained test, which only
+  // moves a clear from pending to running and would bring every bank's state into the arbiter
+  logic clear_next;
+
+  assign clear_next = (clear_active && &clear_bin) ? clear_start : (clear_pending | clear_start | clear_active);
+
   always_comb begin
     for (int b = 0; b < N_BANKS; b++) begin
-      bank_busy_next[b] = clear_pending_next | clear_active_next | neq_busy | neq_start | (access_accept & (access_bank == 5'(b)));
+      bank_busy_next[b] = clear_next | neq_busy | neq_start | (access_accept & (access_bank == 5'(b)));
     end
   end
 
   assign access_ready = ~access_pending & ~clear_busy & ~neq_busy;
 
   // banks
-  // a clear writes the zero word through the access write path
-  logic [WORD_BITS-1:0] bank_write_word;
-
-  assign bank_write_word = clear_active ? '0 : access_wdata_q;
-
   logic [N_BANKS-1:0]   bank_read_done;
   logic [WORD_BITS-1:0] bank_read_word [N_BANKS];
   logic [N_BANKS-1:0]   bank_binned;
@@ -219,7 +240,7 @@ module bin_path
       .write_valid   (access_here & access_write_q),
       .op_bin        (update_bin | ({5{access_here}} & access_bin_q) | ({5{neq_here}} & neq_read_bin)),
       .op_tie        (update_tie),
-      .write_word    (bank_write_word),
+      .write_word    (access_wdata_q),
       .clear_write   (clear_active),
       .clear_bin     (clear_bin),
       .read_done     (bank_read_done[b]),
@@ -288,12 +309,21 @@ module bin_path
   logic [4:0] binned_sum;
   logic [4:0] saturated_sum;
 
+  // counted per group of four memories first, so that each group sums beside its banks
   always_comb begin
     binned_sum = '0;
     saturated_sum = '0;
-    for (int b = 0; b < N_BANKS; b++) begin
-      binned_sum = binned_sum + 5'(bank_binned[b]);
-      saturated_sum = saturated_sum + 5'(bank_saturated[b]);
+    for (int group = 0; group < N_BANKS / 4; group++) begin
+      logic [2:0] binned_group;
+      logic [2:0] saturated_group;
+      binned_group = '0;
+      saturated_group = '0;
+      for (int b = 4 * group; b < 4 * group + 4; b++) begin
+        binned_group = binned_group + 3'(bank_binned[b]);
+        saturated_group = saturated_group + 3'(bank_saturated[b]);
+      end
+      binned_sum = binned_sum + 5'(binned_group);
+      saturated_sum = saturated_sum + 5'(saturated_group);
     end
   end
 
