@@ -2,6 +2,11 @@ include = "signoff/jde_lane.limits.toml"
 design = "designs/jde_lane.json"
 patience = 2
 
+[files]
+synth = "build/jde_lane/results/asap7/jde_lane/base/1_2_yosys.v"
+odb = "build/jde_lane/results/asap7/jde_lane/base/6_final.odb"
+gds = "build/jde_lane/results/asap7/jde_lane/base/6_final.gds"
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["model/fakeregfile_32x46.sv"]
