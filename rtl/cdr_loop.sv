@@ -24,14 +24,15 @@ module cdr_loop (
   localparam int SCALED_BITS = SUM_BITS + 10;
   localparam int FILTER_BITS = SCALED_BITS + 1;
   localparam int MULTIPLES = 16;
+  localparam int ODD_MULTIPLES = MULTIPLES / 2;
   localparam int CENTRES = 2 * LANES - 1;
-  localparam int STATE_BITS = FRACTION_BITS + 12;
+  localparam int STATE_BITS = FRACTION_BITS + 11;
+  localparam int SAMPLE = 1 << FRACTION_BITS;
+  localparam int FRAME_BIT = FRACTION_BITS + 6;
   localparam logic [PERIOD_BITS-1:0] PERIOD_MIN = PERIOD_BITS'(4 << FRACTION_BITS);
   localparam logic [PERIOD_BITS-1:0] PERIOD_MAX = PERIOD_BITS'(64 << FRACTION_BITS);
   localparam logic [FILTER_BITS-1:0] BELOW_MIN = FILTER_BITS'(-(4 << FRACTION_BITS));
   localparam logic [FILTER_BITS-1:0] ABOVE_MAX = FILTER_BITS'(-((64 << FRACTION_BITS) + 1));
-  localparam logic [STATE_BITS-1:0] PAST_FRAME = STATE_BITS'((1 << FRACTION_BITS) - 1);
-  localparam logic [STATE_BITS-1:0] FRAME_BACK = STATE_BITS'(-(64 << FRACTION_BITS));
 
   logic signed [SUM_BITS-1:0]    pd_total;
   logic signed [SUM_BITS-1:0]    pd_sum;
@@ -48,21 +49,21 @@ module cdr_loop (
   logic [PERIOD_BITS-1:0]        setting_clamped;
   logic [PERIOD_BITS-1:0]        period_integral;
   logic [PERIOD_BITS-1:0]        period_frame;
-  logic [STATE_BITS-1:0]         offset [1:MULTIPLES];
-  logic [PERIOD_BITS-1:0]        multiples_period;
-  logic [STATE_BITS-1:0]         state_sum;
-  logic [STATE_BITS-1:0]         state_carry;
+  logic [STATE_BITS-1:0]         odd_multiple [ODD_MULTIPLES];
+  logic [STATE_BITS-1:0]         multiple [1:MULTIPLES];
+  logic [STATE_BITS-1:0]         state;
   logic                          first_parity;
-  logic [STATE_BITS-1:0]         candidate_sum [MULTIPLES+1];
-  logic [STATE_BITS-1:0]         candidate_carry [MULTIPLES+1];
+  logic [STATE_BITS-1:0]         candidate [1:MULTIPLES];
   logic [MULTIPLES:0]            before_end;
   logic [MULTIPLES:1]            next_index;
-  logic [STATE_BITS-1:0]         next_sum;
-  logic [STATE_BITS-1:0]         next_carry;
+  logic [FRAME_BIT-1:0]          next_low;
   logic                          next_odd;
-  logic signed [CENTRE_BITS-1:0] centre [CENTRES];
+  logic [CENTRE_BITS-1:0]        centre [CENTRES];
+  logic [CENTRES-1:0]            centre_negative;
+  logic [CENTRE_BITS-1:0]        early [CENTRES];
   logic                          frame_parity;
   logic [PERIOD_BITS-1:0]        frame_period;
+  logic [PERIOD_BITS-1:0]        lane_period;
 
   // phase-detector sum
   always_comb begin
@@ -162,122 +163,137 @@ module cdr_loop (
 
   assign period_now = period_integral;
 
-  // multiples of T, less one frame, are registered ahead of the NCO. They are
-  // exact up to 16T, so the candidates below rise with j and the first one
-  // beyond the frame is found from neighbouring pairs alone.
+  // odd multiples of T, ahead of the NCO
+  // the even multiples are shifts of these
   always_ff @(posedge clk) begin
-    for (int index = 1; index <= MULTIPLES; index++) begin
-      offset[index] <= STATE_BITS'(index) * STATE_BITS'(period_frame) - STATE_BITS'(64 << FRACTION_BITS);
-    end
-    multiples_period <= period_frame;
+    odd_multiple[0] <= STATE_BITS'(period_frame);
+    odd_multiple[1] <= STATE_BITS'({period_frame, 1'b0}) + STATE_BITS'(period_frame);
+    odd_multiple[2] <= STATE_BITS'({period_frame, 2'b0}) + STATE_BITS'(period_frame);
+    odd_multiple[3] <= STATE_BITS'({period_frame, 3'b0}) - STATE_BITS'(period_frame);
+    odd_multiple[4] <= STATE_BITS'({period_frame, 3'b0}) + STATE_BITS'(period_frame);
+    odd_multiple[5] <= STATE_BITS'({period_frame, 3'b0}) + STATE_BITS'({period_frame, 1'b0}) + STATE_BITS'(period_frame);
+    odd_multiple[6] <= STATE_BITS'({period_frame, 3'b0}) + STATE_BITS'({period_frame, 2'b0}) + STATE_BITS'(period_frame);
+    odd_multiple[7] <= STATE_BITS'({period_frame, 4'b0}) - STATE_BITS'(period_frame);
+  end
+
+  for (genvar index = 1; index <= MULTIPLES; index++) begin : gen_multiple
+    localparam int SHIFT = (index % 16 == 0) ? 4 : (index % 8 == 0) ? 3 : (index % 4 == 0) ? 2 : (index % 2 == 0) ? 1 : 0;
+
+    assign multiple[index] = odd_multiple[(index >> SHIFT) / 2] << SHIFT;
   end
 
   // NCO, one frame a cycle
-  // the first centre c0 is held as a carry-save pair, so the recurrence has one
-  // carry-save level, a sign tree and a select, and no full add. Candidate j is
-  // c0 + j*T - 64; the next frame starts at the first candidate above -1.
+  // the state is c0 + 1 - 2^-16 - 64 rather than c0. Candidate j, the state plus
+  // j*T, is then past the frame (c0 + j*T > 63) exactly when it is not negative,
+  // and the first such candidate lies below 64 samples, so the next state is that
+  // candidate with its bits from 64 samples up set. The recurrence is one add, a
+  // sign and a select. The width holds c0 + 16*64 without overflow, so the signs
+  // rise with j.
   always_comb begin
-    candidate_sum[0] = state_sum ^ state_carry ^ FRAME_BACK;
-    candidate_carry[0] = {(state_sum[STATE_BITS-2:0] & state_carry[STATE_BITS-2:0]) |
-                          (state_sum[STATE_BITS-2:0] & FRAME_BACK[STATE_BITS-2:0]) |
-                          (state_carry[STATE_BITS-2:0] & FRAME_BACK[STATE_BITS-2:0]), 1'b0};
     for (int index = 1; index <= MULTIPLES; index++) begin
-      candidate_sum[index] = state_sum ^ state_carry ^ offset[index];
-      candidate_carry[index] = {(state_sum[STATE_BITS-2:0] & state_carry[STATE_BITS-2:0]) |
-                                (state_sum[STATE_BITS-2:0] & offset[index][STATE_BITS-2:0]) |
-                                (state_carry[STATE_BITS-2:0] & offset[index][STATE_BITS-2:0]), 1'b0};
+      candidate[index] = state + multiple[index];
     end
   end
 
   assign before_end[0] = 1'b1;
 
   for (genvar index = 1; index <= MULTIPLES; index++) begin : gen_candidate
-    sum_sign #(.WIDTH(STATE_BITS)) u_past_frame (
-      .first   (candidate_sum[index]),
-      .second  (candidate_carry[index]),
-      .third   (PAST_FRAME),
-      .negative(before_end[index])
-    );
-
+    assign before_end[index] = candidate[index][STATE_BITS-1];
     assign next_index[index] = before_end[index-1] && !before_end[index];
   end
 
   always_comb begin
-    next_sum = '0;
-    next_carry = '0;
+    next_low = '0;
     next_odd = 1'b0;
     for (int index = 1; index <= MULTIPLES; index++) begin
-      next_sum = next_sum | ({STATE_BITS{next_index[index]}} & candidate_sum[index]);
-      next_carry = next_carry | ({STATE_BITS{next_index[index]}} & candidate_carry[index]);
+      next_low = next_low | ({FRAME_BIT{next_index[index]}} & candidate[index][FRAME_BIT-1:0]);
       next_odd = next_odd | (next_index[index] && index[0]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      state_sum <= '0;
-      state_carry <= '0;
+      state <= STATE_BITS'(SAMPLE - 1 - 64 * SAMPLE);
       first_parity <= 1'b0;
     end else begin
-      state_sum <= next_sum;
-      state_carry <= next_carry;
+      state <= {{(STATE_BITS-FRAME_BIT){1'b1}}, next_low};
       first_parity <= first_parity ^ next_odd;
     end
   end
 
-  // candidates of this frame, resolved outside the recurrence
-  // they are the centres less 64 samples, which the lane constants allow for.
+  // centres of this frame, 64 samples early and in the NCO's offset form
+  // a centre that is not negative lies past every lane window, so its sign and
+  // the low 24 bits are enough for the lane choice.
   always_ff @(posedge clk) begin
-    for (int index = 0; index < CENTRES; index++) begin
-      centre[index] <= CENTRE_BITS'(candidate_sum[index] + candidate_carry[index]);
+    centre[0] <= CENTRE_BITS'(state);
+    centre_negative[0] <= 1'b1;
+    for (int index = 1; index < CENTRES; index++) begin
+      centre[index] <= CENTRE_BITS'(candidate[index]);
+      centre_negative[index] <= candidate[index][STATE_BITS-1];
     end
     frame_parity <= first_parity;
-    frame_period <= multiples_period;
+    frame_period <= PERIOD_BITS'(odd_multiple[0]);
+  end
+
+  // back to c0 + j*T - 64
+  always_comb begin
+    for (int index = 0; index < CENTRES; index++) begin
+      early[index][FRACTION_BITS-1:0] = centre[index][FRACTION_BITS-1:0] + 1'b1;
+      if (&centre[index][FRACTION_BITS-1:0]) begin
+        early[index][CENTRE_BITS-1:FRACTION_BITS] = centre[index][CENTRE_BITS-1:FRACTION_BITS];
+      end else begin
+        early[index][CENTRE_BITS-1:FRACTION_BITS] = centre[index][CENTRE_BITS-1:FRACTION_BITS] - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_period <= frame_period;
   end
 
   // lane phase, then one delivery register beside every lane
   // lane k owns at most 2k centres below its window because T is at least four
-  // samples, so its first centre is one of centres 0 to 2k. Every centre here is
-  // held 64 samples early.
+  // samples, so its first centre is one of centres 0 to 2k. In offset form a centre
+  // lies above 8k - 1 in frame time when its integer part is at least 8k - 64.
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-    localparam logic signed [CENTRE_BITS-1:0] WINDOW_START = CENTRE_BITS'((8 * lane - 65) * (1 << FRACTION_BITS));
-    localparam logic [7:0] LANE_OFFSET = 8'(8 * lane - 64);
+    localparam logic signed [CENTRE_BITS-FRACTION_BITS-1:0] WINDOW_START = 8 * lane - 64;
+    localparam logic [CENTRE_BITS-FRACTION_BITS-1:0] LANE_OFFSET = 8 * lane - 64;
 
     logic [2*lane:0]        after;
     logic [2*lane:0]        first;
-    logic                   after_below;
     logic [CENTRE_BITS-1:0] selected;
     logic                   selected_odd;
     logic [CENTRE_BITS-1:0] lane_centre;
     logic                   lane_parity;
-    logic [PERIOD_BITS-1:0] lane_period;
 
     always_comb begin
       for (int index = 0; index <= 2 * lane; index++) begin
-        after[index] = centre[index] > WINDOW_START;
+        after[index] = !centre_negative[index] || $signed(centre[index][CENTRE_BITS-1:FRACTION_BITS]) >= WINDOW_START;
       end
-      after_below = 1'b0;
-      for (int index = 0; index <= 2 * lane; index++) begin
-        first[index] = after[index] && !after_below;
-        after_below = after_below || after[index];
+      first[0] = after[0];
+      for (int index = 1; index <= 2 * lane; index++) begin
+        first[index] = after[index] && !after[index-1];
       end
       selected = '0;
       selected_odd = 1'b0;
       for (int index = 0; index <= 2 * lane; index++) begin
-        selected = selected | ({CENTRE_BITS{first[index]}} & centre[index]);
+        selected = selected | ({CENTRE_BITS{first[index]}} & early[index]);
         selected_odd = selected_odd | (first[index] && index[0]);
       end
     end
 
-    // only the integer bits change when the lane offset is taken off
     always_ff @(posedge clk) begin
-      lane_centre <= {selected[CENTRE_BITS-1:FRACTION_BITS] - LANE_OFFSET, selected[FRACTION_BITS-1:0]};
+      lane_centre <= selected;
       lane_parity <= frame_parity ^ selected_odd;
-      lane_period <= frame_period;
     end
 
+    // the keep attribute gives every lane its own delivery register, because
+    // synthesis would otherwise merge the eight period copies into one register
+    // that drives all lanes across the die. Only the integer bits change when the
+    // lane offset is taken off.
+    (* keep *)
     always_ff @(posedge clk) begin
-      phase_centre[CENTRE_BITS*lane +: CENTRE_BITS] <= lane_centre;
+      phase_centre[CENTRE_BITS*lane +: CENTRE_BITS] <= {lane_centre[CENTRE_BITS-1:FRACTION_BITS] - LANE_OFFSET, lane_centre[FRACTION_BITS-1:0]};
       phase_parity[lane] <= lane_parity;
       phase_period[PERIOD_BITS*lane +: PERIOD_BITS] <= lane_period;
     end
