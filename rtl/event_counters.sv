@@ -85,13 +85,19 @@ module event_counters
   end
 
   // saturating accumulators
+  // the upper 24 bits only ever count the carry out of the low byte, so their
+  // increment and full flag are formed beside the low add and not behind it.
   for (genvar counter = 0; counter < COUNTERS; counter++) begin : gen_counter
-    logic [32:0] sum;
-    logic        update;
-    logic        counter_clk;
-    logic [31:0] count;
+    logic [INCREMENT_BITS:0]    low_sum;
+    logic [31:INCREMENT_BITS]   upper_next;
+    logic                       upper_full;
+    logic                       update;
+    logic                       counter_clk;
+    logic [31:0]                count;
 
-    assign sum = {1'b0, count} + 33'(increment[counter]);
+    assign low_sum = {1'b0, count[INCREMENT_BITS-1:0]} + (INCREMENT_BITS+1)'(increment[counter]);
+    assign upper_next = count[31:INCREMENT_BITS] + 1'b1;
+    assign upper_full = &count[31:INCREMENT_BITS];
     assign update = reset || clear[counter] || increment[counter] != '0;
 
     clock_gate u_counter_gate (
@@ -107,10 +113,12 @@ module event_counters
         count <= '0;
       end else if (clear[counter]) begin
         count <= 32'(increment[counter]);
-      end else if (sum[32]) begin
+      end else if (low_sum[INCREMENT_BITS] && upper_full) begin
         count <= '1;
+      end else if (low_sum[INCREMENT_BITS]) begin
+        count <= {upper_next, low_sum[INCREMENT_BITS-1:0]};
       end else begin
-        count <= sum[31:0];
+        count <= {count[31:INCREMENT_BITS], low_sum[INCREMENT_BITS-1:0]};
       end
     end
 
