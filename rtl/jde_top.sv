@@ -152,6 +152,9 @@ module jde_top (
     end
   end
 
+  // the keep attribute stops synthesis from merging the eight copies into one
+  // register that would drive every lane across the die
+  (* keep *)
   always_ff @(posedge top_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_core_reset[lane] <= core_reset;
