@@ -406,7 +406,8 @@ The boundary sample of lane k (k = 1 to 7) is lane k-1's x7 of the same frame
 through one top register. Lane 0's boundary sample is lane 7's x7 of the
 previous frame, which passes two top registers, a one-frame hold and then the
 register that every lane has. Every lane therefore receives its boundary
-sample in its cycle 3.
+sample in its cycle 3. Each lane's register has no fanout to another lane, so
+it can be placed beside the lane's pins.
 
 The lanes' symbol summaries of frame n are registered at the end of its
 cycle 3, and those of frame n+1 one cycle later. The top searches the
@@ -415,6 +416,17 @@ cycle 7. It keeps the last three symbols decided and their valid bits from
 frame to frame, because at 1 GBd the three symbols before a lane's window span
 up to three frames. A symbol from an invalid frame is carried with its valid
 bit cleared.
+
+In cycle 5 the top forms two results for every lane from the summaries of
+frame n. The first is the run below the lane, which is the last three symbols
+decided by the lower lanes of the frame and their number (0 to 3). It is a
+parallel prefix over the eight lanes. The second is the first symbol decided by
+a higher lane of the frame. In cycle 6 the lane's back symbols are the history
+followed by its run, and its ahead symbol is the one found in the frame or else
+the first symbol of frame n+1, whose summaries are held in that cycle. The
+history takes the run of the whole frame at the end of cycle 6. Because of this
+one-cycle lag, core reset clears the history one cycle after each cycle in
+which the reset is asserted.
 
 Clock recovery
 --------------
@@ -453,6 +465,21 @@ For lane k the top derives the phase copy from the same state::
     phase_period_k = T
     phase_parity_k = p0 XOR (J_k AND 1)
 
+The NCO state is held as c0 + 1 - 2^-16 - 64 in 27 bits of 2^-16 sample.
+Candidate j is the state plus j T (j = 1 to 16), and it is past the frame
+(c0 + j T > 63) exactly when it is not negative. The first such candidate lies
+below 64 samples, so the next state is its low 22 bits with every higher bit
+set. The candidates rise with j and do not overflow, so the first one is found
+from the signs of neighbouring candidates. The register ahead of the NCO holds
+T and its odd multiples up to 15 T, and the even multiples are shifts of
+these. The same candidates, with the state itself as centre 0, are registered
+as the centres 0 to 14 of the frame. In this form a centre lies above 8k - 1
+in frame time exactly when it is not negative or its integer part is at least
+8k - 64, so lane k finds J_k among centres 0 to 2k from its integer bits. Each
+lane has a copy register and a delivery register of its own for every
+``phase_`` port, and no register or logic is shared between lanes after the
+centres.
+
 Every centre is one member of one sequence, each one T after the one before
 it, with the T of the frame in which the earlier centre lies. Lane k's window
 is the fixed span (8k - 1, 8k + 7] of frame time, and the windows of the eight
@@ -486,7 +513,7 @@ registers below are loaded at the end of the core cycle given.
      - loop filter register (T_frame and T_int), with CDR_CLOSED and
        CDR_PERIOD of this cycle
    * - n + 13
-     - multiples of T for the NCO
+     - T and its odd multiples for the NCO
    * - n + 14
      - NCO state and the centres of frame n + 14
    * - n + 15
