@@ -476,9 +476,9 @@ these. The same candidates, with the state itself as centre 0, are registered
 as the centres 0 to 14 of the frame. In this form a centre lies above 8k - 1
 in frame time exactly when it is not negative or its integer part is at least
 8k - 64, so lane k finds J_k among centres 0 to 2k from its integer bits. Each
-lane has a copy register and a delivery register of its own for every
-``phase_`` port, and no register or logic is shared between lanes after the
-centres.
+lane has its own copy register for ``phase_centre`` and ``phase_parity`` and
+its own delivery register for every ``phase_`` port. The period is copied once
+and reaches the eight delivery registers without logic.
 
 Every centre is one member of one sequence, each one T after the one before
 it, with the T of the frame in which the earlier centre lies. Lane k's window

@@ -183,12 +183,10 @@ module cdr_loop (
   end
 
   // NCO, one frame a cycle
-  // the state is c0 + 1 - 2^-16 - 64 rather than c0. Candidate j, the state plus
-  // j*T, is then past the frame (c0 + j*T > 63) exactly when it is not negative,
-  // and the first such candidate lies below 64 samples, so the next state is that
-  // candidate with its bits from 64 samples up set. The recurrence is one add, a
-  // sign and a select. The width holds c0 + 16*64 without overflow, so the signs
-  // rise with j.
+  // the state is held as c0 + 1 - 2^-16 - 64, so candidate j (state + j*T) is past
+  // the frame exactly when it is not negative, and the next state is the first such
+  // candidate with its bits from 64 samples up set. No candidate overflows, so the
+  // signs rise with j.
   always_comb begin
     for (int index = 1; index <= MULTIPLES; index++) begin
       candidate[index] = state + multiple[index];

@@ -82,7 +82,8 @@ module jde_top (
   logic [7:0]              stat_queue_empty;
   logic [7:0]              lane_core_reset;
   logic [7:0]              lane_frame_valid;
-  logic [29:0]             lane_threshold [LANES];
+  logic                    frames_valid;
+  logic [LANES-1:0][29:0]  lane_threshold;
   logic [7:0]              lane_freeze;
   logic                    adc_reset_seen;
   logic                    cdr_closed;
@@ -154,14 +155,21 @@ module jde_top (
 
   // the keep attribute stops synthesis from merging the eight copies into one
   // register that would drive every lane across the die
-  (* keep *)
-  always_ff @(posedge top_clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane_control
+    (* keep *)
+    always_ff @(posedge top_clk) begin
       lane_core_reset[lane] <= core_reset;
       lane_frame_valid[lane] <= !core_reset && !adc_reset_seen && !startup_clear;
       lane_threshold[lane] <= threshold;
       lane_freeze[lane] <= freeze;
     end
+  end
+
+  // the status copy of frame valid has its own register, so no lane register
+  // also drives the link
+  (* keep *)
+  always_ff @(posedge top_clk) begin
+    frames_valid <= !core_reset && !adc_reset_seen && !startup_clear;
   end
 
   // lanes, lane 0 at the south end
@@ -699,7 +707,7 @@ module jde_top (
     .cdr_period   (cdr_period),
     .prop_shift   (prop_shift),
     .int_shift    (int_shift),
-    .frames_valid (&lane_frame_valid),
+    .frames_valid (frames_valid),
     .period_now   (period_now),
     .counter_value(counter_value),
     .counter_clear(counter_clear),
