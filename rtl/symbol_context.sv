@@ -115,12 +115,13 @@ module symbol_context (
   end
 
   // symbols below each lane within the frame, as a prefix over the lanes
+  // every lane in the upper half of a group joins the last lane of the lower half
   always_comb begin
     scan[0] = lane_tail;
     for (int level = 0; level < LEVELS; level++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (lane >= (1 << level)) begin
-          scan[level+1][lane] = join_tails(scan[level][lane-(1<<level)], scan[level][lane]);
+        if (((lane >> level) & 1) == 1) begin
+          scan[level+1][lane] = join_tails(scan[level][((lane >> level) << level) - 1], scan[level][lane]);
         end else begin
           scan[level+1][lane] = scan[level][lane];
         end
