@@ -85,11 +85,13 @@ module event_counters
   end
 
   // saturating accumulators
-  // the upper 24 bits only ever count the carry out of the low byte, so their
-  // increment and full flag are formed beside the low add and not behind it.
+  // the upper 24 bits only ever count the carry out of the low byte. Their
+  // increment is formed beside the low add, and whether they are all ones is
+  // kept in a register of its own, so saturation does not wait for a 24-bit AND.
   for (genvar counter = 0; counter < COUNTERS; counter++) begin : gen_counter
     logic [INCREMENT_BITS:0]    low_sum;
     logic [31:INCREMENT_BITS]   upper_next;
+    logic                       upper_almost;
     logic                       upper_full;
     logic                       update;
     logic                       counter_clk;
@@ -97,7 +99,7 @@ module event_counters
 
     assign low_sum = {1'b0, count[INCREMENT_BITS-1:0]} + (INCREMENT_BITS+1)'(increment[counter]);
     assign upper_next = count[31:INCREMENT_BITS] + 1'b1;
-    assign upper_full = &count[31:INCREMENT_BITS];
+    assign upper_almost = &count[31:INCREMENT_BITS+1] && !count[INCREMENT_BITS];
     assign update = reset || clear[counter] || increment[counter] != '0;
 
     clock_gate u_counter_gate (
@@ -119,6 +121,14 @@ module event_counters
         count <= {upper_next, low_sum[INCREMENT_BITS-1:0]};
       end else begin
         count <= {count[31:INCREMENT_BITS], low_sum[INCREMENT_BITS-1:0]};
+      end
+    end
+
+    always_ff @(posedge counter_clk) begin
+      if (reset || clear[counter]) begin
+        upper_full <= 1'b0;
+      end else if (low_sum[INCREMENT_BITS]) begin
+        upper_full <= upper_full || upper_almost;
       end
     end
 
