@@ -465,21 +465,6 @@ For lane k the top derives the phase copy from the same state::
     phase_period_k = T
     phase_parity_k = p0 XOR (J_k AND 1)
 
-The NCO state is held as c0 + 1 - 2^-16 - 64 in 27 bits of 2^-16 sample.
-Candidate j is the state plus j T (j = 1 to 16), and it is past the frame
-(c0 + j T > 63) exactly when it is not negative. The first such candidate lies
-below 64 samples, so the next state is its low 22 bits with every higher bit
-set. The candidates rise with j and do not overflow, so the first one is found
-from the signs of neighbouring candidates. The register ahead of the NCO holds
-T and its odd multiples up to 15 T, and the even multiples are shifts of
-these. The same candidates, with the state itself as centre 0, are registered
-as the centres 0 to 14 of the frame. In this form a centre lies above 8k - 1
-in frame time exactly when it is not negative or its integer part is at least
-8k - 64, so lane k finds J_k among centres 0 to 2k from its integer bits. Each
-lane has its own copy register for ``phase_centre`` and ``phase_parity`` and
-its own delivery register for every ``phase_`` port. The period is copied once
-and reaches the eight delivery registers without logic.
-
 Every centre is one member of one sequence, each one T after the one before
 it, with the T of the frame in which the earlier centre lies. Lane k's window
 is the fixed span (8k - 1, 8k + 7] of frame time, and the windows of the eight
@@ -494,6 +479,22 @@ Core reset sets T_int and T_frame to the reset value of CDR_PERIOD. It sets
 the NCO to c0 = 0 and p0 = 0 for the frame captured in the first cycle in
 which the top's synchronized core reset is low. The NCO runs in every cycle
 after release, with valid frames or not.
+
+The NCO state is held as c0 + 1 - 2^-16 - 64 samples, in 27 bits of 2^-16
+sample. Candidate j is the state plus j T (j = 1 to 16), and it is past the
+frame (c0 + j T > 63) exactly when it is not negative. The first such
+candidate lies below 64 samples, so the next state is its low 22 bits with
+every higher bit set. The candidates rise with j and do not overflow, so the
+first one is found from the signs of neighbouring candidates. The register
+ahead of the NCO holds T and its odd multiples up to 15 T, and the even
+multiples are shifts of these. The same candidates, with the state itself as
+centre 0, are registered as the centres 0 to 14 of the frame. In this form a
+centre lies above 8k - 1 in frame time exactly when it is not negative or its
+integer part is at least 8k - 64, so lane k finds J_k among centres 0 to 2k
+from its integer bits. Each lane has its own copy register for
+``phase_centre`` and ``phase_parity`` and its own delivery register for every
+``phase_`` port. The period is copied once and reaches the eight delivery
+registers without logic.
 
 The loop delay is fixed by the pipeline. For the ``pd_value`` of frame n the
 registers below are loaded at the end of the core cycle given.
