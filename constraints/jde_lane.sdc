@@ -48,11 +48,21 @@ if {![info exists ::env(WRITE_VIEWS)]} {
 # lane outputs drive up to 40 um of top wire and one buffer
 set_load 8 [all_outputs]
 
+# mean clock arrival
+# each measurement walks every register's clock paths, so it is taken once per clock and reading
+array unset ::mean_arrival
+proc mean_arrival {clock} {
+  if {![info exists ::mean_arrival($clock)]} {
+    set ::mean_arrival($clock) [at_mean_arrival $clock]
+  }
+  return $::mean_arrival($clock)
+}
+
 proc lane_input_budget {clocks max min ports} {
   set option {}
   foreach clock $clocks {
-    set_input_delay {*}[at_mean_arrival $clock] -max $max {*}$option $ports
-    set_input_delay {*}[at_mean_arrival $clock] -min $min -add_delay $ports
+    set_input_delay {*}[mean_arrival $clock] -max $max {*}$option $ports
+    set_input_delay {*}[mean_arrival $clock] -min $min -add_delay $ports
     set option -add_delay
   }
 }
@@ -60,8 +70,8 @@ proc lane_input_budget {clocks max min ports} {
 proc lane_output_budget {clocks max min ports} {
   set option {}
   foreach clock $clocks {
-    set_output_delay {*}[at_mean_arrival $clock] -max $max {*}$option $ports
-    set_output_delay {*}[at_mean_arrival $clock] -min $min -add_delay $ports
+    set_output_delay {*}[mean_arrival $clock] -max $max {*}$option $ports
+    set_output_delay {*}[mean_arrival $clock] -min $min -add_delay $ports
     set option -add_delay
   }
 }
@@ -86,8 +96,8 @@ if {$sdc_mode ne "shift"} {
 # east edge as hold delay, which would then count against the functional setup at the pin.
 if {$sdc_mode ne "func"} {
   set option [expr {$sdc_mode eq "shift" ? {} : {-add_delay}}]
-  set_input_delay {*}[at_mean_arrival scan_clk] -max 470 {*}$option [get_ports adc_data*]
-  set_input_delay {*}[at_mean_arrival scan_clk] -min 40 -add_delay [get_ports adc_data*]
+  set_input_delay {*}[mean_arrival scan_clk] -max 470 {*}$option [get_ports adc_data*]
+  set_input_delay {*}[mean_arrival scan_clk] -min 40 -add_delay [get_ports adc_data*]
 }
 
 # east inputs, from top registers

@@ -61,11 +61,21 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# mean clock arrival
+# each measurement walks every register's clock paths, so it is taken once per clock and reading
+array unset ::mean_arrival
+proc mean_arrival {clock} {
+  if {![info exists ::mean_arrival($clock)]} {
+    set ::mean_arrival($clock) [at_mean_arrival $clock]
+  }
+  return $::mean_arrival($clock)
+}
+
 # a budget counts from the mean clock arrival at the registers, or from the clock pin
 proc top_budget {direction clocks max min ports {reference mean}} {
   set option {}
   foreach clock $clocks {
-    set origin [expr {$reference eq "mean" ? [at_mean_arrival $clock] : [list -clock $clock]}]
+    set origin [expr {$reference eq "mean" ? [mean_arrival $clock] : [list -clock $clock]}]
     set_${direction}_delay {*}$origin -max $max {*}$option $ports
     set_${direction}_delay {*}$origin -min $min -add_delay $ports
     set option -add_delay
@@ -89,8 +99,8 @@ foreach lane $lanes {
   }
   if {$sdc_mode ne "func"} {
     set option [expr {$sdc_mode eq "shift" ? {} : {-add_delay}}]
-    set_input_delay {*}[at_mean_arrival scan_clk] -max 450 {*}$option [get_ports adc_data_$lane*]
-    set_input_delay {*}[at_mean_arrival scan_clk] -min 60 -add_delay [get_ports adc_data_$lane*]
+    set_input_delay {*}[mean_arrival scan_clk] -max 450 {*}$option [get_ports adc_data_$lane*]
+    set_input_delay {*}[mean_arrival scan_clk] -min 60 -add_delay [get_ports adc_data_$lane*]
   }
 }
 
