@@ -954,14 +954,110 @@ Test
 The design has full scan with 16 chains. Chain 2k + j runs from ``scan_in``
 bit 2k + j through lane k's chain j and then through one sixteenth of the
 top's flops to ``scan_out`` bit 2k + j. Every chain therefore crosses adc_clk,
-core_clk and partition boundaries. A lockup latch is placed at every change
-of clock branch on a chain, and chains are ordered by placement.
+core_clk and partition boundaries.
 
 In test mode every scan flop is clocked by scan_clk through the ``clock_mux``
-cells of its own level. Shift is timed at 100 MHz. Every clock gate is an ICG whose test enable
-is driven by scan_en, so every gated register shifts. The flow's constraints
-leave scan_en and test_mode free, so that shift paths through the clock gates
-get hold repair. Only the sign-off modes fix them by case analysis.
+cells of its own level. Shift is timed at 100 MHz. Every clock gate is an ICG
+whose test enable is driven by scan_en, so every gated register shifts. The
+flow's constraints leave scan_en and test_mode free, so that shift paths
+through the clock gates get hold repair. Only the sign-off modes fix them by
+case analysis.
+
+Chain order
+-----------
+
+Every register is an SDFHx1 flop, which has only a QN output, so each register
+inverts the chain. The chains are stitched after global placement. The
+registers of a level are sorted by height and divided into equal shares, one
+for each chain, from south to north. In a lane chain 0 takes the southern half
+and chain 1 the northern half. In the top chain 2k + j takes share 2k + j,
+which lies near lane k, so the top part of every chain stays beside its lane.
+
+Within its share a chain passes the clock branches in a fixed order, adc_clk
+before core_clk in a lane and core_clk before ctl_clk in the top. A branch is
+named by the ``clock_mux`` that drives it, and a register behind a clock gate
+belongs to the branch of its gate. The registers of one branch are visited in
+columns from west to east, alternately northward and southward, and a column
+is twice the mean register pitch of the share wide. The last register of a
+chain is never the first stage of a ``sync_cell``, because that stage must
+feed only its second stage.
+
+A lockup latch (DLLx1, open while its clock is low) is placed wherever a chain
+changes clock branch and wherever a top chain leaves its lane. It is clocked
+from the clock net of the register that launches into it, or from the lane's
+``scan_clk`` pin after a lane, so the last bit of a branch is held for half a
+shift cycle after the clock edge. A lockup latch adds no shift cycle and does
+not invert. It is first placed on a neighbouring register and then legalized
+with the other cells. Note that the path through a lockup latch is also timed
+with the functional clocks while scan_en is free, and it must be excluded
+there, because it carries data only in shift.
+
+Chain listing
+-------------
+
+The stitching step writes ``scan_chains.txt`` to the results folder of its
+level. Each chain is one block of lines, in shift order from ``scan_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``chain C scan_in[C] scan_out[C]``
+     - start of chain C, with its ports
+   * - ``lane U J``
+     - the chain first passes chain J of lane instance U (top only)
+   * - ``flop NAME``
+     - a register of this level
+   * - ``latch NAME``
+     - a lockup latch
+   * - ``end flops N inverting P``
+     - N registers of this level, and P equal to N modulo 2
+
+Shift simulation
+----------------
+
+The shift simulation runs a placed or final netlist with Verilator. Cells are
+modelled from the kit's typical Liberty, and the ICG from its own model. The
+top is simulated with its eight lanes' netlist. test_mode and scan_en are held
+at 1, and scan_clk runs at 100 MHz. Every chain receives its own random bit
+stream for the length of the longest chain plus 64 cycles, and scan_out is
+sampled while scan_clk is low. A chain passes when both of these hold:
+
+* The delay from ``scan_in`` to ``scan_out`` equals the number of registers
+  in the listing, and the stream arrives inverted exactly when that number is
+  odd. The delay and the inversion are found from the stream alone.
+* In each of the last 16 cycles, every listed register holds the bit that was
+  shifted in at its position, inverted once for each register ahead of it.
+
+A cut chain fails the first rule. Two registers that are exchanged in the
+listing fail the second, and escape it with odds of 2^-16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Netlist
+     - Registers
+     - Chain length
+     - Lockup latches
+     - Shift simulation
+   * - ``jde_lane``
+     - global placement
+     - 4,036
+     - 2,018 (both chains)
+     - 2
+     - pass
+   * - ``jde_top``
+     - global placement, with the lane's placed netlist
+     - 8,850 own
+     - 2,571 (chains 7 and 15: 2,572), of which 2,018 in the lane
+     - 21 (16 after the lanes, 5 from core_clk to ctl_clk in chains 11 to 15)
+     - pass
+
+These figures come from the lane and top databases after global placement,
+before clock tree synthesis and routing. The final netlists have not been
+simulated yet.
 
 Floorplan
 =========

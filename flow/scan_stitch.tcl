@@ -27,6 +27,23 @@ proc loads_of {net} {
   return $loads
 }
 
+# the hardened block's pin that a net reaches through buffers
+proc block_pin_behind {net} {
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return $iterm
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set pin [block_pin_behind [[$inst findITerm Y] getNet]]
+      if {$pin ne ""} {
+        return $pin
+      }
+    }
+  }
+  return ""
+}
+
 # the clock mux or port behind a register, through buffers and clock gates
 proc clock_branch {net} {
   while {1} {
@@ -46,8 +63,9 @@ proc clock_branch {net} {
   }
 }
 
-# walk columns west to east, alternately north and south, so each step stays short
-proc serpentine {cells} {
+# walk columns from the side where the chain enters, alternately north and south, so each step
+# stays short
+proc serpentine {cells entry_x} {
   if {[llength $cells] < 2} {
     return $cells
   }
@@ -60,9 +78,13 @@ proc serpentine {cells} {
   foreach cell $cells {
     dict lappend columns [expr {[lindex $cell 1] / $column_width}] $cell
   }
+  set column_order [lsort -integer [dict keys $columns]]
+  if {$entry_x > ([lindex $xs 0] + [lindex $xs end]) / 2} {
+    set column_order [lreverse $column_order]
+  }
   set order {}
   set northward 1
-  foreach column [lsort -integer [dict keys $columns]] {
+  foreach column $column_order {
     set sorted [lsort -integer -index 2 [dict get $columns $column]]
     if {!$northward} {
       set sorted [lreverse $sorted]
@@ -119,28 +141,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # the hardened lane that this chain enters first, if any
   set input_net [$scan_in getNet]
-  set loads [loads_of $input_net]
-  if {[llength $loads] == 1} {
-    set port_buffer [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$port_buffer getMaster] getName]]} {
-      set input_net [[$port_buffer findITerm Y] getNet]
-      set loads [loads_of $input_net]
-    }
-  }
-  set lane ""
-  foreach iterm $loads {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set lane [$iterm getInst]
-      set lane_chain [regsub {.*\[([0-9]+)\]$} [[$iterm getMTerm] getName] {\1}]
+  set lane_input [block_pin_behind $input_net]
+  if {$lane_input ne ""} {
+    set lane [$lane_input getInst]
+    set lane_chain [regsub {.*\[([0-9]+)\]$} [[$lane_input getMTerm] getName] {\1}]
+  } else {
+    set lane ""
+    set loads [loads_of $input_net]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set input_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
     }
   }
 
-  # segments by clock branch, each walked on its own
+  # segments by clock branch, each walked on its own from where the one before ended
+  if {$lane ne ""} {
+    set entry_box [[$lane findITerm "scan_out\[$lane_chain\]"] getBBox]
+  } else {
+    set entry_box [$scan_in getBBox]
+  }
+  set entry_x [expr {([$entry_box xMin] + [$entry_box xMax]) / 2}]
   set segments {}
   foreach branch $branch_order {
     set members [lsearch -all -inline -exact -index 3 [lindex $chains $chain] $branch]
     if {[llength $members]} {
-      lappend segments $branch [serpentine $members]
+      set walk [serpentine $members $entry_x]
+      lappend segments $branch $walk
+      set entry_x [lindex $walk end 1]
     }
   }
 
@@ -204,7 +230,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set launch_clock [[$previous findITerm CLK] getNet]
   }
 
-  # the port keeps its own buffer if it has one. the constant that drove it until now is removed.
+  # the port keeps the buffer beside it, if it has one
   set output_net [$scan_out getNet]
   set driver [driver_of $output_net]
   if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -215,12 +241,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   } else {
     $scan_out connect $source
   }
-  if {[llength [loads_of $output_net]] == 0 && [llength [$output_net getBTerms]] == 0} {
+
+  # the buffers and tie cell that drove the port until now are removed, back to the first net that
+  # is still read
+  while {[llength [loads_of $output_net]] == 0 && [llength [$output_net getBTerms]] == 0} {
     set driver [driver_of $output_net]
-    if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [$driver getInst]
+    set next ""
+    if {$driver ne ""} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set next [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+      } elseif {[string match TIE* $master]} {
+        odb::dbInst_destroy $inst
+      } else {
+        break
+      }
     }
     odb::dbNet_destroy $output_net
+    if {$next eq ""} {
+      break
+    }
+    set output_net $next
   }
 
   puts $listing "end flops $flop_count inverting [expr {$flop_count % 2}]"

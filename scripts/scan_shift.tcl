@@ -1,43 +1,4 @@
 #!/usr/bin/env tclsh
-# usage: scan_shift.tcl -out DIR -lane NETLIST CHAINS ?-top NETLIST CHAINS? ?-case FILE?
-
-set root [file normalize [file join [file dirname [info script]] ..]]
-set flow_home [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
-set threads [expr {[info exists env(SCAN_SHIFT_THREADS)] ? $env(SCAN_SHIFT_THREADS) : 2}]
-
-set out ""
-set top_netlist ""
-set case_file ""
-for {set index 0} {$index < [llength $argv]} {incr index} {
-  switch -- [lindex $argv $index] {
-    -out {set out [file normalize [lindex $argv [incr index]]]}
-    -lane {
-      set lane_netlist [file normalize [lindex $argv [incr index]]]
-      set lane_listing [file normalize [lindex $argv [incr index]]]
-    }
-    -top {
-      set top_netlist [file normalize [lindex $argv [incr index]]]
-      set top_listing [file normalize [lindex $argv [incr index]]]
-    }
-    -case {set case_file [file normalize [lindex $argv [incr index]]]}
-    default {
-      puts stderr "usage: scan_shift.tcl -out DIR -lane NETLIST CHAINS ?-top NETLIST CHAINS? ?-case FILE?"
-      exit 2
-    }
-  }
-}
-if {$out eq "" || ![info exists lane_netlist]} {
-  puts stderr "usage: scan_shift.tcl -out DIR -lane NETLIST CHAINS ?-top NETLIST CHAINS? ?-case FILE?"
-  exit 2
-}
-foreach file [list $lane_netlist $lane_listing {*}[expr {$top_netlist ne "" ? [list $top_netlist $top_listing] : {}}]] {
-  if {![file readable $file]} {
-    puts "SCAN SHIFT FAIL: $file cannot be read"
-    exit 1
-  }
-}
-file delete -force $out
-file mkdir $out
 
 proc fail {message} {
   puts "SCAN SHIFT FAIL: $message"
@@ -56,6 +17,53 @@ proc write_file {path text} {
   puts -nonewline $channel $text
   close $channel
 }
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set flow_home [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
+set threads [expr {[info exists env(SCAN_SHIFT_THREADS)] ? $env(SCAN_SHIFT_THREADS) : 2}]
+set usage "usage: scan_shift.tcl -out DIR -lane NETLIST CHAINS ?-top NETLIST CHAINS? ?-case FILE?"
+
+# arguments
+set out ""
+set lane_netlist ""
+set top_netlist ""
+set case_file ""
+for {set index 0} {$index < [llength $argv]} {incr index} {
+  switch -- [lindex $argv $index] {
+    -out {set out [file normalize [lindex $argv [incr index]]]}
+    -lane {
+      set lane_netlist [file normalize [lindex $argv [incr index]]]
+      set lane_listing [file normalize [lindex $argv [incr index]]]
+    }
+    -top {
+      set top_netlist [file normalize [lindex $argv [incr index]]]
+      set top_listing [file normalize [lindex $argv [incr index]]]
+    }
+    -case {set case_file [file normalize [lindex $argv [incr index]]]}
+    default {
+      puts stderr $usage
+      exit 2
+    }
+  }
+}
+if {$out eq "" || $lane_netlist eq ""} {
+  puts stderr $usage
+  exit 2
+}
+set inputs [list $lane_netlist $lane_listing]
+if {$top_netlist ne ""} {
+  lappend inputs $top_netlist $top_listing
+}
+if {$case_file ne ""} {
+  lappend inputs $case_file
+}
+foreach file $inputs {
+  if {![file readable $file]} {
+    fail "$file cannot be read"
+  }
+}
+file delete -force $out
+file mkdir $out
 
 # a chain listing as a dict: chain -> {lane LANE_INSTANCE LANE_CHAIN flops {NAME ...} inverting BIT}
 proc read_listing {path} {
@@ -101,40 +109,58 @@ if {$top_netlist ne ""} {
 }
 
 # deliberate faults from a test case: cut INSTANCE ties a register's scan input low in a copy of
-# the netlist, swap INSTANCE INSTANCE exchanges two registers in the listing
+# its netlist, swap INSTANCE INSTANCE exchanges two registers of one chain in its listing
+proc cut_scan_input {netlist name copy} {
+  set text [read_file $netlist]
+  set start [string first "[verilog_name $name] (" $text]
+  if {$start < 0} {
+    return 0
+  }
+  set stop [string first ";" $text $start]
+  set cell [string range $text $start $stop]
+  if {![regsub {\.SI\([^)]*\)} $cell {.SI(1'b0)} cell]} {
+    fail "case: $name has no scan input"
+  }
+  write_file $copy "[string range $text 0 [expr {$start - 1}]]$cell[string range $text [expr {$stop + 1}] end]"
+  return 1
+}
+
+proc swap_registers {chains first second} {
+  dict for {chain fields} $chains {
+    set flops [dict get $fields flops]
+    set first_position [lsearch -exact $flops $first]
+    set second_position [lsearch -exact $flops $second]
+    if {$first_position >= 0 && $second_position >= 0} {
+      lset flops $first_position $second
+      lset flops $second_position $first
+      dict set chains $chain flops $flops
+      puts "case: $first and $second exchanged in the listing of chain $chain"
+      return $chains
+    }
+  }
+  return ""
+}
+
 if {$case_file ne ""} {
   foreach line [split [read_file $case_file] "\n"] {
     if {[regexp {^cut (\S+)$} $line -> name]} {
-      set pattern "[verilog_name $name] ("
-      set text [read_file $lane_netlist]
-      set start [string first $pattern $text]
-      if {$start < 0} {
-        fail "case: $name is not in $lane_netlist"
+      if {[cut_scan_input $lane_netlist $name $out/lane_cut.v]} {
+        set lane_netlist $out/lane_cut.v
+        lset netlists 0 $lane_netlist
+      } elseif {$top_netlist ne "" && [cut_scan_input $top_netlist $name $out/top_cut.v]} {
+        set top_netlist $out/top_cut.v
+        lset netlists 1 $top_netlist
+      } else {
+        fail "case: $name is in no netlist"
       }
-      set stop [string first ";" $text $start]
-      set cell [string range $text $start $stop]
-      if {![regsub {\.SI\([^)]*\)} $cell {.SI(1'b0)} cell]} {
-        fail "case: $name has no scan input"
-      }
-      set lane_netlist $out/lane_cut.v
-      write_file $lane_netlist "[string range $text 0 [expr {$start - 1}]]$cell[string range $text [expr {$stop + 1}] end]"
-      lset netlists 0 $lane_netlist
       puts "case: scan input of $name tied low"
     } elseif {[regexp {^swap (\S+) (\S+)$} $line -> first second]} {
-      set found 0
-      dict for {chain fields} $lane_chains {
-        set flops [dict get $fields flops]
-        set first_position [lsearch -exact $flops $first]
-        set second_position [lsearch -exact $flops $second]
-        if {$first_position >= 0 && $second_position >= 0} {
-          lset flops $first_position $second
-          lset flops $second_position $first
-          dict set lane_chains $chain flops $flops
-          set found 1
-          puts "case: $first and $second exchanged in the listing of chain $chain"
-        }
-      }
-      if {!$found} {
+      set swapped [swap_registers $lane_chains $first $second]
+      if {$swapped ne ""} {
+        set lane_chains $swapped
+      } elseif {$top_netlist ne "" && [set swapped [swap_registers $top_chains $first $second]] ne ""} {
+        set top_chains $swapped
+      } else {
         fail "case: $first and $second are not in one chain"
       }
     } elseif {$line ne "" && ![string match "#*" $line]} {
@@ -250,7 +276,6 @@ if {[catch {exec {*}$build > $out/build.log 2>@1}]} {
 
 set result [catch {exec $out/obj/scan_shift +verilator+rand+reset+2 +verilator+seed+7 2>@1} output]
 write_file $out/run.log $output
-set positions {}
 foreach line [split $output "\n"] {
   puts $line
   if {[regexp {^chain ([0-9]+):.*first wrong ([0-9]+)$} $line -> chain position]} {
