@@ -41,3 +41,19 @@ top-synth-ci: $(TOP_WORK)/macros/fakeregfile_32x46_slow.lib
 # bin-path loss model, outside CI
 model:
 	$(MAKE) -C model/binpath run
+
+# scan shift through every chain of the final netlists, and the cut and exchanged chains it must reject
+SCAN_LANE = -lane $(LANE_RESULTS)/base/6_final.v $(LANE_RESULTS)/base/scan_chains.txt
+SCAN_TOP = -top $(TOP_RESULTS)/base/6_final.v $(TOP_RESULTS)/base/scan_chains.txt
+
+.PHONY: scan-shift scan-shift-lane scan-shift-cases
+scan-shift-lane:
+	tclsh scripts/scan_shift.tcl -out build/scan_shift/lane $(SCAN_LANE)
+
+scan-shift: scan-shift-lane
+	tclsh scripts/scan_shift.tcl -out build/scan_shift/top $(SCAN_LANE) $(SCAN_TOP)
+
+scan-shift-cases:
+	for case in cut swap; do \
+	  ! tclsh scripts/scan_shift.tcl -out build/scan_shift/$$case $(SCAN_LANE) -case tests/cases/scan_$$case.txt || exit 1; \
+	done

@@ -5,3 +5,7 @@ lane_place_3,jde_lane,3_place,-65.7,-10.16,-16.6,0.0992,,5589
 lane_place_4,jde_lane,3_place,-21.6,-1.60,-16.4,0.0992,,5537
 ci_flow_1,jde_lane,3_3_place_gp,,,,0.0995,,5445
 top_place_6,jde_top,3_place,-672.1,-221.0,-10.3,,,
+lane_place_5a,jde_lane,3_place,-89.3,-19.41,-15.1,,,
+lane_place_5,jde_lane,3_place,-6.7,-0.13,-16.2,,,
+lane_place_6,jde_lane,3_place,-468.2,-1.00,-795.8,,,
+lane_place_7,jde_lane,3_place,-5.1,-0.12,-16.2,,,

@@ -50,9 +50,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(JDE_ROOT)/flow/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(JDE_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.66
 export POST_DETAIL_PLACE_TCL = $(JDE_ROOT)/flow/post_place.tcl
+# repair works on the worst tenth of the failing endpoints, which keeps each repair within minutes
+export TNS_END_PERCENT = 10
 
 # clock tree
 export PRE_CTS_TCL = $(JDE_ROOT)/flow/jde_top/pre_cts.tcl
@@ -63,6 +65,8 @@ export POST_CTS_TCL = $(JDE_ROOT)/flow/jde_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0
 
 # routing
+# timing repair runs after placement and after the clock tree, not again at global routing
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
