@@ -11,10 +11,20 @@ package jde_model_pkg;
   localparam int TIE_MIN = -512;
   localparam int TIE_MAX = 511;
   localparam int LOOP_DELAY = 14;
-  localparam int QUEUE_ENTRY_CYCLE = 9;
+  localparam int QUEUE_ENTRY_CYCLE = 10;
   localparam int COUNT_REPORT_CYCLE = 10;
   localparam int CLEAR_CYCLES = 32;
   localparam int NEQ_VALUES = 5 * N_BANKS + 9;
+
+  // bin path
+  localparam int QUEUE_COLUMNS = 16;
+  localparam int QUEUE_ROWS = QUEUE_SLOTS / QUEUE_COLUMNS;
+  localparam int FILL_THRESHOLD[3] = '{30, 36, 42};
+  localparam int GRANT_TO_WRITE = 5;
+  localparam int VALID_AFTER_RELEASE = 34;
+  localparam int CLEAR_IDLE = 0;
+  localparam int CLEAR_PENDING = 1;
+  localparam int CLEAR_RUNNING = 2;
 
   // register map
   localparam int REG_ID = 'h000;
@@ -26,7 +36,7 @@ package jde_model_pkg;
   localparam int REG_CDR_PERIOD_NOW = 'h008;
   localparam int REG_COUNTER_0 = 'h010;
 
-  // CONTROL.FREEZE acts on a frame at its queue entry, nine cycles after the loop sees CDR_CLOSED
+  // CONTROL.FREEZE acts on a frame at its queue entry, ten cycles after its thresholds are loaded
   localparam int REG_FREEZE_AT_QUEUE = 'h1001;
   localparam logic [31:0] ID_VALUE = {16'h4A44, 8'h01, 8'(N_TIMERS)};
   localparam longint PERIOD_RESET = 'h0489FF;
@@ -59,6 +69,7 @@ package jde_model_pkg;
   localparam int EVENT_TOP_VALID = 3;
   localparam int EVENT_NCO_RUN = 4;
   localparam int EVENT_CORE_RESET = 5;
+  localparam int EVENT_CLEAR_BINS = 6;
 
   localparam int HISTORY = 256;
   localparam int PREDICTIONS = 64;
@@ -119,7 +130,8 @@ package jde_model_pkg;
     logic [4:0] bank;
     logic [4:0] bin;
     logic signed [9:0] tie;
-    logic [31:0] entry;
+    logic [3:0] column;
+    logic [31:0] written;
   } slot_t;
 
   typedef struct {
@@ -161,33 +173,46 @@ package jde_model_pkg;
     // bin path
     slot_t entering[16][N_LANES][N_TIMERS];
     int entering_size[16][N_LANES];
+    slot_t staged[N_LANES][N_TIMERS];
+    int staged_size[N_LANES];
     slot_t ready[N_LANES][N_BANKS][QUEUE_SLOTS];
     int ready_head[N_LANES][N_BANKS];
     int ready_size[N_LANES][N_BANKS];
     int occupancy[N_LANES];
-    bit request_valid[N_LANES][N_BANKS];
-    bit request_more[N_LANES][N_BANKS];
-    int request_age[N_LANES][N_BANKS];
-    int grant[N_LANES][N_CLASSES];
-    bit payload_valid[N_LANES][N_CLASSES];
-    slot_t payload[N_LANES][N_CLASSES];
-    bit update_valid[N_BANKS];
-    slot_t update[N_BANKS];
+    int column_free[N_LANES][QUEUE_COLUMNS];
+    int column_free_before[N_LANES][QUEUE_COLUMNS];
+    bit request_valid[2][N_LANES][N_BANKS];
+    bit request_more[2][N_LANES][N_BANKS];
+    bit request_many[2][N_LANES][N_BANKS];
+    int request_age[2][N_LANES][N_BANKS];
+    int request_fill[2][N_LANES];
+    int grant[2][N_LANES][N_CLASSES];
+    bit update_valid[8][N_BANKS];
+    slot_t update[8][N_BANKS];
     int bin_count[N_BANKS][N_BINS];
     int bin_sum[N_BANKS][N_BINS];
     longint arbiter_cycle;
+    bit arbiter_restart;
+    int clear_state;
+    int clear_step;
+    bit clear_busy_before;
+    longint clear_started;
 
     // status
     longint counter[N_COUNTERS];
     longint reported[16][4];
     bit counter_uncertain[N_COUNTERS];
-    longint clear_until;
+    longint counter_offset[N_COUNTERS];
+    bit counter_ranged[N_COUNTERS];
+    longint counter_base_low[N_COUNTERS];
+    longint counter_base_high[N_COUNTERS];
     longint pd_ignored_from;
     bit bins_uncertain;
     bit exact_drops;
 
     // history for reads whose cycle the link does not fix
     longint history_counter[HISTORY][N_COUNTERS];
+    longint history_total[HISTORY][N_COUNTERS];
     longint history_t_int[HISTORY];
     bit history_idle[HISTORY];
     bit history_frames_valid[HISTORY];
@@ -427,27 +452,44 @@ package jde_model_pkg;
           s.entering_size[index][lane] = 0;
       for (int lane = 0; lane < N_LANES; lane++) begin
         s.occupancy[lane] = 0;
+        s.staged_size[lane] = 0;
+        for (int column = 0; column < QUEUE_COLUMNS; column++) begin
+          s.column_free[lane][column] = QUEUE_ROWS;
+          s.column_free_before[lane][column] = QUEUE_ROWS;
+        end
         for (int bank = 0; bank < N_BANKS; bank++) begin
           s.ready_head[lane][bank] = 0;
           s.ready_size[lane][bank] = 0;
-          s.request_valid[lane][bank] = 0;
-          s.request_more[lane][bank] = 0;
-          s.request_age[lane][bank] = 0;
         end
-        for (int port = 0; port < N_CLASSES; port++) begin
-          s.grant[lane][port] = -1;
-          s.payload_valid[lane][port] = 0;
+        for (int index = 0; index < 2; index++) begin
+          s.request_fill[index][lane] = 0;
+          for (int bank = 0; bank < N_BANKS; bank++) begin
+            s.request_valid[index][lane][bank] = 0;
+            s.request_more[index][lane][bank] = 0;
+            s.request_many[index][lane][bank] = 0;
+            s.request_age[index][lane][bank] = 0;
+          end
+          for (int port = 0; port < N_CLASSES; port++)
+            s.grant[index][lane][port] = -1;
         end
       end
       for (int bank = 0; bank < N_BANKS; bank++) begin
-        s.update_valid[bank] = 0;
+        for (int index = 0; index < 8; index++)
+          s.update_valid[index][bank] = 0;
         for (int bin = 0; bin < N_BINS; bin++) begin
           s.bin_count[bank][bin] = 0;
           s.bin_sum[bank][bin] = 0;
         end
       end
       s.arbiter_cycle = 0;
+      s.arbiter_restart = 1;
+      s.clear_state = CLEAR_IDLE;
+      s.clear_step = 0;
+      s.clear_busy_before = 0;
+      s.clear_started = -1;
       for (int index = 0; index < N_COUNTERS; index++) begin
+        s.counter_offset[index] = 0;
+        s.counter_ranged[index] = 0;
         s.counter[index] = 0;
         s.counter_uncertain[index] = 0;
       end
@@ -455,7 +497,6 @@ package jde_model_pkg;
         for (int counter = 0; counter < 4; counter++)
           s.reported[index][counter] = 0;
       s.bins_uncertain = 0;
-      s.clear_until = s.frame + CLEAR_CYCLES + 8;
       forget_bin_changes();
     endfunction
 
@@ -497,8 +538,19 @@ package jde_model_pkg;
           s.top_valid = 0;
         end
         EVENT_ADC_VALID: s.adc_valid = 1;
-        EVENT_TOP_VALID: s.top_valid = 1;
+        EVENT_TOP_VALID: begin
+          s.top_valid = 1;
+          // after a core release the first valid frame fixes the arbiter's rotation
+          if (s.arbiter_restart) begin
+            s.arbiter_cycle = VALID_AFTER_RELEASE;
+            s.arbiter_restart = 0;
+          end
+        end
         EVENT_NCO_RUN: s.nco_hold = 0;
+        EVENT_CLEAR_BINS: begin
+          s.clear_state = CLEAR_PENDING;
+          s.clear_started = s.frame;
+        end
         EVENT_CORE_RESET: begin
           core_reset();
           for (int index = s.pending.size() - 1; index >= 0; index--)
@@ -637,7 +689,8 @@ package jde_model_pkg;
             entry.bank = result.record[r][19:15];
             entry.bin = result.record[r][4:0];
             entry.tie = result.record[r][14:5];
-            entry.entry = 32'(frame + QUEUE_ENTRY_CYCLE);
+            entry.column = 0;
+            entry.written = 0;
             s.entering[entry_slot][lane][s.entering_size[entry_slot][lane]] = entry;
             s.entering_size[entry_slot][lane]++;
           end
@@ -647,13 +700,13 @@ package jde_model_pkg;
       s.pd_total[frame & 15] = (frame >= s.pd_ignored_from) ? 0 : pd_total;
     endfunction
 
-    // one core cycle of queues, arbiter and banks
+    // one core cycle of queues, arbiter and banks, cycle c holding the entry of frame c - 10
     function void bin_cycle();
       longint cycle = s.frame;
-      int start_bank = int'(s.arbiter_cycle % BANKS_PER_CLASS);
-      int first_lane = int'(s.arbiter_cycle % N_LANES);
+      int now = int'(cycle & 1);
+      int last = 1 - now;
+      int free_start[N_LANES][QUEUE_COLUMNS];
       int next_grant[N_LANES][N_CLASSES];
-      bit clearing = cycle < s.clear_until;
 
       // per-record counts of the frame leaving the lanes
       for (int index = 0; index < 4; index++) begin
@@ -661,10 +714,10 @@ package jde_model_pkg;
         s.reported[cycle & 15][index] = 0;
       end
 
-      // bank write
+      // bank writes, five cycles after the grant
       for (int bank = 0; bank < N_BANKS; bank++)
-        if (s.update_valid[bank]) begin
-          slot_t update = s.update[bank];
+        if (s.update_valid[cycle & 7][bank]) begin
+          slot_t update = s.update[cycle & 7][bank];
           int old_count = s.bin_count[bank][update.bin];
           int old_sum = s.bin_sum[bank][update.bin];
           if (s.bin_count[bank][update.bin] == COUNT_MAX) begin
@@ -675,36 +728,33 @@ package jde_model_pkg;
             s.counter[COUNT_BINNED]++;
           end
           note_bin_change(bank, update.bin, old_count, old_sum);
-          s.update_valid[bank] = 0;
+          s.update_valid[cycle & 7][bank] = 0;
         end
 
-      // payload into the update register
+      // pops on the grant registered last cycle
+      free_start = s.column_free;
       for (int lane = 0; lane < N_LANES; lane++)
         for (int port = 0; port < N_CLASSES; port++)
-          if (s.payload_valid[lane][port]) begin
-            s.update_valid[s.payload[lane][port].bank] = 1;
-            s.update[s.payload[lane][port].bank] = s.payload[lane][port];
-            s.payload_valid[lane][port] = 0;
-          end
-
-      // pop on last cycle's grant
-      for (int lane = 0; lane < N_LANES; lane++)
-        for (int port = 0; port < N_CLASSES; port++)
-          if (s.grant[lane][port] >= 0) begin
-            int bank = port * BANKS_PER_CLASS + s.grant[lane][port];
+          if (s.grant[last][lane][port] >= 0) begin
+            int bank = port * BANKS_PER_CLASS + s.grant[last][lane][port];
             if (s.ready_size[lane][bank] > 0) begin
-              s.payload[lane][port] = s.ready[lane][bank][s.ready_head[lane][bank]];
+              slot_t record = s.ready[lane][bank][s.ready_head[lane][bank]];
+              int write_slot = int'((cycle - 1 + GRANT_TO_WRITE) & 7);
               s.ready_head[lane][bank] = (s.ready_head[lane][bank] + 1) % QUEUE_SLOTS;
               s.ready_size[lane][bank]--;
-              s.payload_valid[lane][port] = 1;
               s.occupancy[lane]--;
+              s.column_free[lane][record.column]++;
+              s.update_valid[write_slot][bank] = 1;
+              s.update[write_slot][bank] = record;
             end
           end
 
-      // arbiter on the registered requests
+      // arbiter on the requests of two cycles ago, less the two grants not yet seen in them
       foreach (next_grant[lane, port])
         next_grant[lane][port] = -1;
-      if (!clearing)
+      if (!s.clear_busy_before) begin
+        int start_bank = int'(s.arbiter_cycle % BANKS_PER_CLASS);
+        int first_lane = int'(s.arbiter_cycle % N_LANES);
         for (int port = 0; port < N_CLASSES; port++) begin
           bit port_free[N_LANES];
           foreach (port_free[lane])
@@ -713,20 +763,21 @@ package jde_model_pkg;
             int offset = (start_bank + turn) % BANKS_PER_CLASS;
             int bank = port * BANKS_PER_CLASS + offset;
             int best_lane = -1;
+            int best_fill = -1;
             int best_age = -1;
             for (int step = 0; step < N_LANES; step++) begin
               int lane = (first_lane + step) % N_LANES;
-              int age = s.request_age[lane][bank];
-              if (!s.request_valid[lane][bank] || !port_free[lane])
+              int seen = int'(s.grant[last][lane][port] == offset) + int'(s.grant[now][lane][port] == offset);
+              int fill = s.request_fill[now][lane];
+              int age = (seen > 0) ? 0 : s.request_age[now][lane][bank];
+              bit counts = (seen == 0) ? s.request_valid[now][lane][bank]
+                         : (seen == 1) ? s.request_more[now][lane][bank] : s.request_many[now][lane][bank];
+              if (!counts || !port_free[lane])
                 continue;
-              if (s.grant[lane][port] == offset) begin
-                if (!s.request_more[lane][bank])
-                  continue;
-                age = 0;
-              end
-              if (age > best_age) begin
-                best_age = age;
+              if (fill > best_fill || (fill == best_fill && age > best_age)) begin
                 best_lane = lane;
+                best_fill = fill;
+                best_age = age;
               end
             end
             if (best_lane >= 0) begin
@@ -735,19 +786,42 @@ package jde_model_pkg;
             end
           end
         end
-      s.grant = next_grant;
+      end
       s.arbiter_cycle++;
 
-      // entries, a slot popped this cycle taking an entry
+      // clear: grants stop, the granted updates drain, then all bins are zeroed over 32 cycles
+      s.clear_busy_before = s.clear_state != CLEAR_IDLE;
+      if (s.clear_state == CLEAR_RUNNING) begin
+        s.clear_step++;
+        if (s.clear_step == CLEAR_CYCLES)
+          s.clear_state = CLEAR_IDLE;
+      end else if (s.clear_state == CLEAR_PENDING && !updates_in_flight(cycle)) begin
+        s.clear_state = CLEAR_RUNNING;
+        s.clear_step = 0;
+        clear_bins();
+      end
+
+      // staged records into the open columns, emptier columns of the cycle before first
       for (int lane = 0; lane < N_LANES; lane++) begin
-        int entry_slot = int'(cycle & 15);
-        for (int index = 0; index < s.entering_size[entry_slot][lane]; index++) begin
-          slot_t entry = s.entering[entry_slot][lane][index];
-          if (s.settings.freeze) begin
-            s.counter[COUNT_FROZEN_DISCARD]++;
-          end else if (s.occupancy[lane] >= QUEUE_SLOTS) begin
+        int order[$];
+        for (int column = 0; column < QUEUE_COLUMNS; column++)
+          if (free_start[lane][column] > 0)
+            order.push_back(column);
+        for (int i = 1; i < order.size(); i++)
+          for (int j = i; j > 0; j--) begin
+            int ahead = order[j - 1];
+            int behind = order[j];
+            if (s.column_free_before[lane][behind] > s.column_free_before[lane][ahead]) begin
+              order[j - 1] = behind;
+              order[j] = ahead;
+            end
+          end
+        for (int index = 0; index < s.staged_size[lane]; index++) begin
+          slot_t entry = s.staged[lane][index];
+          if (index >= order.size()) begin
             s.counter[COUNT_QUEUE_FULL]++;
-            // which lane's records fall out of a full queue follows the arbiter's rotation, whose start is not specified
+            // which records fall out of a full queue follows the arbiter's rotation, so only a run that
+            // knows the rotation and meets no link access in the flood can predict them
             if (!s.exact_drops) begin
               s.bins_uncertain = 1;
               s.counter_uncertain[COUNT_QUEUE_FULL] = 1;
@@ -756,36 +830,85 @@ package jde_model_pkg;
             end
           end else begin
             int bank = int'(entry.bank);
+            entry.column = 4'(order[index]);
+            entry.written = 32'(cycle);
+            s.column_free[lane][order[index]]--;
             s.ready[lane][bank][(s.ready_head[lane][bank] + s.ready_size[lane][bank]) % QUEUE_SLOTS] = entry;
             s.ready_size[lane][bank]++;
             s.occupancy[lane]++;
           end
         end
+        s.column_free_before[lane] = free_start[lane];
+        s.staged_size[lane] = 0;
+      end
+
+      // entry stage, FREEZE as the records are presented
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        int entry_slot = int'(cycle & 15);
+        for (int index = 0; index < s.entering_size[entry_slot][lane]; index++)
+          if (s.settings.freeze) begin
+            s.counter[COUNT_FROZEN_DISCARD]++;
+          end else begin
+            s.staged[lane][s.staged_size[lane]] = s.entering[entry_slot][lane][index];
+            s.staged_size[lane]++;
+          end
         s.entering_size[entry_slot][lane] = 0;
       end
 
-      // request register
-      for (int lane = 0; lane < N_LANES; lane++)
+      // request registers after the pops and writes, with the staged records
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        int held = s.occupancy[lane] + s.staged_size[lane];
+        int fill = 0;
+        for (int j = 0; j < 3; j++)
+          if (held >= FILL_THRESHOLD[j])
+            fill++;
+        s.request_fill[now][lane] = fill;
         for (int bank = 0; bank < N_BANKS; bank++) begin
           int size = s.ready_size[lane][bank];
-          longint age = (size > 0) ? (cycle - longint'(s.ready[lane][bank][s.ready_head[lane][bank]].entry)) / 4 : 0;
-          s.request_valid[lane][bank] = size > 0;
-          s.request_more[lane][bank] = size > 1;
-          s.request_age[lane][bank] = (age > 3) ? 3 : int'(age);
+          longint age = 0;
+          if (size > 0)
+            age = (cycle - longint'(s.ready[lane][bank][s.ready_head[lane][bank]].written)) / 4;
+          for (int index = 0; index < s.staged_size[lane]; index++)
+            if (int'(s.staged[lane][index].bank) == bank)
+              size++;
+          s.request_valid[now][lane][bank] = size > 0;
+          s.request_more[now][lane][bank] = size > 1;
+          s.request_many[now][lane][bank] = size > 2;
+          s.request_age[now][lane][bank] = (age > 3) ? 3 : int'(age);
         end
+      end
+      s.grant[now] = next_grant;
+    endfunction
+
+    // a grant of the last two cycles or an update not yet written
+    function bit updates_in_flight(longint cycle);
+      for (int lane = 0; lane < N_LANES; lane++)
+        for (int index = 0; index < 2; index++)
+          for (int port = 0; port < N_CLASSES; port++)
+            if (s.grant[index][lane][port] >= 0)
+              return 1;
+      for (int index = 0; index < 8; index++)
+        for (int bank = 0; bank < N_BANKS; bank++)
+          if (s.update_valid[index][bank])
+            return 1;
+      return 0;
     endfunction
 
     function bit idle();
+      if (s.clear_state != CLEAR_IDLE)
+        return 0;
       for (int lane = 0; lane < N_LANES; lane++) begin
-        if (s.occupancy[lane] > 0)
+        if (s.occupancy[lane] > 0 || s.staged_size[lane] > 0)
           return 0;
-        for (int port = 0; port < N_CLASSES; port++)
-          if (s.grant[lane][port] >= 0 || s.payload_valid[lane][port])
-            return 0;
+        for (int index = 0; index < 2; index++)
+          for (int port = 0; port < N_CLASSES; port++)
+            if (s.grant[index][lane][port] >= 0)
+              return 0;
       end
-      for (int bank = 0; bank < N_BANKS; bank++)
-        if (s.update_valid[bank])
-          return 0;
+      for (int index = 0; index < 8; index++)
+        for (int bank = 0; bank < N_BANKS; bank++)
+          if (s.update_valid[index][bank])
+            return 0;
       return 1;
     endfunction
 
@@ -825,6 +948,8 @@ package jde_model_pkg;
       int index = int'(s.frame % HISTORY);
       for (int counter = 0; counter < N_COUNTERS; counter++)
         s.history_counter[index][counter] = s.counter[counter];
+      for (int counter = 0; counter < N_COUNTERS; counter++)
+        s.history_total[index][counter] = s.counter[counter] + s.counter_offset[counter];
       s.history_t_int[index] = s.t_int;
       s.history_idle[index] = idle();
       s.history_frames_valid[index] = s.top_valid;
@@ -847,11 +972,23 @@ package jde_model_pkg;
       s.bin_change_count[bank][bin] = 0;
     endfunction
 
-    function void clear_counter(int index);
+    // a counter clear restarts the count in one cycle of its window, so later reads are judged against
+    // the counts since the window's first and last cycles
+    function void clear_counter(int index, longint first, longint last);
+      if (last >= s.frame)
+        last = s.frame - 1;
+      s.counter_offset[index] += s.counter[index];
       s.counter[index] = 0;
       s.counter_uncertain[index] = 0;
       for (int cycle = 0; cycle < HISTORY; cycle++)
         s.history_counter[cycle][index] = 0;
+      if (first - 1 <= s.frame - HISTORY || first < 1) begin
+        s.counter_uncertain[index] = 1;
+        return;
+      end
+      s.counter_ranged[index] = 1;
+      s.counter_base_low[index] = s.history_total[(first - 1) % HISTORY][index];
+      s.counter_base_high[index] = s.history_total[last % HISTORY][index];
     endfunction
 
     // whether a read in the window may return this word: the bin before the window plus any of the window's updates
@@ -907,6 +1044,12 @@ package jde_model_pkg;
         return 1;
       if (last >= s.frame)
         last = s.frame - 1;
+      if (s.counter_ranged[index]) begin
+        if (first < 0 || first <= s.frame - HISTORY || last < first)
+          return 1;
+        return value >= s.history_total[first % HISTORY][index] - s.counter_base_high[index]
+            && value <= s.history_total[last % HISTORY][index] - s.counter_base_low[index];
+      end
       for (longint cycle = first; cycle <= last; cycle++)
         if (cycle >= 0 && cycle > s.frame - HISTORY) begin
           longint held = s.history_counter[cycle % HISTORY][index];
@@ -979,6 +1122,12 @@ package jde_model_pkg;
         hash = mix(hash, s.pending[index].data);
         hash = mix(hash, s.pending[index].first * 65536 + s.pending[index].last);
       end
+      hash = mix(hash, s.arbiter_cycle);
+      hash = mix(hash, s.clear_state * 256 + s.clear_step * 2 + s.clear_busy_before);
+      for (int index = 0; index < 8; index++)
+        for (int bank = 0; bank < N_BANKS; bank++)
+          if (s.update_valid[(s.frame + index) & 7][bank])
+            hash = mix(mix(hash, index * N_BANKS + bank), s.update[(s.frame + index) & 7][bank]);
       hash = mix(hash, s.t_int);
       hash = mix(hash, s.c0);
       hash = mix(hash, s.p0);
@@ -998,6 +1147,18 @@ package jde_model_pkg;
         for (int j = 0; j < 3; j++)
           hash = mix(hash, s.previous[lane].back[j].value * 2 + s.previous[lane].back[j].valid);
         hash = mix(hash, s.occupancy[lane]);
+        for (int column = 0; column < QUEUE_COLUMNS; column++)
+          hash = mix(hash, s.column_free[lane][column] * 4 + s.column_free_before[lane][column]);
+        for (int index = 0; index < s.staged_size[lane]; index++)
+          hash = mix(hash, s.staged[lane][index]);
+        for (int index = 0; index < 2; index++) begin
+          hash = mix(hash, s.request_fill[(s.frame + index) & 1][lane]);
+          for (int port = 0; port < N_CLASSES; port++)
+            hash = mix(hash, s.grant[(s.frame + index) & 1][lane][port]);
+          for (int bank = 0; bank < N_BANKS; bank++)
+            hash = mix(hash, {s.request_valid[(s.frame + index) & 1][lane][bank], s.request_more[(s.frame + index) & 1][lane][bank],
+                              s.request_many[(s.frame + index) & 1][lane][bank], 2'(s.request_age[(s.frame + index) & 1][lane][bank])});
+        end
         for (int bank = 0; bank < N_BANKS; bank++)
           for (int index = 0; index < s.ready_size[lane][bank]; index++)
             hash = mix(hash, s.ready[lane][bank][(s.ready_head[lane][bank] + index) % QUEUE_SLOTS]);
@@ -1158,9 +1319,43 @@ package jde_model_pkg;
       return 1;
     endfunction
 
-    function void clear_bins();
-      foreach (candidate[index])
-        candidate[index].clear_bins();
+    // a bin clear answers only after its 32 cycles, which rules out candidates that started it later
+    function bit keep_clear_before(int tag, longint latest);
+      jde_model kept[$];
+      foreach (candidate[index]) begin
+        bit waiting = 0;
+        foreach (candidate[index].s.pending[item])
+          waiting |= candidate[index].s.pending[item].tag == tag;
+        if (!waiting && candidate[index].s.clear_started <= latest)
+          kept.push_back(candidate[index]);
+      end
+      if (kept.size() == 0)
+        return 0;
+      candidate = kept;
+      return 1;
+    endfunction
+
+    // keep the candidates whose bins give these normal-equation values
+    function int keep_neq(longint observed[NEQ_VALUES], output int compared);
+      jde_model kept[$];
+      compared = 0;
+      foreach (candidate[index]) begin
+        longint expected[NEQ_VALUES];
+        bit match = 1;
+        if (candidate[index].s.bins_uncertain) begin
+          kept.push_back(candidate[index]);
+          continue;
+        end
+        compared++;
+        candidate[index].neq_values(expected);
+        for (int value = 0; value < NEQ_VALUES; value++)
+          match &= 48'(observed[value]) == 48'(expected[value]);
+        if (match)
+          kept.push_back(candidate[index]);
+      end
+      if (kept.size() > 0)
+        candidate = kept;
+      return kept.size();
     endfunction
 
     function void write_bin(int bank, int bin, int count, int sum);
@@ -1168,9 +1363,9 @@ package jde_model_pkg;
         candidate[index].write_bin(bank, bin, count, sum);
     endfunction
 
-    function void clear_counter(int counter);
+    function void clear_counter(int counter, longint first, longint last);
       foreach (candidate[index])
-        candidate[index].clear_counter(counter);
+        candidate[index].clear_counter(counter, first, last);
     endfunction
 
     function void set_counter_uncertain();

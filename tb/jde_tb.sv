@@ -97,9 +97,10 @@ module jde_tb;
   real record_time [1024];
   record_t observed_ring [1024][N_LANES][N_TIMERS];
 
-  // binnable records seen at the pins
+  // binnable records seen at the pins, and each frame's mean TIE for the loop's phase error
   bit count_binnable = 0;
   longint binnable_at_pins = 0;
+  real frame_mean_tie[$];
 
   // core reset bookkeeping
   longint core_release_cycle = 0;
@@ -202,6 +203,19 @@ module jde_tb;
               && $signed(observed[lane][r][14:5]) < TIE_MAX)
             binnable_at_pins++;
         end
+      if (count_binnable) begin
+        int classified, tie_sum;
+        classified = 0;
+        tie_sum = 0;
+        for (int lane = 0; lane < N_LANES; lane++)
+          for (int r = 0; r < N_TIMERS; r++)
+            if (observed[lane][r][19:15] < N_BANKS) begin
+              classified++;
+              tie_sum += $signed(observed[lane][r][14:5]);
+            end
+        if (classified > 0)
+          frame_mean_tie.push_back(real'(tie_sum) / classified);
+      end
       record_time[cycle % 1024] = $realtime - core_period / 2;
       if (!models.check_frame(frame, observed, flexible_nonempty)) begin
         fail($sformatf("record mismatch, %s", models.mismatch));

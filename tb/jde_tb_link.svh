@@ -157,6 +157,8 @@
           models.add_event(EVENT_REGISTER, request.address, request.data, cycle - 3, cycle + 400, request.id);
         default: ;
       endcase
+    if (request.opcode == OP_CLEAR_BINS && request.model_event)
+      models.add_event(EVENT_CLEAR_BINS, 0, 0, cycle - 3, cycle + 400, request.id);
   endfunction
 
   function automatic void link_lost();
@@ -297,14 +299,8 @@
           shadow_value[request.address] = request.data & register_mask(request.address);
           shadow_other.delete(request.address);
         end
-        if (request.address >= REG_COUNTER_0 && request.address < REG_COUNTER_0 + N_COUNTERS) begin
-          jde_model model = models.primary();
-          int index = request.address - REG_COUNTER_0;
-          models.clear_counter(index);
-          if (!model.drained() || first < 2 || model.s.history_counter[(first - 2) % HISTORY][index] != model.s.history_counter[last % HISTORY][index])
-            foreach (models.candidate[candidate])
-              models.candidate[candidate].s.counter_uncertain[index] = 1;
-        end
+        if (request.address >= REG_COUNTER_0 && request.address < REG_COUNTER_0 + N_COUNTERS)
+          models.clear_counter(request.address - REG_COUNTER_0, first - 2, last + 2);
         if (request.model_event) begin
           longint close = (frame_driven + 1 > cycle + 2) ? frame_driven + 1 : cycle + 2;
           models.close_event(request.id, close);
@@ -338,35 +334,35 @@
       end
 
       OP_NEQ: begin
+        longint observed[NEQ_VALUES];
         longint expected[NEQ_VALUES];
-        int wrong = -1;
+        int compared;
         if (header != {4'(OP_NEQ), 12'(NEQ_VALUES)}) begin
           fail($sformatf("%s: NEQ header %h", what, header));
           return;
         end
-        if (models.primary().s.bins_uncertain) begin
-          note("NEQ values not compared, because a queue overflowed under load since the last clear");
-          return;
-        end
+        for (int index = 0; index < NEQ_VALUES; index++)
+          observed[index] = $signed({response_words[1 + 3 * index], response_words[2 + 3 * index], response_words[3 + 3 * index]});
         models.primary().neq_values(expected);
-        for (int index = 0; index < NEQ_VALUES && wrong < 0; index++) begin
-          logic [47:0] got = {response_words[1 + 3 * index], response_words[2 + 3 * index], response_words[3 + 3 * index]};
-          if (got != 48'(expected[index]))
-            wrong = index;
+        if (models.keep_neq(observed, compared) == 0) begin
+          int wrong = 0;
+          while (wrong < NEQ_VALUES - 1 && 48'(observed[wrong]) == 48'(expected[wrong]))
+            wrong++;
+          fail($sformatf("%s: no model candidate gives these NEQ values, value %0d is %0d, first candidate %0d", what,
+                         wrong, observed[wrong], expected[wrong]));
+        end else if (compared == 0) begin
+          note("NEQ values not compared, because a queue overflowed under load since the last clear");
         end
-        if (wrong >= 0)
-          fail($sformatf("%s: NEQ value %0d is %0d, model %0d", what, wrong,
-                         $signed({response_words[1 + 3 * wrong], response_words[2 + 3 * wrong], response_words[3 + 3 * wrong]}),
-                         expected[wrong]));
         value = expected[100];
       end
 
       OP_CLEAR_BINS: begin
         if (header != {4'(OP_CLEAR_BINS), 12'h000})
           fail($sformatf("%s: response %h", what, header));
-        if (!models.primary().drained())
-          fail("test sequence: CLEAR_BINS checked only with the bin path drained");
-        models.clear_bins();
+        if (request.model_event) begin
+          if (!models.keep_clear_before(request.id, cycle + 2 - CLEAR_CYCLES))
+            fail($sformatf("%s: the clear answered before its %0d cycles could have passed", what, CLEAR_CYCLES));
+        end
       end
 
       OP_WRITE_BIN: begin

@@ -163,9 +163,12 @@
     int shortest = 1000;
     int traffic_frames = 9000;
 
+    int gain = 'h140D;
     signal.level = '{96.0, 352.0, 608.0, 864.0};
     signal.rise = 1.8;
     signal.jitter = 0.08;
+    void'($value$plusargs("gain=%h", gain));
+    void'($value$plusargs("jitter=%f", signal.jitter));
     start_random(64.0 / 14.1);
     bring_up();
     wait_resolved();
@@ -176,7 +179,7 @@
     write_register(REG_THRESHOLD_0, 224);
     write_register(REG_THRESHOLD_0 + 1, 480);
     write_register(REG_THRESHOLD_0 + 2, 736);
-    write_register(REG_CDR_GAIN, 'h120B);
+    write_register(REG_CDR_GAIN, gain);
     write_control(1, 0);
     wait_events();
     start_random(64.0 / 14.1);
@@ -231,12 +234,38 @@
 
     $display("binnable records at the pins %0d, in the bins %0d, over %0d frames", binnable_at_pins, total, last_frame - first_frame);
     $display("counters %p", value);
+    report_loop_error();
     $display("FIGURE dropped_crossings %0d", binnable_at_pins - total);
     $display("FIGURE binned_per_kcycle %0d", total * 1000 / (last_frame - first_frame));
     $display("FIGURE sample_to_tie_cycles %0d", longest);
     $display("FIGURE sample_to_tie_spread_cycles %0d", longest - shortest);
     if (binnable_at_pins != total)
       fail($sformatf("%0d binnable records at the pins did not reach a bin", binnable_at_pins - total));
+  endtask
+
+  // rms of the frame mean TIE, and the lag at which it is most anticorrelated (half a ringing period)
+  task automatic report_loop_error();
+    int size = frame_mean_tie.size();
+    real mean = 0.0;
+    real power = 0.0;
+    real lowest = 1.0;
+    int half_period = 0;
+    foreach (frame_mean_tie[index])
+      mean += frame_mean_tie[index] / size;
+    foreach (frame_mean_tie[index])
+      power += (frame_mean_tie[index] - mean) ** 2 / size;
+    for (int lag = 1; lag <= 100; lag++) begin
+      real product = 0.0;
+      for (int index = 0; index + lag < size; index++)
+        product += (frame_mean_tie[index] - mean) * (frame_mean_tie[index + lag] - mean);
+      product = product / (size - lag) / power;
+      if (product < lowest) begin
+        lowest = product;
+        half_period = lag;
+      end
+    end
+    $display("frame mean TIE %0.2f LSB, rms %0.2f LSB, lowest autocorrelation %0.2f at %0d frames", mean, $sqrt(power),
+             lowest, half_period);
   endtask
 
   // the loop's delay: a timing step at a known frame, then the first frame that differs
@@ -278,7 +307,7 @@
     go_quiet();
     wait_cycles(10);
     write_register(REG_CDR_PERIOD, 32 * SAMPLE_UNIT);
-    write_register(REG_CDR_GAIN, 'h0E06);
+    write_register(REG_CDR_GAIN, 'h0F08);
     start_random(32.04);
     wait_resolved();
     go_quiet();
@@ -384,13 +413,14 @@
     boundary_watch = 1;
     wait_cycles(1600);
 
-    // closed loop, timing steps every 60 frames
+    // closed loop, timing steps every 60 frames; the symbols run 100 ppm slow, so the locked centres keep
+    // creeping over the frame boundary
     go_quiet();
     wait_cycles(40);
-    write_register(REG_CDR_GAIN, 'h120B);
+    write_register(REG_CDR_GAIN, 'h140D);
     write_control(1, 0);
     wait_events();
-    start_random(64.0 / 14.0);
+    start_random(64.0 / 14.0 * 1.0001);
     for (int step = 0; step < 24; step++) begin
       signal.step_at = real'((frame_driven + 8) * FRAME_SAMPLES);
       signal.step_by = (step % 2 == 0) ? 1.3 : -1.3;
@@ -413,15 +443,19 @@
   int boundary_changed_frames = 0;
   longint previous_period = 0;
 
+  // a frame counts when every candidate that still agrees with the records has a centre there
   always @(negedge core_clk)
-    if (started && boundary_watch && models.size() == 1) begin
-      jde_model model;
-      longint c0, period, last_centre;
-      model = models.primary();
-      c0 = model.s.c0;
-      period = model.s.previous[0].period;
-      last_centre = c0 + 64 * SAMPLE_UNIT - period;
-      if (c0 < -SAMPLE_UNIT + SAMPLE_UNIT / 64 || last_centre > 63 * SAMPLE_UNIT - SAMPLE_UNIT / 64) begin
+    if (started && boundary_watch) begin
+      bit near;
+      longint period, c0, last_centre;
+      near = 1;
+      foreach (models.candidate[index]) begin
+        c0 = models.candidate[index].s.c0;
+        last_centre = c0 + 64 * SAMPLE_UNIT - models.candidate[index].s.previous[0].period;
+        near &= c0 < -SAMPLE_UNIT + SAMPLE_UNIT / 64 || last_centre > 63 * SAMPLE_UNIT - SAMPLE_UNIT / 64;
+      end
+      period = models.primary().s.previous[0].period;
+      if (near) begin
         boundary_frames++;
         if (period != previous_period)
           boundary_changed_frames++;
@@ -719,6 +753,74 @@
     if (value[COUNT_QUEUE_FULL] == 0)
       fail("the flood did not fill a queue");
     freeze_and_check_neq();
+    requests_against_traffic();
+  endtask
+
+  // thresholds, counter clears, a bin clear and FREEZE while records flow, at 3.2 GBd so that no queue fills
+  // while the clear holds the grants; each case ends frozen and idle, where the NEQ values leave only the
+  // candidates whose bins agree with the design
+  task automatic requests_against_traffic();
+    longint value;
+    longint counted[N_COUNTERS];
+    write_register(REG_CDR_PERIOD, 20 * SAMPLE_UNIT);
+    signal.rise = 1.5;
+    start_random(20.0);
+    wait_resolved();
+    wait_cycles(80);
+
+    // configuration write between frames in flight
+    write_register(REG_THRESHOLD_0 + 1, 470);
+    write_register(REG_THRESHOLD_0, 200);
+    wait_resolved();
+    write_register(REG_THRESHOLD_0 + 1, 512);
+    write_register(REG_THRESHOLD_0, 256);
+    wait_resolved();
+
+    // counter clear during traffic, read back while crossings still arrive
+    for (int index = 0; index < N_COUNTERS; index++)
+      read_register(REG_COUNTER_0 + index, counted[index]);
+    clear_counters();
+    wait_cycles(40);
+    for (int index = 0; index < N_COUNTERS; index++)
+      read_register(REG_COUNTER_0 + index, value);
+    read_register(REG_COUNTER_0 + COUNT_CROSSINGS, value);
+    if (value >= counted[COUNT_CROSSINGS])
+      fail($sformatf("CROSSINGS reads %0d after its clear, %0d before it", value, counted[COUNT_CROSSINGS]));
+
+    // bin clear during traffic
+    clear_bins();
+    wait_cycles(150);
+    settle_frozen();
+
+    // FREEZE set during traffic, then cleared during traffic
+    start_random(20.0);
+    wait_cycles(120);
+    write_control(0, 1);
+    wait_cycles(100);
+    settle_frozen();
+    start_random(20.0);
+    wait_cycles(60);
+    write_control(0, 0);
+    wait_cycles(100);
+    settle_frozen();
+    if (models.primary().s.bins_uncertain)
+      fail("a queue overflowed, so the bins after the clear and FREEZE cases were not compared");
+  endtask
+
+  // traffic stopped and drained, then frozen, NEQ values and counters compared, and FREEZE released
+  task automatic settle_frozen();
+    longint value;
+    go_quiet();
+    wait_cycles(40);
+    wait_drained();
+    write_control(0, 1);
+    wait_events();
+    run_neq(EXPECT_OK);
+    for (int index = 0; index < N_COUNTERS; index++)
+      read_register(REG_COUNTER_0 + index, value);
+    $display("%0d model candidates after the NEQ values", models.size());
+    write_control(0, 0);
+    wait_events();
   endtask
 
   // registers, every opcode, errors, bin reads against traffic, both directions stalled at random
