@@ -670,7 +670,9 @@ ignored. A READ_REG returns all 32 bits as sampled in one core cycle.
        used and read back as written.
    * - CDR_GAIN
      - arithmetic right shifts of the proportional and integral terms,
-       applied one stage ahead of the loop filter register
+       applied one stage ahead of the loop filter register. They must suit
+       the symbol rate, as given in *Lassen-JDE specification*, section
+       Loop gains.
    * - CDR_PERIOD_NOW
      - the loop's current T_int, clamped in open loop as in closed loop
 

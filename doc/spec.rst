@@ -509,6 +509,70 @@ Because the gains are applied in the stage ahead of the filter register, a
 write to CDR_GAIN reaches the filter one cycle after a write to CONTROL or
 CDR_PERIOD made in the same cycle.
 
+Loop gains
+~~~~~~~~~~
+
+The gains are programmed by the user in CDR_GAIN and must be chosen for the
+symbol rate. With a phase error of e samples every classified record has a
+TIE of 64e, so pd_total is 64Ne, where N is the number of classified records
+in a frame. P is then Ne / 2^PROP_SHIFT samples and lengthens each of the
+M = 64/T unit intervals of one frame, which moves every later centre by Ke
+with::
+
+    K = M × N / 2^PROP_SHIFT          (per frame, N = 1.25 M for random PAM4)
+
+The loop is a first-order loop of gain K behind the loop delay D = 14 frames,
+with the integral path added. Its phase margin is about 90° - K × D (in
+radians, converted) less the lag of the integral's zero at
+2^(PROP_SHIFT - INT_SHIFT) rad per frame, atan(2^(PROP_SHIFT - INT_SHIFT) / K).
+The gains are chosen by this rule:
+
+* PROP_SHIFT is the smallest value with K × D <= π/6, which leaves 60° of
+  margin against the delay alone;
+* INT_SHIFT is PROP_SHIFT + 7.
+
+A larger INT_SHIFT does not help. I is floored, so T_int steps down whenever
+pd_total is negative but up only when pd_total reaches 2^(INT_SHIFT - 10), and
+with a weaker integral the period wanders further before the proportional
+term brings it back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - M
+     - PROP_SHIFT
+     - INT_SHIFT
+     - CDR_GAIN
+     - K
+     - Phase margin
+   * - 14.1 GBd
+     - 14.1
+     - 13
+     - 20
+     - 0x0000_140D
+     - 0.030
+     - 51°
+   * - 2 GBd
+     - 2
+     - 8
+     - 15
+     - 0x0000_0F08
+     - 0.020
+     - 52°
+   * - 1 GBd
+     - 1
+     - 6
+     - 13
+     - 0x0000_0D06
+     - 0.020
+     - 52°
+
+The reset value 0x0000_140C leaves about 38° at 14.1 GBd. With 0x0000_120B
+(PROP_SHIFT 11) K × D is 1.70 rad, beyond the 90° at which the loop stops
+being stable, and the recovered clock then oscillates with a period of about
+four loop delays (run record *Bench throughput and bin-path model*).
+
 Bin path
 --------
 
@@ -553,7 +617,8 @@ Per lane and bank the request register holds four fields:
   bank are held or staged;
 * the age class of the bank's oldest written record, min(3, age / 4) with the
   age in cycles since its write, and 0 when the bank's records are all
-  staged.
+  staged. A record written at the end of cycle w has age c - w in the
+  register loaded at the end of cycle c, so age 0 at its own write edge.
 
 The request register loaded at the end of cycle c shows the queue after the
 pops and writes of cycle c, together with the records loaded into the entry
@@ -580,8 +645,10 @@ if both did. A discounted request keeps its fill class and ranks with age
 class 0.
 
 In cycle t a section serves its five banks one after another, starting at
-bank (t mod 5) of the class, with t counted from the first cycle after core
-reset. Each bank is granted to the lane, among those whose port of this class
+bank (t mod 5) of the class. Here t is 0 in the first cycle in which the top's
+synchronized core reset is low, the same cycle 0 from which the bin clear and
+``frame_valid`` are counted under `Frame validity`_, so the first valid frame
+after a core release enters its lane queue in cycle t = 44. Each bank is granted to the lane, among those whose port of this class
 is still free in this cycle and whose request for the bank counts, with the
 highest fill class, and among equal fill classes the highest age class.
 Remaining ties go to the first lane in a priority order that starts at lane

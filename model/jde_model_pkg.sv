@@ -36,7 +36,7 @@ package jde_model_pkg;
   localparam int REG_CDR_PERIOD_NOW = 'h008;
   localparam int REG_COUNTER_0 = 'h010;
 
-  // CONTROL.FREEZE acts on a frame at its queue entry, ten cycles after its thresholds are loaded
+  // CONTROL.FREEZE acts on the records of a frame as they enter the queue, QUEUE_ENTRY_CYCLE after the frame
   localparam int REG_FREEZE_AT_QUEUE = 'h1001;
   localparam logic [31:0] ID_VALUE = {16'h4A44, 8'h01, 8'(N_TIMERS)};
   localparam longint PERIOD_RESET = 'h0489FF;

@@ -162,8 +162,9 @@
     int longest = 0;
     int shortest = 1000;
     int traffic_frames = 9000;
-
     int gain = 'h140D;
+
+    // +gain and +jitter repeat the run with other loop gains or edge jitter
     signal.level = '{96.0, 352.0, 608.0, 864.0};
     signal.rise = 1.8;
     signal.jitter = 0.08;
@@ -324,6 +325,7 @@
     wait_cycles(80);
     write_control(0, 0);
     write_register(REG_CDR_PERIOD, 64 * SAMPLE_UNIT);
+    write_register(REG_CDR_GAIN, 'h0D06);
     signal.rise = 8.0;
     start_random(64.08);
     wait_resolved();
@@ -752,6 +754,24 @@
     $display("counters %p", value);
     if (value[COUNT_QUEUE_FULL] == 0)
       fail("the flood did not fill a queue");
+    freeze_and_check_neq();
+
+    // random symbols at 16 GBd load every bank at its full rate, so queues fill in every lane, and the
+    // jittered edges give each record its own TIE, so the NEQ sums show which records were dropped
+    clear_bins();
+    clear_counters();
+    write_register(REG_CDR_PERIOD, 4 * SAMPLE_UNIT);
+    pattern.delete();
+    align_symbols(4, pattern);
+    signal.jitter = 0.25;
+    wait_cycles(1000);
+    go_quiet();
+    wait_cycles(60);
+    wait_drained();
+    check_counters(value);
+    $display("counters %p", value);
+    if (value[COUNT_QUEUE_FULL] == 0)
+      fail("the random overload did not fill a queue");
     freeze_and_check_neq();
     requests_against_traffic();
   endtask
