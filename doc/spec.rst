@@ -522,10 +522,10 @@ with::
     K = M × N / 2^PROP_SHIFT          (per frame, N = 1.25 M for random PAM4)
 
 The loop is a first-order loop of gain K behind the loop delay D = 14 frames,
-with the integral path added. Its phase margin is about 90° - K × D (in
-radians, converted) less the lag of the integral's zero at
-2^(PROP_SHIFT - INT_SHIFT) rad per frame, atan(2^(PROP_SHIFT - INT_SHIFT) / K).
-The gains are chosen by this rule:
+with the integral path added. Its crossover lies near K rad per frame, where
+the delay costs K × D rad. The integral's zero at 2^(PROP_SHIFT - INT_SHIFT)
+rad per frame costs another atan(2^(PROP_SHIFT - INT_SHIFT) / K), and the
+phase margin is 90° less both. The gains are chosen by this rule:
 
 * PROP_SHIFT is the smallest value with K × D <= π/6, which leaves 60° of
   margin against the delay alone;
@@ -647,12 +647,13 @@ class 0.
 In cycle t a section serves its five banks one after another, starting at
 bank (t mod 5) of the class. Here t is 0 in the first cycle in which the top's
 synchronized core reset is low, the same cycle 0 from which the bin clear and
-``frame_valid`` are counted under `Frame validity`_, so the first valid frame
-after a core release enters its lane queue in cycle t = 44. Each bank is granted to the lane, among those whose port of this class
-is still free in this cycle and whose request for the bank counts, with the
-highest fill class, and among equal fill classes the highest age class.
-Remaining ties go to the first lane in a priority order that starts at lane
-(t mod 8). A bank gets no grant at the end of cycle t when in cycle t - 1 a
+``frame_valid`` are counted under `Frame validity`_, so the records of the
+first valid frame after a core release reach the queue in cycle t = 44. Each
+bank is granted to the lane, among those whose port of this class is still
+free in this cycle and whose request for the bank counts, with the highest
+fill class, and among equal fill classes the highest age class. Remaining
+ties go to the first lane in a priority order that starts at lane (t mod 8).
+A bank gets no grant at the end of cycle t when in cycle t - 1 a
 clear was pending or running, an NEQ run was starting or running, or a link
 access to that bank was accepted.
 

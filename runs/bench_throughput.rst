@@ -101,7 +101,9 @@ The flood of banks 0 and 6 gives every record of a bank the same bin and TIE, so
 which lane lost a record, and the first mutant run left arbiter and queue mutants alive. test=bin_path
 therefore also runs 1000 cycles of random symbols at 16 GBd (T = 4 samples) with 0.25 sample of edge
 jitter. That loads every bank at its full rate, 283 records fall out of full queues, and the NEQ sums
-of the jittered TIE must match the model exactly.
+of the jittered TIE must match the model exactly. Two floods of full swings between levels 0 and 3,
+one in each phase, give every lane three records a frame for banks 3 to 5 or 14 to 16, so that records
+requested while staged are then discarded and their grants find no record.
 
 Requests against traffic
 ------------------------

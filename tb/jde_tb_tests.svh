@@ -756,6 +756,22 @@
       fail("the flood did not fill a queue");
     freeze_and_check_neq();
 
+    // full swings between levels 0 and 3 give each lane three records a frame for banks 3 to 5 or 14 to 16,
+    // so records that were requested while staged are then discarded, in both phases of the pattern
+    for (int phase = 0; phase < 2; phase++) begin
+      clear_bins();
+      pattern = (phase == 0) ? '{0, 3} : '{3, 0};
+      align_symbols(8, pattern);
+      signal.jitter = 0.25;
+      wait_cycles(200);
+      go_quiet();
+      wait_cycles(60);
+      wait_drained();
+      check_counters(value);
+      $display("counters %p", value);
+      freeze_and_check_neq();
+    end
+
     // random symbols at 16 GBd load every bank at its full rate, so queues fill in every lane, and the
     // jittered edges give each record its own TIE, so the NEQ sums show which records were dropped
     clear_bins();
