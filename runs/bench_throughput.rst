@@ -120,6 +120,9 @@ first and the last cycle of its request.
 Result
 ------
 
+Each level was run with ``signoff run signoff/NAME.toml --only lock,design,bench -j 3``, and the top also
+with ``--only goals``, ``--only coverage`` and ``--only mutants``.
+
 .. list-table::
    :header-rows: 1
 
@@ -137,7 +140,7 @@ Result
      - pass
    * - test=bin_path
      - fail, QUEUE_FULL 1998 against 1996
-     - pass, with the requests against traffic
+     - pass
    * - test=link
      - pass
      - pass
@@ -148,5 +151,58 @@ Result
      - pass
      - pass
 
-The seven runs take 26.5 s of simulation together, against 20 s before, most of the increase in
-test=bin_path.
+The same seven runs pass with the lane as ``dut.u_lane_0``. They take 27.6 s of simulation together,
+against 20 s before, most of the increase in test=bin_path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check of the top
+     - Figure
+     - Bar
+     - Time with -j 3
+   * - bench
+     - 7 of 7 runs
+     - every run
+     - 86 s, with the build
+   * - goals
+     - binned_per_kcycle 17,607
+     - at least 17,400
+     - with the bench
+   * - coverage, lines
+     - 99.38 % (1612 of 1622)
+     - 90 %
+     - 142 s
+   * - coverage, branches
+     - 97.49 % (428 of 439)
+     - 90 %
+     - with the lines
+   * - mutants, all modules
+     - 29 of 30 (1 proved equivalent)
+     - 26 of 30
+     - 1,371 s
+   * - mutants, control
+     - 16 of 20
+     - 14 of 20
+     - with all modules
+
+Before the overload case the mutants stood at 26 of 30 and 13 of 20 (the control bar missed), and with
+the overload but before the full-swing floods at 29 of 30 and 15 of 20. The mutant run alone takes 23
+minutes on a machine shared with other jobs, more than the 20 minutes that CI aims at.
+
+Still open
+----------
+
+Five mutants survive: the link reset hand-off of core_clear (rtl/link_reset_control.sv:69), a reset of
+one staged request table of class 1 (rtl/bin_class_arbiter.sv:210), the boundary-sample check of
+interval 0 in lane 6 (rtl/lane_timer_select.sv:92), a reset of access_step (rtl/bin_path.sv:90) and a
+pop of an empty bank-14 list in lane 4 (rtl/lane_queue.sv:213). The boundary sample of lane 6 is
+invalid only when its frame is, so that mutant may have no effect at the outputs.
+
+The RTL resumes grants one cycle earlier after a bin clear than the specification states. A probe of
+the bin path's clear and grant signals, added to a local build of the bench and not kept, showed the
+last clear write of the clear case of test=bin_path in cycle 17753 and a grant registered at the end of
+cycle 17754, where the specification allows none, since a clear was running in the cycle before. The
+update that follows is written five cycles after the clear has finished, so no bin is harmed. The
+model follows the specification, and the bench does not see the difference because no queue fills
+during that case. Either the RTL or the sentence in the specification must change.
