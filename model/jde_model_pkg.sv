@@ -789,7 +789,7 @@ package jde_model_pkg;
       end
       s.arbiter_cycle++;
 
-      // clear: grants stop, the granted updates drain, then all bins are zeroed over 32 cycles
+      // bin clear once the granted updates have drained, with grants held off to its end
       s.clear_busy_before = s.clear_state != CLEAR_IDLE;
       if (s.clear_state == CLEAR_RUNNING) begin
         s.clear_step++;

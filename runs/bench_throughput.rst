@@ -186,6 +186,12 @@ against 20 s before, most of the increase in test=bin_path.
      - 14 of 20
      - with all modules
 
+The lane, checked as ``dut.u_lane_0`` with ``signoff/jde_lane.toml``, reaches 100 % of its lines (666)
+and 99.28 % of its branches (137 of 138) in 119 s, and its mutants stand at 27 of 30 and 19 of 20 in
+433 s. Its survivors are two in the adc reset synchronizer and report (rtl/sync_cell.sv:11,
+rtl/reset_sync.sv:19), one in the queue's list links (rtl/lane_queue.sv:312) and one in the timer
+select (rtl/lane_timer_select.sv:92).
+
 Before the overload case the mutants stood at 26 of 30 and 13 of 20 (the control bar missed), and with
 the overload but before the full-swing floods at 29 of 30 and 15 of 20. The mutant run alone takes 23
 minutes on a machine shared with other jobs, more than the 20 minutes that CI aims at.
