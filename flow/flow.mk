@@ -43,7 +43,8 @@ LANE_RTL = $(addprefix $(JDE_ROOT)/rtl/,jde_pkg.sv clock_gate.sv clock_mux.sv re
   $(sort $(wildcard $(JDE_ROOT)/rtl/lane_*.sv))
 LANE_SDC = $(sort $(wildcard $(JDE_ROOT)/constraints/jde_lane*.sdc))
 LANE_PLACE_TCL = $(addprefix $(JDE_ROOT)/flow/,scan_stitch.tcl connect_supplies.tcl post_place.tcl report_timing.tcl)
-LANE_CTS_TCL = $(addprefix $(JDE_ROOT)/flow/,pre_cts.tcl post_cts.tcl report_timing.tcl)
+LANE_CTS_TCL = $(addprefix $(JDE_ROOT)/flow/,pre_cts.tcl post_cts.tcl report_timing.tcl jde_lane/post_cts.tcl \
+  jde_lane/scan_clock_balance.tcl)
 
 lane-synth:
 	$(call stage,$(LANE_STAMPS)/synth,none,$(LANE_CONFIG),sources synthesis timing_corners,$(LANE_RTL) $(LANE_SDC) $(JDE_ROOT)/flow/scan_replace.tcl,\
@@ -82,11 +83,11 @@ LANE_VIEW_STAGE ?= 6_final
 LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,final)
 
 lane-abstract: lane-$(LANE_VIEW_AFTER)
-	$(call stage,$(LANE_STAMPS)/abstract,$(LANE_STAMPS)/$(LANE_VIEW_AFTER),$(LANE_CONFIG),none,$(LANE_SDC) $(JDE_ROOT)/flow/flow.mk,\
+	$(call stage,$(LANE_STAMPS)/abstract,$(LANE_STAMPS)/$(LANE_VIEW_AFTER),$(LANE_CONFIG),views,$(LANE_SDC) $(JDE_ROOT)/flow/flow.mk,\
 	  mkdir -p $(LANE_RESULTS)/views && \
 	  cp $(LANE_RESULTS)/base/$(LANE_VIEW_STAGE).odb $(LANE_RESULTS)/views/$(LANE_VIEW_STAGE).odb && \
 	  cp $(JDE_ROOT)/constraints/jde_lane_flow.sdc $(LANE_RESULTS)/views/$(LANE_VIEW_STAGE).sdc && \
-	  for corner in slow fast; do \
+	  for corner in slow fast typical; do \
 	    $(LANE_FLOW) FLOW_VARIANT=views ABSTRACT_SOURCE=$(LANE_VIEW_STAGE) CORNERS=$$corner WRITE_VIEWS=1 \
 	      do-generate_abstract || exit 1; \
 	  done)
@@ -105,7 +106,8 @@ $(TOP_WORK)/macros/jde_lane_%.lib: $(LANE_RESULTS)/views/jde_lane_%.lib
 	mkdir -p $(dir $@)
 	sed 's/^library *(jde_lane)/library(jde_lane_$*)/' $< > $@
 
-top-macros: lane-abstract
+# KEEP_LANE_VIEWS = 1 runs the top on the lane views already written, while the lane is rebuilt
+top-macros: $(if $(KEEP_LANE_VIEWS),,lane-abstract)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_MACROS)
 
 TOP_CONFIG = $(JDE_ROOT)/flow/jde_top/config.mk

@@ -2,6 +2,11 @@ include = "signoff/jde_top.limits.toml"
 design = "designs/jde_top.json"
 patience = 4
 
+[files]
+synth = "build/jde_top/results/asap7/jde_top/base/1_2_yosys.v"
+odb = "build/jde_top/results/asap7/jde_top/base/6_final.odb"
+gds = "build/jde_top/results/asap7/jde_top/base/6_final.gds"
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["model/fakeregfile_32x46.sv"]
@@ -16,6 +21,9 @@ sdc = ["constraints/jde_top_shift.sdc", "constraints/jde_top.sdc", "constraints/
 
 [[macro]]
 name = "jde_lane"
+lef = "build/jde_lane/results/asap7/jde_lane/views/jde_lane.lef"
+gds = "build/jde_lane/results/asap7/jde_lane/base/6_final.gds"
+lib = { slow = "build/jde_lane/results/asap7/jde_lane/views/jde_lane_slow.lib", typical = "build/jde_lane/results/asap7/jde_lane/views/jde_lane_typical.lib", fast = "build/jde_lane/results/asap7/jde_lane/views/jde_lane_fast.lib" }
 
 # drivers and loads of the chip around the block
 [[timing.port]]

@@ -54,11 +54,17 @@ export PRE_CTS_TCL = $(JDE_ROOT)/flow/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(JDE_ROOT)/flow/post_cts.tcl
+export POST_CTS_TCL = $(JDE_ROOT)/flow/jde_lane/post_cts.tcl
 # flat timing reads hold inside a lane a few ps worse than the lane alone
 export HOLD_SLACK_MARGIN = 6
+# repair works on the worst fifth of the failing endpoints, which keeps each repair within minutes
+export TNS_END_PERCENT = 20
 
 # routing
 export SKIP_REPORT_METRICS = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# views
+# the top's sign-off times hold at the typical corner too, so the lane gets a typical view as well
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

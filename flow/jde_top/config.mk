@@ -41,6 +41,7 @@ export TOP_COLUMN = 50.22
 export NORTH_STRIP = 19.98
 export PRE_FLOORPLAN_TCL = $(JDE_ROOT)/flow/jde_top/floorplan.tcl
 export FOOTPRINT_TCL = $(JDE_ROOT)/flow/jde_top/placement.tcl
+export POST_MACRO_PLACE_TCL = $(JDE_ROOT)/flow/jde_top/lane_column.tcl
 export PDN_TCL = $(JDE_ROOT)/flow/jde_top/pdn.tcl
 # the lane channels keep no rows, so they carry wires only and need no supply rails
 export MACRO_ROWS_HALO_X = 1.08

@@ -34,13 +34,6 @@ foreach inst $lanes {
     -orientation R0
 }
 
-# lane column
-# the channels between the lanes have no rows and carry wires only, so the placer is kept out of the
-# whole column, where the detailed placer could not reach a row from a channel
-set column_top [expr {$lane_south + 8 * $lane_pitch - $::env(LANE_CHANNEL)}]
-odb::dbBlockage_create $block [expr {round($lane_x * $dbu)}] [expr {round($lane_south * $dbu)}] \
-  [expr {round(($lane_x + $lane_width) * $dbu)}] [expr {round($column_top * $dbu)}]
-
 # bin memories
 # five groups of four along the top column, one under each row of bump sites, two by two with
 # the pins facing west into a channel that holds the bank logic and the hold buffers of the memory
