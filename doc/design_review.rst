@@ -10,12 +10,12 @@ Every fix is part of *Lassen-JDE specification*.
 
 The state column says what has run. A finding is planned while nothing that
 covers it has run. The testbench has seven runs (test=workload, slow_rate,
-cdr_step, resets, reset_min, bin_path and link). Six pass against the RTL and
-bin_path fails, because its reference model still has the one-stage arbiter.
-The bin path changes made after this review (two-stage arbiter, staged entry,
-sixteen queue columns, a loop delay of 14 frames) have not been reviewed in
-turn. Where a model, a synthesis or a check has run, the state gives its
-result.
+cdr_step, resets, reset_min, bin_path and link), and all of them pass against
+the RTL. R19 to R21 were found while taking the lane through its clock tree.
+The bin path changes made after the first review (two-stage arbiter, staged
+entry, sixteen queue columns, a loop delay of 14 frames) have not been
+reviewed in turn. Where a model, a synthesis or a check has run, the state
+gives its result.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,7 @@ result.
        binned and is counted in CLAMPED.
      - Bench test=bin_path, a TIE beyond the range, checking the record, the
        unchanged bin and the counter.
-     - bench test=bin_path fails on the queue-full and saturation counts of a two-bank flood, where the reference model still has the one-stage arbiter
+     - bench run passes
    * - R8
      - With each half of a link FIFO reset by its own domain, a ctl reset
        alone made the core replay stale words as packets, and a core reset
@@ -154,7 +154,7 @@ result.
        counted.
      - Bench test=bin_path, a bin preset by WRITE_BIN near saturation and
        driven past it.
-     - bench test=bin_path fails on the queue-full and saturation counts of a two-bank flood, where the reference model still has the one-stage arbiter
+     - bench run passes
    * - R14
      - Records can cross the SRAM groups only on M6, because M5 and M7 are
        vertical and M1 to M4 are blocked over the macros.
@@ -239,4 +239,33 @@ result.
      - Bank code 30 (unclassified), sent east with its TIE, not binned, not in
        the phase detector, counted in UNCLASSIFIED.
      - Bench test=bin_path, an unclassified glitch.
-     - bench test=bin_path fails on the queue-full and saturation counts of a two-bank flood, where the reference model still has the one-stage arbiter
+     - bench run passes
+   * - R19
+     - In shift, scan_clk reaches a lane's capture registers through the
+       shallow adc tree and their transfer registers through the core tree,
+       73 ps later at the fast corner. Hold repair then puts up to 300 ps (slow
+       corner) into the 80 transfer paths, and functional setup across the adc
+       window fails by 69 ps.
+     - Serious
+     - Buffers on the adc clock mux's scan_clk leg bring both branches to the
+       same arrival in shift. Functional clocks do not pass them.
+     - Lane timing after the clock tree, and sign-off timing of both modes.
+     - lane clock tree run in progress
+   * - R20
+     - A grant reaches the lane 250 ps into the cycle and must select, unlink
+       and age a queue record in the same cycle, which took 787 ps inside the
+       lane (-89 ps after placement).
+     - Serious
+     - The grant inputs get a budget of 150 ps, and the top drives them from a
+       register per lane beside the lane's east edge.
+     - Lane placement, and the top's timing at the lane's grant pins.
+     - lane placed at -5.1 ps; the top is not yet timed against the new budget
+   * - R21
+     - After a bin clear the RTL grants again one cycle earlier than the
+       specification's rule (no grant at the end of cycle t when a clear ran in
+       cycle t - 1). No update is lost, and the testbench cannot see the
+       difference.
+     - Minor
+     - None yet. Either the rule or the RTL must change.
+     - A directed grant-timing check after CLEAR_BINS.
+     - open

@@ -42,6 +42,7 @@ LANE_STAMPS = $(LANE_RESULTS)/base/stamps
 LANE_RTL = $(addprefix $(JDE_ROOT)/rtl/,jde_pkg.sv clock_gate.sv clock_mux.sv reset_sync.sv sync_cell.sv jde_lane.sv) \
   $(sort $(wildcard $(JDE_ROOT)/rtl/lane_*.sv))
 LANE_SDC = $(sort $(wildcard $(JDE_ROOT)/constraints/jde_lane*.sdc))
+LANE_FLOORPLAN_TCL = $(addprefix $(JDE_ROOT)/flow/jde_lane/,floorplan.tcl footprint.tcl pdn.tcl)
 LANE_PLACE_TCL = $(addprefix $(JDE_ROOT)/flow/,scan_stitch.tcl connect_supplies.tcl post_place.tcl report_timing.tcl)
 LANE_CTS_TCL = $(addprefix $(JDE_ROOT)/flow/,pre_cts.tcl post_cts.tcl report_timing.tcl jde_lane/post_cts.tcl \
   jde_lane/scan_clock_balance.tcl)
@@ -51,7 +52,7 @@ lane-synth:
 	  $(LANE_FLOW) clean_synth && $(LANE_FLOW) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth && $(LANE_FLOW) $(SCAN_REPLACE))
 
 lane-floorplan: lane-synth
-	$(call stage,$(LANE_STAMPS)/floorplan,$(LANE_STAMPS)/synth,$(LANE_CONFIG),floorplan,$(wildcard $(JDE_ROOT)/flow/jde_lane/*.tcl),\
+	$(call stage,$(LANE_STAMPS)/floorplan,$(LANE_STAMPS)/synth,$(LANE_CONFIG),floorplan,$(LANE_FLOORPLAN_TCL),\
 	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-floorplan)
 
 lane-place: lane-floorplan
@@ -114,6 +115,7 @@ TOP_CONFIG = $(JDE_ROOT)/flow/jde_top/config.mk
 TOP_STAMPS = $(TOP_RESULTS)/base/stamps
 TOP_RTL = $(filter-out $(LANE_RTL),$(sort $(wildcard $(JDE_ROOT)/rtl/*.sv))) $(JDE_ROOT)/rtl/jde_pkg.sv
 TOP_SDC = $(sort $(wildcard $(JDE_ROOT)/constraints/jde_top*.sdc))
+TOP_FLOORPLAN_TCL = $(addprefix $(JDE_ROOT)/flow/jde_top/,floorplan.tcl placement.tcl lane_column.tcl pdn.tcl)
 TOP_VIEWS = $(TOP_MACROS) $(LANE_RESULTS)/views/jde_lane.lef
 
 top-synth: top-macros
@@ -121,7 +123,7 @@ top-synth: top-macros
 	  $(TOP_FLOW) clean_synth && $(TOP_FLOW) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth && $(TOP_FLOW) $(SCAN_REPLACE))
 
 top-floorplan: top-synth
-	$(call stage,$(TOP_STAMPS)/floorplan,$(TOP_STAMPS)/synth,$(TOP_CONFIG),floorplan,$(wildcard $(JDE_ROOT)/flow/jde_top/*.tcl),\
+	$(call stage,$(TOP_STAMPS)/floorplan,$(TOP_STAMPS)/synth,$(TOP_CONFIG),floorplan,$(TOP_FLOORPLAN_TCL),\
 	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-floorplan)
 
 top-place: top-floorplan

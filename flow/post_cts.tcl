@@ -1,6 +1,9 @@
 # port budgets follow the built tree, so the constraints are read again before repair
-set ::clock_tree_built 1
-source $::env(LEVEL_SDC)
+# a second reading in one session would fail on the ports that already count from a reference pin
+if {![info exists ::tree_constraints_read]} {
+  set ::clock_tree_built 1
+  source $::env(LEVEL_SDC)
+}
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -46,6 +46,10 @@ export PDN_TCL = $(JDE_ROOT)/flow/jde_top/pdn.tcl
 # the lane channels keep no rows, so they carry wires only and need no supply rails
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.62
+# before placement scan_en is one unbuffered net to every clock gate and scan register, so timing
+# repair at the floorplan cannot converge. synthesis buffers are removed there instead, and placement
+# buffers the nets again.
+export REMOVE_ABC_BUFFERS = 1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
