@@ -197,6 +197,24 @@ if {$level eq "jde_top"} {
     }
   }
   check {$unguarded == 0} "$unguarded memories without a halo"
+
+  # lane channels
+  set lane_spans {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "jde_lane"} {
+      set box [$inst getBBox]
+      lappend lane_spans [list [$box yMin] [$box yMax]]
+    }
+  }
+  set lane_spans [lsort -integer -index 0 $lane_spans]
+  set channels {}
+  foreach lower [lrange $lane_spans 0 end-1] upper [lrange $lane_spans 1 end] {
+    lappend channels [microns [expr {[lindex $upper 0] - [lindex $lower 1]}]]
+  }
+  set widest [expr {[llength $channels] ? [tcl::mathfunc::max {*}$channels] : 0}]
+  set narrowest [expr {[llength $channels] ? [tcl::mathfunc::min {*}$channels] : 0}]
+  check {[llength $lane_spans] == 8 && $narrowest >= 0 && $widest <= 12} \
+    [format "%d lanes with channels of %.2f to %.2f um (limit 12 um)" [llength $lane_spans] $narrowest $widest]
 }
 set outside 0
 foreach inst [$block getInsts] {
