@@ -20,6 +20,8 @@ estimate_parasitics -placement
 
 # the tree is judged without on-chip variation, so derates would only widen the spread
 unset_timing_derate
+
+# arrivals are kept only after a timing update
 sta::worst_slack -max
 
 # the lanes' own trees, from the same script run on the lane database at this corner

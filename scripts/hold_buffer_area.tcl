@@ -7,7 +7,8 @@ set dbu [$block getDbUnitsPerMicron]
 set level $::env(DESIGN_NAME)
 set limit [dict get {jde_lane 8.0 jde_top 10.0} $level]
 
-# repair_timing -hold names each buffer it inserts holdN, and on ASAP7 it may use BUF and HB masters
+# repair_timing -hold names each buffer holdN inside the driver's module, so the name is matched after
+# the last slash. its summary line reports fewer buffers than it places, so they are counted here.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
