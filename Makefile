@@ -58,3 +58,62 @@ scan-shift-cases:
 	for case in cut swap; do \
 	  ! tclsh scripts/scan_shift.tcl -out build/scan_shift/$$case $(SCAN_LANE) -case tests/cases/scan_$$case.txt || exit 1; \
 	done
+
+# the project's own checks: hold-buffer area, SLVT share, clock skew and insertion, flat timing and
+# the four-state reset simulation
+OWN_CHECK_DB ?= 6_final.odb
+own_check = run RUN_SCRIPT=$(JDE_ROOT)/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1) CHECK_DB=$(OWN_CHECK_DB)
+LANE_CLOCK_FILE = $(LANE_RESULTS)/base/clock_insertion.tcl
+# flat timing reads the final netlists and parasitics that sign-off writes for each level
+FLAT_TOP_NETLIST ?= $(OUT)/jde_top/layout/final.v
+FLAT_TOP_SPEF ?= $(OUT)/jde_top/parasitics/%s.spef
+FLAT_LANE_NETLIST ?= $(OUT)/jde_lane/layout/final.v
+FLAT_LANE_SPEF ?= $(OUT)/jde_lane/parasitics/%s.spef
+
+.PHONY: own-checks lane-hold-buffers lane-slvt lane-clocks top-hold-buffers top-slvt top-clocks flat-timing four-state-reset
+own-checks: lane-hold-buffers lane-slvt lane-clocks top-hold-buffers top-slvt top-clocks flat-timing four-state-reset
+
+lane-hold-buffers:
+	$(LANE_FLOW) $(call own_check,hold_buffer_area)
+
+lane-slvt:
+	$(LANE_FLOW) $(call own_check,slvt_share)
+
+lane-clocks:
+	rm -f $(LANE_CLOCK_FILE)
+	status=0; for corner in slow fast; do \
+	  $(LANE_FLOW) $(call own_check,clock_skew_insertion) CORNERS=$$corner LANE_CLOCK_FILE=$(LANE_CLOCK_FILE) || status=1; \
+	done; exit $$status
+
+top-hold-buffers:
+	$(TOP_FLOW) $(call own_check,hold_buffer_area)
+
+top-slvt:
+	$(TOP_FLOW) $(call own_check,slvt_share)
+
+top-clocks:
+	status=0; for corner in slow fast; do \
+	  $(TOP_FLOW) $(call own_check,clock_skew_insertion) CORNERS=$$corner LANE_CLOCK_FILE=$(LANE_CLOCK_FILE) || status=1; \
+	done; exit $$status
+
+flat-timing: $(TOP_WORK)/macros/fakeregfile_32x46_slow.lib $(TOP_WORK)/macros/fakeregfile_32x46_fast.lib
+	TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	  LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_THREADS=$(FLOW_THREADS) scripts/flat_timing.sh
+
+four-state-reset:
+	scripts/four_state_reset.sh
+
+# sign-off of every level from the committed files, then the project's own checks. each step runs
+# even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff signoff-lane signoff-top
+signoff-lane: lane-final
+	$(SIGNOFF) run signoff/jde_lane.toml -j $(SIGNOFF_THREADS) --out $(OUT)/jde_lane
+
+signoff-top: top-final
+	$(SIGNOFF) run signoff/jde_top.toml -j $(SIGNOFF_THREADS) --out $(OUT)/jde_top
+
+signoff:
+	status=0; \
+	for target in signoff-lane signoff-top own-checks scan-shift scan-shift-cases; do \
+	  $(MAKE) -k $$target || status=1; \
+	done; exit $$status
