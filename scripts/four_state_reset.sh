@@ -5,9 +5,10 @@ work=build/four_state
 rm -rf $work
 mkdir -p $work/rtl
 
-# icarus 13 reads no unpacked array parameter, no assignment of a whole unpacked sub-array and no
-# enum assigned from a conditional without a cast, so a copy of the rtl gets the equivalent forms
-# from the patch. a rejected hunk stops the check.
+# icarus 13 reads no unpacked array parameter, no assignment of a whole unpacked array or sub-array,
+# no write to a field of a struct held in an unpacked array and no enum assigned from a conditional
+# without a cast, so a copy of the rtl gets the equivalent forms from the patch. a rejected hunk
+# stops the check.
 cp rtl/*.sv $work/rtl/
 patch -s -d $work/rtl -p1 < tb/four_state/icarus_rtl.patch
 
