@@ -32,7 +32,7 @@ foreach entry $::memory_clock_pins {
       }
       set sink [$iterm getInst]
       set master [$sink getMaster]
-      if {[$master isSequential]} {
+      if {[$master isSequential] && ![$master isBlock]} {
         lassign [$sink getLocation] x y
         set distance [expr {abs($x - $memory_x) + abs($y - $memory_y)}]
         if {$distance < $nearest_distance} {
