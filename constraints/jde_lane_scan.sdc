@@ -19,6 +19,9 @@ if {$sdc_mode eq "flow"} {
 # functional clocks at scan inputs
 # functional mode holds scan_en low, so no functional clock captures at a scan input. the flow leaves
 # scan_en free and would otherwise add hold buffers on these paths for up to the 750 ps adc latency.
-if {$sdc_mode eq "flow"} {
-  set_false_path -from [get_clocks {core_clk adc_clk}] -to [get_pins -hierarchical */SI]
+# synthesis reads these constraints before scan replacement has made the SI pins, and scan replacement
+# reads them again.
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {$sdc_mode eq "flow" && [llength $scan_inputs]} {
+  set_false_path -from [get_clocks {core_clk adc_clk}] -to $scan_inputs
 }

@@ -50,8 +50,7 @@ export POST_DETAIL_PLACE_TCL = $(JDE_ROOT)/flow/post_place.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(JDE_ROOT)/flow/pre_cts.tcl
-# the gated branches (queue payload rows, timers) are balanced against the free ones by level
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(JDE_ROOT)/flow/jde_lane/post_cts.tcl

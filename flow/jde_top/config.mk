@@ -63,7 +63,7 @@ export TNS_END_PERCENT = 10
 
 # clock tree
 export PRE_CTS_TCL = $(JDE_ROOT)/flow/jde_top/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(JDE_ROOT)/flow/jde_top/post_cts.tcl
