@@ -16,6 +16,12 @@ if {$sdc_mode eq "flow"} {
   set_false_path -from [get_ports test_mode]
 }
 
+# scan_en is set while scan_clk is stopped and holds through every shift, so it has no hold check
+# from the pin. the flow would otherwise buffer its whole tree against the top's clock insertion.
+if {$sdc_mode eq "flow"} {
+  set_false_path -hold -from [get_ports scan_en]
+}
+
 # functional clocks at scan inputs
 # functional mode holds scan_en low, so no functional clock captures at a scan input. the flow leaves
 # scan_en free and would otherwise add hold buffers on these paths.

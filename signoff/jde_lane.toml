@@ -47,6 +47,14 @@ name = "core_reset"
 input_ns = [0.0, 0.25]
 
 [[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
 name = "rec_records*"
 output_ns = [0.0, 0.3]
 
