@@ -9,3 +9,6 @@ lane_place_5a,jde_lane,3_place,-89.3,-19.41,-15.1,,,
 lane_place_5,jde_lane,3_place,-6.7,-0.13,-16.2,,,
 lane_place_6,jde_lane,3_place,-468.2,-1.00,-795.8,,,
 lane_place_7,jde_lane,3_place,-5.1,-0.12,-16.2,,,
+lane_cts_8,jde_lane,4_cts,-68.9,-2.95,5.8,,,
+lane_cts_9,jde_lane,4_cts,-56.4,-0.17,5.8,,,
+top_place_7,jde_top,3_place,-0.6,-0.00,-11.1,,,

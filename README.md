@@ -7,62 +7,70 @@ class, parity and symbol history, and send every record east at a fixed latency.
 loop that steers the lanes, the bin path into twenty 32x46 SRAM banks, a normal-equation engine for the
 controller's least-squares solution, and a 16-bit packet link for configuration and readout. The
 specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the integration notes are in
-[doc/integration.rst](doc/integration.rst).
+[doc/interface.rst](doc/interface.rst), the integration notes are in
+[doc/integration.rst](doc/integration.rst), and the review record is
+[doc/design_review.rst](doc/design_review.rst).
 
 ![placed lane](runs/jde_lane_place.png)
 
-The picture is one lane after detailed placement (run lane_place_4), 233.66 um by 41.04 um, west edge
-on the left.
+The picture is one lane after detailed placement in an earlier run (lane_place_4, 233.66 um by
+41.04 um, west edge on the left). The lane is now 245.21 um by 43.20 um.
 
 ## State
 
-The design is **not signed off**. Both levels exist at full size in RTL and lint clean. The lane is
-placed on its floorplan within the placement target. The top has reached placement once, far from
-timing. The testbench has seven runs, of which six pass (workload, slow_rate, cdr_step, resets,
-reset_min, link) and one fails (bin_path). Nothing is routed, so no level has a
-GDS or a full sign-off run. Every open item stands in [signoff/pending](signoff/pending) with its
-figure.
+The design is **not signed off**, and no level has a full `signoff` run yet. Figures below come from
+the runs named in the table, on the commits of this branch up to the one that carries this README.
 
 Closed:
-- specification, interface, review record (R1 to R18, C1 to C4), integration notes;
-- the bin-path loss model: 0 records lost in 10^9 crossings at 14.1 GBd with the RTL's rules
-  ([runs/binpath_model.rst](runs/binpath_model.rst));
-- the lane placed at -21.6 ps worst setup slack, slow corner, ideal clocks, scan flops and 5% OCV
-  ([runs/lane_placement.rst](runs/lane_placement.rst));
-- `signoff run --early` passes at both levels (lane on its placed database, top on its synthesized
-  netlist) and CI holds the lane's placed floorplan to its targets ([runs/ci_flow.rst](runs/ci_flow.rst)).
+- specification, interface, integration notes, review record (R1 to R21, C1 to C4);
+- RTL of both levels at full size, N_TIMERS = 6; the testbench passes all seven runs at both levels
+  (`make bench`, `make bench-lane`), with 99.4% of lines and 97.5% of branches at the top, and
+  29 of 30 mutants killed ([runs/bench_throughput.rst](runs/bench_throughput.rst));
+- the bench's workload figures meet every locked goal, after the CDR gains were chosen by the
+  phase-margin rule of the specification;
+- both levels placed on their floorplans within the placement target (lane -5.1 ps, top -0.6 ps worst
+  setup slack at the slow corner with ideal clocks), with scan chains stitched after global placement
+  and lockup latches at every change of clock branch
+  ([runs/lane_scan_placement.rst](runs/lane_scan_placement.rst));
+- CI: the function checks with mutants, the lane through global placement with the floorplan and scan
+  target check, and `signoff run --early` at both levels.
 
 Open:
-- the bench run bin_path fails: the reference model still has the one-stage arbiter, so the queue-full
-  and saturation counts differ by 2 under a flood of two banks;
-- the workload bins 16,515 records per kcycle against at least 17,400, because with the 14-frame loop
-  delay about 1.1 records a frame come out unclassified;
-- the top's placement (-2.09 ns worst slack in its first run), then clock trees, routing and GDS at both
-  levels, scan chains, the project's own checks and `make signoff`;
-- sizes: the lane is about 42,000 cells (lane_queue about half), twice the plan, so the die is about
-  291 by 377 um against the plan's 195 by 255 um; N_TIMERS stays 6 (see the trial-synthesis record);
-- the changes to the bin path made after the design review (two-stage arbiter, staged entry, sixteen
-  queue columns, CDR loop delay of 14 frames) have not had a review of their own.
+- the lane's routing and GDS are in progress in the flow; the top's clock tree is being rebuilt with
+  the lanes on taps of its own (its first tree put the top's registers 240 ps after the lanes and
+  missed hold by up to 949 ps on scan_en), so the top has no routed database yet;
+- the lane's core_clk skew is 109.5 ps against 100 ps after its clock tree;
+- after a bin clear the RTL grants again one cycle earlier than the specification's rule (R21);
+- the bin arbiter's grant stage and the CDR loop still have synthesized logic paths of 761 ps and
+  about 700 ps, which the placed top met only with repair; placed timing after the tree is not known;
+- `make signoff`, flat timing, the scan shift on final netlists, IR drop and the RTL freeze;
+- the bin-path changes made after the first design review (two-stage arbiter, staged entry, sixteen
+  queue columns, CDR loop delay of 14 frames) have not had a review of their own;
+- sizes: the lane synthesizes to 46,606 cells and the top's own logic to 62,839 (about 58,000 without
+  buffers and ties), twice the plan's estimates, so the die is 305.15 by 394.74 um against the plan's
+  195 by 255 um.
+
+Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
 ## Targets
 
-Figures come from the runs named in the last column; none is from a routed database. Bench figures are
-from `make bench` on the commit that carries this README.
-
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, adc_clk_k | 1.0 GHz | lane -21.6 ps WNS after placement; top -2,086 ps | lane_place_4, top first placement |
-| Hold, SS/TT/FF | met | not measured (no clock tree) | |
+| core_clk, adc_clk_k | 1.0 GHz | lane -5.1 ps and top -0.6 ps WNS after placement (ideal clocks); lane -56.4 ps after its clock tree | lane_place_7, top_place_7, lane_cts_9 |
+| Hold, SS/TT/FF | met | lane +5.8 ps after its clock tree (slow and fast in the flow) | lane_cts_9 |
 | Sample-to-TIE latency | at most 12 cycles, equal on all lanes | 11 on every lane, spread 0 | bench test=workload |
 | CDR correction to lanes | within 8 cycles | 5 | bench test=workload |
-| Dropped crossings at 14.1 GBd | 0 | 0 of 148,619 (RTL); 0 in 10^9 (loss model) | bench test=workload; binpath_model, seed 1 |
-| Binned per kcycle | at least 17,400 | 16,515 (RTL, missed); 17,625 mean (loss model) | bench test=workload; binpath_model, seed 1 |
-| Lane cells | 44,000 (limit), about 22,000 (plan) | 41,886 before scan | lane_trial_synthesis |
-| Lane utilization | 58% at start | 59.0% after global placement | ci_flow_1 |
-| SLVT share | at most 32% | 5.7% (lane, placement) | lane_place_3 |
-| Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | not measured | |
-| Hold-buffer area | 8% lane, 10% top | not measured | |
+| Dropped crossings at 14.1 GBd | 0 | 0 (RTL); 0 in 10^9 (loss model) | bench test=workload; binpath_model, seed 1 |
+| Binned per kcycle | at least 17,400 | 17,607 | bench test=workload |
+| Lane cells | 44,000 (1.5 times allowed) | 46,606 synthesized, 51,305 after the clock tree | lane synthesis, lane_cts_9 |
+| Top cells (own) | 40,000 (1.5 times allowed) | 62,839 synthesized, about 58,000 without buffers and ties | top-synth-ci |
+| Lane utilization | 58% at start | 58% by construction of the outline | lane floorplan |
+| Top channels | at most 12 um | 3.24 um | top floorplan |
+| SLVT share | at most 32% | 3.39% (lane) | lane_cts_9, `make lane-slvt` |
+| Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | lane core_clk 109.5 / 399.9 ps (missed); lane adc_clk 15.1 / 92.7 ps | lane_cts_9, `make lane-clocks` (slow corner) |
+| Hold-buffer area | 8% lane, 10% top | 1.98% (lane) | lane_cts_9, `make lane-hold-buffers` |
+| Four-state reset | no unknown control output | 0 unknown in 200 cycles | `make four-state-reset` |
+| Scan chains | 16 chains, lockups at branch changes | lane 2 x 2,018 with 2 lockup latches; top 16 x 2,571 or 2,572 with 21 in a trial placement; the shift simulation passes on both globally placed netlists | doc/spec.rst, Test |
 | Static IR drop | 0.5% lane, 2.0% top | not measured | |
 
 The run table is [runs/runs.csv](runs/runs.csv).
@@ -70,16 +78,21 @@ The run table is [runs/runs.csv](runs/runs.csv).
 ## Use
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform
-(`FLOW_HOME`, `PDK_ROOT`), Yosys with read_slang, OpenROAD, Verilator and make.
+(`FLOW_HOME`, `PDK_ROOT`), Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, Tcl
+and make.
 
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
 | `make bench` | sign-off's lock, design and bench checks of the top |
 | `make ci-flow` | the lane through global placement and the floorplan check |
-| `make lane-place`, `make top-place` | the flow of each level through placement |
+| `make lane-final`, `make top-final` | the flow of each level to GDS; each stage runs again only when its inputs' content changes |
+| `make lane-abstract` | the lane's LEF and its Liberty views at the slow, fast and typical corners, one corner a session |
+| `make signoff` | every level to GDS, `signoff run` at the lane and the top, then the project's own checks |
+| `make own-checks` | hold-buffer area, SLVT share, clock skew and insertion, flat timing and the four-state reset simulation |
+| `make scan-shift`, `make scan-shift-cases` | the shift simulation through every chain, and the cut and exchanged chains it must reject |
 | `make model` | the bin-path loss model (about 3 minutes, outside CI) |
 
-`make ci` runs the function checks, the lane through global placement with the floorplan and scan
-target check, the top's synthesis with the lanes as black boxes, and `signoff run --early` on both
-levels. Build output goes to build/, which may be a link to a scratch disk.
+`make ci` runs the function checks with mutants, the lane through global placement with the floorplan
+and scan target check, the top's synthesis with the lanes as black boxes, and `signoff run --early` on
+both levels. Build output goes to build/, which may be a link to a scratch disk.
