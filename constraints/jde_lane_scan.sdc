@@ -16,12 +16,12 @@ if {$sdc_mode eq "flow"} {
   set_false_path -from [get_ports test_mode]
 }
 
-# functional clocks at scan inputs
-# functional mode holds scan_en low, so no functional clock captures at a scan input. the flow leaves
-# scan_en free and would otherwise add hold buffers on these paths for up to the 750 ps adc latency.
-# synthesis reads these constraints before scan replacement has made the SI pins, and scan replacement
-# reads them again.
-set scan_inputs [get_pins -quiet -hierarchical */SI]
-if {$sdc_mode eq "flow" && [llength $scan_inputs]} {
-  set_false_path -from [get_clocks {core_clk adc_clk}] -to $scan_inputs
+# lockup latches
+# a lockup latch holds scan data only. in functional mode its clock is adc_clk and the register it
+# feeds captures its functional input, because scan_en is low. the flow leaves scan_en free, so it
+# would time the latch against core_clk across the 750 ps adc latency. the latches exist once the
+# chains are stitched after global placement.
+set lockup_outputs [get_pins -quiet scan_chain_*_lockup_*/Q]
+if {$sdc_mode eq "flow" && [llength $lockup_outputs]} {
+  set_false_path -from [get_clocks adc_clk] -through $lockup_outputs
 }

@@ -22,12 +22,11 @@ if {$sdc_mode eq "flow"} {
   set_false_path -hold -from [get_ports scan_en]
 }
 
-# functional clocks at scan inputs
-# functional mode holds scan_en low, so no functional clock captures at a scan input. the flow leaves
-# scan_en free and would otherwise add hold buffers on these paths.
-# synthesis reads these constraints before scan replacement has made the SI pins, and scan replacement
-# reads them again.
-set scan_inputs [get_pins -quiet -hierarchical */SI]
-if {$sdc_mode eq "flow" && [llength $scan_inputs]} {
-  set_false_path -from [get_clocks {core_clk ctl_clk adc_clk_*}] -to $scan_inputs
+# lockup latches
+# a lockup latch holds scan data only. where a chain passes from the top's core_clk branch to its
+# ctl_clk branch, the flow would time the latch's functional clock against the other branch,
+# because it leaves scan_en free. the latches exist once the chains are stitched after global placement.
+set lockup_outputs [get_pins -quiet scan_chain_*_lockup_*/Q]
+if {$sdc_mode eq "flow" && [llength $lockup_outputs]} {
+  set_false_path -from [get_clocks {core_clk ctl_clk}] -through $lockup_outputs
 }
