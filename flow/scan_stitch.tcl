@@ -145,6 +145,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$lane_input ne ""} {
     set lane [$lane_input getInst]
     set lane_chain [regsub {.*\[([0-9]+)\]$} [[$lane_input getMTerm] getName] {\1}]
+
+    # entry lockup latch
+    # the tester drives scan_in against scan_clk at the pin, and the lane's registers see scan_clk
+    # only after the insertion of both levels, so the chain enters the lane through a latch that is
+    # open while the lane's clock is low and gives the first register half a cycle of hold
+    set entry_latch [odb::dbInst_create $block $lockup_master "scan_chain_${chain}_lockup_entry"]
+    set entry_output [odb::dbNet_create $block "scan_chain_${chain}_lockup_entry_q"]
+    [$entry_latch findITerm D] connect [$lane_input getNet]
+    [$entry_latch findITerm CLK] connect [[$lane findITerm scan_clk] getNet]
+    [$entry_latch findITerm Q] connect $entry_output
+    $lane_input disconnect
+    $lane_input connect $entry_output
+    set pin_box [$lane_input getBBox]
+    $entry_latch setLocation [expr {[$pin_box xMax] + 2 * [$block getDbUnitsPerMicron]}] [$pin_box yMin]
+    $entry_latch setPlacementStatus PLACED
+    incr latch_total
   } else {
     set lane ""
     set loads [loads_of $input_net]
@@ -189,6 +205,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set source [[$lane findITerm "scan_out\[$lane_chain\]"] getNet]
     set launch_clock [[$lane findITerm scan_clk] getNet]
     puts $listing "lane [$lane getName] $lane_chain"
+    puts $listing "latch [$entry_latch getName]"
   } else {
     set source $input_net
     set launch_clock ""
