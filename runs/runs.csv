@@ -12,3 +12,4 @@ lane_place_7,jde_lane,3_place,-5.1,-0.12,-16.2,,,
 lane_cts_8,jde_lane,4_cts,-68.9,-2.95,5.8,,,
 lane_cts_9,jde_lane,4_cts,-56.4,-0.17,5.8,,,
 top_place_7,jde_top,3_place,-0.6,-0.00,-11.1,,,
+top_cts_3,jde_top,4_cts,,,-242.1,,,
