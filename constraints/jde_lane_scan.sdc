@@ -25,3 +25,17 @@ set lockup_outputs [get_pins -quiet scan_chain_*_lockup_*/Q]
 if {$sdc_mode eq "flow" && [llength $lockup_outputs]} {
   set_false_path -from [get_clocks adc_clk] -through $lockup_outputs
 }
+
+# scan data in functional mode
+# functional mode holds scan_en low, so no register takes its scan input. the library keeps the
+# checks at the scan inputs all the same, and from the scan ports and through the lockup latches
+# they would time scan data across clocks that only shift ever uses. these paths keep a bound of
+# one core_clk cycle without a hold check.
+if {$sdc_mode eq "func"} {
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
+  if {[llength $lockup_outputs]} {
+    set_max_delay 1000 -ignore_clock_latency -through $lockup_outputs
+    set_false_path -hold -through $lockup_outputs
+  }
+}

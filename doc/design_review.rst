@@ -250,7 +250,7 @@ gives its result.
      - Buffers on the adc clock mux's scan_clk leg bring both branches to the
        same arrival in shift. Functional clocks do not pass them.
      - Lane timing after the clock tree, and sign-off timing of both modes.
-     - lane clock tree run in progress
+     - lane routed and signed off once: the transfer paths meet in both modes at every corner
    * - R20
      - A grant reaches the lane 250 ps into the cycle and must select, unlink
        and age a queue record in the same cycle, which took 787 ps inside the
@@ -259,7 +259,7 @@ gives its result.
      - The grant inputs get a budget of 150 ps, and the top drives them from a
        register per lane beside the lane's east edge.
      - Lane placement, and the top's timing at the lane's grant pins.
-     - lane placed at -5.1 ps; the top is not yet timed against the new budget
+     - lane placed at -5.1 ps, but -48.2 ps at SS after routing on the grant paths (missed); the top is not yet timed against the new budget
    * - R21
      - After a bin clear the RTL grants again one cycle earlier than the
        specification's rule (no grant at the end of cycle t when a clear ran in

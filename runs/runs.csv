@@ -13,3 +13,4 @@ lane_cts_8,jde_lane,4_cts,-68.9,-2.95,5.8,,,
 lane_cts_9,jde_lane,4_cts,-56.4,-0.17,5.8,,,
 top_place_7,jde_top,3_place,-0.6,-0.00,-11.1,,,
 top_cts_3,jde_top,4_cts,,,-242.1,,,
+lane_final_10,jde_lane,6_final,-48.2,-4.15,-3.6,0,0,6576

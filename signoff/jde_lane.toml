@@ -2,6 +2,9 @@ include = "signoff/jde_lane.limits.toml"
 design = "designs/jde_lane.json"
 patience = 2
 
+# adc_clk is frequency-locked to core_clk at a fixed bring-up phase and is timed as synchronous
+related_clocks = [["adc_clk", "core_clk"]]
+
 [files]
 synth = "build/jde_lane/results/asap7/jde_lane/base/1_2_yosys.v"
 odb = "build/jde_lane/results/asap7/jde_lane/base/6_final.odb"
@@ -19,8 +22,15 @@ load_ff = 8
 
 [[timing.port]]
 name = "adc_data*"
+modes = ["func"]
 input_ns = [0.06, 0.45]
 against = "pin"
+
+# in shift the samples count from scan_clk's mean arrival, like every other port
+[[timing.port]]
+name = "adc_data*"
+modes = ["shift"]
+input_ns = [0.04, 0.47]
 
 [[timing.port]]
 name = "ctx_in_*"
@@ -97,3 +107,10 @@ reason = "the chains are stitched after global placement, and the RTL leaves sca
 what = "latch"
 names = ["scan_chain_*_lockup_*"]
 reason = "lockup latches where a scan chain passes from the adc_clk branch to the core_clk branch"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["adc_rst_n"]
+modes = ["func"]
+reason = "the adc reset is asynchronous at the pin and is asserted and released through the adc reset synchronizer"

@@ -11,15 +11,17 @@ specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/integration.rst](doc/integration.rst), and the review record is
 [doc/design_review.rst](doc/design_review.rst).
 
-![placed lane](runs/jde_lane_place.png)
+![routed lane](runs/jde_lane_route.png)
 
-The picture is one lane after detailed placement in an earlier run (lane_place_4, 233.66 um by
-41.04 um, west edge on the left). The lane is now 245.21 um by 43.20 um.
+The picture is one routed lane (run lane_final_10), 245.21 um by 43.20 um, west edge on the left,
+with its M6 supply pins across it.
 
 ## State
 
-The design is **not signed off**, and no level has a full `signoff` run yet. Figures below come from
-the runs named in the table, on the commits of this branch up to the one that carries this README.
+The design is **not signed off**. The lane is routed to GDS and has had one full `signoff` run
+(SIGNOFF FAIL, [runs/lane_signoff.rst](runs/lane_signoff.rst)); the top has not reached a clock tree
+that could be routed. Figures below come from the runs named in the table, on the commits of this
+branch up to the one that carries this README.
 
 Closed:
 - specification, interface, integration notes, review record (R1 to R21, C1 to C4);
@@ -32,23 +34,35 @@ Closed:
   setup slack at the slow corner with ideal clocks), with scan chains stitched after global placement
   and lockup latches at every change of clock branch
   ([runs/lane_scan_placement.rst](runs/lane_scan_placement.rst));
+- the lane routed with no router or DRC violation, and in its full sign-off run: design, bench,
+  coverage, mutants, gate simulation, equivalence, structure, size, placement, grid, routing,
+  antenna, power, static IR (0.46% against its 0.5% share), DRC and LVS pass; the scan shift passes
+  on its final netlist;
 - CI: the function checks with mutants, the lane through global placement with the floorplan and scan
   target check, and `signoff run --early` at both levels.
 
 Open:
-- the lane's routing and GDS are in progress in the flow; the top's clock tree is being rebuilt with
-  the lanes on taps of its own (its first tree put the top's registers 240 ps after the lanes and
-  missed hold by up to 949 ps on scan_en), so the top has no routed database yet;
-- the lane's core_clk skew is 109.5 ps against 100 ps after its clock tree;
+- the lane misses setup by 48.2 ps at SS on its grant paths into the queue and hold by 3.6 ps at FF on
+  a few tagger inputs, 58 clock-gate enables exceed the slew limit, its two scan outputs have no port
+  buffer, and its core_clk skew is 109.5 ps against 100 ps; an ECO on the routed database is not
+  written yet;
+- the top: its first clock tree put its registers 240 ps after the lanes', and the third, with the
+  lanes hung on taps by script, ran out of hold buffers on the lanes' scan inputs; the chains now
+  enter each lane through a lockup latch, and a core_clk trunk with a tap buffer beside each lane is
+  still to be written ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)), so the top has no routed
+  database, GDS or sign-off run;
 - after a bin clear the RTL grants again one cycle earlier than the specification's rule (R21);
 - the bin arbiter's grant stage and the CDR loop still have synthesized logic paths of 761 ps and
-  about 700 ps, which the placed top met only with repair; placed timing after the tree is not known;
-- `make signoff`, flat timing, the scan shift on final netlists, IR drop and the RTL freeze;
+  about 700 ps;
+- `make signoff` from a clean checkout, flat timing, the top's own checks, the lane views from the
+  routed lane for the top, and the RTL freeze;
 - the bin-path changes made after the first design review (two-stage arbiter, staged entry, sixteen
   queue columns, CDR loop delay of 14 frames) have not had a review of their own;
 - sizes: the lane synthesizes to 46,606 cells and the top's own logic to 62,839 (about 58,000 without
   buffers and ties), twice the plan's estimates, so the die is 305.15 by 394.74 um against the plan's
-  195 by 255 um.
+  195 by 255 um;
+- the four-state reset check runs Icarus on a copy of the RTL with constructs that Icarus 13 cannot
+  read rewritten by a patch, and leaving out only one of the three resets was not seen to fail it.
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
@@ -56,22 +70,23 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, adc_clk_k | 1.0 GHz | lane -5.1 ps and top -0.6 ps WNS after placement (ideal clocks); lane -56.4 ps after its clock tree | lane_place_7, top_place_7, lane_cts_9 |
-| Hold, SS/TT/FF | met | lane +5.8 ps after its clock tree (slow and fast in the flow) | lane_cts_9 |
+| core_clk, adc_clk_k | 1.0 GHz | lane -48.2 ps setup at SS after routing (missed); top -0.6 ps after placement with ideal clocks | lane sign-off (runs/lane_signoff.rst), top_place_7 |
+| Hold, SS/TT/FF | met | lane -3.6 ps at FF on 7 func and 16 shift endpoints (missed), met at SS and TT | lane sign-off |
 | Sample-to-TIE latency | at most 12 cycles, equal on all lanes | 11 on every lane, spread 0 | bench test=workload |
 | CDR correction to lanes | within 8 cycles | 5 | bench test=workload |
 | Dropped crossings at 14.1 GBd | 0 | 0 (RTL); 0 in 10^9 (loss model) | bench test=workload; binpath_model, seed 1 |
 | Binned per kcycle | at least 17,400 | 17,607 | bench test=workload |
-| Lane cells | 44,000 (1.5 times allowed) | 46,606 synthesized, 51,305 after the clock tree | lane synthesis, lane_cts_9 |
+| Lane cells | 44,000 (1.5 times allowed) | 46,606 synthesized (42,214 logic), 51,804 placed | lane sign-off |
 | Top cells (own) | 40,000 (1.5 times allowed) | 62,839 synthesized, about 58,000 without buffers and ties | top-synth-ci |
-| Lane utilization | 58% at start | 58% by construction of the outline | lane floorplan |
+| Lane utilization | 58% at start | 58% at the floorplan, 63.7% routed | lane floorplan, lane sign-off |
 | Top channels | at most 12 um | 3.24 um | top floorplan |
 | SLVT share | at most 32% | 3.39% (lane) | lane_cts_9, `make lane-slvt` |
 | Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | lane core_clk 109.5 / 399.9 ps (missed); lane adc_clk 15.1 / 92.7 ps | lane_cts_9, `make lane-clocks` (slow corner) |
 | Hold-buffer area | 8% lane, 10% top | 1.98% (lane) | lane_cts_9, `make lane-hold-buffers` |
 | Four-state reset | no unknown control output | 0 unknown in 200 cycles | `make four-state-reset` |
-| Scan chains | 16 chains, lockups at branch changes | lane 2 x 2,018 with 2 lockup latches; top 16 x 2,571 or 2,572 with 21 in a trial placement; the shift simulation passes on both globally placed netlists | doc/spec.rst, Test |
-| Static IR drop | 0.5% lane, 2.0% top | not measured | |
+| Scan chains | 16 chains, lockups at branch changes | lane 2 x 2,018 with 2 lockup latches; top 16 x 2,571 or 2,572 with 21 in a trial placement; the shift simulation passes on the final lane netlist | `make scan-shift-lane` |
+| Static IR drop | 0.5% lane, 2.0% top | lane 0.46%; top not measured | lane sign-off |
+| Power | | lane 11.87 mW on the workload | lane sign-off |
 
 The run table is [runs/runs.csv](runs/runs.csv).
 
