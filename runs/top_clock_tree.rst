@@ -55,3 +55,7 @@ The tester drives scan_in against scan_clk at the pin, and the lanes' first regi
 only after the insertion of both levels. The chains now enter each lane through a lockup latch that
 is open while the lane's clock is low. The core_clk taps need a trunk of their own down the top
 column, as the specification plans, with a tap buffer beside each lane, which is not written yet.
+
+A fourth run, with the entry latches and after a new placement, was stopped after 24 minutes in the
+post-tree step, still reading the constraints, whose port budgets measure the mean clock arrival of
+the top's 9,300 registers for each clock. The time this takes at the top is not yet understood.
