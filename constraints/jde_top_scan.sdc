@@ -1,10 +1,10 @@
 # scan ports
-# the tester drives and strobes the chains at the pins. they are timed on the port clocks of the mode,
-# so the same budget must also fit one core_clk cycle.
+# the chains are timed like the other north ports, from the mean clock arrival at the top's registers,
+# and on the port clocks of the mode, so the same budget must also fit one core_clk cycle.
 # they carry scan data alone, so the flow times them on scan_clk only.
 set scan_clocks [expr {$sdc_mode eq "flow" ? "scan_clk" : $core_ports}]
-top_budget input $scan_clocks 300 0 [get_ports scan_in*] pin
-top_budget output $scan_clocks 300 0 [get_ports scan_out*] pin
+top_budget input $scan_clocks 300 0 [get_ports scan_in*]
+top_budget output $scan_clocks 300 0 [get_ports scan_out*]
 
 # test controls
 # both are static in every mode, and the flow leaves them free and times them as shift inputs

@@ -1210,12 +1210,19 @@ change.
 Clock trees
 ===========
 
-core_clk enters north and runs a trunk down the top column with one tap for
-each lane's ``core_clk`` pin. The lanes are fed ahead of the top's
-``clock_mux``, because each lane muxes core_clk with scan_clk itself. The
-top's own registers hang on leaf trees behind the top's mux. Each lane builds
-its own core tree, and the top balances to the lane's insertion delay from
-its timing view, holding the lanes' clock pins within 30 ps of each other. The adc tree of a lane serves only the 80-bit
+core_clk enters north and runs a trunk of buffers beside the lane column's
+east edge to mid-height, where it splits into a north and a south branch with
+one stage at each lane. Each stage drives its lane's ``core_clk`` pin through
+a chain of delay buffers and a pin driver beside the pin. The lanes are fed
+ahead of the top's ``clock_mux``, because each lane muxes core_clk with
+scan_clk itself, and scan_clk reaches the lanes' ``scan_clk`` pins by a
+second trunk of the same form. The top's own registers hang on the tree that
+the tree builder makes behind the top's mux. Each lane builds its own core
+tree, and its timing view gives the lane's insertion delay. The delay chains
+are set so that every lane pin sees the clock at the top registers' mean
+arrival less the lane's mean insertion, within half a delay buffer (about
+12 ps). Where the farthest lane cannot be reached that early, the top's tree
+is delayed at its root by the difference instead. The adc tree of a lane serves only the 80-bit
 capture register and its lockup latches beside the west pins.
 
 .. list-table::
@@ -1231,8 +1238,14 @@ capture register and its lockup latches beside the west pins.
      - 80 ps
      - 350 ps (about 150 ps planned)
 
-The SRAM clock pins are left out of the tree build and hung on a tap about
-60 ps ahead of the bank registers. This meets the macros' 50 ps input hold
+The link's registers sit on a tree of their own behind the ctl_clk mux. In
+shift both of the top's trees carry scan_clk, and the link's ports are timed
+from the mean over all the top's registers, so the link tree is delayed at its
+root to the core registers' mean scan_clk arrival.
+
+The SRAM clock pins are left out of the tree build and hung, through a driver
+of their own beside each macro, on a tap about 60 ps ahead of the bank
+registers. This meets the macros' 50 ps input hold
 without buffers and gives the read path the same time back.
 
 Hold plan

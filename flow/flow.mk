@@ -77,7 +77,8 @@ lane-final: lane-route
 # lane views
 # the top's timing views and abstract come from the routed lane (LANE_VIEW_STAGE = 6_final), or from
 # the lane after its clock tree (4_cts) for an early top; before the tree the clock nets are
-# unbuffered and the view would carry their delay as insertion. one corner a session, since with
+# unbuffered and the view would carry their delay as insertion. the routed lane's parasitics go with
+# it, or the views would be timed on placement estimates. one corner a session, since with
 # both corners loaded the fast view would get the slow clock-to-output. the constraints are read
 # without port drivers.
 LANE_VIEW_STAGE ?= 6_final
@@ -88,6 +89,9 @@ lane-abstract: lane-$(LANE_VIEW_AFTER)
 	  mkdir -p $(LANE_RESULTS)/views && \
 	  cp $(LANE_RESULTS)/base/$(LANE_VIEW_STAGE).odb $(LANE_RESULTS)/views/$(LANE_VIEW_STAGE).odb && \
 	  cp $(JDE_ROOT)/constraints/jde_lane_flow.sdc $(LANE_RESULTS)/views/$(LANE_VIEW_STAGE).sdc && \
+	  rm -f $(LANE_RESULTS)/views/$(LANE_VIEW_STAGE).spef && \
+	  if [ -f $(LANE_RESULTS)/base/$(LANE_VIEW_STAGE).spef ]; then \
+	    cp $(LANE_RESULTS)/base/$(LANE_VIEW_STAGE).spef $(LANE_RESULTS)/views/; fi && \
 	  for corner in slow fast typical; do \
 	    $(LANE_FLOW) FLOW_VARIANT=views ABSTRACT_SOURCE=$(LANE_VIEW_STAGE) CORNERS=$$corner WRITE_VIEWS=1 \
 	      do-generate_abstract || exit 1; \

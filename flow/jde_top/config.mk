@@ -67,7 +67,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(JDE_ROOT)/flow/jde_top/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0
+# flat timing reads hold at the lane boundary a few ps worse than the views do
+export HOLD_SLACK_MARGIN = 5
 
 # routing
 # timing repair runs after placement and after the clock tree, not again at global routing

@@ -1,9 +1,13 @@
 # early memory tap
-# each memory clock pin joins the net two buffers above the leaf that clocks the register nearest to
-# it, about 60 ps ahead of the bank registers. that meets the memory's 50 ps input hold without hold
-# buffers and gives the read path the time back.
+# each memory's clock pins get a driver of their own beside the memory, fed from the net two buffers
+# above the leaf that clocks the register nearest to it, about 60 ps ahead of the bank registers. that
+# meets the memory's 50 ps input hold without hold buffers and gives the read path the time back.
+# the two pins load 50 fF, which a tree net could not take without losing its slew.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set taps_up 2
+set memory_driver [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set driven {}
 
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
@@ -61,6 +65,17 @@ foreach entry $::memory_clock_pins {
     }
     set tap [[$driver findITerm A] getNet]
   }
-  [$inst findITerm $pin_name] connect $tap
-  utl::info FLW 912 "$inst_name/$pin_name on [$tap getName], $level buffers above [[$nearest getInst] getName]"
+  if {![dict exists $driven $inst_name]} {
+    set box [[$inst findITerm $pin_name] getBBox]
+    set driver [odb::dbInst_create $block $memory_driver ${inst_name}_clock_driver]
+    set output [odb::dbNet_create $block ${inst_name}_clock]
+    $output setSigType CLOCK
+    [$driver findITerm A] connect $tap
+    [$driver findITerm Y] connect $output
+    $driver setLocation [expr {[$box xMin] - 2 * $dbu}] [$box yMin]
+    $driver setPlacementStatus PLACED
+    dict set driven $inst_name $output
+    utl::info FLW 912 "$inst_name clock driver on [$tap getName], $level buffers above [[$nearest getInst] getName]"
+  }
+  [$inst findITerm $pin_name] connect [dict get $driven $inst_name]
 }
