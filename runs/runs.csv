@@ -14,3 +14,5 @@ lane_cts_9,jde_lane,4_cts,-56.4,-0.17,5.8,,,
 top_place_7,jde_top,3_place,-0.6,-0.00,-11.1,,,
 top_cts_3,jde_top,4_cts,,,-242.1,,,
 lane_final_10,jde_lane,6_final,-48.2,-4.15,-3.6,0,0,6576
+top_place_8,jde_top,3_place,-15.8,-0.02,-51.9,,,
+top_cts_5,jde_top,4_cts,-123.0,-1.37,2.3,,,

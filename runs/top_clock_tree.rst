@@ -2,8 +2,7 @@ Top clock tree
 ==============
 
 The top, placed at -0.6 ps with ideal clocks (run top_place_7, lane views from the lane after its
-clock tree), was taken through its clock tree three times. None reached a database that could be
-routed.
+clock tree), was taken through its clock tree five times. The fifth reached a database that could be routed.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +58,69 @@ column, as the specification plans, with a tap buffer beside each lane, which is
 A fourth run, with the entry latches and after a new placement, was stopped after 24 minutes in the
 post-tree step, still reading the constraints, whose port budgets measure the mean clock arrival of
 the top's 9,300 registers for each clock. The time this takes at the top is not yet understood.
+
+Lane views
+----------
+
+The lane's views had been written in a session that found no routed parasitics in its own folder
+and timed the lane on placement estimates. The routed lane's SPEF now goes with the views. The
+clock-to-output and the clock tree paths of the slow view grew by 70 to 100 ps::
+
+   slow view          placement estimates   routed parasitics
+   core_clk tree      163.3 / 218.2 ps      249.0 / 336.2 ps (min / max)
+   rec_records[102]   421.2 ps              536.2 ps
+   bin_req_age[0]     422.6 ps              520.5 ps
+
+The top was synthesized and placed again on these views (run top_place_8, -15.8 ps with ideal
+clocks).
+
+Run 5
+-----
+
+The stale exception of run 2 was still in the flow's written constraints, since the synthesized
+top had been kept. With a new synthesis the measurement of the mean clock arrival took 7 s, against
+more than ten minutes before.
+
+Probes on the placed top showed three faults of the tree builder's tree and of the taps of run 3:
+
+- the memory taps had hung four SRAMs' clock pins (25 fF each) on one tree net, which came out at
+  220 fF and 380 ps of slew, and the registers below it 250 ps late;
+- the top's registers arrive at a mean of 475 ps at SS, of which 155 ps is the way from the
+  north port to the clock mux, placed in the south beside lane 0;
+- the tree builder balanced the lanes, when left on its tree, only within 140 ps of each other.
+
+The lanes now get a feed of their own from each clock port (flow/jde_top/lane_clocks.tcl): a
+trunk of BUFx12f stages every 90 um beside the lane column down to mid-height, a branch from there
+to each lane, delay buffers and a pin driver beside the pin. Delay buffers are added until every
+lane meets the top registers' mean less the lane's mean insertion from its view. The farthest
+lanes could not be reached that early, so the top's tree was delayed at its root by six buffers
+instead, and the link's tree by eighteen, so that in shift both of the top's trees carry scan_clk
+to their registers at the same mean. Every SRAM got a driver of its own on its tap::
+
+   u_lane_0/core_clk: 300.2 ps at the pin after 0 tap buffers, goal 300.2 ps, target 185.2 ps
+   u_lane_3/core_clk: 293.2 ps at the pin after 2 tap buffers, goal 300.2 ps, target 185.2 ps
+   u_lane_1/core_clk: 310.9 ps at the pin after 1 tap buffers, goal 300.2 ps, target 185.2 ps
+   the top's tree delayed at its root by 6 buffers for 115.0 ps
+   the link's tree delayed at its root by 18 buffers for 364.8 ps
+
+The lanes' core_clk pins lie within 18 ps of each other and their scan_clk pins within 21 ps.
+Repair then met hold at both corners with 4,602 hold buffers (0.3% of the area) and left setup at
+-123.0 ps (TNS -1.37 ns) on the grants to the outer lanes. The worst of them ends on a 57 fF wire
+from a BUFx24 to lane 0's pin with 607 ps of slew, which repair at the clock tree does not buffer.
+Repair at global routing is therefore switched on for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS (SS)
+     - Setup TNS
+     - Hold WNS
+   * - top_place_8 (ideal clocks)
+     - -15.8 ps
+     - -0.02 ns
+     - -51.9 ps
+   * - top_cts_5
+     - -123.0 ps
+     - -1.37 ns
+     - +2.3 ps

@@ -71,8 +71,9 @@ export POST_CTS_TCL = $(JDE_ROOT)/flow/jde_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
 
 # routing
-# timing repair runs after placement and after the clock tree, not again at global routing
-export SKIP_INCREMENTAL_REPAIR = 1
+# repair runs again on the global routes, which buffer the long nets that the lane feeds and the
+# grants to the outer lanes leave after the clock tree
+export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_REPORT_METRICS = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
