@@ -103,6 +103,11 @@ flat-timing: $(TOP_WORK)/macros/fakeregfile_32x46_slow.lib $(TOP_WORK)/macros/fa
 four-state-reset:
 	scripts/four_state_reset.sh
 
+# the [power] sources of signoff/jde_top.toml, from the top's supply mesh after its floorplan
+.PHONY: bump-sites
+bump-sites:
+	BUMP_DB=$(TOP_RESULTS)/base/2_floorplan.odb openroad -no_init -exit scripts/bump_sites.tcl | grep '^sources'
+
 # sign-off of every level from the committed files, then the project's own checks. each step runs
 # even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff signoff-lane signoff-top
