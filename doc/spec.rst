@@ -1172,7 +1172,7 @@ data flows west to east. A lane starts at 58% utilization, and its width is
 set by its cell area at that utilization. The capture, transfer and hold
 registers are kept in a band of 8.64 um beside the lane's west pins.
 
-The top owns a column of 50.22 um on the east, a strip of 2.16 um on the west
+The top owns a column of 110.16 um on the east, a strip of 4.32 um on the west
 for the ADC port buffers, and a north strip of 19.98 um for the link, the
 clock entry, the clock muxes and the reset synchronizers. In the top column,
 ``symbol_context``, ``cdr_loop`` and ``bin_arbiter`` sit near mid-height beside
@@ -1432,13 +1432,16 @@ Fewer than six timers would also lose the specification's full capture at
 14.1 GBd. ``N_TIMERS`` therefore stays 6.
 
 At 58% a lane needs about 9,400 um2 of core. At the planned 27 um height it
-would be about 350 um wide and the die wider than tall, so the lane is 41.04
-um tall (152 rows) and its width follows from its cell area. The fourth
-placement gave 233.66 um with 5,537 um2 of cells at 59%. The top column was
-widened from the first estimate of 36 um to 50.22 um after the first synthesis of the
-top gave about 9,500 um2 of its own cells. The die is then::
+would be about 350 um wide and the die wider than tall, so the lane is 43.2
+um tall (160 rows) and its width follows from its cell area, 245.214 um for
+46,606 synthesized cells. The top column was first 50.22 um wide, from the
+top's own cell area of about 9,500 um2. Global routing of the placed top then
+overflowed in thousands of cells, and its routes spilled over the lanes, where
+only M7 is free, because the column carries every lane's bin-path, record and
+phase wires north and south past the memories. The column is therefore
+110.16 um wide. The die is then::
 
-    width  = 1.08 + 2.16 + 233.66 + 3.24 + 50.22 + 1.08     = 291.44 um
-    height = 1.08 + 1.08 + 8 × 41.04 + 8 × 3.24 + 19.98 + 1.08 = 377.46 um
+    width  = 1.08 + 4.32 + 245.214 + 3.24 + 110.16 + 1.08     = 365.09 um
+    height = 1.08 + 1.08 + 8 × 43.2 + 8 × 3.24 + 19.98 + 1.08  = 394.74 um
 
-which is 1.30 to 1. The SRAMs take 2,040 um2 of the top column.
+which is 1.08 to 1. The SRAMs take 2,040 um2 of the top column.

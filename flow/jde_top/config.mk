@@ -37,7 +37,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_COPIES)/jde_lane_fast.lib $
 # the west strip keeps 3.24 um of rows beside the lane halos for the 648 adc port buffers
 export WEST_STRIP = 4.32
 export LANE_CHANNEL = 3.24
-export TOP_COLUMN = 50.22
+# the column carries every lane's bin-path and record wires north and south past the memories, and
+# at 50.22 um global routing spilled over the lanes with thousands of full cells
+export TOP_COLUMN = 110.16
 export NORTH_STRIP = 19.98
 export PRE_FLOORPLAN_TCL = $(JDE_ROOT)/flow/jde_top/floorplan.tcl
 export FOOTPRINT_TCL = $(JDE_ROOT)/flow/jde_top/placement.tcl
@@ -56,7 +58,8 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(JDE_ROOT)/flow/scan_stitch.tcl
-export PLACE_DENSITY = 0.66
+# the top's cells fill about 40% of its rows, and a low target spreads them over the column
+export PLACE_DENSITY = 0.50
 export POST_DETAIL_PLACE_TCL = $(JDE_ROOT)/flow/post_place.tcl
 # repair works on the worst tenth of the failing endpoints, which keeps each repair within minutes
 export TNS_END_PERCENT = 10
