@@ -261,11 +261,18 @@ gives its result.
      - Lane placement, and the top's timing at the lane's grant pins.
      - lane placed at -5.1 ps, but -48.2 ps at SS after routing on the grant paths (missed); the top is not yet timed against the new budget
    * - R21
-     - After a bin clear the RTL grants again one cycle earlier than the
-       specification's rule (no grant at the end of cycle t when a clear ran in
-       cycle t - 1). No update is lost, and the testbench cannot see the
-       difference.
+     - After a bin clear the RTL granted again one cycle earlier than the
+       specification's rule (no grant at the end of cycle t when a clear ran
+       in cycle t - 1). No update was lost, and the testbench could not see
+       the difference.
      - Minor
-     - None yet. Either the rule or the RTL must change.
-     - A directed grant-timing check after CLEAR_BINS.
-     - open
+     - The specification takes the RTL's rule. A clear pending or running in
+       cycle t holds the grant at the end of cycle t, so the first grant after
+       a clear is registered at the end of the first cycle after it, and its
+       update is read three cycles after the last zero is written. The
+       reference model follows the same rule.
+     - Bench test=bin_path, a bin clear in the 16 GBd overload. The records
+       dropped while the clear holds the grants show in QUEUE_FULL, BINNED and
+       the NEQ sums, which must match the reference model.
+     - bench run passes, and fails when the model resumes the grants one
+       cycle later or one cycle earlier

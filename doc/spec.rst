@@ -681,9 +681,9 @@ bank is granted to the lane, among those whose port of this class is still
 free in this cycle and whose request for the bank counts, with the highest
 fill class, and among equal fill classes the highest age class. Remaining
 ties go to the first lane in a priority order that starts at lane (t mod 8).
-A bank gets no grant at the end of cycle t when in cycle t - 1 a
-clear was pending or running, an NEQ run was starting or running, or a link
-access to that bank was accepted.
+A bank gets no grant at the end of cycle t when a clear is pending or
+running in cycle t, or when in cycle t - 1 an NEQ run was starting or running
+or a link access to that bank was accepted.
 
 The fill class is compared ahead of the age class because with age alone a
 bank can idle while every lane that requests it has already given its port of
@@ -749,9 +749,33 @@ Clear and freeze
 A clear stops the grants, waits until the updates already granted have been
 written, and then writes zero to all 32 bins of every bank at once over 32
 cycles. Records wait in the lane queues meanwhile and are binned after it. A
-clear runs after every core reset and on a CLEAR_BINS request. After core
-reset it runs in cycles 1 to 32, counted from the first cycle in which the
-top's synchronized reset is low.
+clear runs after every core reset and on a CLEAR_BINS request.
+
+A CLEAR_BINS request that the link logic passes to the bin path in cycle s
+makes the clear pending from cycle s + 1, so the last grant before the clear
+is registered at the end of cycle s. Let d be the first cycle in which the clear is pending and the bin path
+has drained. In that cycle no grant was registered at the end of d - 1 or
+d - 2, no bank pipeline stage holds an update, a read or a write, and no link
+access waits. An update granted at the end of cycle g is written at the
+end of g + 5, so d is at least g + 6. The clear runs in cycles d + 1 to
+d + 32 and writes bin k of every bank at the end of cycle d + 2 + k. In cycle
+d + 33 it is neither pending nor running, so the first grant after it can be
+registered at the end of that cycle. An update granted then is read at the
+end of cycle d + 36, three cycles after the last zero was written.
+
+Every update granted up to the end of cycle s is therefore written and
+counted in BINNED before the first zero is written, and the clear removes it.
+Every update granted from the end of cycle d + 33 on is read after the last
+zero and kept. No update is granted in between, and no update meets a zero
+word in the store register, which the bank does not forward. When the last
+grant before the clear was registered at the end of a cycle g of s - 5 or
+later, d is g + 6, and the first grant after the clear follows that grant by
+exactly 39 cycles.
+
+After core reset the clear is pending in cycle 0, counted from the first
+cycle in which the top's synchronized reset is low. It runs in cycles 1 to
+32, and the first grant can be registered at the end of cycle 33, well before
+the first valid records reach the queues in cycle 44.
 
 FREEZE stops records from entering the queues. Records already queued are
 still binned. The bin path is idle when every lane queue is empty, no update

@@ -195,7 +195,6 @@ package jde_model_pkg;
     bit arbiter_restart;
     int clear_state;
     int clear_step;
-    bit clear_busy_before;
     longint clear_started;
 
     // status
@@ -485,7 +484,6 @@ package jde_model_pkg;
       s.arbiter_restart = 1;
       s.clear_state = CLEAR_IDLE;
       s.clear_step = 0;
-      s.clear_busy_before = 0;
       s.clear_started = -1;
       for (int index = 0; index < N_COUNTERS; index++) begin
         s.counter_offset[index] = 0;
@@ -707,6 +705,7 @@ package jde_model_pkg;
       int last = 1 - now;
       int free_start[N_LANES][QUEUE_COLUMNS];
       int next_grant[N_LANES][N_CLASSES];
+      bit writing = 0;
 
       // per-record counts of the frame leaving the lanes
       for (int index = 0; index < 4; index++) begin
@@ -729,6 +728,7 @@ package jde_model_pkg;
           end
           note_bin_change(bank, update.bin, old_count, old_sum);
           s.update_valid[cycle & 7][bank] = 0;
+          writing = 1;
         end
 
       // pops on the grant registered last cycle
@@ -752,7 +752,8 @@ package jde_model_pkg;
       // arbiter on the requests of two cycles ago, less the two grants not yet seen in them
       foreach (next_grant[lane, port])
         next_grant[lane][port] = -1;
-      if (!s.clear_busy_before) begin
+      // a clear pending or running in this cycle holds this cycle's grant
+      if (s.clear_state == CLEAR_IDLE) begin
         int start_bank = int'(s.arbiter_cycle % BANKS_PER_CLASS);
         int first_lane = int'(s.arbiter_cycle % N_LANES);
         for (int port = 0; port < N_CLASSES; port++) begin
@@ -789,13 +790,12 @@ package jde_model_pkg;
       end
       s.arbiter_cycle++;
 
-      // bin clear once the granted updates have drained, with grants held off to its end
-      s.clear_busy_before = s.clear_state != CLEAR_IDLE;
+      // bin clear once the granted updates have been written, an update written in this cycle included
       if (s.clear_state == CLEAR_RUNNING) begin
         s.clear_step++;
         if (s.clear_step == CLEAR_CYCLES)
           s.clear_state = CLEAR_IDLE;
-      end else if (s.clear_state == CLEAR_PENDING && !updates_in_flight(cycle)) begin
+      end else if (s.clear_state == CLEAR_PENDING && !writing && !updates_in_flight(cycle)) begin
         s.clear_state = CLEAR_RUNNING;
         s.clear_step = 0;
         clear_bins();
@@ -1123,7 +1123,7 @@ package jde_model_pkg;
         hash = mix(hash, s.pending[index].first * 65536 + s.pending[index].last);
       end
       hash = mix(hash, s.arbiter_cycle);
-      hash = mix(hash, s.clear_state * 256 + s.clear_step * 2 + s.clear_busy_before);
+      hash = mix(hash, s.clear_state * 256 + s.clear_step);
       for (int index = 0; index < 8; index++)
         for (int bank = 0; bank < N_BANKS; bank++)
           if (s.update_valid[(s.frame + index) & 7][bank])

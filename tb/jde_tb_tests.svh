@@ -635,6 +635,7 @@
   // directed cases of the bin path
   task automatic test_bin_path();
     longint value[N_COUNTERS];
+    longint full_before;
     longint word;
     int pattern[$];
     signal.rise = 1.0;
@@ -789,6 +790,25 @@
     if (value[COUNT_QUEUE_FULL] == 0)
       fail("the random overload did not fill a queue");
     freeze_and_check_neq();
+
+    // a bin clear in the same overload drops records while it holds the grants, so the NEQ sums show the
+    // cycles in which the grants stopped and resumed
+    full_before = value[COUNT_QUEUE_FULL];
+    align_symbols(4, pattern);
+    signal.jitter = 0.25;
+    wait_cycles(50);
+    clear_bins();
+    wait_cycles(40);
+    go_quiet();
+    wait_cycles(60);
+    wait_drained();
+    check_counters(value);
+    $display("counters %p", value);
+    if (value[COUNT_QUEUE_FULL] == full_before)
+      fail("no record was dropped in the overload around the clear");
+    freeze_and_check_neq();
+    if (models.primary().s.bins_uncertain)
+      fail("the bins after the clear in the overload were not compared");
     requests_against_traffic();
   endtask
 

@@ -51,7 +51,6 @@ Open:
   enter each lane through a lockup latch, and a core_clk trunk with a tap buffer beside each lane is
   still to be written ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)), so the top has no routed
   database, GDS or sign-off run;
-- after a bin clear the RTL grants again one cycle earlier than the specification's rule (R21);
 - the bin arbiter's grant stage and the CDR loop still have synthesized logic paths of 761 ps and
   about 700 ps;
 - `make signoff` from a clean checkout, flat timing, the top's own checks, the lane views from the
