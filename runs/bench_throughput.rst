@@ -209,6 +209,7 @@ The RTL resumes grants one cycle earlier after a bin clear than the specificatio
 the bin path's clear and grant signals, added to a local build of the bench and not kept, showed the
 last clear write of the clear case of test=bin_path in cycle 17753 and a grant registered at the end of
 cycle 17754, where the specification allows none, since a clear was running in the cycle before. The
-update that follows is written five cycles after the clear has finished, so no bin is harmed. The
-model follows the specification, and the bench does not see the difference because no queue fills
-during that case. Either the RTL or the sentence in the specification must change.
+update that follows is written five cycles after the clear has finished, so no bin is harmed.
+The model then followed the specification, and the bench did not see the difference because no
+queue filled during that case. The specification and the model have since been settled to the RTL's
+cycles (run record *Grant after a bin clear*).
