@@ -21,7 +21,7 @@ TOP_FLOW = mkdir -p $(TOP_WORK) && $(MAKE) --no-print-directory -C $(TOP_WORK) -
 SCAN_REPLACE = run RUN_SCRIPT=$(JDE_ROOT)/flow/scan_replace.tcl RUN_LOG_NAME_STEM=1_3_scan_replace
 CHECK_FLOORPLAN = run RUN_SCRIPT=$(JDE_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract lane-check
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-abstract lane-check
 .PHONY: top-macros top-synth top-floorplan top-place top-check top-cts top-route top-final ci-flow
 
 # stages with content stamps
@@ -73,6 +73,18 @@ lane-route: lane-cts
 lane-final: lane-route
 	$(call stage,$(LANE_STAMPS)/final,$(LANE_STAMPS)/route,$(LANE_CONFIG),routing,$(LANE_CONFIG),\
 	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-finish do-gds)
+
+# lane ECO
+# a scripted round on the routed lane (flow/jde_lane/eco.tcl) writes 6_1_fill of its own variant,
+# from which the flow's final report and GDS steps write 6_final
+LANE_ECO_TCL = $(JDE_ROOT)/flow/jde_lane/eco.tcl $(JDE_ROOT)/flow/report_timing.tcl
+LANE_ECO = $(LANE_FLOW) FLOW_VARIANT=eco DONT_USE_CELLS="$(PLACE_DONT_USE)"
+
+lane-eco: lane-final
+	$(call stage,$(LANE_STAMPS)/eco,$(LANE_STAMPS)/final,$(LANE_CONFIG),routing,$(LANE_ECO_TCL) $(LANE_SDC),\
+	  $(LANE_ECO) ECO_SOURCE_DB=$(LANE_RESULTS)/base/6_final.odb run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_lane/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco && \
+	  $(LANE_ECO) do-6_report do-gds)
 
 # lane views
 # the top's timing views and abstract come from the routed lane (LANE_VIEW_STAGE = 6_final), or from

@@ -101,6 +101,7 @@ and make.
 | `make bench` | sign-off's lock, design and bench checks of the top |
 | `make ci-flow` | the lane through global placement and the floorplan check |
 | `make lane-final`, `make top-final` | the flow of each level to GDS; each stage runs again only when its inputs' content changes |
+| `make lane-eco` | the scripted ECO round on the routed lane, then its final report and GDS (variant eco); its routing has not yet run to the end, so sign-off and the views still take the lane without it |
 | `make lane-abstract` | the lane's LEF and its Liberty views at the slow, fast and typical corners, one corner a session |
 | `make signoff` | every level to GDS, `signoff run` at the lane and the top, then the project's own checks |
 | `make own-checks` | hold-buffer area, SLVT share, clock skew and insertion, flat timing and the four-state reset simulation |
