@@ -17,3 +17,6 @@ lane_final_10,jde_lane,6_final,-48.2,-4.15,-3.6,0,0,6576
 top_place_8,jde_top,3_place,-15.8,-0.02,-51.9,,,
 top_cts_5,jde_top,4_cts,-123.0,-1.37,2.3,,,
 lane_eco_11,jde_lane,6_0_eco_repaired,8.7,0.00,16.0,,,
+top_place_9,jde_top,3_place,-29.9,-0.04,-45.2,,,
+top_cts_6,jde_top,4_cts,-138.0,-1.62,4.0,,,
+top_grt_6,jde_top,5_1_grt,-114.4,-0.68,-45.4,0,,
