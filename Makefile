@@ -19,7 +19,7 @@ bench-lane:
 ci: ci-function ci-flow ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/jde_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(OUT)/ci-top
+	$(SIGNOFF) run signoff/jde_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(OUT)/ci-top
 
 ci-early: ci-flow top-synth-ci
 	$(SIGNOFF) run signoff/jde_lane.toml --early $(LANE_WORK)/results/asap7/jde_lane/ci/3_3_place_gp.odb --out $(OUT)/ci-early-lane
