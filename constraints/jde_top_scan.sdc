@@ -34,10 +34,14 @@ if {$sdc_mode eq "flow" && [llength $lockup_outputs]} {
 # scan data in functional mode
 # functional mode holds scan_en low, so no register takes its scan input. the library keeps the
 # checks at the scan inputs all the same, and from the scan ports and through the lockup latches
-# they would time scan data across clocks that only shift ever uses. these paths keep a bound of
-# one core_clk cycle without a hold check.
+# they would time scan data across clocks that only shift ever uses. these paths keep a bound
+# without a hold check, and their timing is judged in shift. the bound through the lockup latches is
+# one core_clk cycle. from the scan ports it is two: the port's arrival already counts from the
+# clock's mean arrival at the top's registers (about 0.6 ns at SS) plus its 0.3 ns budget, so one
+# cycle would leave the wire from the north edge to a chain's entry latch beside its lane under
+# 0.1 ns, less than shift itself asks of it.
 if {$sdc_mode eq "func"} {
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+  set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_in*]
   set_false_path -hold -from [get_ports scan_in*]
   if {[llength $lockup_outputs]} {
     set_max_delay 1000 -ignore_clock_latency -through $lockup_outputs

@@ -131,7 +131,8 @@ TOP_CONFIG = $(JDE_ROOT)/flow/jde_top/config.mk
 TOP_STAMPS = $(TOP_RESULTS)/base/stamps
 TOP_RTL = $(filter-out $(LANE_RTL),$(sort $(wildcard $(JDE_ROOT)/rtl/*.sv))) $(JDE_ROOT)/rtl/jde_pkg.sv
 TOP_SDC = $(sort $(wildcard $(JDE_ROOT)/constraints/jde_top*.sdc))
-TOP_FLOORPLAN_TCL = $(addprefix $(JDE_ROOT)/flow/jde_top/,floorplan.tcl placement.tcl lane_column.tcl pdn.tcl)
+TOP_FLOORPLAN_TCL = $(addprefix $(JDE_ROOT)/flow/jde_top/,floorplan.tcl placement.tcl lane_column.tcl pdn.tcl) \
+  $(JDE_ROOT)/flow/check_supplies.tcl
 TOP_VIEWS = $(TOP_MACROS) $(LANE_RESULTS)/views/jde_lane.lef
 
 top-synth: top-macros
@@ -142,8 +143,10 @@ top-floorplan: top-synth
 	$(call stage,$(TOP_STAMPS)/floorplan,$(TOP_STAMPS)/synth,$(TOP_CONFIG),floorplan,$(TOP_FLOORPLAN_TCL),\
 	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-floorplan)
 
+TOP_PLACE_TCL = $(LANE_PLACE_TCL) $(JDE_ROOT)/flow/jde_top/post_place.tcl
+
 top-place: top-floorplan
-	$(call stage,$(TOP_STAMPS)/place,$(TOP_STAMPS)/floorplan,$(TOP_CONFIG),placement,$(LANE_PLACE_TCL),\
+	$(call stage,$(TOP_STAMPS)/place,$(TOP_STAMPS)/floorplan,$(TOP_CONFIG),placement,$(TOP_PLACE_TCL),\
 	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-place)
 
 top-check: top-place

@@ -38,6 +38,7 @@
   // link reset watch
   bit last_link_reset = 0;
   int link_reset_length = 0;
+  localparam real RESET_MINIMUM_NS = 16.0;
   int shortest_link_reset = 1000000;
   longint link_reset_pulses = 0;
   longint link_reset_due = -1;
@@ -197,11 +198,16 @@
     end
     if (link_reset)
       link_reset_length++;
-    if (!link_reset && last_link_reset) begin
+    // a pulse that ends before the power-up reset has lasted its minimum length is not judged: the
+    // outputs are defined only from the end of that length on (specification, Resets), and a
+    // netlist started from random register values can hold link_reset high until its first edge
+    if (!link_reset && last_link_reset && $realtime >= RESET_MINIMUM_NS) begin
       if (link_reset_length < 2)
         fail($sformatf("link_reset high for %0d ctl_clk cycles", link_reset_length));
       if (link_reset_length < shortest_link_reset)
         shortest_link_reset = link_reset_length;
+    end
+    if (!link_reset && last_link_reset) begin
       link_reset_length = 0;
     end
     last_link_reset = link_reset;

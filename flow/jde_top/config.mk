@@ -45,6 +45,7 @@ export PRE_FLOORPLAN_TCL = $(JDE_ROOT)/flow/jde_top/floorplan.tcl
 export FOOTPRINT_TCL = $(JDE_ROOT)/flow/jde_top/placement.tcl
 export POST_MACRO_PLACE_TCL = $(JDE_ROOT)/flow/jde_top/lane_column.tcl
 export PDN_TCL = $(JDE_ROOT)/flow/jde_top/pdn.tcl
+export POST_PDN_TCL = $(JDE_ROOT)/flow/check_supplies.tcl
 # the lane channels keep no rows, so they carry wires only and need no supply rails
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.62
@@ -60,7 +61,11 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_TCL = $(JDE_ROOT)/flow/scan_stitch.tcl
 # the top's cells fill about 40% of its rows, and a low target spreads them over the column
 export PLACE_DENSITY = 0.50
-export POST_DETAIL_PLACE_TCL = $(JDE_ROOT)/flow/post_place.tcl
+export POST_DETAIL_PLACE_TCL = $(JDE_ROOT)/flow/jde_top/post_place.tcl
+# repair keeps 20% below the slew and capacitance limits, since the routed top read 129 pins over
+# the slew limit at SS where repair on the global routes had met it
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # repair works on the worst tenth of the failing endpoints, which keeps each repair within minutes
 export TNS_END_PERCENT = 10
 
@@ -70,8 +75,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(JDE_ROOT)/flow/jde_top/post_cts.tcl
-# flat timing reads hold at the lane boundary a few ps worse than the views do
-export HOLD_SLACK_MARGIN = 5
+# flat timing reads hold at the lane boundary a few ps worse than the views do, and the routed top
+# read up to 55 ps less hold slack at FF on the scan inputs of the bank registers than the last
+# repair on the global routes, where it had stopped at -45 ps (RSZ-0064)
+export HOLD_SLACK_MARGIN = 20
 
 # routing
 # repair runs again on the global routes, which buffer the long nets that the lane feeds and the
@@ -81,3 +88,5 @@ export SKIP_REPORT_METRICS = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export GDS_ALLOW_EMPTY = fakeregfile.*
+# the lanes' layout comes from the routed lane, the one its views were written from
+export ADDITIONAL_GDS = $(JDE_ROOT)/build/jde_lane/results/asap7/jde_lane/base/6_final.gds
