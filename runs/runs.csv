@@ -20,3 +20,4 @@ lane_eco_11,jde_lane,6_0_eco_repaired,8.7,0.00,16.0,,,
 top_place_9,jde_top,3_place,-29.9,-0.04,-45.2,,,
 top_cts_6,jde_top,4_cts,-138.0,-1.62,4.0,,,
 top_grt_6,jde_top,5_1_grt,-114.4,-0.68,-45.4,0,,
+top_final_6,jde_top,6_final,-273.3,-3.36,-54.9,0,,9933

@@ -1,0 +1,75 @@
+Top sign-off
+============
+
+First run
+---------
+
+The top of run 6 (column 110.16 um, routed with no router violation) was finished with the flow's
+final report and GDS, and then run through ``signoff run signoff/jde_top.toml`` with every check but
+lock, design, bench, coverage, mutants and drc (``--only``, 8 threads, about 23 minutes). The
+function checks had passed in CI, and drc is left out until the rest passes, since it takes most of
+a top's run.
+
+The flow's final report stopped first on the supply grid::
+
+   [WARNING PSM-0039] Unconnected instance u_bin_path/g_bank\[2\].u_bank/u_ram/u_macro/VDD at location (263.374um, 48.096um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The memories' own M5 straps join the M8 mesh only where an M8 strap crosses them. With a VDD and a
+VSS strap every 25 um, eight of the twenty memories (16.8 um tall) lay between two VDD straps and
+others between two VSS straps. The M8 pitch is now 12.5 um, which puts a strap of each supply
+across every memory, and ``flow/check_supplies.tcl`` checks every supply after the grid is built
+and stops the floorplan on a cut-off pin. It failed on the old grid (VDD and VSS, PSM-0069) and
+passes on the new one. To read the rest of the run, the final report of this top was written
+without its drop analysis, and sign-off judged the grid as it was.
+
+.. list-table:: Sign-off figures of the routed top of run 6
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - synth_cells
+     - 62,811
+   * - die area, cell area of the top's own cells
+     - 144,120 um2, 9,933 um2
+   * - wire length
+     - 1,040,100 um
+   * - power, eight lanes at 11.87 mW each included
+     - 273.96 mW
+   * - worst setup, func, SS
+     - -273.3 ps (scan_in[0] to its chain's entry latch), -108.2 ps between registers
+   * - worst hold, FF
+     - -54.9 ps
+
+Misses
+------
+
+- Grid, macros, IR and LVS: the eight memories off the grid, as above.
+- Setup at SS: the grant to lane 0 left a BUFx16f across 230 um of wire and reached the pin with
+  612 ps of slew (-108.2 ps), since the lane's timing view puts no slew limit on its pins. The
+  placement now splits every wire over 100 um. The scan ports' bound in functional mode counted
+  from the clock's mean arrival (0.62 ns) plus the port budget, which left the wire to each chain's
+  entry latch less than 0.1 ns (-273.3 ps); that bound is now two cycles, and shift judges those
+  paths.
+- Hold at FF: 135 scan inputs of bank registers, up to -54.9 ps. The bank registers sit behind a
+  clock gate (ICGx1) at the end of a 49 fF net from a BUFx16f that repair added to the clock tree,
+  and are clocked up to 160 ps after the registers that feed their chain. The last hold repair on
+  the global routes stopped at -45.4 ps with RSZ-0064. Output hold at FF misses by up to 21.5 ps
+  on link_tx_data.
+- Slew: 129 pins over 320 ps at SS, worst 403.5 ps in the CDR loop. Repair now keeps a 20% margin.
+- Clocks: one NEQ register 70.5 ps from the mean arrival at the ports (50 ps allowed); 15 lockup
+  latch clock pins with up to 154.7 ps of slew in shift (60 ps allowed).
+- Crossings and constrained: the top's configuration has no crossing entries yet, and some clock
+  pins of the lockup latches and the lanes take no clock in one of the modes.
+- Gate simulation: from one of the three random start states the synthesized netlist held
+  ``link_reset`` high for one ctl_clk cycle at 8.4 ns, before the power-up reset reached it. The
+  specification leaves the outputs undefined until a reset has lasted its minimum length (16 ns),
+  and the testbench now judges the pulses only from then on. The final netlist passed.
+- rtl: 1,485 of 8,397 registers' next states and ``link_rx_ready`` differ from the RTL, with 1,257
+  registers of the RTL and 1,026 of the netlist left without a partner, most of them in arrays of
+  two dimensions (``staged_ahead``, ``last_win``, ``centre``). The cause is not yet known.
+- equiv and rtl: the sixteen lane scan inputs, which the chains now reach through entry latches,
+  differ from the synthesized netlist.
+- levels: the lane's own run is not PASS.
+
+The next top run (run 7) carries the grid, long-wire, margin and constraint fixes.
