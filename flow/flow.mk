@@ -75,15 +75,17 @@ lane-final: lane-route
 	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-finish do-gds)
 
 # lane ECO
-# a scripted round on the routed lane (flow/jde_lane/eco.tcl) writes 6_1_fill of its own variant,
-# from which the flow's final report and GDS steps write 6_final
-LANE_ECO_TCL = $(JDE_ROOT)/flow/jde_lane/eco.tcl $(JDE_ROOT)/flow/report_timing.tcl
+# a scripted round on the routed lane repairs it (flow/jde_lane/eco.tcl) and routes it again
+# (flow/jde_lane/eco_route.tcl) into 6_1_fill of its own variant, from which the flow's final report
+# and GDS steps write 6_final
+LANE_ECO_TCL = $(addprefix $(JDE_ROOT)/flow/,jde_lane/eco.tcl jde_lane/eco_route.tcl report_timing.tcl)
 LANE_ECO = $(LANE_FLOW) FLOW_VARIANT=eco DONT_USE_CELLS="$(PLACE_DONT_USE)"
 
 lane-eco: lane-final
 	$(call stage,$(LANE_STAMPS)/eco,$(LANE_STAMPS)/final,$(LANE_CONFIG),routing,$(LANE_ECO_TCL) $(LANE_SDC),\
 	  $(LANE_ECO) ECO_SOURCE_DB=$(LANE_RESULTS)/base/6_final.odb run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_lane/eco.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco && \
+	  $(LANE_ECO) run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_lane/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \
 	  $(LANE_ECO) do-6_report do-gds)
 
 # lane views

@@ -91,47 +91,19 @@ check_placement -verbose
 # global route of the changed nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
-# reroute the data nets
+# reroute every net
 # in a new session the router mixed the kept wiring with the new badly (over a million violations
-# halfway through its first pass), so every data net is routed again from its guides. the wires go
-# after the incremental global route, which would otherwise route every net again (it had not ended
-# after an hour). the clock nets keep their wires, which leaves the tree as it was.
+# halfway through its first pass), and clock nets that kept their wires lost pins that legalization
+# had moved or resized (DRT-0206). every wire therefore goes, and the router works from the guides
+# that the incremental global route left. the wires go after that global route, which would otherwise
+# route every net again (it had not ended after an hour).
 set rerouted 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
   odb::dbWire_destroy [$net getWire]
   incr rerouted
 }
-puts "rerouting $rerouted data nets"
+puts "rerouting $rerouted nets"
 write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$route_args
-
-# antennas
-# the rerouted nets can break the antenna rule again, so repair and route until the check passes
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# timing after routing, from a new extraction
-read_extracted_parasitics $::env(OBJECTS_DIR)/6_0_eco_after.spef
-set ::timing_stage 6_0_eco_routed
-source $::env(JDE_ROOT)/flow/report_timing.tcl
