@@ -136,7 +136,7 @@ TOP_FLOORPLAN_TCL = $(addprefix $(JDE_ROOT)/flow/jde_top/,floorplan.tcl placemen
 TOP_VIEWS = $(TOP_MACROS) $(LANE_RESULTS)/views/jde_lane.lef
 
 top-synth: top-macros
-	$(call stage,$(TOP_STAMPS)/synth,none,$(TOP_CONFIG),sources blocks_and_memories synthesis timing_corners,$(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS) $(JDE_ROOT)/flow/scan_replace.tcl,\
+	$(call stage,$(TOP_STAMPS)/synth,none,$(TOP_CONFIG),sources blocks_and_memories synthesis timing_corners,$(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS) $(JDE_ROOT)/flow/synth_memories.tcl $(JDE_ROOT)/flow/scan_replace.tcl,\
 	  $(TOP_FLOW) clean_synth && $(TOP_FLOW) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth && $(TOP_FLOW) $(SCAN_REPLACE))
 
 top-floorplan: top-synth

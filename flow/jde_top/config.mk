@@ -20,6 +20,7 @@ export ADDITIONAL_LIBS = $(MACRO_COPIES)/jde_lane_slow.lib $(MACRO_COPIES)/faker
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(JDE_ROOT)/flow/synth_memories.tcl
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE =
