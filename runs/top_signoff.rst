@@ -73,3 +73,14 @@ Misses
 - levels: the lane's own run is not PASS.
 
 The next top run (run 7) carries the grid, long-wire, margin and constraint fixes.
+
+Run 7
+-----
+
+Run 7 was placed with the new grid (the supply check passed on VDD and VSS) and the long-wire
+repair, which split 2,411 wires over 100 um with 2,422 buffers and left placement at -1.9 ps
+(ideal clocks). Its clock tree came out as in run 6: lane core_clk pins at 293.0 to 310.6 ps, the
+top's tree delayed at its root by five buffers and the link's by seventeen. Hold repair with the
+new 20 ps margin found 8,457 endpoints and had added 7,020 buffers after 50 minutes, worst still
+-53.8 ps on a CDR scan input. The run was stopped there, because the top's synthesis changed
+(runs/top_rtl_check.rst), and the top is built again from synthesis as run 8.
