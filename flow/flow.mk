@@ -96,16 +96,20 @@ lane-eco: lane-final
 # both corners loaded the fast view would get the slow clock-to-output. the constraints are read
 # without port drivers.
 LANE_VIEW_STAGE ?= 6_final
-LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,final)
+# the routed lane comes from the flow (base) or from its ECO round (eco); the GDS goes with the views
+LANE_FINAL_VARIANT ?= base
+LANE_VIEW_VARIANT = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),base,$(LANE_FINAL_VARIANT))
+LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,$(if $(filter eco,$(LANE_FINAL_VARIANT)),eco,final))
+LANE_VIEW_SOURCE = $(LANE_RESULTS)/$(LANE_VIEW_VARIANT)/$(LANE_VIEW_STAGE)
 
 lane-abstract: lane-$(LANE_VIEW_AFTER)
 	$(call stage,$(LANE_STAMPS)/abstract,$(LANE_STAMPS)/$(LANE_VIEW_AFTER),$(LANE_CONFIG),views,$(LANE_SDC) $(JDE_ROOT)/flow/flow.mk,\
 	  mkdir -p $(LANE_RESULTS)/views && \
-	  cp $(LANE_RESULTS)/base/$(LANE_VIEW_STAGE).odb $(LANE_RESULTS)/views/$(LANE_VIEW_STAGE).odb && \
+	  cp $(LANE_VIEW_SOURCE).odb $(LANE_RESULTS)/views/$(LANE_VIEW_STAGE).odb && \
 	  cp $(JDE_ROOT)/constraints/jde_lane_flow.sdc $(LANE_RESULTS)/views/$(LANE_VIEW_STAGE).sdc && \
-	  rm -f $(LANE_RESULTS)/views/$(LANE_VIEW_STAGE).spef && \
-	  if [ -f $(LANE_RESULTS)/base/$(LANE_VIEW_STAGE).spef ]; then \
-	    cp $(LANE_RESULTS)/base/$(LANE_VIEW_STAGE).spef $(LANE_RESULTS)/views/; fi && \
+	  rm -f $(LANE_RESULTS)/views/$(LANE_VIEW_STAGE).spef $(LANE_RESULTS)/views/jde_lane.gds && \
+	  if [ -f $(LANE_VIEW_SOURCE).spef ]; then cp $(LANE_VIEW_SOURCE).spef $(LANE_RESULTS)/views/; fi && \
+	  if [ -f $(LANE_VIEW_SOURCE).gds ]; then cp $(LANE_VIEW_SOURCE).gds $(LANE_RESULTS)/views/jde_lane.gds; fi && \
 	  for corner in slow fast typical; do \
 	    $(LANE_FLOW) FLOW_VARIANT=views ABSTRACT_SOURCE=$(LANE_VIEW_STAGE) CORNERS=$$corner WRITE_VIEWS=1 \
 	      do-generate_abstract || exit 1; \

@@ -89,5 +89,5 @@ export SKIP_REPORT_METRICS = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export GDS_ALLOW_EMPTY = fakeregfile.*
-# the lanes' layout comes from the routed lane, the one its views were written from
-export ADDITIONAL_GDS = $(JDE_ROOT)/build/jde_lane/results/asap7/jde_lane/base/6_final.gds
+# the lanes' layout is the GDS that goes with their views
+export ADDITIONAL_GDS = $(LANE_VIEW_DIR)/jde_lane.gds
