@@ -8,13 +8,12 @@ if {![info exists sdc_mode]} {
 set lanes {0 1 2 3 4 5 6 7}
 
 # clocks
-# each mode has only the clocks that its muxes pass, and the flow has them all
-if {$sdc_mode ne "shift"} {
-  create_clock -name core_clk -period 1000 [get_ports core_clk]
-  create_clock -name ctl_clk -period 4000 [get_ports ctl_clk]
-  foreach lane $lanes {
-    create_clock -name adc_clk_$lane -period 1000 [get_ports adc_clk_$lane]
-  }
+# the functional clocks can run in every mode, and they reach the lanes' clock pins ahead of the
+# lanes' own muxes. scan_clk runs in shift alone, and functional mode holds it.
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name ctl_clk -period 4000 [get_ports ctl_clk]
+foreach lane $lanes {
+  create_clock -name adc_clk_$lane -period 1000 [get_ports adc_clk_$lane]
 }
 if {$sdc_mode ne "func"} {
   create_clock -name scan_clk -period 10000 [get_ports scan_clk]
@@ -25,16 +24,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # each adc_clk lags core_clk by the bring-up setting at the pins
-if {$sdc_mode ne "shift"} {
-  set_clock_latency -source 750 [get_clocks adc_clk_*]
-}
+set_clock_latency -source 750 [get_clocks adc_clk_*]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # the +-120 ps phase window of each adc_clk is charged only between it and core_clk, because
 # a spread on its source latency would also be charged against the adc pins, where data and clock travel together
-foreach lane [expr {$sdc_mode eq "shift" ? {} : $lanes}] {
+foreach lane $lanes {
   set_clock_uncertainty -from [get_clocks adc_clk_$lane] -to [get_clocks core_clk] -setup 150
   set_clock_uncertainty -from [get_clocks adc_clk_$lane] -to [get_clocks core_clk] -hold 128
   set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks adc_clk_$lane] -setup 150
@@ -45,6 +42,14 @@ foreach lane [expr {$sdc_mode eq "shift" ? {} : $lanes}] {
 # test_mode selects one set for every mux together, so the two sets are exclusive behind the muxes
 if {$sdc_mode eq "flow"} {
   set_clock_groups -physically_exclusive -group [get_clocks {core_clk ctl_clk adc_clk_*}] -group [get_clocks scan_clk]
+}
+
+# lane clock arcs
+# a lane's view holds the arcs of both clocks at each of its clock muxes. in shift the functional
+# clocks still reach the lanes' pins, so their arcs are disabled where test_mode deselects them.
+if {$sdc_mode eq "shift"} {
+  set_disable_timing -from core_clk [get_cells u_lane_*]
+  set_disable_timing -from adc_clk [get_cells u_lane_*]
 }
 
 # on-chip variation
@@ -128,14 +133,37 @@ set_false_path -hold -from [get_ports {core_rst_n ctl_rst_n adc_rst_n}]
 # the link fifo gray pointers and the link reset handshake cross between the asynchronous clocks only into
 # the first stage of a synchronizer. the bound of one core_clk cycle keeps the pointer bits within one
 # destination cycle of each other, and the hold check is void because the first stage may go metastable.
-# the first stage is stage[0], and the pattern leaves out the brackets, which the tools escape differently
+# the first stage is stage[0], and the pattern leaves out the brackets, which the tools escape differently.
+# each exception names the launching clock and the first stages on the other clock, so it leaves out
+# the reset synchronizers' own clock, which the reset ports' bound covers, and scan_clk, on which
+# both sides run in shift and are timed as one clock.
 set synchronizers [get_pins -hierarchical {*_sync/stage*0*/D}]
-set_max_delay 1000 -ignore_clock_latency -to $synchronizers
-set_false_path -hold -to $synchronizers
+foreach {launch capture} {core_clk ctl_clk ctl_clk core_clk} {
+  set captured [lmap pin [all_registers -clock $capture -data_pins] {get_full_name $pin}]
+  set first_stages [lmap pin $synchronizers {
+    if {[get_full_name $pin] ni $captured} continue
+    set pin
+  }]
+  if {[llength $first_stages]} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -to $first_stages
+    set_false_path -hold -from [get_clocks $launch] -to $first_stages
+  }
+}
 
 # a fifo word is written at least two destination cycles before its pointer arrives through the
-# synchronizers, so the word needs only the same bound on its way to the read register, and no hold check
-set fifo_words [get_cells -hierarchical {*gen_entry*entry_word*}]
+# synchronizers, so the word needs only the same bound on its way to the read register, and no hold check.
+# the words are the only paths from the write clock into a read register, so each exception names the
+# write clock and the read registers on the other clock, and leaves out scan_clk, on which both sides
+# run in shift.
 set fifo_reads [get_cells -hierarchical {*_fifo/read_data*}]
-set_max_delay 1000 -ignore_clock_latency -from $fifo_words -to $fifo_reads
-set_false_path -hold -from $fifo_words -to $fifo_reads
+foreach {launch capture} {core_clk ctl_clk ctl_clk core_clk} {
+  set captured [lmap cell [all_registers -clock $capture -cells] {get_full_name $cell}]
+  set read_registers [lmap cell $fifo_reads {
+    if {[get_full_name $cell] ni $captured} continue
+    set cell
+  }]
+  if {[llength $read_registers]} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -to $read_registers
+    set_false_path -hold -from [get_clocks $launch] -to $read_registers
+  }
+}

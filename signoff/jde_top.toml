@@ -62,12 +62,49 @@ output_ns = [0.0, 1.6]
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane_*/scan_in" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after global placement, and in the RTL scan_out comes straight from the lanes"
+reason = "the chains are stitched after global placement, and in the RTL scan_out comes straight from the lanes. each chain now enters its lane through a lockup latch, so the lane's scan_in no longer follows the port. the lane's RTL leaves scan_in unread, and the lane's own equivalence check proves that its netlist ignores scan_in while scan_en is low, so the lanes' scan inputs are held here"
 
 [[allow]]
 what = "latch"
 names = ["scan_chain_*_lockup_*"]
 reason = "lockup latches where a scan chain passes from a lane to the top, and from the top's core_clk branch to its ctl_clk branch"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ctl_rst_n"]
+modes = ["func"]
+reason = "the core and link resets are asynchronous at the pins and reach each clock only through a two-stage reset synchronizer, which passes assertion and release alike"
+
+[[crossing]]
+scheme = "other"
+from = ["adc_rst_n"]
+to = ["u_lane_*.adc_rst_n"]
+modes = ["func"]
+reason = "the adc reset is asynchronous at the pin and enters each lane only at the lane's adc reset synchronizer, which the lane's own crossings check judges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_port.u_reset_control.core_hold", "u_link_port.u_reset_control.ctl_hold"]
+reason = "each side's hold is a register of its own clock and reaches the other side through a two-stage synchronizer, and a side clears its fifo state only while both holds are seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_port.u_*_fifo.write_gray", "u_link_port.u_*_fifo.read_gray", "u_link_port.u_*_fifo.write_pointer[3]"]
+reason = "link fifo pointers cross in Gray code, one two-stage synchronizer a bit, and synthesis keeps the write pointer's top bit, which equals the Gray top bit, in place of that Gray register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_port.u_*_fifo.gen_entry[*].entry_word"]
+to = ["u_link_port.u_*_fifo.read_data"]
+reason = "a fifo word is written on the edge that advances the Gray write pointer, and the read register loads it only once that pointer has passed the synchronizer, through the clock gate of the read register and the read pointer's select"
+
+[[crossing]]
+scheme = "other"
+from = ["u_link_port.u_rx_fifo.gen_entry[*].entry_word"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a scan chain ends on a link fifo word, and scan_out carries chain data only, which the tester reads in shift, where every register runs on scan_clk"
