@@ -34,16 +34,15 @@ both clocks of each mux, so shift disables the lanes' core_clk and adc_clk arcs.
 that also created scan_clk in functional mode turned every lane pin into a domain of core_clk and
 scan_clk for the crossings check, which then listed 33,216 crossings, so it was dropped.
 
-Holding scan_clk low brought a new miss. The timer now reads 1,624 lane input pins in functional
-mode as unconstrained endpoints (adc_data, cfg_threshold, phase_centre, the grants and others),
-although each is still timed against core_clk or adc_clk, because each also keeps a check against
-the lane's scan_clk pin, which is now constant. The same functional mode with scan_clk created and
-only the lanes' scan_clk pins held read no unconstrained endpoint in a scratch session, but it was
-not run through the checks.
-
 The synchronizer and fifo word exceptions applied to scan_clk as well, where both ends run on one
 clock in shift. They now start from the launching functional clock and end at the first stages on
 the other clock, so the reset synchronizers' own clock is left to the reset ports' bound.
+
+After the change the constraints check passed every item in both modes, and the exceptions check
+passed with one note. With the latches open in functional mode, the bound through them at the end of
+the scan constraints (scan_out of a lane to the first top register's scan input, both on core_clk)
+is now a false hold path inside one clock, which the check leaves to the project's proof. Functional
+mode holds scan_en low, so no register takes its scan input, but no assertion covers it yet.
 
 Equivalence
 -----------
