@@ -40,6 +40,9 @@ if {$sdc_mode eq "flow" && [llength $lockup_outputs]} {
 # clock's mean arrival at the top's registers (about 0.6 ns at SS) plus its 0.3 ns budget, so one
 # cycle would leave the wire from the north edge to a chain's entry latch beside its lane under
 # 0.1 ns, less than shift itself asks of it.
+# that no latch output reaches anything but scan data holds by construction: flow/scan_stitch.tcl
+# gives every latch a new output net whose only load is the next register's SI pin or a lane's
+# scan_in pin, which inside the lane reaches only SI pins, and repair adds only buffers on it.
 if {$sdc_mode eq "func"} {
   set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_in*]
   set_false_path -hold -from [get_ports scan_in*]

@@ -28,7 +28,7 @@ sdc = ["constraints/jde_top_shift.sdc", "constraints/jde_top.sdc", "constraints/
 [[macro]]
 name = "jde_lane"
 lef = "build/jde_lane/results/asap7/jde_lane/views/jde_lane.lef"
-gds = "build/jde_lane/results/asap7/jde_lane/base/6_final.gds"
+gds = "build/jde_lane/results/asap7/jde_lane/views/jde_lane.gds"
 lib = { slow = "build/jde_lane/results/asap7/jde_lane/views/jde_lane_slow.lib", typical = "build/jde_lane/results/asap7/jde_lane/views/jde_lane_typical.lib", fast = "build/jde_lane/results/asap7/jde_lane/views/jde_lane_fast.lib" }
 
 # drivers and loads of the chip around the block
