@@ -44,7 +44,7 @@ model:
 	$(MAKE) -C model/binpath run
 
 # scan shift through every chain of the final netlists, and the cut and exchanged chains it must reject
-SCAN_LANE = -lane $(LANE_RESULTS)/base/6_final.v $(LANE_RESULTS)/base/scan_chains.txt
+SCAN_LANE = -lane $(LANE_RESULTS)/$(LANE_FINAL_VARIANT)/6_final.v $(LANE_RESULTS)/base/scan_chains.txt
 SCAN_TOP = -top $(TOP_RESULTS)/base/6_final.v $(TOP_RESULTS)/base/scan_chains.txt
 
 .PHONY: scan-shift scan-shift-lane scan-shift-cases
@@ -74,15 +74,16 @@ FLAT_LANE_SPEF ?= $(OUT)/jde_lane/parasitics/%s.spef
 own-checks: lane-hold-buffers lane-slvt lane-clocks top-hold-buffers top-slvt top-clocks flat-timing four-state-reset
 
 lane-hold-buffers:
-	$(LANE_FLOW) $(call own_check,hold_buffer_area)
+	$(LANE_FLOW) FLOW_VARIANT=$(LANE_FINAL_VARIANT) $(call own_check,hold_buffer_area)
 
 lane-slvt:
-	$(LANE_FLOW) $(call own_check,slvt_share)
+	$(LANE_FLOW) FLOW_VARIANT=$(LANE_FINAL_VARIANT) $(call own_check,slvt_share)
 
 lane-clocks:
 	rm -f $(LANE_CLOCK_FILE)
 	status=0; for corner in slow fast; do \
-	  $(LANE_FLOW) $(call own_check,clock_skew_insertion) CORNERS=$$corner LANE_CLOCK_FILE=$(LANE_CLOCK_FILE) || status=1; \
+	  $(LANE_FLOW) FLOW_VARIANT=$(LANE_FINAL_VARIANT) $(call own_check,clock_skew_insertion) CORNERS=$$corner \
+	    LANE_CLOCK_FILE=$(LANE_CLOCK_FILE) || status=1; \
 	done; exit $$status
 
 top-hold-buffers:
@@ -111,7 +112,7 @@ bump-sites:
 # sign-off of every level from the committed files, then the project's own checks. each step runs
 # even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff signoff-lane signoff-top
-signoff-lane: lane-final
+signoff-lane: lane-$(if $(filter eco,$(LANE_FINAL_VARIANT)),eco,final)
 	$(SIGNOFF) run signoff/jde_lane.toml -j $(SIGNOFF_THREADS) --out $(OUT)/jde_lane
 
 signoff-top: top-final
