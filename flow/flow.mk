@@ -97,7 +97,7 @@ lane-eco: lane-final
 # without port drivers.
 LANE_VIEW_STAGE ?= 6_final
 # the routed lane comes from the flow (base) or from its ECO round (eco); the GDS goes with the views
-LANE_FINAL_VARIANT ?= base
+LANE_FINAL_VARIANT ?= eco
 LANE_VIEW_VARIANT = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),base,$(LANE_FINAL_VARIANT))
 LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,$(if $(filter eco,$(LANE_FINAL_VARIANT)),eco,final))
 LANE_VIEW_SOURCE = $(LANE_RESULTS)/$(LANE_VIEW_VARIANT)/$(LANE_VIEW_STAGE)

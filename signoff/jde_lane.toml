@@ -7,8 +7,8 @@ related_clocks = [["adc_clk", "core_clk"]]
 
 [files]
 synth = "build/jde_lane/results/asap7/jde_lane/base/1_2_yosys.v"
-odb = "build/jde_lane/results/asap7/jde_lane/base/6_final.odb"
-gds = "build/jde_lane/results/asap7/jde_lane/base/6_final.gds"
+odb = "build/jde_lane/results/asap7/jde_lane/eco/6_final.odb"
+gds = "build/jde_lane/results/asap7/jde_lane/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"
