@@ -47,7 +47,8 @@ if {$sdc_mode eq "flow"} {
 # lane clock arcs
 # a lane's view holds the arcs of both clocks at each of its clock muxes. in shift the functional
 # clocks still reach the lanes' pins, so their arcs are disabled where test_mode deselects them.
-if {$sdc_mode eq "shift"} {
+# timing the lanes flat, their own muxes do this under case analysis.
+if {$sdc_mode eq "shift" && [llength [get_lib_cells -quiet */jde_lane*]]} {
   set_disable_timing -from core_clk [get_cells u_lane_*]
   set_disable_timing -from adc_clk [get_cells u_lane_*]
 }

@@ -20,10 +20,11 @@ if {[llength $lanes] != 8} {
 }
 
 # parasitics
-# a file name may hold %s for the corner. a missing file does not stop the run, so that timing can be
-# read before routing, but it fails the check.
-set top_spef [format $::env(TOP_SPEF) $corner]
-set lane_spef [format $::env(LANE_SPEF) $corner]
+# a file name may hold %s for the corner as sign-off names it (SS, FF). a missing file does not
+# stop the run, so that timing can be read before routing, but it fails the check.
+set spef_corner [dict get {slow SS fast FF} $corner]
+set top_spef [format $::env(TOP_SPEF) $spef_corner]
+set lane_spef [format $::env(LANE_SPEF) $spef_corner]
 set missing {}
 if {[file exists $top_spef]} {
   read_spef $top_spef
@@ -41,7 +42,10 @@ if {[file exists $lane_spef]} {
 # constraints of the mode, as sign-off reads them
 set ::clock_tree_built 1
 foreach file [list jde_top_$mode.sdc jde_top.sdc jde_top_scan.sdc] {
-  source $::env(JDE_ROOT)/constraints/$file
+  if {[catch {source $::env(JDE_ROOT)/constraints/$file} message]} {
+    puts $::errorInfo
+    error "$file: $message"
+  }
 }
 
 foreach {check side} {setup max hold min} {

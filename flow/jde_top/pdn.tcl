@@ -9,16 +9,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails on M1 and M2 and straps on M5 feed the top's own cells, and the M5 straps rise to the M8
 # and M9 mesh under the bumps. the top has no M6 strap, so the records cross the top column and
 # the memories on M6. M7 straps cross the lanes' M6 pins. the stacked vias through V6 and the vias
-# between M8 and M9 need the wider cut pitch that the deck's via spacing asks for. the M8 pitch of
-# 12.5 um puts a VDD and a VSS strap across every memory (16.8 um tall), whose own M5 straps join
-# the mesh only where an M8 strap crosses them; at 25 um half the memories were left off one
-# supply or both.
+# between M8 and M9 need the wider cut pitch that the deck's via spacing asks for. the memories'
+# own M5 straps join the mesh only where an M8 strap crosses them, so the memory rows are placed
+# under the M8 pairs (flow/jde_top/placement.tcl). a pitch of 12.5 um reached every memory too, but
+# its via stacks from M5 to M8 over the memory column overflowed M6 in global routing.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -46,14 +46,27 @@ set memory_height [expr {double([$memory_master getHeight]) / $dbu}]
 set bank_channel 6.48
 set row_gap 1.08
 
+# each memory joins the supply mesh only where an M8 VDD and VSS pair of straps crosses its own M5
+# straps, and the pairs repeat every 25 um from 5 um above the core (flow/jde_top/pdn.tcl). a group's
+# lower row therefore starts 2.16 um above a pair's pitch point, which puts one whole pair across
+# each of its two rows, and the group moves at most half a pitch from its even spacing.
+set mesh_pitch 25.0
+set mesh_start 2.16
+set row_height 0.27
+set group_bases {}
+for {set group 0} {$group < 5} {incr group} {
+  set even [expr {$lane_south + ($group + 0.5) * $lane_span / 5 - $memory_height - $row_gap / 2}]
+  set base [expr {$core_y + $mesh_start + round(($even - $core_y - $mesh_start) / $mesh_pitch) * $mesh_pitch}]
+  lappend group_bases [expr {$core_y + round(($base - $core_y) / $row_height) * $row_height}]
+}
+
 foreach inst $memories {
   set bank [lsearch -exact $memories $inst]
   set group [expr {$bank / 4}]
   set column [expr {$bank % 2}]
   set row [expr {($bank / 2) % 2}]
-  set group_centre [expr {$lane_south + ($group + 0.5) * $lane_span / 5}]
   set x [expr {$column_x + $bank_channel + $column * ($memory_width + $bank_channel)}]
-  set y [expr {$group_centre - $memory_height - $row_gap / 2 + $row * ($memory_height + $row_gap)}]
+  set y [expr {[lindex $group_bases $group] + $row * ($memory_height + $row_gap)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
 }
 
@@ -72,7 +85,7 @@ foreach inst $memories {
 set group_height [expr {2 * $memory_height + $row_gap}]
 set mouth 2.16
 for {set group 0} {$group < 5} {incr group} {
-  set group_centre [expr {$lane_south + ($group + 0.5) * $lane_span / 5}]
+  set group_centre [expr {[lindex $group_bases $group] + $group_height / 2}]
   set x1 [expr {round($column_x * $dbu)}]
   set x2 [expr {round(($column_x + 2 * $bank_channel + $memory_width) * $dbu)}]
   foreach {y1 y2} [list [expr {$group_centre - $group_height / 2 - $mouth}] [expr {$group_centre - $group_height / 2}] \
