@@ -21,3 +21,7 @@ top_place_9,jde_top,3_place,-29.9,-0.04,-45.2,,,
 top_cts_6,jde_top,4_cts,-138.0,-1.62,4.0,,,
 top_grt_6,jde_top,5_1_grt,-114.4,-0.68,-45.4,0,,
 top_final_6,jde_top,6_final,-273.3,-3.36,-54.9,0,,9933
+lane_eco_11r,jde_lane,6_final,-86.6,-2.31,8.9,0,0,6762
+top_place_8,jde_top,3_place,-5.2,-0.01,-46.4,,,
+top_cts_8,jde_top,4_cts,-131.6,-3.45,-25.2,,,
+top_grt_8,jde_top,5_1_grt,,,,195,,

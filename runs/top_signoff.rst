@@ -84,3 +84,23 @@ top's tree delayed at its root by five buffers and the link's by seventeen. Hold
 new 20 ps margin found 8,457 endpoints and had added 7,020 buffers after 50 minutes, worst still
 -53.8 ps on a CDR scan input. The run was stopped there, because the top's synthesis changed
 (runs/top_rtl_check.rst), and the top is built again from synthesis as run 8.
+
+Run 8
+-----
+
+Run 8 was synthesized with the register names kept, and placed at -5.2 ps with ideal clocks. After
+its clock tree and repair it stood at -131.6 ps setup (TNS -3.45 ns) and -25.2 ps hold, after 13,380
+hold buffers for the 20 ps margin (3,873 in run 6 for 5 ps). Global routing then ended with
+overflow, after 47 minutes::
+
+   M6             1051459        147926           14.07%             3 /  0 / 116
+   Total          8537640       1935769           22.67%             5 /  5 / 195
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Of the 150 congested regions in the report, 125 lie between x = 240 and 280 um and y = 160 and
+260 um, over the memory column, where the memories' M5 straps and the top's M5 straps now rise to
+an M8 strap every 12.5 um. The stacked vias through M6 and M7 take the tracks that the bank and
+record wires use there. The grid is back at an M8 pitch of 25 um, and the memory rows are placed
+so that each is crossed by one VDD and one VSS pair (``flow/jde_top/placement.tcl``). The supply
+check passes on a trial floorplan of that arrangement. The hold margin of 20 ps is to be weighed
+against the hold-buffer count before the next run.

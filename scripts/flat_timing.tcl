@@ -58,6 +58,13 @@ foreach {check side} {setup max hold min} {
   puts [format "%-4s  flat_timing %s %s %s WNS %.1f ps TNS %.1f ps" $verdict $mode $corner $check $worst $total]
 }
 
+# worst paths
+set report $::env(JDE_ROOT)/build/flat_timing/$mode-$corner.rpt
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end > $report
+report_checks -path_delay min -group_path_count 200 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+
 with_output_to_variable annotation {report_parasitic_annotation}
 set unannotated 0
 foreach {match count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation] {

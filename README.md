@@ -13,90 +13,105 @@ specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 
 ![routed lane](runs/jde_lane_route.png)
 
-The picture is one routed lane (run lane_final_10), 245.21 um by 43.20 um, west edge on the left,
+The picture is one routed lane (run lane_final_10, before its ECO round), 245.21 um by 43.20 um, west edge on the left,
 with its M6 supply pins across it.
 
 ## State
 
-The design is **not signed off**. The lane is routed to GDS and has had one full `signoff` run
-(SIGNOFF FAIL, [runs/lane_signoff.rst](runs/lane_signoff.rst)). The top is placed, clocked and
-globally routed without overflow on a die of 365.09 by 394.74 um
-([runs/top_routing.rst](runs/top_routing.rst)); its detailed routing ended with no router violation, and its final report, GDS and sign-off run have not run yet. Figures below come from the runs
-named in the table, on the commits of this branch up to the one that carries this README.
+The design is **not signed off**. Both levels have been routed and run through `signoff`, and both
+fail. The lane handed to the top is the routed lane after its scripted ECO round, whose full sign-off
+run passes every check but slack and electrical ([runs/lane_eco.rst](runs/lane_eco.rst)). The top of
+run 6 was routed, finished and signed off without drc ([runs/top_signoff.rst](runs/top_signoff.rst)),
+and its fixes went into runs 7 and 8, of which run 8 reached global routing and overflowed there.
+Figures below come from the runs named in the table, on the commits of this branch up to the one that
+carries this README.
+
+RTL freeze: the RTL is frozen at its last change (commit 5acdd1a). The routed runs and both sign-off
+runs called for no further change, and the differences that the top's rtl check found came from
+synthesis naming, not from the RTL ([runs/top_rtl_check.rst](runs/top_rtl_check.rst)). An RTL change
+now needs a reason from a report, a review finding or a failing test. The die outline that the
+floorplan gives at 58% lane utilization is 365.09 um by 394.74 um (lane 245.21 um by 43.20 um).
 
 Closed:
-- specification, interface, integration notes, review record (R1 to R21, C1 to C4); R21 is settled
-  in the specification and the reference model to the RTL's grant timing after a bin clear
-  ([runs/r21_grant_after_clear.rst](runs/r21_grant_after_clear.rst));
-- RTL of both levels at full size, N_TIMERS = 6; the testbench passes all seven runs at both levels
-  (`make bench`, `make bench-lane`), with 99.4% of lines and 97.5% of branches at the top, and
-  29 of 30 mutants killed ([runs/bench_throughput.rst](runs/bench_throughput.rst)); coverage and
-  mutants run in CI;
+- specification, interface, integration notes, review record (R1 to R21, C1 to C4);
+- RTL of both levels at full size, N_TIMERS = 6, frozen; the testbench passes all seven runs at
+  both levels, with 99.4% of lines and 97.5% of branches at the top, and the lane's run reaches
+  100% and 99.3%, 90% of mutants and 95% of control mutants; coverage and mutants run in CI;
 - the bench's workload figures meet every locked goal;
-- the lane routed with no router or DRC violation, and in its full sign-off run: design, bench,
-  coverage, mutants, gate simulation, equivalence, structure, size, placement, grid, routing,
-  antenna, power, static IR (0.46% against its 0.5% share), DRC and LVS pass; the scan shift passes
-  on its final netlist;
-- the lane's timing views are written from the routed lane's parasitics, one corner a session and
-  without port drivers;
-- the top's clock tree: each lane clock runs on a trunk of its own from its port, with delay chains
-  that bring the lanes' core_clk pins within 18 ps and their scan_clk pins within 21 ps of each
-  other, and the top's and the link's trees are delayed at their roots to the lanes' arrival;
-  hold is met at both corners after the tree with 3,873 buffers (2.88% of the top's cell area)
-  ([runs/top_clock_tree.rst](runs/top_clock_tree.rst));
+- the lane (ECO round, sign-off run recorded in [runs/signoff.csv](runs/signoff.csv)): design,
+  bench, coverage, mutants, gate simulation, equivalence, rtl, structure, size, crossings, placement,
+  grid, routing, power (12.07 mW), static IR (0.47%), DRC, LVS, parasitics, corners, clocks, sdc,
+  constrained and exceptions pass, hold is met at every corner, and the scan shift passes on its
+  final netlist;
+- the lane's timing views are written from the routed ECO lane, one corner a session, and the GDS
+  goes with them;
+- the top's grid: every memory reaches VDD and VSS, checked after the grid is built
+  (`flow/check_supplies.tcl`, seen to fail on the grid of run 6);
+- the top's constraints in both modes, crossings, equivalence and the rtl check of its synthesized
+  netlist pass on the routed top of run 6 with the present configuration
+  ([runs/top_signoff_constraints.rst](runs/top_signoff_constraints.rst));
 - CI: the function checks with coverage and mutants, the lane through global placement with the
   floorplan and scan target check, and `signoff run --early` at both levels.
 
 Open:
-- the lane misses setup by 48.2 ps at SS on its grant paths into the queue and hold by 3.6 ps at FF on
-  a few tagger inputs, 58 pins exceed the slew limit, its two scan outputs have no port buffer, and
-  its core_clk skew is 109.5 ps against 100 ps; the scripted ECO round (`make lane-eco`) repairs the
-  timing to +8.7 ps setup and +16.0 ps hold before routing, but its routing has not yet run to the
-  end ([runs/lane_eco.rst](runs/lane_eco.rst));
-- the top misses setup by 114.4 ps at SS after global routing on the grants to the outer lanes,
-  where one repeater drives 230 um of wire, and hold by 45.4 ps on a few bank scan inputs; the
-  core_clk skew across lanes and top is 233.7 ps (slow) against 100 ps and the insertion 781.6 ps
-  against 595 ps, from the spread of the top's own tree;
-- the top has no GDS and no sign-off run yet, so flat timing and the top's scan shift on its final
-  netlist have not run;
-- `make signoff` from a clean checkout has not been run, and the RTL freeze is not declared;
-- the bin arbiter's grant stage and the CDR loop still have synthesized logic paths of 761 ps and
-  about 700 ps;
-- the bin-path changes made after the first design review (two-stage arbiter, staged entry, sixteen
-  queue columns, CDR loop delay of 14 frames) have not had a review of their own;
-- sizes: the lane synthesizes to 46,606 cells and the top's own logic to 62,839 (about 58,000 without
-  buffers and ties), twice the plan's estimates, so the die is 365.09 by 394.74 um against the plan's
-  195 by 255 um; the top column was widened from 50.22 um to 110.16 um after global routing
-  overflowed in it;
+- the lane misses setup by 86.6 ps at SS on the grant fan-out into the queue (189 endpoints,
+  -2.31 ns), which the ECO round's rerouting left behind a 52-load buffer with 379 ps of input slew,
+  and 29 pins exceed the slew limit; a second ECO round is needed;
+- the lane's core_clk skew is 109.0 ps at SS and 100.5 ps at FF against 100 ps;
+- the top has no sign-off run on a routed database of the present flow. The routed top of run 6
+  missed setup by 108.2 ps on a grant wire, hold by 54.9 ps on bank scan inputs, the slew limit on
+  129 pins, and left eight memories off the grid. Run 8 (grid with M8 every 12.5 um, long-wire
+  repair, 20 ps hold margin) ended global routing with 195 overflows, 116 of them on M6 over the memory column,
+  and took 13,380 hold buffers at its clock tree. The grid is now back at 25 um with the memory rows
+  placed under the M8 pairs, which the supply check passes on a trial floorplan, but no top has been
+  routed with it;
+- the core_clk skew across lanes and top was 233.7 ps and the insertion 781.6 ps at SS (run 6),
+  against 100 ps and 595 ps; the lanes' feeds arrive at about 300 ps and the lane's own tree adds
+  up to 400 ps, so the feed and the lane tree both need shortening;
+- flat timing has run on the routed top of run 6 with the ECO lane (functional SS: -214.0 ps setup,
+  -17.3 ps hold; shift SS hold -145.5 ps) with 2,801 drivers short of parasitics, so its figures are
+  not yet a judgement of the design;
+- the top's scan shift on a final netlist, `make signoff` from a clean checkout and a drc run of the
+  top have not run;
+- four mutants survive the lane's bench (adc reset report and synchronizer, a queue rank term, a
+  timer-select usable bit) and have no better test yet;
+- the bin-path changes made after the first design review have not had a review of their own;
+- sizes: the lane synthesizes to 46,606 cells and the top's own logic to 62,424, against the plan's
+  estimates of half that, so the die is 365.09 by 394.74 um against the plan's 195 by 255 um;
 - the four-state reset check runs Icarus on a copy of the RTL with constructs that Icarus 13 cannot
   read rewritten by a patch, and leaving out only one of the three resets was not seen to fail it.
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
+![routed top](runs/jde_top_route.png)
+
+The routed top of run 6 (365.09 um by 394.74 um): the lane column on the west, the top column with
+the five memory groups, and the M7 to M9 supply mesh over both.
+
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, adc_clk_k | 1.0 GHz | lane -48.2 ps setup at SS after routing (missed); top -114.4 ps at SS after global routing (missed) | lane sign-off (runs/lane_signoff.rst), top_grt_6 |
-| Hold, SS/TT/FF | met | lane -3.6 ps at FF on 7 func and 16 shift endpoints (missed); top -45.4 ps after global routing (missed), +4.0 ps after its clock tree | lane sign-off, top_grt_6, top_cts_6 |
+| core_clk, adc_clk_k | 1.0 GHz | lane -86.6 ps setup at SS (missed); top -108.2 ps at SS between registers (missed) | lane sign-off (ECO round); top sign-off of run 6 |
+| Hold, SS/TT/FF | met | lane met at every corner; top -54.9 ps at FF (missed) | lane sign-off; top sign-off of run 6 |
 | Sample-to-TIE latency | at most 12 cycles, equal on all lanes | 11 on every lane, spread 0 | bench test=workload |
 | CDR correction to lanes | within 8 cycles | 5 | bench test=workload |
 | Dropped crossings at 14.1 GBd | 0 | 0 (RTL); 0 in 10^9 (loss model) | bench test=workload; binpath_model, seed 1 |
 | Binned per kcycle | at least 17,400 | 17,607 | bench test=workload |
-| Lane cells | 44,000 (1.5 times allowed) | 46,606 synthesized (42,214 logic), 51,804 placed | lane sign-off |
-| Top cells (own) | 40,000 (1.5 times allowed) | 62,839 synthesized, about 58,000 without buffers and ties; 72,260 after the clock tree | top-synth-ci, top_cts_6 |
-| Lane utilization | 58% at start | 58% at the floorplan, 63.7% routed | lane floorplan, lane sign-off |
+| Lane cells | 44,000 (1.5 times allowed) | 46,606 synthesized (42,214 logic), 54,137 placed | lane sign-off |
+| Top cells (own) | 40,000 (1.5 times allowed) | 62,424 synthesized | top synthesis of run 8 |
+| Lane utilization | 58% at start | 58% at the floorplan, 65.5% routed | lane floorplan, lane sign-off |
 | Top channels | at most 12 um | 3.24 um | top floorplan |
-| SLVT share | at most 32% | lane 3.39%, top 1.70% | lane_cts_9, top_cts_6 (`make lane-slvt`, `make top-slvt`) |
-| Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | lane core_clk 109.5 / 399.9 ps (missed); core_clk across lanes and top 233.7 / 781.6 ps at SS (missed); adc_clk 15.1 / 97.4 ps | lane_cts_9, top_cts_6 (`make lane-clocks`, `make top-clocks`) |
-| Hold-buffer area | 8% lane, 10% top | lane 1.98%, top 2.88% | lane_cts_9, top_cts_6 (`make lane-hold-buffers`, `make top-hold-buffers`) |
+| SLVT share | at most 32% | lane 5.45%; top 1.70% | lane ECO round, top_cts_6 (`make lane-slvt`, `make top-slvt`) |
+| Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | lane core_clk 109.0 / 399.4 ps at SS (skew missed); core_clk across lanes and top 233.7 / 781.6 ps at SS (missed); lane adc_clk 11.6 / 89.1 ps | lane ECO round, top_cts_6 (`make lane-clocks`, `make top-clocks`) |
+| Hold-buffer area | 8% lane, 10% top | lane 4.70%; top 2.88% | lane ECO round, top_cts_6 (`make lane-hold-buffers`, `make top-hold-buffers`) |
 | Four-state reset | no unknown control output | 0 unknown in 200 cycles | `make four-state-reset` |
-| Scan chains | 16 chains, lockups at branch changes | lane 2 x 2,018 with 2 lockup latches; top 16 x 2,571 or 2,572 with 21 in a trial placement; the shift simulation passes on the final lane netlist | `make scan-shift-lane` |
-| Static IR drop | 0.5% lane, 2.0% top | lane 0.46%; top not measured | lane sign-off |
-| Power | | lane 11.87 mW on the workload | lane sign-off |
+| Scan chains | 16 chains, lockups at branch changes | lane 2 x 2,018 with 2 lockup latches, shift passes on the final ECO netlist; top 16 x 2,571 or 2,572 in a trial placement | `make scan-shift-lane` |
+| Static IR drop | 0.5% lane, 2.0% top | lane 0.47%; top not measured (grid cut off in run 6) | lane sign-off |
+| Power | | lane 12.07 mW on the workload; top of run 6 with eight lanes 273.96 mW | lane sign-off, top sign-off of run 6 |
 
-The top's own checks after its clock tree ran on its 4_cts database (`OWN_CHECK_DB=4_cts.odb`). The
-run table is [runs/runs.csv](runs/runs.csv).
+The top's own checks ran on its 4_cts database of run 6 (`OWN_CHECK_DB=4_cts.odb`). The run table is
+[runs/runs.csv](runs/runs.csv).
 
 ## Use
 
