@@ -97,7 +97,7 @@ overflow, after 47 minutes::
    Total          8537640       1935769           22.67%             5 /  5 / 195
    [ERROR GRT-0116] Global routing finished with congestion.
 
-Of the 150 congested regions in the report, 125 lie between x = 240 and 280 um and y = 160 and
+Of the 150 congested regions in the report, 124 lie between x = 240 and 280 um and y = 160 and
 260 um, over the memory column, where the memories' M5 straps and the top's M5 straps now rise to
 an M8 strap every 12.5 um. The stacked vias through M6 and M7 take the tracks that the bank and
 record wires use there. The grid is back at an M8 pitch of 25 um, and the memory rows are placed
