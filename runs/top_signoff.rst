@@ -104,3 +104,8 @@ record wires use there. The grid is back at an M8 pitch of 25 um, and the memory
 so that each is crossed by one VDD and one VSS pair (``flow/jde_top/placement.tcl``). The supply
 check passes on a trial floorplan of that arrangement. The hold margin of 20 ps is to be weighed
 against the hold-buffer count before the next run.
+
+To see whether detailed routing could absorb the overflow, global routing of run 8 was run once
+more outside the stage scripts with ``-allow_congestion`` and ten extra iterations. It ended with
+389 overflows, and the incremental routing after repair stopped with GRT-0232 (routing congestion
+too high), so run 8 has no routed database.

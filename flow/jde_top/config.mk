@@ -77,9 +77,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(JDE_ROOT)/flow/jde_top/post_cts.tcl
 # flat timing reads hold at the lane boundary a few ps worse than the views do, and the routed top
-# read up to 55 ps less hold slack at FF on the scan inputs of the bank registers than the last
-# repair on the global routes, where it had stopped at -45 ps (RSZ-0064)
-export HOLD_SLACK_MARGIN = 20
+# read less hold slack at FF on the bank scan inputs than the last repair had left. a margin of 20 ps
+# took 13,380 hold buffers at the clock tree, near the top's hold-buffer area limit.
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 # repair runs again on the global routes, which buffer the long nets that the lane feeds and the
