@@ -109,3 +109,37 @@ To see whether detailed routing could absorb the overflow, global routing of run
 more outside the stage scripts with ``-allow_congestion`` and ten extra iterations. It ended with
 389 overflows, and the incremental routing after repair stopped with GRT-0232 (routing congestion
 too high), so run 8 has no routed database.
+
+Flat timing
+-----------
+
+``make flat-timing`` read the routed top of run 6 and eight copies of the ECO lane, each with the
+SPEF that its sign-off run wrote, under the constraints of each mode (4 threads, about 25 minutes).
+The first run found no parasitics, because the script asked for the corner by its flow name (slow)
+where sign-off names it SS, and it failed, as it must. 2,801 drivers, the nets across the lane
+boundary, still lack full parasitics, so the check fails on that count as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS, TNS
+     - Hold WNS, TNS
+   * - func, SS
+     - -214.0 ps, -173.2 ns
+     - -17.3 ps, -0.06 ns
+   * - func, FF
+     - -142.4 ps, -2.05 ns
+     - -54.9 ps, -1.80 ns
+   * - shift, SS
+     - met
+     - -145.5 ps, -1.27 ns
+   * - shift, FF
+     - met
+     - -109.7 ps, -1.05 ns
+
+Of the 222 failing setup endpoints listed at SS, all but 17 lie in lane 0's queue (column_rank,
+linked_q, head, head_age and the port registers), behind the 230 um grant wire of run 6; the rest
+are bank registers of the top. The shift hold misses are the link FIFO pointer synchronizers and
+the link hold synchronizer under scan_clk, which the constraints of run 6 had excepted and which the
+flow of the next run repairs.
