@@ -138,8 +138,8 @@ boundary, still lack full parasitics, so the check fails on that count as well.
      - met
      - -109.7 ps, -1.05 ns
 
-Of the 222 failing setup endpoints listed at SS, all but 17 lie in lane 0's queue (column_rank,
-linked_q, head, head_age and the port registers), behind the 230 um grant wire of run 6; the rest
-are bank registers of the top. The shift hold misses are the link FIFO pointer synchronizers and
+Of the 200 worst setup endpoints at SS (the report's limit), 199 lie in lane 0's queue (column_rank,
+linked_q, head, head_age and the port registers), behind the 230 um grant wire of run 6, and one in
+lane 6's queue. The shift hold misses are the link FIFO pointer synchronizers and
 the link hold synchronizer under scan_clk, which the constraints of run 6 had excepted and which the
 flow of the next run repairs.
