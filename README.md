@@ -70,7 +70,7 @@ Open:
   up to 400 ps, so the feed and the lane tree both need shortening;
 - flat timing has run on the routed top of run 6 with the ECO lane (functional SS: -214.0 ps setup,
   -17.3 ps hold; shift SS hold -145.5 ps) with 2,801 drivers short of parasitics, so its figures are
-  not yet a judgement of the design;
+  not yet a judgement of the design ([runs/top_signoff.rst](runs/top_signoff.rst));
 - the top's scan shift on a final netlist, `make signoff` from a clean checkout and a drc run of the
   top have not run;
 - four mutants survive the lane's bench (adc reset report and synchronizer, a queue rank term, a
@@ -125,8 +125,8 @@ and make.
 | `make bench` | sign-off's lock, design and bench checks of the top |
 | `make ci-flow` | the lane through global placement and the floorplan check |
 | `make lane-final`, `make top-final` | the flow of each level to GDS; each stage runs again only when its inputs' content changes |
-| `make lane-eco` | the scripted ECO round on the routed lane, then its final report and GDS (variant eco); its routing has not yet run to the end, so sign-off and the views still take the lane without it |
-| `make lane-abstract` | the lane's LEF and its Liberty views at the slow, fast and typical corners, one corner a session |
+| `make lane-eco` | the scripted ECO round on the routed lane (repair, then routing of every net from its guides), then its final report and GDS (variant eco), which sign-off and the views take (`LANE_FINAL_VARIANT`) |
+| `make lane-abstract` | the lane's LEF and its Liberty views at the slow, fast and typical corners, one corner a session, and the GDS that goes with them |
 | `make signoff` | every level to GDS, `signoff run` at the lane and the top, then the project's own checks |
 | `make own-checks` | hold-buffer area, SLVT share, clock skew and insertion, flat timing and the four-state reset simulation |
 | `make scan-shift`, `make scan-shift-cases` | the shift simulation through every chain, and the cut and exchanged chains it must reject |
