@@ -500,6 +500,16 @@
       wait_resolved();
       wait_cycles(100);
 
+      // adc reset held across a STATUS read
+      set_adc_reset(1);
+      wait_cycles(12);
+      read_register(REG_STATUS, value);
+      if (value[0])
+        fail("STATUS.FRAMES_VALID is high while adc_rst_n is held low");
+      set_adc_reset(0);
+      wait_resolved();
+      wait_cycles(20);
+
       // core reset: everything returns to reset values
       busy_link(12);
       wait_cycles(2 + random.below(6));
@@ -672,6 +682,8 @@
     wait_drained();
     check_counters(value);
 
+    ringing_pairs();
+
     // saturation of a bin preset while frozen
     write_control(0, 1);
     wait_events();
@@ -810,6 +822,55 @@
     if (models.primary().s.bins_uncertain)
       fail("the bins after the clear in the overload were not compared");
     requests_against_traffic();
+  endtask
+
+  // a threshold-0 edge that rings back across the threshold between two centres gives two records of one
+  // bank around an unclassified one, so that the first two staged entries of the lane share a bank; the
+  // pairs come one to three frames apart at random places, so that earlier pairs still fill some columns
+  // when the next pair is ranked and every pair has its own TIE values
+  task automatic ringing_pairs();
+    int lane = 3;
+    signal.stop_symbols();
+    signal.rise = 0.5;
+    if (signal.settled() != signal.level[0]) begin
+      signal.add_edge(real'(signal.next_sample + 200), signal.level[0]);
+      wait_cycles(12);
+    end
+    for (int index = 0; index < 24; index++) begin
+      longint frame = (signal.next_sample + 200) / FRAME_SAMPLES;
+      real base = real'(frame * FRAME_SAMPLES) + real'(models.primary().s.c0) / real'(SAMPLE_UNIT);
+      real low = signal.level[index % 2 == 0 ? 0 : 1];
+      real high = signal.level[index % 2 == 0 ? 1 : 0];
+      longint starts[$];
+      longint start;
+
+      // first samples after a centre from which the three crossings stay inside the lane
+      for (int centre = 0; centre < 8; centre++)
+        for (int offset = 0; offset < 6; offset++) begin
+          longint sample = longint'($ceil(base + 8.0 * centre)) + offset;
+          if (sample - frame * FRAME_SAMPLES >= 8 * lane - 1 && sample - frame * FRAME_SAMPLES <= 8 * lane + 4)
+            starts.push_back(sample);
+        end
+      if (starts.size() == 0) begin
+        fail("no place for the ringing edge in the lane");
+        break;
+      end
+      start = starts[random.below(starts.size())];
+      signal.add_edge(real'(start) + 0.5, high);
+      signal.add_edge(real'(start) + 1.5, low);
+      signal.add_edge(real'(start) + 2.5, high);
+      wait_cycles(1 + random.below(3));
+    end
+    wait_cycles(60);
+    wait_drained();
+
+    // both banks read back against the model
+    for (int bin = 0; bin < N_BINS; bin++) begin
+      void'(post(1, {4'(OP_READ_BIN), 2'b00, 5'd0, 5'(bin)}));
+      void'(post(1, {4'(OP_READ_BIN), 2'b00, 5'd6, 5'(bin)}));
+    end
+    link_drain();
+    signal.rise = 1.0;
   endtask
 
   // thresholds, counter clears, a bin clear and FREEZE while records flow, at 3.2 GBd so that no queue fills

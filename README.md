@@ -73,8 +73,9 @@ Open:
   not yet a judgement of the design;
 - the top's scan shift on a final netlist, `make signoff` from a clean checkout and a drc run of the
   top have not run;
-- four mutants survive the lane's bench (adc reset report and synchronizer, a queue rank term, a
-  timer-select usable bit) and have no better test yet;
+- the lane's adc reset report, adc reset synchronizer and queue list-head mutants now fail the bench
+  on copies of the RTL, but the lane's mutant check has not run again; the timer-select usable bit
+  cannot be seen through the top (run record *Tests for the lane's surviving mutants*);
 - the bin-path changes made after the first design review have not had a review of their own;
 - sizes: the lane synthesizes to 46,606 cells and the top's own logic to 62,424, against the plan's
   estimates of half that, so the die is 365.09 by 394.74 um against the plan's 195 by 255 um;
