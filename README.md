@@ -76,6 +76,9 @@ Open:
 - the lane's adc reset report, adc reset synchronizer and queue list-head mutants now fail the bench
   on copies of the RTL, but the lane's mutant check has not run again; the timer-select usable bit
   cannot be seen through the top (run record *Tests for the lane's surviving mutants*);
+- five mutants of the top's draw in CI survive the bench of that run, before the new tests (link
+  reset clear with core_hold stuck at 1, an arbiter staging reset, a lane's timer-select usable
+  term, the bin path's access step reset and a queue list-filled bit), and have no better test yet;
 - the bin-path changes made after the first design review have not had a review of their own;
 - sizes: the lane synthesizes to 46,606 cells and the top's own logic to 62,424, against the plan's
   estimates of half that, so the die is 365.09 by 394.74 um against the plan's 195 by 255 um;
