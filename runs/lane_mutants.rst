@@ -104,7 +104,9 @@ of 20 items), on a machine shared with other jobs.
      - 37.6 s
    * - lane survivors of the bench (of 4)
      - 4
-     - 1 expected (94), not yet confirmed by a run of the mutant check
+     - 2 (30 and 94)
 
-Not run: the mutant check itself (``signoff run signoff/jde_lane.toml --only mutants``), and mutant 94 on a
-scratch copy.
+The mutant check itself (``signoff run signoff/jde_lane.toml --only mutants``, 4 threads, 427 s)
+then passed with 8 and 9 killed and 30 and 94 still surviving. The copy of mutant 30 written by hand
+is therefore not the one the check draws, and mutant 30 still needs a test that catches the check's
+own version. Mutant 94 was not run on a scratch copy.

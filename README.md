@@ -73,9 +73,9 @@ Open:
   not yet a judgement of the design ([runs/top_signoff.rst](runs/top_signoff.rst));
 - the top's scan shift on a final netlist, `make signoff` from a clean checkout and a drc run of the
   top have not run;
-- the lane's adc reset report, adc reset synchronizer and queue list-head mutants now fail the bench
-  on copies of the RTL, but the lane's mutant check has not run again; the timer-select usable bit
-  cannot be seen through the top (run record *Tests for the lane's surviving mutants*);
+- two of the lane's four surviving mutants now fail the bench (the adc reset report and synchronizer);
+  the queue list-head mutant still survives the mutant check, and the timer-select usable bit cannot
+  be seen through the top ([runs/lane_mutants.rst](runs/lane_mutants.rst));
 - five mutants of the top's draw in CI survive the bench of that run, before the new tests (link
   reset clear with core_hold stuck at 1, an arbiter staging reset, a lane's timer-select usable
   term, the bin path's access step reset and a queue list-filled bit), and have no better test yet;
