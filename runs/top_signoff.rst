@@ -143,3 +143,14 @@ linked_q, head, head_age and the port registers), behind the 230 um grant wire o
 lane 6's queue. The shift hold misses are the link FIFO pointer synchronizers and
 the link hold synchronizer under scan_clk, which the constraints of run 6 had excepted and which the
 flow of the next run repairs.
+
+Run 9
+-----
+
+Run 9 carries the grid at an M8 pitch of 25 um with the memory rows under the M8 pairs, the
+synthesis that keeps register names, the lane views of the ECO lane, the constraints of both modes
+as they now stand, the lockup latches on their lanes' scan_clk feeds, and a hold margin of 10 ps.
+Its supply check passed on VDD and VSS, placement ended at -1.8 ps with ideal clocks (rows
+top_run9_place and top_run9_cts of the run table), and after its clock tree and repair it stood at
+-89.2 ps setup (TNS -1.69 ns) and +8.3 ps hold, with 6,233 hold buffers. The lanes' scan_clk pins
+arrive at 393.8 to 414.0 ps. Global routing was still running when this record was written.
