@@ -22,7 +22,8 @@ The design is **not signed off**. Both levels have been routed and run through `
 fail. The lane handed to the top is the routed lane after its scripted ECO round, whose full sign-off
 run passes every check but slack and electrical ([runs/lane_eco.rst](runs/lane_eco.rst)). The top of
 run 6 was routed, finished and signed off without drc ([runs/top_signoff.rst](runs/top_signoff.rst)),
-and its fixes went into runs 7 and 8, of which run 8 reached global routing and overflowed there.
+and its fixes went into runs 7 to 9. Run 8 overflowed in global routing, and run 9, with the grid
+corrected, is through its clock tree at -89.2 ps setup and +8.3 ps hold.
 Figures below come from the runs named in the table, on the commits of this branch up to the one that
 carries this README.
 
