@@ -153,4 +153,9 @@ as they now stand, the lockup latches on their lanes' scan_clk feeds, and a hold
 Its supply check passed on VDD and VSS, placement ended at -1.8 ps with ideal clocks (rows
 top_run9_place and top_run9_cts of the run table), and after its clock tree and repair it stood at
 -89.2 ps setup (TNS -1.69 ns) and +8.3 ps hold, with 6,233 hold buffers. The lanes' scan_clk pins
-arrive at 393.8 to 414.0 ps. Global routing was still running when this record was written.
+arrive at 393.8 to 414.0 ps. Global routing then ended without overflow::
+
+   Total          8573656       1856411           21.65%             0 /  0 /  0
+
+Setup read -197.9 ps on the global routes before their repair, which was still running when this
+record was written.

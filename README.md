@@ -23,7 +23,8 @@ fail. The lane handed to the top is the routed lane after its scripted ECO round
 run passes every check but slack and electrical ([runs/lane_eco.rst](runs/lane_eco.rst)). The top of
 run 6 was routed, finished and signed off without drc ([runs/top_signoff.rst](runs/top_signoff.rst)),
 and its fixes went into runs 7 to 9. Run 8 overflowed in global routing, and run 9, with the grid
-corrected, is through its clock tree at -89.2 ps setup and +8.3 ps hold.
+corrected, is through its clock tree at -89.2 ps setup and +8.3 ps hold and ended global routing
+without overflow.
 Figures below come from the runs named in the table, on the commits of this branch up to the one that
 carries this README.
 
@@ -77,9 +78,9 @@ Open:
 - two of the lane's four surviving mutants now fail the bench (the adc reset report and synchronizer);
   the queue list-head mutant still survives the mutant check, and the timer-select usable bit cannot
   be seen through the top ([runs/lane_mutants.rst](runs/lane_mutants.rst));
-- five mutants of the top's draw in CI survive the bench of that run, before the new tests (link
-  reset clear with core_hold stuck at 1, an arbiter staging reset, a lane's timer-select usable
-  term, the bin path's access step reset and a queue list-filled bit), and have no better test yet;
+- four mutants of the top's draw in CI survive the bench (link reset clear with core_hold stuck at
+  1, an arbiter staging reset, a lane's timer-select usable term and the bin path's access step
+  reset), and have no better test yet;
 - the bin-path changes made after the first design review have not had a review of their own;
 - sizes: the lane synthesizes to 46,606 cells and the top's own logic to 62,424, against the plan's
   estimates of half that, so the die is 365.09 by 394.74 um against the plan's 195 by 255 um;
