@@ -65,8 +65,8 @@ Open:
   129 pins, and left eight memories off the grid. Run 8 (grid with M8 every 12.5 um, long-wire
   repair, 20 ps hold margin) ended global routing with 195 overflows, 116 of them on M6 over the memory column,
   and took 13,380 hold buffers at its clock tree. The grid is now back at 25 um with the memory rows
-  placed under the M8 pairs, which the supply check passes on a trial floorplan, but no top has been
-  routed with it;
+  placed under the M8 pairs. Run 9 on that grid passed the supply check and global routing without
+  overflow, and has not yet been routed in detail or signed off;
 - the core_clk skew across lanes and top was 233.7 ps and the insertion 781.6 ps at SS (run 6),
   against 100 ps and 595 ps; the lanes' feeds arrive at about 300 ps and the lane's own tree adds
   up to 400 ps, so the feed and the lane tree both need shortening;
