@@ -157,5 +157,10 @@ arrive at 393.8 to 414.0 ps. Global routing then ended without overflow::
 
    Total          8573656       1856411           21.65%             0 /  0 /  0
 
-Setup read -197.9 ps on the global routes before their repair, which was still running when this
-record was written.
+Setup read -197.9 ps on the global routes, and the repair there left it at -197.9 ps on 150
+endpoints (TNS -1.62 ns), worst at ``u_lane_7/bin_grant_bank[1]``. The ECO lane's view asks more of
+the grant pins than the flow's lane did, since the grant fan-out inside the lane misses by 86.6 ps
+at its own sign-off, so the top's grant paths and the lane's second ECO round are one problem. Hold
+repair on the global routes (1,537 endpoints) and detailed routing were still running when this
+record was written, and the session's end stops them; the route stage of run 9 starts again from
+its clock tree.

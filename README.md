@@ -66,7 +66,8 @@ Open:
   repair, 20 ps hold margin) ended global routing with 195 overflows, 116 of them on M6 over the memory column,
   and took 13,380 hold buffers at its clock tree. The grid is now back at 25 um with the memory rows
   placed under the M8 pairs. Run 9 on that grid passed the supply check and global routing without
-  overflow, and has not yet been routed in detail or signed off;
+  overflow, with -197.9 ps setup left on the grants to the lanes (150 endpoints), and has not yet
+  been routed in detail or signed off;
 - the core_clk skew across lanes and top was 233.7 ps and the insertion 781.6 ps at SS (run 6),
   against 100 ps and 595 ps; the lanes' feeds arrive at about 300 ps and the lane's own tree adds
   up to 400 ps, so the feed and the lane tree both need shortening;
