@@ -31,6 +31,26 @@ lef = "build/jde_lane/results/asap7/jde_lane/views/jde_lane.lef"
 gds = "build/jde_lane/results/asap7/jde_lane/views/jde_lane.gds"
 lib = { slow = "build/jde_lane/results/asap7/jde_lane/views/jde_lane_slow.lib", typical = "build/jde_lane/results/asap7/jde_lane/views/jde_lane_typical.lib", fast = "build/jde_lane/results/asap7/jde_lane/views/jde_lane_fast.lib" }
 
+# in shift the functional clocks still reach the pins and the lanes' clock muxes, which pass scan_clk
+# alone, so they keep their functional periods and uncertainty there
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "ctl_clk"
+modes = ["shift"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "adc_clk_*"
+modes = ["shift"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
 # drivers and loads of the chip around the block
 [[timing.port]]
 name = "*"
