@@ -110,13 +110,14 @@ bump-sites:
 	BUMP_DB=$(TOP_RESULTS)/base/2_floorplan.odb openroad -no_init -exit scripts/bump_sites.tcl | grep '^sources'
 
 # sign-off of every level from the committed files, then the project's own checks. each step runs
-# even when an earlier one fails, and the target fails if any did.
+# even when an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS = --record renews
+# runs/signoff.csv.
 .PHONY: signoff signoff-lane signoff-top
 signoff-lane: lane-$(if $(filter eco,$(LANE_FINAL_VARIANT)),eco,final)
-	$(SIGNOFF) run signoff/jde_lane.toml -j $(SIGNOFF_THREADS) --out $(OUT)/jde_lane
+	$(SIGNOFF) run signoff/jde_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(OUT)/jde_lane
 
 signoff-top: top-final
-	$(SIGNOFF) run signoff/jde_top.toml -j $(SIGNOFF_THREADS) --out $(OUT)/jde_top
+	$(SIGNOFF) run signoff/jde_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(OUT)/jde_top
 
 signoff:
 	status=0; \
