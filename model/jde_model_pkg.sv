@@ -150,6 +150,9 @@ package jde_model_pkg;
     bit top_valid;
     bit nco_hold;
 
+    // lanes whose capture cleared one frame before the others
+    bit [N_LANES-1:0] adc_leading;
+
     // loop filter and nco
     longint t_int;
     longint c0;
@@ -416,6 +419,7 @@ package jde_model_pkg;
       s.settings = reset_settings();
       s.adc_valid = 0;
       s.top_valid = 0;
+      s.adc_leading = '0;
       s.nco_hold = 1;
       s.previous_ready = 0;
       s.flexible_first = 1;
@@ -531,9 +535,14 @@ package jde_model_pkg;
     function void apply_event(event_t item);
       case (item.kind)
         EVENT_REGISTER: apply_register(item.address, item.data);
+        // data names the lanes that clear a frame ahead of the rest, which then follow in the next frame
         EVENT_ADC_INVALID: begin
-          s.adc_valid = 0;
-          s.top_valid = 0;
+          if (item.data != 0) begin
+            s.adc_leading = N_LANES'(item.data);
+          end else begin
+            s.adc_valid = 0;
+            s.top_valid = 0;
+          end
         end
         EVENT_ADC_VALID: s.adc_valid = 1;
         EVENT_TOP_VALID: begin
@@ -593,25 +602,31 @@ package jde_model_pkg;
 
       // slicing and owned symbols
       for (int lane = 0; lane < N_LANES; lane++) begin
-        lanes[lane].frame_valid = valid;
+        bit captured = s.adc_valid && !s.adc_leading[lane];
+        lanes[lane].frame_valid = valid && captured;
         lanes[lane].threshold = s.settings.threshold;
         lanes[lane].period = period;
         for (int i = 0; i < SAMPLES_PER_LANE; i++) begin
-          lanes[lane].sample[i + 1] = s.adc_valid ? samples[8 * lane + i] : 0;
-          lanes[lane].sample_valid[i + 1] = valid;
+          lanes[lane].sample[i + 1] = captured ? samples[8 * lane + i] : 0;
+          lanes[lane].sample_valid[i + 1] = lanes[lane].frame_valid;
         end
         if (lane == 0) begin
           lanes[lane].sample[0] = s.last_sample;
           lanes[lane].sample_valid[0] = s.last_sample_valid;
         end else begin
           lanes[lane].sample[0] = lanes[lane - 1].sample[8];
-          lanes[lane].sample_valid[0] = valid;
+          lanes[lane].sample_valid[0] = lanes[lane - 1].sample_valid[8];
         end
         lane_phase(s.c0, s.p0, period, lane, lanes[lane].centre, lanes[lane].parity);
         lane_symbols(lanes[lane]);
       end
       s.last_sample = lanes[N_LANES - 1].sample[8];
-      s.last_sample_valid = valid;
+      s.last_sample_valid = lanes[N_LANES - 1].sample_valid[8];
+      if (s.adc_leading != 0) begin
+        s.adc_leading = '0;
+        s.adc_valid = 0;
+        s.top_valid = 0;
+      end
 
       // back context of frame n
       recent = s.history;
@@ -1113,7 +1128,7 @@ package jde_model_pkg;
       hash = mix(hash, s.frame);
       for (int j = 0; j < 3; j++)
         hash = mix(hash, s.settings.threshold[j]);
-      hash = mix(hash, {s.settings.cdr_closed, s.settings.freeze, s.adc_valid, s.top_valid, s.nco_hold});
+      hash = mix(hash, {s.settings.cdr_closed, s.settings.freeze, s.adc_valid, s.top_valid, s.nco_hold, s.adc_leading});
       hash = mix(hash, s.settings.period);
       hash = mix(hash, s.settings.prop_shift * 64 + s.settings.int_shift);
       hash = mix(hash, s.pending.size());

@@ -18,6 +18,14 @@ module jde_tb;
   logic ctl_clk = 0;
   logic scan_clk = 0;
 
+  // lane 5's adc_clk lags the others by 100 ps, inside the phase range of the forwarded clocks, so that an
+  // adc reset falling between the edges reaches lane 5 one frame before the others
+  real lane_5_lag = 0.1;
+  real adc_rise_time = 0.0;
+  logic adc_clk_5 = 0;
+  logic [79:0] lane_5_next = '0;
+  logic [79:0] lane_5_data = '0;
+
   // pins
   logic core_rst_n = 0;
   logic ctl_rst_n = 0;
@@ -42,7 +50,7 @@ module jde_tb;
     .adc_clk_2 (adc_clk),
     .adc_clk_3 (adc_clk),
     .adc_clk_4 (adc_clk),
-    .adc_clk_5 (adc_clk),
+    .adc_clk_5 (adc_clk_5),
     .adc_clk_6 (adc_clk),
     .adc_clk_7 (adc_clk),
     .adc_data_0 (adc_data[0]),
@@ -50,7 +58,7 @@ module jde_tb;
     .adc_data_2 (adc_data[2]),
     .adc_data_3 (adc_data[3]),
     .adc_data_4 (adc_data[4]),
-    .adc_data_5 (adc_data[5]),
+    .adc_data_5 (lane_5_data),
     .adc_data_6 (adc_data[6]),
     .adc_data_7 (adc_data[7]),
     .tie_0 (tie[0]),
@@ -137,6 +145,7 @@ module jde_tb;
     #(1.25 * core_period);
     forever begin
       adc_clk = 1;
+      adc_rise_time = $realtime;
       #(core_period / 2);
       adc_clk = 0;
       #(core_period / 2);
@@ -154,6 +163,16 @@ module jde_tb;
     end
   end
 
+  initial begin
+    #(1.25 * core_period + lane_5_lag);
+    forever begin
+      adc_clk_5 = 1;
+      #(core_period / 2);
+      adc_clk_5 = 0;
+      #(core_period / 2);
+    end
+  end
+
   always @(posedge core_clk)
     cycle <= cycle + 1;
 
@@ -163,7 +182,10 @@ module jde_tb;
     signal.frame(samples);
     for (int lane = 0; lane < N_LANES; lane++)
       for (int i = 0; i < SAMPLES_PER_LANE; i++)
-        adc_data[lane][10*i +: 10] <= 10'(samples[8 * lane + i]);
+        if (lane == 5)
+          lane_5_next[10*i +: 10] = 10'(samples[8 * lane + i]);
+        else
+          adc_data[lane][10*i +: 10] <= 10'(samples[8 * lane + i]);
     frame_driven++;
     launch_time[frame_driven % 1024] = $realtime;
     if (shadow_armed && frame_driven == shadow_step_frame) begin
@@ -184,6 +206,9 @@ module jde_tb;
     if (started)
       drive_frame();
   end
+
+  always @(posedge adc_clk_5)
+    lane_5_data <= lane_5_next;
 
   // records at the tie pins against the model
   always @(negedge core_clk) begin
@@ -291,8 +316,12 @@ module jde_tb;
 
   task automatic set_adc_reset(bit asserted);
     longint edge_index = adc_edge + 1;
+    bit lane_5_first = $realtime - adc_rise_time < lane_5_lag;
     adc_rst_n = !asserted;
-    if (asserted) begin
+    if (asserted && lane_5_first) begin
+      adc_in_reset = 1;
+      models.add_event(EVENT_ADC_INVALID, 0, 1 << 5, edge_index - 1, edge_index + 3);
+    end else if (asserted) begin
       adc_in_reset = 1;
       models.add_event(EVENT_ADC_INVALID, 0, 0, edge_index, edge_index + 4);
     end else begin

@@ -525,10 +525,48 @@
       start_random(8.0);
       wait_cycles(150);
     end
+    lane_5_leading();
     go_quiet();
     wait_cycles(40);
     wait_drained();
     freeze_and_check_neq();
+  endtask
+
+  // an adc reset that falls between the adc_clk edges of lane 5 and the other lanes clears lane 5 alone for
+  // one frame; at 2 GBd with the centres c0 and c0 + 32 in lanes 2 to 3 and 6 to 7, every frame takes lane 6
+  // from the zeroed boundary sample to level 2 after a valid level-1 centre, so a threshold-1 crossing timed
+  // in its interval 0 would give a classified record where lane 6 must stay empty; levels 1 and 2 give one
+  // record an edge, so that no queue fills and the final NEQ values are still compared
+  task automatic lane_5_leading();
+    int pattern[$] = '{1, 2};
+    int waited = 0;
+    longint c0;
+
+    // drift the centres by 1/16 sample a frame until c0 lies near 20 samples
+    write_register(REG_CDR_PERIOD, 32 * SAMPLE_UNIT + SAMPLE_UNIT / 32);
+    start_random(32.04);
+    wait_resolved();
+    while (waited < 800 && (models.primary().s.c0 < 18 * SAMPLE_UNIT || models.primary().s.c0 > 22 * SAMPLE_UNIT)) begin
+      wait_cycles(1);
+      waited++;
+    end
+    write_register(REG_CDR_PERIOD, 32 * SAMPLE_UNIT);
+    wait_resolved();
+    c0 = models.primary().s.c0;
+    if (c0 < 16 * SAMPLE_UNIT || c0 > 30 * SAMPLE_UNIT) begin
+      fail($sformatf("c0 is %0.2f samples, so lane 5 may hold a centre", real'(c0) / real'(SAMPLE_UNIT)));
+      return;
+    end
+
+    align_symbols(32, pattern);
+    wait_cycles(20);
+    @(posedge adc_clk);
+    #(lane_5_lag / 2);
+    set_adc_reset(1);
+    #(20.0);
+    set_adc_reset(0);
+    wait_resolved();
+    wait_cycles(60);
   endtask
 
   // a mix of requests that keeps both link directions busy
@@ -824,31 +862,37 @@
     requests_against_traffic();
   endtask
 
-  // a threshold-0 edge that rings back across the threshold between two centres gives two records of one
-  // bank around an unclassified one, so that the first two staged entries of the lane share a bank; the
-  // pairs come one to three frames apart at random places, so that earlier pairs still fill some columns
-  // when the next pair is ranked and every pair has its own TIE values
+  // an edge that rings back across its first threshold between two centres gives two records of one bank
+  // around an unclassified one, so that the first two staged entries of the lane share a bank; the edges
+  // step through levels 0, 1, 0, 3 and 0, ringing at threshold 0 except on the fall from 3, which rings at
+  // threshold 2, so the pairs fall in banks 0, 6, 3 and 16; they come one to three frames apart at random
+  // places, so that earlier pairs still fill some columns when the next pair is ranked and every pair has
+  // its own TIE values; lane 0 is used because the lane's own mutant check mutates that instance alone
   task automatic ringing_pairs();
-    int lane = 3;
+    int lane = 0;
+    int from_level[4] = '{0, 1, 0, 3};
+    int ring_level[4] = '{1, 0, 1, 2};
+    int to_level[4] = '{1, 0, 3, 0};
+    int banks[4] = '{0, 6, 3, 16};
     signal.stop_symbols();
     signal.rise = 0.5;
     if (signal.settled() != signal.level[0]) begin
       signal.add_edge(real'(signal.next_sample + 200), signal.level[0]);
       wait_cycles(12);
     end
-    for (int index = 0; index < 24; index++) begin
+    for (int index = 0; index < 32; index++) begin
+      int kind = index % 4;
+      int span = (to_level[kind] == ring_level[kind]) ? 3 : 4;
       longint frame = (signal.next_sample + 200) / FRAME_SAMPLES;
       real base = real'(frame * FRAME_SAMPLES) + real'(models.primary().s.c0) / real'(SAMPLE_UNIT);
-      real low = signal.level[index % 2 == 0 ? 0 : 1];
-      real high = signal.level[index % 2 == 0 ? 1 : 0];
       longint starts[$];
       longint start;
 
-      // first samples after a centre from which the three crossings stay inside the lane
+      // first samples after a centre from which every crossing stays inside the lane
       for (int centre = 0; centre < 8; centre++)
-        for (int offset = 0; offset < 6; offset++) begin
+        for (int offset = 0; offset <= 8 - span; offset++) begin
           longint sample = longint'($ceil(base + 8.0 * centre)) + offset;
-          if (sample - frame * FRAME_SAMPLES >= 8 * lane - 1 && sample - frame * FRAME_SAMPLES <= 8 * lane + 4)
+          if (sample - frame * FRAME_SAMPLES >= 8 * lane - 1 && sample - frame * FRAME_SAMPLES <= 8 * lane + 7 - span)
             starts.push_back(sample);
         end
       if (starts.size() == 0) begin
@@ -856,19 +900,20 @@
         break;
       end
       start = starts[random.below(starts.size())];
-      signal.add_edge(real'(start) + 0.5, high);
-      signal.add_edge(real'(start) + 1.5, low);
-      signal.add_edge(real'(start) + 2.5, high);
+      signal.add_edge(real'(start) + 0.5, signal.level[ring_level[kind]]);
+      signal.add_edge(real'(start) + 1.5, signal.level[from_level[kind]]);
+      signal.add_edge(real'(start) + 2.5, signal.level[ring_level[kind]]);
+      if (span == 4)
+        signal.add_edge(real'(start) + 3.5, signal.level[to_level[kind]]);
       wait_cycles(1 + random.below(3));
     end
     wait_cycles(60);
     wait_drained();
 
-    // both banks read back against the model
-    for (int bin = 0; bin < N_BINS; bin++) begin
-      void'(post(1, {4'(OP_READ_BIN), 2'b00, 5'd0, 5'(bin)}));
-      void'(post(1, {4'(OP_READ_BIN), 2'b00, 5'd6, 5'(bin)}));
-    end
+    // the four banks read back against the model
+    for (int bin = 0; bin < N_BINS; bin++)
+      foreach (banks[kind])
+        void'(post(1, {4'(OP_READ_BIN), 2'b00, 5'(banks[kind]), 5'(bin)}));
     link_drain();
     signal.rise = 1.0;
   endtask
