@@ -23,9 +23,10 @@ check, applied by hand to a copy of the RTL under ``build/``, and run with the b
      - as 8
      - caught
    * - 30, ``earlier_same[1]`` stuck at 0 in the logic of ``bank_first``
-     - when the first two staged records of a lane share a bank whose list is empty, the list head
-       becomes the OR of their two slots, which is a third slot unless the columns happen to nest
-     - test=bin_path, ringing threshold-0 edges in lane 3, then banks 0 and 6 read back
+     - when the first two staged records of lane 0 both go to bank 16 and its list is empty, the list
+       head becomes the OR of their two slots, which is a third slot unless the columns happen to nest
+     - test=bin_path, ringing edges in lane 0 whose pairs fall in banks 0, 6, 3 and 16, then those
+       four banks read back
      - caught
    * - 94, ``samples_usable[3]`` stuck at 1
      - none (see below)
@@ -107,6 +108,32 @@ of 20 items), on a machine shared with other jobs.
      - 2 (30 and 94)
 
 The mutant check itself (``signoff run signoff/jde_lane.toml --only mutants``, 4 threads, 427 s)
-then passed with 8 and 9 killed and 30 and 94 still surviving. The copy of mutant 30 written by hand
-is therefore not the one the check draws, and mutant 30 still needs a test that catches the check's
-own version. Mutant 94 was not run on a scratch copy.
+then passed with 8 and 9 killed and 30 and 94 still surviving. Mutant 94 was not run on a scratch copy.
+
+Mutant 30 in the check's netlist
+--------------------------------
+
+The copy of mutant 30 written by hand was not the one the check draws. In the check's mutated netlist
+(``mutants/mutated.v``) the selected bit is ANDed into ``staged_same[1][0]`` at one input only, the
+multiplexer that ORs ``rank_slot[1]`` into the list head when ``accepted[1]`` is set and
+``staged_bank[1]`` is 16 (bank 16 is the fall from level 3 to 0 at threshold 2). The other 19 banks keep
+the real term. The lane's check also mutates ``dut.u_lane_0`` alone, while the case above placed its
+pairs in lane 3 and in banks 0 and 6, so it could not reach the drawn mutant.
+
+The case now runs in lane 0, and its 32 edges step through levels 0, 1, 0, 3 and 0. The falls from level
+3 ring at threshold 2 (3, 2, 3, 2, then 0), so their first two staged records go to bank 16, and the rises
+from level 0 to 3 ring at threshold 0, which pairs bank 3. Banks 0, 6, 3 and 16 are read back. The bench
+was built on the mutated netlist of the lane's check and run with ``+signoff_mutant=30``:
+
+::
+
+  error: 2468.4 ns, cycle 2467: request 85 (word 0 3010): bank 0 bin 16 read count 71 sum -170, model has count 73 sum -158
+  error: 2516.4 ns, cycle 2515: request 88 (word 0 3210): bank 16 bin 16 read count 9 sum -1034, model has count 0 sum 0
+  error: 3580.4 ns, cycle 3579: request 148 (word 0 321f): bank 16 bin 31 read count 10 sum -123, model has count 19 sum -1445
+  BENCH FAIL 25 errors in test bin_path
+
+With no mutant selected the same build passes test=bin_path. The lane's check then ran again
+(``signoff run signoff/jde_lane.toml --only mutants -j 4``, 429 s) and passed with 30 caught in
+test=bin_path and 94 the only survivor. The bench's times after this change are given in the record of
+the top's survivors.
+

@@ -76,12 +76,14 @@ Open:
   not yet a judgement of the design ([runs/top_signoff.rst](runs/top_signoff.rst));
 - the top's scan shift on a final netlist, `make signoff` from a clean checkout and a drc run of the
   top have not run;
-- two of the lane's four surviving mutants now fail the bench (the adc reset report and synchronizer);
-  the queue list-head mutant still survives the mutant check, and the timer-select usable bit cannot
-  be seen through the top ([runs/lane_mutants.rst](runs/lane_mutants.rst));
-- four mutants of the top's draw in CI survive the bench (link reset clear with core_hold stuck at
-  1, an arbiter staging reset, a lane's timer-select usable term and the bin path's access step
-  reset), and have no better test yet;
+- three of the lane's four surviving mutants now fail the bench (the adc reset report and
+  synchronizer, and the queue list head of bank 16); the timer-select usable bit cannot be seen
+  through the top ([runs/lane_mutants.rst](runs/lane_mutants.rst));
+- the lane timer-select term of the top's draw now fails the bench, through an adc reset that
+  reaches lane 5 a frame before lane 6; the link reset clear, the arbiter staging reset and the bin
+  path's access-step reset show only under resets shorter than the 16 ns minimum and survive, and a
+  lane queue pop mutant (108) that an earlier check counted as hung now survives as well
+  ([runs/top_mutants.rst](runs/top_mutants.rst));
 - the bin-path changes made after the first design review have not had a review of their own;
 - sizes: the lane synthesizes to 46,606 cells and the top's own logic to 62,424, against the plan's
   estimates of half that, so the die is 365.09 by 394.74 um against the plan's 195 by 255 um;
