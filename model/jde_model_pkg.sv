@@ -211,6 +211,7 @@ package jde_model_pkg;
     longint pd_ignored_from;
     bit bins_uncertain;
     bit exact_drops;
+    longint empty_grants[N_LANES][N_BANKS];
 
     // history for reads whose cycle the link does not fix
     longint history_counter[HISTORY][N_COUNTERS];
@@ -761,6 +762,8 @@ package jde_model_pkg;
               s.column_free[lane][record.column]++;
               s.update_valid[write_slot][bank] = 1;
               s.update[write_slot][bank] = record;
+            end else begin
+              s.empty_grants[lane][bank]++;
             end
           end
 

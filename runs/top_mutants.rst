@@ -2,9 +2,10 @@ Tests for the top's surviving mutants
 =====================================
 
 The top's mutant check (``signoff run signoff/jde_top.toml --only mutants``) left four survivors of the
-bench. Each was read in the mutated netlist of that check and in the RTL. For 104 the bench was built on
-that netlist with the check's own Verilator command and run with ``+signoff_mutant`` set to 104, and to
-none. The other three were run only by the check itself, before and after the change.
+bench, and the check after the first change left a fifth. Each was read in the mutated netlist of that
+check and in the RTL. For 104 and 108 the bench was built on that netlist with the check's own Verilator
+command and run with ``+signoff_mutant`` set to the mutant, and to none. The other three were run only by
+the check itself, before and after the change.
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +31,11 @@ none. The other three were run only by the check itself, before and after the ch
      - none for resets of the minimum length
      - none
      - left listed
+   * - 108, ``list_filled[14]`` stuck at 1 in ``pop_listed`` of ``u_lane_4.u_queue``
+     - a grant of bank 14 that finds lane 4's list empty pops a stale slot, so records are binned in the
+       wrong bank, lost or binned twice
+     - test=bin_path, lane 4 falls from level 3 in every fourth frame of the flood
+     - caught
 
 Mutant 104
 ----------
@@ -94,26 +100,55 @@ reset at 16 ns or longer, so these three survivors are left listed.
 Mutant 108
 ----------
 
-The check after these changes (``signoff run signoff/jde_top.toml --only mutants -j 4``, 1,196 s) passed
-with 104 caught, 18, 93 and 107 surviving as expected, and one new survivor:
+The check after the change for 104 (``signoff run signoff/jde_top.toml --only mutants -j 4``, 1,196 s)
+caught 104, left 18, 93 and 107 as expected, and left one new survivor:
 
 ::
 
   note: survivor 108 (control): rtl/lane_queue.sv:213: u_lane_4.u_queue.list_filled[14] stuck at 1 in
   'if (bin_grant_bank[3*p +: 3] == 3'(j)) begin', in the logic of u_lane_4.u_queue.pop_listed
 
-The check before these changes marked 108 as hung in test=bin_path. That run's log is empty, because the
-run was stopped at the check's CPU limit of 23 s, while the same run with no mutant took 15.7 s. With this
-bench the mutant run went to BENCH PASS in 25.2 s of CPU time, under a larger limit, and the bench built on
-the check's netlist also passed with ``+seed=2``, 3 and 4. The earlier verdict was therefore a time-out of
-a slower run rather than a failure, and the change of the ringing case only moved the random state of the
-cases after it.
+The check before that change had marked 108 as hung in test=bin_path. That run was stopped at the
+check's CPU limit of 23 s with an empty log, while the same run with no mutant took 15.7 s. The verdict
+was a time-out of a slower run, not a failure.
 
-The mutant pops the head of bank 14's list in lane 4 whenever a class-2 grant names bank 14, even when the
-list is empty. That happens when a record was requested while staged and was then discarded from a full
-queue, and it releases whatever slot the stale head names. The full swings between levels 0 and 3 in
-test=bin_path are meant to reach that case, but no test yet makes lane 4 meet it with a stale head that
-names a live slot. It is left listed.
+A lane's request counts the records in its entry stage, so a staged record that is requested and then
+dropped from a full queue leaves a grant that finds no record. The specification (*Bin path*, section
+*Requests*) says that the bank then idles for that cycle. The mutant pops on every class-2 grant of bank
+14 in lane 4, with the list empty or not. Such a pop sends the stale head slot's record to bank 14,
+releases that slot while another bank's list still holds it, and wraps the list count of bank 14 from 0
+to 63, so lane 4 then keeps requesting bank 14 and pops whatever the stale links name. No test dropped a
+bank-14 record in lane 4 while that list was empty. In the full swings of test=bin_path lane 4's full
+queue holds records of bank 14 itself, so the list is never empty there.
+
+The flood of test=bin_path (levels 0 and 1 alternating at 8 samples) now repeats 32 symbols in place of
+two. In the last of their four frames, the symbols on both sides of lane 4's symbol boundary are 3 and
+0, so lane 4 falls from level 3 and gets records for banks 16, 15 and 14 in that order. No other lane
+gets a bank-14 record in the flood. Once lane 4's queue is full, the bank-14 record is the last in
+record order, so it is requested while staged and then dropped. The boundary is placed from the model's
+first centre and must fall between samples 32 and 38 of the frame, inside lane 4's window, or the test
+fails. The model now counts
+the grants that find no record, and the test also fails when lane 4 gets no such grant of bank 14. The
+flood keeps its 400 cycles.
+
+On the check's netlist with the mutant selected, seed 1:
+
+::
+
+  error: 8684.4 ns, cycle 8683: request 243 (word 0 2014): register 00000014 read 00000000000006f8, expected 2100
+  error: 8792.4 ns, cycle 8791: request 246 (word 0 2017): register 00000017 read 00000000000001e5, expected 105
+  error: 8796.4 ns, cycle 8795: CROSSINGS 3366 is not CLAMPED 0 + FROZEN_DISCARD 0 + QUEUE_FULL 1784 + SATURATED_DISCARD 1161 + BINNED 485
+  grants of bank 14 to lane 4 that found no record: 79
+  error: 10412.4 ns, cycle 10411: request 249 (word 0 4000): no model candidate gives these NEQ values, value 70 is 426, first candidate 99
+  BENCH FAIL 8 errors in test bin_path
+
+QUEUE_FULL reads 1,784 against the model's 2,100, because the stale pops freed live slots, and BINNED
+reads 485 against 105. The NEQ values of the frozen bins differ as well. With no mutant selected the
+same build passes test=bin_path, and the model counts the same 79 empty grants.
+
+That failing run took 180 s, because the model candidates that each mismatch leaves slow the rest of the
+run, and the check's CPU limit would have ended it first. A run now stops at its eighth error, which is
+the last one it prints, and the same failing run then ends in 7.0 s.
 
 Figures
 -------
@@ -146,3 +181,34 @@ the change, started side by side on a machine shared with other jobs, one thread
 
 The simulated time of test=bin_path grew from 28 to 29 us and that of test=resets stayed at 6 us, so the
 small drop of test=bin_path is noise of the shared machine. Gate simulation was not run on these changes.
+
+For mutant 108 the bench passes ``signoff run signoff/jde_top.toml --only lock,design,bench -j 2`` on the
+real RTL (PASS, 20 of 20 items, 116 s with the build). The side-by-side times below come from two benches
+built from the RTL with the mutant check's Verilator command, one from the tests before the change and
+one from the tests after it, each running its seven runs in turn on one thread while the machine's load
+average was about 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - test=bin_path simulated time
+     - 29 us
+     - 29 us
+   * - test=bin_path wall time, side by side
+     - 16.7 s
+     - 15.4 s
+   * - all seven runs, wall time summed, side by side
+     - 42.9 s
+     - 40.9 s
+   * - all seven runs in the bench check, wall time summed
+     - 36.6 s
+     - 32.0 s
+   * - failing run of 108 on the check's netlist
+     - survived
+     - 7.0 s to BENCH FAIL
+
+The flood keeps its length, so the simulated time is unchanged and the wall-time differences are noise of
+the shared machine. The bench check's figure before is the one recorded above.

@@ -127,8 +127,6 @@ module jde_tb;
     errors++;
     if (errors <= 8)
       $display("error: %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
-    if (errors == 8)
-      $display("error: further errors are not printed");
   endfunction
 
   function automatic void note(string message);
@@ -371,6 +369,12 @@ module jde_tb;
     watchdog_ns = test_watchdog_ns(test_name);
     #(watchdog_ns);
     fail($sformatf("watchdog: test %s did not end within %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  // a failing run stops at its eighth error, because the model candidates that a mismatch leaves slow it down
+  initial begin
+    wait (errors >= 8);
     finish_run();
   end
 

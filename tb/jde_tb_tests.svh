@@ -684,6 +684,7 @@
   task automatic test_bin_path();
     longint value[N_COUNTERS];
     longint full_before;
+    longint empty_before;
     longint word;
     int pattern[$];
     signal.rise = 1.0;
@@ -784,7 +785,8 @@
     if (value[COUNT_CLAMPED] == 0 || value[COUNT_UNCLASSIFIED] == 0 || value[COUNT_TIMER_OVERFLOW] == 0)
       fail("the directed crossings gave no clamped, unclassified or timer-overflow count");
 
-    // full queues: alternate symbols at 8 samples put a bank-0 record in every even lane and a bank-6 record in every odd one
+    // full queues: alternate symbols at 8 samples put a bank-0 record in every even lane and a bank-6 record in every odd
+    // one, and every fourth frame lane 4 falls from level 3 instead
     write_register(REG_CDR_PERIOD, 8 * SAMPLE_UNIT);
     signal.rise = 1.0;
     start_random(8.0);
@@ -793,7 +795,11 @@
     wait_cycles(40);
     wait_drained();
     clear_counters();
-    pattern = '{0, 1};
+    pattern.delete();
+    for (int index = 0; index < 32; index++)
+      pattern.push_back(index % 2);
+    fall_in_lane_4(pattern);
+    empty_before = models.primary().s.empty_grants[4][14];
     foreach (models.candidate[index])
       models.candidate[index].s.exact_drops = 1;
     align_symbols(8, pattern);
@@ -803,8 +809,11 @@
     wait_drained();
     check_counters(value);
     $display("counters %p", value);
+    $display("grants of bank 14 to lane 4 that found no record: %0d", models.primary().s.empty_grants[4][14] - empty_before);
     if (value[COUNT_QUEUE_FULL] == 0)
       fail("the flood did not fill a queue");
+    if (models.primary().s.empty_grants[4][14] == empty_before)
+      fail("no grant of bank 14 to lane 4 found the bank's list empty");
     freeze_and_check_neq();
 
     // full swings between levels 0 and 3 give each lane three records a frame for banks 3 to 5 or 14 to 16,
@@ -860,6 +869,25 @@
     if (models.primary().s.bins_uncertain)
       fail("the bins after the clear in the overload were not compared");
     requests_against_traffic();
+  endtask
+
+  // in the last frame of the 32 symbols, lane 4 falls from level 3 to 0 and gets records for banks 16, 15 and 14
+  // in that order. in a full queue the bank-14 record is requested while staged and then dropped, and its grant
+  // must pop nothing from the bank's empty list
+  task automatic fall_in_lane_4(ref int pattern[$]);
+    real centre = real'(models.primary().s.c0) / real'(SAMPLE_UNIT);
+    int fall = -1;
+    for (int index = 1; index < 8; index++) begin
+      real boundary = centre - 4.0 + 8.0 * index;
+      if (boundary >= 32.0 && boundary <= 38.0)
+        fall = index;
+    end
+    if (fall < 0) begin
+      fail($sformatf("centre %0.2f leaves no symbol boundary clear inside lane 4", centre));
+      return;
+    end
+    pattern[24 + fall - 1] = 3;
+    pattern[24 + fall] = 0;
   endtask
 
   // an edge that rings back across its first threshold between two centres gives two records of one bank

@@ -81,9 +81,9 @@ Open:
   through the top ([runs/lane_mutants.rst](runs/lane_mutants.rst));
 - the lane timer-select term of the top's draw now fails the bench, through an adc reset that
   reaches lane 5 a frame before lane 6; the link reset clear, the arbiter staging reset and the bin
-  path's access-step reset show only under resets shorter than the 16 ns minimum and survive, and a
-  lane queue pop mutant (108) that an earlier check counted as hung now survives as well
-  ([runs/top_mutants.rst](runs/top_mutants.rst));
+  path's access-step reset show only under resets shorter than the 16 ns minimum and survive, and the
+  lane queue pop on an empty bank list (108) now fails the bench through a bank-14 record that lane 4
+  drops from its full queue ([runs/top_mutants.rst](runs/top_mutants.rst));
 - the bin-path changes made after the first design review have not had a review of their own;
 - sizes: the lane synthesizes to 46,606 cells and the top's own logic to 62,424, against the plan's
   estimates of half that, so the die is 365.09 by 394.74 um against the plan's 195 by 255 um;
