@@ -203,12 +203,12 @@ average was about 14.
    * - all seven runs, wall time summed, side by side
      - 42.9 s
      - 40.9 s
-   * - all seven runs in the bench check, wall time summed
-     - 36.6 s
+   * - all seven runs in the bench check, two at a time, wall time summed
+     - not measured
      - 32.0 s
    * - failing run of 108 on the check's netlist
      - survived
      - 7.0 s to BENCH FAIL
 
 The flood keeps its length, so the simulated time is unchanged and the wall-time differences are noise of
-the shared machine. The bench check's figure before is the one recorded above.
+the shared machine. Measured as in the first table, the seven runs took 36.6 s before this change.
