@@ -209,6 +209,17 @@ average was about 14.
    * - failing run of 108 on the check's netlist
      - survived
      - 7.0 s to BENCH FAIL
+   * - survivors of the top's check, all mutants (of 30)
+     - 1 (18)
+     - 1 (18)
+   * - survivors of the top's check, control mutants (of 20)
+     - 3 (93, 107, 108)
+     - 2 (93, 107)
 
 The flood keeps its length, so the simulated time is unchanged and the wall-time differences are noise of
 the shared machine. Measured as in the first table, the seven runs took 36.6 s before this change.
+
+The top's mutant check after the change (``signoff run signoff/jde_top.toml --only mutants -j 2``, PASS
+in 1,870 s) caught 108 in test=bin_path with the same errors as above, after 7.1 s of CPU time. It
+caught 28 of the 30 mutants over all modules, with 14 among them marked hung in test=resets, and 18 of
+the 20 control mutants. Gate simulation was not run on this change.
