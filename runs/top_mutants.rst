@@ -144,7 +144,13 @@ On the check's netlist with the mutant selected, seed 1:
 
 QUEUE_FULL reads 1,784 against the model's 2,100, because the stale pops freed live slots, and BINNED
 reads 485 against 105. The NEQ values of the frozen bins differ as well. With no mutant selected the
-same build passes test=bin_path, and the model counts the same 79 empty grants.
+same build passes test=bin_path, and the model counts the same 79 empty grants. A bench built from the
+RTL with the old flood pattern of two symbols fails test=bin_path on the new check alone:
+
+::
+
+  grants of bank 14 to lane 4 that found no record: 0
+  error: 8840.4 ns, cycle 8839: no grant of bank 14 to lane 4 found the bank's list empty
 
 That failing run took 180 s, because the model candidates that each mismatch leaves slow the rest of the
 run, and the check's CPU limit would have ended it first. A run now stops at its eighth error, which is
@@ -221,5 +227,5 @@ the shared machine. Measured as in the first table, the seven runs took 36.6 s b
 
 The top's mutant check after the change (``signoff run signoff/jde_top.toml --only mutants -j 2``, PASS
 in 1,870 s) caught 108 in test=bin_path with the same errors as above, after 7.1 s of CPU time. It
-caught 28 of the 30 mutants over all modules, with 14 among them marked hung in test=resets, and 18 of
-the 20 control mutants. Gate simulation was not run on this change.
+caught 29 of the 30 mutants over all modules, one of them (14) by hanging in test=resets, and 18 of the
+20 control mutants. Gate simulation was not run on this change.
