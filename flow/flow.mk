@@ -21,7 +21,7 @@ TOP_FLOW = mkdir -p $(TOP_WORK) && $(MAKE) --no-print-directory -C $(TOP_WORK) -
 SCAN_REPLACE = run RUN_SCRIPT=$(JDE_ROOT)/flow/scan_replace.tcl RUN_LOG_NAME_STEM=1_3_scan_replace
 CHECK_FLOORPLAN = run RUN_SCRIPT=$(JDE_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-abstract lane-check
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-eco2 lane-abstract lane-check
 .PHONY: top-macros top-synth top-floorplan top-place top-check top-cts top-route top-final ci-flow
 
 # stages with content stamps
@@ -88,6 +88,19 @@ lane-eco: lane-final
 	  $(LANE_ECO) run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_lane/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \
 	  $(LANE_ECO) do-6_report do-gds)
 
+# second lane ECO
+# a round on the routed ECO lane splits the nets of large fanout that miss setup or slew, repairs
+# timing and routes only the nets that changed (flow/jde_lane/eco2.tcl), into 6_1_fill of the
+# variant eco2
+LANE_ECO2_TCL = $(addprefix $(JDE_ROOT)/flow/,jde_lane/eco2.tcl report_timing.tcl)
+LANE_ECO2 = $(LANE_FLOW) FLOW_VARIANT=eco2 DONT_USE_CELLS="$(PLACE_DONT_USE)"
+
+lane-eco2: lane-eco
+	$(call stage,$(LANE_STAMPS)/eco2,$(LANE_STAMPS)/eco,$(LANE_CONFIG),routing,$(LANE_ECO2_TCL) $(LANE_SDC),\
+	  $(LANE_ECO2) ECO_SOURCE_DB=$(LANE_RESULTS)/eco/6_final.odb run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_lane/eco2.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco2 && \
+	  $(LANE_ECO2) do-6_report do-gds)
+
 # lane views
 # the top's timing views and abstract come from the routed lane (LANE_VIEW_STAGE = 6_final), or from
 # the lane after its clock tree (4_cts) for an early top; before the tree the clock nets are
@@ -96,10 +109,10 @@ lane-eco: lane-final
 # both corners loaded the fast view would get the slow clock-to-output. the constraints are read
 # without port drivers.
 LANE_VIEW_STAGE ?= 6_final
-# the routed lane comes from the flow (base) or from its ECO round (eco); the GDS goes with the views
+# the routed lane comes from the flow (base) or from an ECO round (eco, eco2); the GDS goes with the views
 LANE_FINAL_VARIANT ?= eco
 LANE_VIEW_VARIANT = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),base,$(LANE_FINAL_VARIANT))
-LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,$(if $(filter eco,$(LANE_FINAL_VARIANT)),eco,final))
+LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,$(if $(filter eco eco2,$(LANE_FINAL_VARIANT)),$(LANE_FINAL_VARIANT),final))
 LANE_VIEW_SOURCE = $(LANE_RESULTS)/$(LANE_VIEW_VARIANT)/$(LANE_VIEW_STAGE)
 
 lane-abstract: lane-$(LANE_VIEW_AFTER)

@@ -5,10 +5,14 @@ patience = 2
 # adc_clk is frequency-locked to core_clk at a fixed bring-up phase and is timed as synchronous
 related_clocks = [["adc_clk", "core_clk"]]
 
+# the routed lane's flow variant (base, eco, eco2), as LANE_FINAL_VARIANT in the flow
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/jde_lane/results/asap7/jde_lane/base/1_2_yosys.v"
-odb = "build/jde_lane/results/asap7/jde_lane/eco/6_final.odb"
-gds = "build/jde_lane/results/asap7/jde_lane/eco/6_final.gds"
+odb = "build/jde_lane/results/asap7/jde_lane/$variant/6_final.odb"
+gds = "build/jde_lane/results/asap7/jde_lane/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"
