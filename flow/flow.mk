@@ -89,16 +89,18 @@ lane-eco: lane-final
 	  $(LANE_ECO) do-6_report do-gds)
 
 # second lane ECO
-# a round on the routed ECO lane splits the nets of large fanout that miss setup or slew, repairs
-# timing and routes only the nets that changed (flow/jde_lane/eco2.tcl), into 6_1_fill of the
-# variant eco2
-LANE_ECO2_TCL = $(addprefix $(JDE_ROOT)/flow/,jde_lane/eco2.tcl report_timing.tcl)
+# a round on the routed ECO lane chooses threshold-voltage swaps for setup (flow/jde_lane/eco2.tcl)
+# and makes them on the routed database, whose wires they keep (flow/jde_lane/eco2_apply.tcl), into
+# 6_1_fill of the variant eco2
+LANE_ECO2_TCL = $(addprefix $(JDE_ROOT)/flow/,jde_lane/eco2.tcl jde_lane/eco2_apply.tcl report_timing.tcl)
 LANE_ECO2 = $(LANE_FLOW) FLOW_VARIANT=eco2 DONT_USE_CELLS="$(PLACE_DONT_USE)"
 
 lane-eco2: lane-eco
 	$(call stage,$(LANE_STAMPS)/eco2,$(LANE_STAMPS)/eco,$(LANE_CONFIG),routing,$(LANE_ECO2_TCL) $(LANE_SDC),\
 	  $(LANE_ECO2) ECO_SOURCE_DB=$(LANE_RESULTS)/eco/6_final.odb run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_lane/eco2.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco2 && \
+	  $(LANE_ECO2) ECO_SOURCE_DB=$(LANE_RESULTS)/eco/6_final.odb run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_lane/eco2_apply.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco2_apply && \
 	  $(LANE_ECO2) do-6_report do-gds)
 
 # lane views

@@ -166,8 +166,115 @@ longer than that estimate. The ECO lane is nevertheless the lane handed to the t
 scan outputs have their port buffers, the slew misses are halved, and the total negative slack is a
 tenth of the flow's lane.
 
+Second round
+------------
+
+The second round starts from the routed ECO lane (``make lane-eco2``, 5 threads) and writes the
+variant eco2. It was meant to split the grant fan-out into a buffer tree and to route only the
+changed nets. That could not be routed, and the round that stands changes only threshold voltages.
+
+The extraction at the start of the round gives the figures of the lane's sign-off run at the slow
+corner: -86.5 ps of setup, -2,297.2 ps in all, and 8.9 ps of hold. The 29 slew misses are on the
+queue's grant fan-out, the worst at the inputs of place7239 and place7240 (379 ps).
+
+Fan-out split
+~~~~~~~~~~~~~
+
+A net was split when it had more than 24 loads and either drove a slew miss or lay on a failing
+setup path. Its loads were clustered by place (k-means, at most 12 loads a cluster), and each cluster
+got a BUFx4f at its centre. This split 21 nets of the queue with 76 buffers, for example::
+
+   net u_queue/net7240: 39 loads in 4 clusters
+   net u_queue/net7239: 52 loads in 5 clusters
+
+With placement estimates on the split nets, no slew miss was left and setup improved to -32.2 ps
+(-1,537.2 ps in all) before any other repair. Three attempts followed, each with the changed cells
+legalized and every other cell locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Repair after the split
+     - Setup, slow, before routing
+     - Nets rerouted
+     - Router, 30% of its first pass
+   * - 1
+     - every move, margin 20 ps (67 buffers, 181 cells sized up, 285 pin swaps), hold at 10 ps
+     - 10.9 ps
+     - 3,415
+     - 783,402 violations
+   * - 2
+     - threshold-voltage swaps (730), 60 cells sized up, 3 hold buffers
+     - -3.6 ps (-5.5 ps in all)
+     - 166
+     - 817,053 violations
+
+An attempt between these two also rerouted every other net of each load that moved to a new
+buffer (2,166 nets), and was stopped before routing. In both routed attempts the router's first pass
+reported no violation at 10% and 20% and reached 30% after 6 to 7 minutes. Both were stopped there,
+since the earlier round had seen the same count grow to over a million.
+
+The number of changed nets does not explain the failure. The incremental global route left the
+guides of unchanged nets exactly as they were (216 sampled nets). It does, however, remove the
+wires of every net on a cell that changes master. In a test with threshold-voltage swaps alone it
+removed those of 3,579 nets, none of which the script had named. The attempts above therefore
+rerouted more nets than they counted, and the cause of the violations is still open.
+
+Threshold-voltage swaps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flavours of an ASAP7 cell share their layout, so a swap keeps every wire. The round therefore
+chooses swaps for setup with the global router open, since the first swap crashes in the router's
+callback otherwise (``GlobalRouter::addDirtyNet``). It writes the swaps to a list and closes without
+writing a database. ``flow/jde_lane/eco2_apply.tcl`` makes them on the routed database, checks that
+each keeps its cell's layout and that no net lost its wires, and extracts the result again::
+
+   [INFO RSZ-0051] Resized 1325 instances: 0 up, 0 up match, 0 down, 1325 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   1325 swaps, 54059 nets keep their wires
+
+Timing of the second round, from that extraction with the flow's constraints
+(``6_0_eco2_routed_timing.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO lane
+     - Second round
+   * - worst setup, slow
+     - -86.5 ps
+     - -28.2 ps
+   * - TNS, slow
+     - -2,297.2 ps
+     - -342.6 ps
+   * - worst hold, slow and fast
+     - 8.9 ps
+     - 8.9 ps
+   * - slew over 320 ps, slow
+     - 29 pins, worst 379 ps
+     - 28 pins, worst 369 ps
+   * - cells
+     - 55,173
+     - 55,173, 1,325 swapped
+
+Choosing the swaps took 8 minutes on 5 threads, and making them with the new extraction took 2.
+The swaps leave the cause in place. The worst path still runs through place7241 and place7240,
+and the slew at place7240's input only falls from 379 to 369 ps::
+
+   39   52.8   74.7   31.2  815.4 v u_queue/place7241/Y (BUFx5_ASAP7_75t_SL)
+   52   49.5  104.6  215.8 1031.2 v u_queue/place7240/Y (BUFx5_ASAP7_75t_SL)
+
+The port budgets count from the mean clock arrival that the constraints measure when they are read.
+Read before the extraction, they gave -5.2 ps and -9.5 ps in all for the same database, so the round
+reads them after it. ``eco_route.tcl`` reads them before its extraction, and its -63.6 ps was not
+checked against that.
+
+SIGNOFF
+
 Open
 ----
 
-- A second round on the routed ECO database for the queue's grant fan-out, with a larger setup
-  margin and the nets of the grant fan-out split before routing.
+- The split grant fan-out, which needs a routing of the changed nets that the detailed router
+  completes. The worst path still runs through place7240 behind 369 ps of slew.

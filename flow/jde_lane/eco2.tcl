@@ -4,12 +4,7 @@ read_db $::env(ECO_SOURCE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# fillers go ahead of any parasitics (EST-0104)
-remove_fillers
-
 # parasitics
-# placement estimates come first, so that the nets that the round changes are estimated again while
-# the others keep their extracted values
 define_process_corner -ext_model_index 0 X
 estimate_parasitics -placement
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -27,279 +22,45 @@ set ::timing_stage 6_0_eco2_before
 source $::env(JDE_ROOT)/flow/report_timing.tcl
 
 # cells before the round
-# threshold-voltage flavours of a cell share its layout, so a swap between them keeps the wires
 proc footprint {inst} {
   regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} cell
-  return [list $cell [$inst getLocation] [$inst getOrient]]
-}
-
-proc connections {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend pins [[$iterm getMTerm] getName] [$net getName]
-    }
-  }
-  return $pins
+  return $cell
 }
 
 set original_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set original_cells [$inst getName] [list [footprint $inst] [connections $inst]]
+  dict set original_cells [$inst getName] [list [footprint $inst] [[$inst getMaster] getName]]
 }
 
+# setup repair by threshold-voltage swaps
+# a round that split the grant fan-out and rerouted only the changed nets could not be routed. the
+# detailed router reported over 780,000 violations a third of the way through its first pass, with
+# 3,415 nets rerouted and with 166 alike, so this round keeps every wire. the margin leaves room
+# for the 4 to 6 ps that flat timing of the top reads worse.
+# the global router must be open during the repair, or the first swap crashes in its callback
+# (GlobalRouter::addDirtyNet). closing it removed the wires of 3,579 nets, so this session only
+# lists the swaps, and flow/jde_lane/eco2_apply.tcl makes them on the routed database.
 global_route -start_incremental
-
-# nets to split
-# a net is split when it has more than 24 loads and either drives a pin over its slew limit or
-# lies on a failing setup path
-set max_fanout 24
-
-proc load_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-set candidates [dict create]
-set slew_report $::env(REPORTS_DIR)/6_0_eco2_slew_before.rpt
-report_check_types -max_slew -violators > $slew_report
-set stream [open $slew_report]
-foreach line [split [read $stream] \n] {
-  if {[string match *VIOLATED* $line]} {
-    set pin [get_pins -quiet [lindex $line 0]]
-    if {$pin ne ""} {
-      dict set candidates [get_full_name [get_nets -of_objects $pin]] slew
-    }
-  }
-}
-close $stream
-
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                -slack_max 0] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "output"} {
-      dict set candidates [get_full_name [get_nets -of_objects $pin]] setup
-    }
-  }
-}
-
-set split_nets {}
-dict for {name reason} $candidates {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial] && [llength [load_pins $net]] > $max_fanout} {
-    lappend split_nets $net
-  }
-}
-puts "splitting [llength $split_nets] of [dict size $candidates] candidate nets"
-
-# buffer tree
-# the loads of each net are clustered by place (k-means), and each cluster gets a buffer at its
-# centre. the driver then sees only the cluster buffers, and each buffer a short local net.
-proc cluster_loads {pins count} {
-  set points {}
-  foreach iterm $pins {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      set box [[$iterm getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    lappend points [list $iterm $x $y]
-  }
-
-  # seeds spread along x, the longer side of the queue
-  set sorted [lsort -integer -index 1 $points]
-  set centres {}
-  for {set i 0} {$i < $count} {incr i} {
-    set seed [lindex $sorted [expr {int(($i + 0.5) * [llength $sorted] / $count)}]]
-    lappend centres [lrange $seed 1 2]
-  }
-
-  for {set round 0} {$round < 30} {incr round} {
-    set members [lrepeat $count {}]
-    foreach point $points {
-      lassign $point iterm x y
-      set best 0
-      set best_distance inf
-      for {set i 0} {$i < $count} {incr i} {
-        lassign [lindex $centres $i] cx cy
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$distance < $best_distance} {
-          set best $i
-          set best_distance $distance
-        }
-      }
-      lset members $best [concat [lindex $members $best] [list $point]]
-    }
-    set moved 0
-    for {set i 0} {$i < $count} {incr i} {
-      set group [lindex $members $i]
-      if {[llength $group] == 0} {
-        continue
-      }
-      set sum_x 0
-      set sum_y 0
-      foreach point $group {
-        set sum_x [expr {$sum_x + [lindex $point 1]}]
-        set sum_y [expr {$sum_y + [lindex $point 2]}]
-      }
-      set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-      if {$centre ne [lindex $centres $i]} {
-        set moved 1
-      }
-      lset centres $i $centre
-    }
-    if {!$moved} {
-      break
-    }
-  }
-
-  set clusters {}
-  for {set i 0} {$i < $count} {incr i} {
-    if {[llength [lindex $members $i]] > 0} {
-      lappend clusters [list [lindex $centres $i] [lindex $members $i]]
-    }
-  }
-  return $clusters
-}
-
-set cluster_size 12
-set dbu [$block getDbUnitsPerMicron]
-set buffer_index 0
-foreach net $split_nets {
-  set name [$net getName]
-  set pins [load_pins $net]
-  set count [expr {int(ceil([llength $pins] / double($cluster_size)))}]
-  set clusters [cluster_loads $pins $count]
-  puts "net $name: [llength $pins] loads in [llength $clusters] clusters"
-  foreach cluster $clusters {
-    lassign $cluster centre group
-    set load_names {}
-    foreach point $group {
-      set iterm [lindex $point 0]
-      lappend load_names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    insert_buffer -net $name -load_pins [get_pins $load_names] -buffer_cell BUFx4f_ASAP7_75t_SL \
-      -buffer_name fanout_buffer_$buffer_index -net_name fanout_net_$buffer_index \
-      -location [list [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}]]
-    incr buffer_index
-  }
-}
-puts "inserted $buffer_index fanout buffers"
-
-set ::timing_stage 6_0_eco2_split
-source $::env(JDE_ROOT)/flow/report_timing.tcl
-
-# timing repair
-# setup is repaired by threshold-voltage swaps alone, which keep every wire. with resizing, pin swaps
-# and buffers as well, 3,415 nets were rerouted, and the detailed router reported 783,402 violations a
-# third of the way through its first pass. the setup margin covers the difference between the
-# placement estimates of the split nets and their extraction after routing, and the hold margin the
-# 4 to 6 ps that flat timing of the top reads worse.
-repair_timing -setup -setup_margin 20 -sequence vt_swap -skip_pin_swap -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -setup_margin 5 -verbose
+repair_timing -setup -setup_margin 20 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -repair_tns 100 -verbose
 
 set ::timing_stage 6_0_eco2_repaired
 source $::env(JDE_ROOT)/flow/report_timing.tcl
 
-# the new cells join the supplies before the router sees them
-global_connect
-
-# legalize the new and resized cells
-# every cell that kept its footprint and place is locked, so that only the cells of the round move
-set locked {}
+# swaps
+set swaps [open $::env(OBJECTS_DIR)/6_0_eco2_swaps.txt w]
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $original_cells $name]
-      && [lindex [dict get $original_cells $name] 0] eq [footprint $inst]} {
-    lappend locked [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
+  if {![dict exists $original_cells $name]} {
+    error "new cell $name, and the round routes nothing"
+  }
+  set cell [lindex [dict get $original_cells $name] 1]
+  set master [[$inst getMaster] getName]
+  if {$master ne $cell} {
+    puts $swaps "$name $master"
+    incr changed
   }
 }
-puts "locked [llength $locked] of [llength [$block getInsts]] cells"
-detailed_placement
-foreach entry $locked {
-  [lindex $entry 0] setPlacementStatus [lindex $entry 1]
-}
-check_placement -verbose
-
-# nets to reroute
-# every net of a cell that is new, moved or resized loses its wires, and so does a net that gained
-# or lost a pin. the other nets of a load that moved to a new buffer keep theirs.
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set connections [connections $inst]
-  if {[dict exists $original_cells $name]
-      && [lindex [dict get $original_cells $name] 0] eq [footprint $inst]} {
-    set before [lindex [dict get $original_cells $name] 1]
-    set nets {}
-    foreach {pin net} $connections {
-      if {![dict exists $before $pin] || [dict get $before $pin] ne $net} {
-        lappend nets $net
-        if {[dict exists $before $pin]} {
-          lappend nets [dict get $before $pin]
-        }
-      }
-    }
-  } else {
-    set nets [dict values $connections]
-  }
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      dict set changed_nets $name $net
-    }
-  }
-}
-set rerouted 0
-dict for {name net} $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "rerouting $rerouted of [dict size $changed_nets] changed nets"
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco2_congestion.rpt
-write_db $::env(OBJECTS_DIR)/6_0_eco2_grt.odb
-
-# detailed route
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco2_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$route_args
-
-# antennas
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco2_antennas.log
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# timing after routing, from a new extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/6_0_eco2_after.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_eco2_after.spef
-}
-set ::timing_stage 6_0_eco2_routed
-source $::env(JDE_ROOT)/flow/report_timing.tcl
+close $swaps
+puts "$changed threshold-voltage swaps"
