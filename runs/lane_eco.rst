@@ -271,10 +271,44 @@ Read before the extraction, they gave -5.2 ps and -9.5 ps in all for the same da
 reads them after it. ``eco_route.tcl`` reads them before its extraction, and its -63.6 ps was not
 checked against that.
 
-SIGNOFF
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/jde_lane.toml -D variant=eco2 -j 5 --only slack,electrical,clocks`` on the
+round's ``6_final`` (8 minutes) agrees with the round's own figures at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO lane
+     - Second round
+   * - setup, func, SS
+     - -86.6 ps, 189 endpoints, -2.31 ns in all
+     - -28.2 ps, 46 endpoints, -0.35 ns in all
+   * - setup, func, TT
+     - 110.1 ps
+     - 130.7 ps
+   * - hold, func, SS / TT / FF
+     - 16.1 / 15.6 / 8.9 ps
+     - 16.1 / 15.6 / 8.9 ps
+   * - slew over 320 ps, SS / TT / FF
+     - 29 / 27 / 28 pins
+     - 28 / 25 / 26 pins, worst 368 ps at SS
+   * - clocks
+     - passed
+     - passed
+
+The full run (``signoff run signoff/jde_lane.toml -D variant=eco2 -j 5``, 24 minutes) passes 24
+checks, drc, lvs, routing, placement and equiv among them, and leaves slack and electrical open with
+the figures above. Its record check fails because ``runs/signoff.csv`` still holds the ECO lane's
+setup slack (-86.6 ps). Antennas are not judged, since the kit has no antenna rules.
 
 Open
 ----
 
 - The split grant fan-out, which needs a routing of the changed nets that the detailed router
   completes. The worst path still runs through place7240 behind 369 ps of slew.
+- The cause of the router's violations when the unchanged wires are kept, and the wires that the
+  incremental global route removes from nets on swapped cells.
+- The order of constraints and extraction in ``eco_route.tcl``.
