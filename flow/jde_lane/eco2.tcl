@@ -22,14 +22,9 @@ set ::timing_stage 6_0_eco2_before
 source $::env(JDE_ROOT)/flow/report_timing.tcl
 
 # cells before the round
-proc footprint {inst} {
-  regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} cell
-  return $cell
-}
-
 set original_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set original_cells [$inst getName] [list [footprint $inst] [[$inst getMaster] getName]]
+  dict set original_cells [$inst getName] [[$inst getMaster] getName]
 }
 
 # setup repair by threshold-voltage swaps
@@ -55,7 +50,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $original_cells $name]} {
     error "new cell $name, and the round routes nothing"
   }
-  set cell [lindex [dict get $original_cells $name] 1]
+  set cell [dict get $original_cells $name]
   set master [[$inst getMaster] getName]
   if {$master ne $cell} {
     puts $swaps "$name $master"
