@@ -109,7 +109,7 @@ lane-eco2: lane-eco
 # unbuffered and the view would carry their delay as insertion. the routed lane's parasitics go with
 # it, or the views would be timed on placement estimates. one corner a session, since with
 # both corners loaded the fast view would get the slow clock-to-output. the constraints are read
-# without port drivers.
+# without port drivers. the stage follows the content of the routed lane's database.
 LANE_VIEW_STAGE ?= 6_final
 # the routed lane comes from the flow (base) or from an ECO round (eco, eco2); the GDS goes with the views
 LANE_FINAL_VARIANT ?= eco
@@ -118,7 +118,7 @@ LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,$(if $(filter eco 
 LANE_VIEW_SOURCE = $(LANE_RESULTS)/$(LANE_VIEW_VARIANT)/$(LANE_VIEW_STAGE)
 
 lane-abstract: lane-$(LANE_VIEW_AFTER)
-	$(call stage,$(LANE_STAMPS)/abstract,$(LANE_STAMPS)/$(LANE_VIEW_AFTER),$(LANE_CONFIG),views,$(LANE_SDC) $(JDE_ROOT)/flow/flow.mk,\
+	$(call stage,$(LANE_STAMPS)/abstract,$(LANE_STAMPS)/$(LANE_VIEW_AFTER),$(LANE_CONFIG),views,$(LANE_SDC) $(LANE_VIEW_SOURCE).odb,\
 	  mkdir -p $(LANE_RESULTS)/views && \
 	  cp $(LANE_VIEW_SOURCE).odb $(LANE_RESULTS)/views/$(LANE_VIEW_STAGE).odb && \
 	  cp $(JDE_ROOT)/constraints/jde_lane_flow.sdc $(LANE_RESULTS)/views/$(LANE_VIEW_STAGE).sdc && \
@@ -184,9 +184,11 @@ top-route: top-cts
 	$(call stage,$(TOP_STAMPS)/route,$(TOP_STAMPS)/cts,$(TOP_CONFIG),routing,$(TOP_CONFIG),\
 	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-route)
 
+TOP_FINAL_TCL = $(JDE_ROOT)/flow/jde_top/pre_final_report.tcl
+
 top-final: top-route
-	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/route,$(TOP_CONFIG),routing,$(TOP_CONFIG),\
-	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-finish do-gds)
+	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/route,$(TOP_CONFIG),routing,$(TOP_CONFIG) $(TOP_FINAL_TCL),\
+	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" PRE_FINAL_REPORT_TCL=$(TOP_FINAL_TCL) do-finish do-gds)
 
 # continuous integration: the lane through global placement in its own variant
 CI_FLOW = $(LANE_FLOW) FLOW_VARIANT=ci SKIP_REPORT_METRICS=1 DONT_USE_CELLS="$(PLACE_DONT_USE)"
