@@ -14,8 +14,8 @@ model = ["model/fakeregfile_32x46.sv"]
 # supply feed points at the bump sites, 50 um apart for each rail and one more over every memory group,
 # printed by scripts/bump_sites.tcl from the floorplan (make bump-sites)
 [power]
-sources.VDD = [["M9", 259.279, 39.000], ["M9", 259.279, 112.656], ["M9", 259.279, 186.312], ["M9", 259.279, 259.968], ["M9", 259.279, 333.624], ["M9", 32.681, 25.000], ["M9", 82.681, 25.000], ["M9", 132.681, 25.000], ["M9", 182.681, 25.000], ["M9", 232.681, 25.000], ["M9", 282.681, 25.000], ["M9", 32.681, 75.000], ["M9", 82.681, 75.000], ["M9", 132.681, 75.000], ["M9", 182.681, 75.000], ["M9", 232.681, 75.000], ["M9", 282.681, 75.000], ["M9", 32.681, 125.000], ["M9", 82.681, 125.000], ["M9", 132.681, 125.000], ["M9", 182.681, 125.000], ["M9", 232.681, 125.000], ["M9", 282.681, 125.000], ["M9", 32.681, 175.000], ["M9", 82.681, 175.000], ["M9", 132.681, 175.000], ["M9", 182.681, 175.000], ["M9", 232.681, 175.000], ["M9", 282.681, 175.000], ["M9", 32.681, 225.000], ["M9", 82.681, 225.000], ["M9", 132.681, 225.000], ["M9", 182.681, 225.000], ["M9", 232.681, 225.000], ["M9", 282.681, 225.000], ["M9", 32.681, 275.000], ["M9", 82.681, 275.000], ["M9", 132.681, 275.000], ["M9", 182.681, 275.000], ["M9", 232.681, 275.000], ["M9", 282.681, 275.000], ["M9", 32.681, 325.000], ["M9", 82.681, 325.000], ["M9", 132.681, 325.000], ["M9", 182.681, 325.000], ["M9", 232.681, 325.000], ["M9", 282.681, 325.000], ["M9", 32.681, 375.000], ["M9", 82.681, 375.000], ["M9", 132.681, 375.000], ["M9", 182.681, 375.000], ["M9", 232.681, 375.000], ["M9", 282.681, 375.000]]
-sources.VSS = [["M9", 280.281, 39.000], ["M9", 280.281, 112.656], ["M9", 280.281, 186.312], ["M9", 280.281, 259.968], ["M9", 280.281, 333.624], ["M9", 55.281, 25.000], ["M9", 105.281, 25.000], ["M9", 155.281, 25.000], ["M9", 205.281, 25.000], ["M9", 255.281, 25.000], ["M9", 281.879, 25.000], ["M9", 55.281, 75.000], ["M9", 105.281, 75.000], ["M9", 155.281, 75.000], ["M9", 205.281, 75.000], ["M9", 255.281, 75.000], ["M9", 281.879, 75.000], ["M9", 55.281, 125.000], ["M9", 105.281, 125.000], ["M9", 155.281, 125.000], ["M9", 205.281, 125.000], ["M9", 255.281, 125.000], ["M9", 281.879, 125.000], ["M9", 55.281, 175.000], ["M9", 105.281, 175.000], ["M9", 155.281, 175.000], ["M9", 205.281, 175.000], ["M9", 255.281, 175.000], ["M9", 281.879, 175.000], ["M9", 55.281, 225.000], ["M9", 105.281, 225.000], ["M9", 155.281, 225.000], ["M9", 205.281, 225.000], ["M9", 255.281, 225.000], ["M9", 281.879, 225.000], ["M9", 55.281, 275.000], ["M9", 105.281, 275.000], ["M9", 155.281, 275.000], ["M9", 205.281, 275.000], ["M9", 255.281, 275.000], ["M9", 281.879, 275.000], ["M9", 55.281, 325.000], ["M9", 105.281, 325.000], ["M9", 155.281, 325.000], ["M9", 205.281, 325.000], ["M9", 255.281, 325.000], ["M9", 281.879, 325.000], ["M9", 55.281, 375.000], ["M9", 105.281, 375.000], ["M9", 155.281, 375.000], ["M9", 205.281, 375.000], ["M9", 255.281, 375.000], ["M9", 281.879, 375.000]]
+sources.VDD = [["M9", 259.279, 45.720], ["M9", 259.279, 120.504], ["M9", 259.279, 195.552], ["M9", 259.279, 270.624], ["M9", 259.279, 345.672], ["M9", 32.681, 25.000], ["M9", 82.681, 25.000], ["M9", 132.681, 25.000], ["M9", 182.681, 25.000], ["M9", 232.681, 25.000], ["M9", 282.681, 25.000], ["M9", 332.681, 25.000], ["M9", 32.681, 75.000], ["M9", 82.681, 75.000], ["M9", 132.681, 75.000], ["M9", 182.681, 75.000], ["M9", 232.681, 75.000], ["M9", 282.681, 75.000], ["M9", 332.681, 75.000], ["M9", 32.681, 125.000], ["M9", 82.681, 125.000], ["M9", 132.681, 125.000], ["M9", 182.681, 125.000], ["M9", 232.681, 125.000], ["M9", 282.681, 125.000], ["M9", 332.681, 125.000], ["M9", 32.681, 175.000], ["M9", 82.681, 175.000], ["M9", 132.681, 175.000], ["M9", 182.681, 175.000], ["M9", 232.681, 175.000], ["M9", 282.681, 175.000], ["M9", 332.681, 175.000], ["M9", 32.681, 225.000], ["M9", 82.681, 225.000], ["M9", 132.681, 225.000], ["M9", 182.681, 225.000], ["M9", 232.681, 225.000], ["M9", 282.681, 225.000], ["M9", 332.681, 225.000], ["M9", 32.681, 275.000], ["M9", 82.681, 275.000], ["M9", 132.681, 275.000], ["M9", 182.681, 275.000], ["M9", 232.681, 275.000], ["M9", 282.681, 275.000], ["M9", 332.681, 275.000], ["M9", 32.681, 325.000], ["M9", 82.681, 325.000], ["M9", 132.681, 325.000], ["M9", 182.681, 325.000], ["M9", 232.681, 325.000], ["M9", 282.681, 325.000], ["M9", 332.681, 325.000], ["M9", 32.681, 375.000], ["M9", 82.681, 375.000], ["M9", 132.681, 375.000], ["M9", 182.681, 375.000], ["M9", 232.681, 375.000], ["M9", 282.681, 375.000], ["M9", 332.681, 375.000]]
+sources.VSS = [["M9", 280.281, 45.720], ["M9", 280.281, 120.504], ["M9", 280.281, 195.552], ["M9", 280.281, 270.624], ["M9", 280.281, 345.672], ["M9", 55.281, 25.000], ["M9", 105.281, 25.000], ["M9", 155.281, 25.000], ["M9", 205.281, 25.000], ["M9", 255.281, 25.000], ["M9", 305.281, 25.000], ["M9", 355.281, 25.000], ["M9", 55.281, 75.000], ["M9", 105.281, 75.000], ["M9", 155.281, 75.000], ["M9", 205.281, 75.000], ["M9", 255.281, 75.000], ["M9", 305.281, 75.000], ["M9", 355.281, 75.000], ["M9", 55.281, 125.000], ["M9", 105.281, 125.000], ["M9", 155.281, 125.000], ["M9", 205.281, 125.000], ["M9", 255.281, 125.000], ["M9", 305.281, 125.000], ["M9", 355.281, 125.000], ["M9", 55.281, 175.000], ["M9", 105.281, 175.000], ["M9", 155.281, 175.000], ["M9", 205.281, 175.000], ["M9", 255.281, 175.000], ["M9", 305.281, 175.000], ["M9", 355.281, 175.000], ["M9", 55.281, 225.000], ["M9", 105.281, 225.000], ["M9", 155.281, 225.000], ["M9", 205.281, 225.000], ["M9", 255.281, 225.000], ["M9", 305.281, 225.000], ["M9", 355.281, 225.000], ["M9", 55.281, 275.000], ["M9", 105.281, 275.000], ["M9", 155.281, 275.000], ["M9", 205.281, 275.000], ["M9", 255.281, 275.000], ["M9", 305.281, 275.000], ["M9", 355.281, 275.000], ["M9", 55.281, 325.000], ["M9", 105.281, 325.000], ["M9", 155.281, 325.000], ["M9", 205.281, 325.000], ["M9", 255.281, 325.000], ["M9", 305.281, 325.000], ["M9", 355.281, 325.000], ["M9", 55.281, 375.000], ["M9", 105.281, 375.000], ["M9", 155.281, 375.000], ["M9", 205.281, 375.000], ["M9", 255.281, 375.000], ["M9", 305.281, 375.000], ["M9", 355.281, 375.000]]
 
 [[mode]]
 name = "func"
