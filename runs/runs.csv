@@ -27,4 +27,5 @@ top_cts_8,jde_top,4_cts,-131.6,-3.45,-25.2,,,
 top_grt_8,jde_top,5_1_grt,,,,195,,
 top_run9_place,jde_top,3_place,-1.8,-0.00,-36.3,,,
 top_run9_cts,jde_top,4_cts,-89.2,-1.69,8.3,,,
-top_run9_grt,jde_top,5_1_grt,,,,0,,
+top_run9_grt,jde_top,5_1_grt,-197.9,-1.62,-0.6,0,,
+top_run9_final,jde_top,6_final,-201.0,-4.50,-5.9,0,424,10419

@@ -160,7 +160,127 @@ arrive at 393.8 to 414.0 ps. Global routing then ended without overflow::
 Setup read -197.9 ps on the global routes, and the repair there left it at -197.9 ps on 150
 endpoints (TNS -1.62 ns), worst at ``u_lane_7/bin_grant_bank[1]``. The ECO lane's view asks more of
 the grant pins than the flow's lane did, since the grant fan-out inside the lane misses by 86.6 ps
-at its own sign-off, so the top's grant paths and the lane's second ECO round are one problem. Hold
-repair on the global routes (1,537 endpoints) and detailed routing were still running when this
-record was written, and the session's end stops them; the route stage of run 9 starts again from
-its clock tree.
+at its own sign-off, so the top's grant paths and the lane's second ECO round are one problem. The route stage was later run again from the clock tree, as below.
+
+Run 9 routed
+~~~~~~~~~~~~
+
+The route stage ran again from the saved clock tree (8 threads). Global routing and its repair came
+out as before, -197.9 ps setup on 150 endpoints, worst at ``u_lane_7/bin_grant_bank[1]``. Hold
+repair then worked through the 1,537 endpoints and stopped with 115 hold buffers and -0.6 ps
+against its 10 ps margin::
+
+   final |       0 |     115 |            0 |    +0.2% |  -0.584 |  -0.584 | u_cdr_loop/phase_period[164]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The first detailed route was killed by the kernel for memory at 30 GB, while a lane ECO round ran
+beside it, and the second ran alone from the saved global routes in 75 minutes and converged::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The final report then stopped at the drop analysis, because the platform gives M8 and M9 no
+resistance (PSM-0021). ``flow/jde_top/pre_final_report.tcl`` now gives them the extraction rules'
+values ahead of that report, and the final stage and the GDS followed.
+
+The grant paths were read on the clock tree's database with placement parasitics. Each grant leaves
+a register of the arbiter (``u_bin_path/u_arbiter/g_class[c].u_class/grant_bank[b]``), not a register
+beside the lane, and crosses about 100 um of wire to the lane pin. The register's clock arrives at
+710 ps, the lane's core_clk pin at 346 ps, and the lane view asks 469 ps of setup at the pin, which
+is its own grant fan-out into the queue less its insertion::
+
+   709.7  709.7   clock network delay (propagated)
+   ...
+   330.7  109.4  911.2 ^ u_lane_7/bin_grant_bank[1] (jde_lane)
+   346.5 1346.5   clock network delay (propagated)
+  -468.8  847.7   library setup time
+                 -63.5   slack (VIOLATED)
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=8 FLOW_THREADS=8`` ran from a clean clone of
+commit 97f4567, with build/ linked to the stage results, so that every flow stage was found up to
+date by its content stamp and only the sign-off runs and the project's checks ran. The lane's run
+was OPEN (23 checks passed, slack and electrical open, figures recorded). The top's run ended FAIL
+for reasons of the run's setup as well as of the design:
+
+- grid, macros, lvs and rtl passed, and failed only on their pending rows, which run 6 had left;
+- routing stopped with an error, since one of its rule checks was killed for memory while another
+  sign-off run shared the machine (``openroad exited with -9``);
+- ir read 11.9% on VDD and 9.6% on VSS, with the supply sources of an older grid whose M9 straps
+  ended at x = 283 um.
+
+The sources now follow ``make bump-sites`` on run 9's floorplan, with sites to the east edge, and the
+stale rows are gone. ``signoff run signoff/jde_top.toml --only ir`` with those sources still reads
+10.2% on VDD (71.3 mV at ``g_bank[5]``) and 9.3% on VSS, against 2%. The cells of the top column
+lie 45 to 55 mV below the supply on average, while the few top cells in the lane column stay within
+2 mV, so the drop is in the top column's own feed from the M8 and M9 mesh through its M5 straps to
+the rails, not at the bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 6
+     - Run 9
+   * - setup, func SS
+     - -108.2 ps, 82 endpoints
+     - -201.0 ps, 142 endpoints, -4.50 ns (grants to the lanes)
+   * - hold, func FF
+     - -54.9 ps, 136 endpoints
+     - -5.9 ps, 24 endpoints
+   * - hold, func TT
+     - -22.6 ps, 74 endpoints
+     - -1.5 ps, 2 endpoints
+   * - hold, shift FF
+     - -161.2 ps, 170 endpoints
+     - -5.9 ps, 27 endpoints
+   * - slew over 320 ps (SS, TT, FF)
+     - 129, 36, 33 pins
+     - 16, 7, 6 pins (worst the input of hold buffer ``u_bin_path/hold27263``, 512 ps)
+   * - core_clk port register skew (SS, TT)
+     - 70.5, 52.1 ps
+     - 67.6, 52.5 ps (4 and 3 of 966 registers)
+   * - lockup latch clock slew, shift TT
+     - 154.7 ps on 15 pins
+     - 68.7 ps on 1 pin
+   * - memories on the grid
+     - 16 supply pins cut off
+     - all connected
+   * - static IR drop
+     - not run (grid in pieces)
+     - 10.2% VDD, 9.3% VSS
+   * - rtl, equivalence, crossings, gate simulation
+     - rtl open
+     - pass
+
+The project's own checks in the same ``make signoff`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - hold-buffer area
+     - lane 4.70% of 8%, top 6.06% of 10% (8,663 buffers, 631.75 of 10,419.44 um2)
+   * - SLVT share
+     - lane 5.45%, top 1.67% (1,316 of 78,872 cells), against 32%
+   * - core_clk across lanes and top, slow
+     - skew 184.6 ps, insertion 781.6 ps (40,715 sinks, 597.0 to 781.6 ps), against 100 and 595 ps
+   * - core_clk across lanes and top, fast
+     - skew 166.5 ps, insertion 558.8 ps
+   * - adc_clk_k at the top, slow
+     - skew 11.6 ps, insertion 93.8 ps, against 80 and 350 ps
+   * - four-state reset
+     - 0 unknown control outputs in 200 cycles after release
+   * - flat timing, func SS
+     - setup -296.7 ps (TNS -338.1 ns), hold +1.4 ps
+   * - flat timing, func FF
+     - setup -143.1 ps (TNS -2.01 ns), hold -5.9 ps
+   * - flat timing, shift SS and FF
+     - setup met, hold -7.9 ps and -4.4 ps
+
+Flat timing still finds 2,799 drivers without full parasitics, as on run 6. Its setup miss at FF
+(-143.1 ps) has no counterpart in either level's sign-off, which meets setup at FF at both levels.
+Its worst paths were not read in this run, so flat timing stays without a judgement.
