@@ -211,6 +211,12 @@ for reasons of the run's setup as well as of the design:
 - ir read 11.9% on VDD and 9.6% on VSS, with the supply sources of an older grid whose M9 straps
   ended at x = 283 um.
 
+The whole ``make signoff`` took 1 h 56 min and ended with a failure, from the top's sign-off run, the
+skew and insertion checks and flat timing. The scan shift passed through the lane's 2 chains of 2,018
+registers and the top's 16 chains of 2,597 or 2,598, and rejected the cut chain and the exchanged
+listing of ``make scan-shift-cases``. The routing check, run again alone afterwards
+(``--only routing``), passed 6 of 6.
+
 The sources now follow ``make bump-sites`` on run 9's floorplan, with sites to the east edge, and the
 stale rows are gone. ``signoff run signoff/jde_top.toml --only ir`` with those sources still reads
 10.2% on VDD (71.3 mV at ``g_bank[5]``) and 9.3% on VSS, against 2%. The cells of the top column
@@ -282,5 +288,9 @@ The project's own checks in the same ``make signoff`` run:
      - setup met, hold -7.9 ps and -4.4 ps
 
 Flat timing still finds 2,799 drivers without full parasitics, as on run 6. Its setup miss at FF
-(-143.1 ps) has no counterpart in either level's sign-off, which meets setup at FF at both levels.
-Its worst paths were not read in this run, so flat timing stays without a judgement.
+(-143.1 ps) has no counterpart in either level's sign-off. Its worst endpoints at FF are lane scan
+inputs behind the lanes' lockup latches (``u_lane_3/u_capture/transfer_samples[59]$_DFF_P_/SI``,
+from ``capture_samples`` through ``scan_chain_1_lockup_0``), which the lane's own scan constraints
+bound by a set_max_delay through the latches, while flat timing reads the top's constraints alone.
+The paths at SS were not read, so flat timing stays without a judgement until it applies the lanes'
+exceptions to their instances and reads every parasitic.
