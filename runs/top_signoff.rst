@@ -294,3 +294,14 @@ from ``capture_samples`` through ``scan_chain_1_lockup_0``), which the lane's ow
 bound by a set_max_delay through the latches, while flat timing reads the top's constraints alone.
 The paths at SS were not read, so flat timing stays without a judgement until it applies the lanes'
 exceptions to their instances and reads every parasitic.
+
+After run 9
+~~~~~~~~~~~
+
+The M6.W.2 markers lie on the M6 pieces of the grid's via stacks from M5 to M8, which take the
+1.6 um width of the M8 strap across the M6 track (for example a VDD piece at x = 309.35 um, 1.574 um
+tall). pdngen on run 9's database before its grid, with the present ``flow/jde_top/pdn.tcl``, gives
+M6 pieces up to 1.574 um tall, and with seven rows of cuts on the connections from M5 to M8 (top and
+memory grids), up to 0.534 um, under the 640 nm of the rule. The grid now carries that limit, which
+no routed run has yet, and which leaves fewer cuts between M5 and M8 where the top column's drop is
+already too high.

@@ -13,6 +13,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # own M5 straps join the mesh only where an M8 strap crosses them, so the memory rows are placed
 # under the M8 pairs (flow/jde_top/placement.tcl). a pitch of 12.5 um reached every memory too, but
 # its via stacks from M5 to M8 over the memory column overflowed M6 in global routing.
+# a stack from M5 to M8 takes the M8 strap's width on M6 unless its rows are limited, and the deck
+# allows M6 no more than 640 nm across the track (M6.W.2). seven rows of cuts give 534 nm.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,7 +24,7 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 7
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -36,4 +38,4 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.536 -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 7
