@@ -75,7 +75,8 @@ Open:
 - the top's static IR drop is 10.2% on VDD and 9.3% on VSS against 2%: the top column's cells lie
   45 to 55 mV below the supply, so its feed from the M8 and M9 mesh through the M5 straps is too weak;
 - the top's DRC finds 424 M6.W.2 markers (in 296 of 1,480 windows) on the M6 pieces of the via
-  stacks from M5 to M8, which take the M8 strap's 1.6 um width;
+  stacks from M5 to M8, which take the M8 strap's 1.6 um width. The grid now limits those stacks to
+  seven rows of cuts (M6 pieces of 534 nm at pdngen), which no routed run carries yet;
 - the core_clk skew across lanes and top is 184.6 ps and the insertion 781.6 ps at SS (166.5 and
   558.8 ps at FF), against 100 ps and 595 ps;
 - flat timing of routed run 9 with the ECO lane reads -296.7 ps setup at SS (TNS -338.1 ns) and
