@@ -87,8 +87,9 @@ Open:
 - three mutants of the top survive: the link reset clear with core_hold stuck at 1, an arbiter
   staging reset and the bin path's access-step reset, which show only under resets shorter than the
   16 ns minimum ([runs/top_mutants.rst](runs/top_mutants.rst)); the lane's timer-select usable bit
-  cannot be seen through the top ([runs/lane_mutants.rst](runs/lane_mutants.rst)). The bench takes
-  36.6 s of its 40 s budget on an unloaded machine, and more under load;
+  cannot be seen through the top ([runs/lane_mutants.rst](runs/lane_mutants.rst)). The bench's seven runs
+  took 36.6 s together on an unloaded machine, and sign-off's bench check counted 41 s in the
+  `make signoff` run and 40 s in a CI run, both beside other work, against a budget of 40 s;
 - the bin-path changes made after the first design review have not had a review of their own;
 - sizes: the lane synthesizes to 46,606 cells and the top's own logic to 62,396, against the plan's
   estimates of half that, so the die is 365.09 by 394.74 um against the plan's 195 by 255 um;
