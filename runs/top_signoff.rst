@@ -305,3 +305,32 @@ M6 pieces up to 1.574 um tall, and with seven rows of cuts on the connections fr
 memory grids), up to 0.534 um, under the 640 nm of the rule. The grid now carries that limit, which
 no routed run has yet, and which leaves fewer cuts between M5 and M8 where the top column's drop is
 already too high.
+
+Flat timing now applies each lane's functional-mode exception through its lockup latches to the lane
+instances, and counts only drivers that have loads (``scripts/flat_timing.tcl``). The 2,799 drivers
+without parasitics were the tree's dummy loads (``clkload*``, 510 in the top and 1,632 in the lanes)
+and buffers left without a load (``place*``, 656 in the lanes and 1 in the top), whose nets have no
+wire. ``make flat-timing`` on the same netlists and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS, TNS
+     - Hold WNS, TNS
+   * - func, SS
+     - -296.7 ps, -337.9 ns
+     - +1.4 ps
+   * - func, FF
+     - +73.5 ps
+     - -5.9 ps, -53.4 ps
+   * - shift, SS
+     - +810.1 ps
+     - -7.9 ps, -185.9 ps
+   * - shift, FF
+     - +891.2 ps
+     - -4.4 ps, -19.9 ps
+
+Every driver with a load had parasitics at every corner. The worst setup endpoints at SS lie in
+lane 7's queue (``u_lane_7/u_queue/bin_req_age[1]``, ``head_age``), the registers that the grants
+reach inside the lane, so flat timing and the top's sign-off point at the same grant paths.

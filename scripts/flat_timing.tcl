@@ -48,6 +48,19 @@ foreach file [list jde_top_$mode.sdc jde_top.sdc jde_top_scan.sdc] {
   }
 }
 
+# the lanes' own exceptions
+# in functional mode a lane bounds scan data through its lockup latches by one core_clk cycle without
+# a hold check (constraints/jde_lane_scan.sdc). the top's constraints name only the top's latches.
+if {$mode eq "func"} {
+  set lane_lockup_outputs [get_pins -quiet u_lane_*/scan_chain_*_lockup_*/Q]
+  if {[llength $lane_lockup_outputs] != 2 * [llength $lanes]} {
+    puts "FAIL  flat_timing $mode $corner: [llength $lane_lockup_outputs] lockup latch outputs in the lanes, [expr {2 * [llength $lanes]}] expected"
+    exit 1
+  }
+  set_max_delay 1000 -ignore_clock_latency -through $lane_lockup_outputs
+  set_false_path -hold -through $lane_lockup_outputs
+}
+
 foreach {check side} {setup max hold min} {
   set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]
   set total [expr {[sta::total_negative_slack_cmd $side] * 1e12}]
@@ -65,17 +78,50 @@ report_checks -path_delay min -group_path_count 200 -endpoint_path_count 1 -form
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
 
-with_output_to_variable annotation {report_parasitic_annotation}
+# drivers without parasitics
+# a driver whose net has no load cannot change any path (the tree's dummy loads, buffers left
+# unloaded by repair), so only drivers with loads count against the check
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
+set unloaded 0
+set listing [open $::env(JDE_ROOT)/build/flat_timing/$mode-$corner.parasitics w]
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
+    puts "FAIL  flat_timing $mode $corner: unannotated driver $name not found"
+    exit 1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}]
+  if {$loads} {
+    incr unannotated
+    puts $listing "$name $loads loads"
+  } else {
+    incr unloaded
+  }
+}
+close $listing
+set listed 0
 foreach {match count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation] {
-  incr unannotated $count
+  incr listed $count
+}
+if {![string match "Found *" [string trim $annotation]] || $listed != $unannotated + $unloaded} {
+  puts "FAIL  flat_timing $mode $corner: the annotation report could not be read"
+  exit 1
 }
 set verdict [expr {$unannotated == 0 && ![llength $missing] ? "pass" : "FAIL"}]
 if {$verdict ne "pass"} {
   incr failures
 }
-puts [format "%-4s  flat_timing %s %s %d drivers without full parasitics%s" $verdict $mode $corner $unannotated \
-  [expr {[llength $missing] ? ", no file [join $missing {, }]" : ""}]]
+puts [format "%-4s  flat_timing %s %s %d loaded drivers without parasitics (%d more drive no load)%s" $verdict $mode \
+  $corner $unannotated $unloaded [expr {[llength $missing] ? ", no file [join $missing {, }]" : ""}]]
 
 if {$failures} {
   exit 1

@@ -79,11 +79,9 @@ Open:
   seven rows of cuts (M6 pieces of 534 nm at pdngen), which no routed run carries yet;
 - the core_clk skew across lanes and top is 184.6 ps and the insertion 781.6 ps at SS (166.5 and
   558.8 ps at FF), against 100 ps and 595 ps;
-- flat timing of routed run 9 with the ECO lane reads -296.7 ps setup at SS (TNS -338.1 ns) and
-  -143.1 ps at FF, and hold -5.9 ps at FF and -7.9 ps in shift at SS, with 2,799 drivers short of
-  parasitics. Its worst paths at FF are lane scan inputs behind the lockup latches, which the
-  lane's own scan constraints bound and flat timing does not yet apply, so these figures are not a
-  judgement of the design;
+- flat timing of routed run 9 with the ECO lane misses setup by 296.7 ps at SS (TNS -337.9 ns, in
+  lane 7's queue behind the grants) and hold by 7.9 ps in shift at SS, 5.9 ps at FF and 4.4 ps in
+  shift at FF; every driver with a load has parasitics, and the 2,799 without drive no load;
 - three mutants of the top survive: the link reset clear with core_hold stuck at 1, an arbiter
   staging reset and the bin path's access-step reset, which show only under resets shorter than the
   16 ns minimum ([runs/top_mutants.rst](runs/top_mutants.rst)); the lane's timer-select usable bit
