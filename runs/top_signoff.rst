@@ -331,6 +331,8 @@ wire. ``make flat-timing`` on the same netlists and parasitics:
      - +891.2 ps
      - -4.4 ps, -19.9 ps
 
-Every driver with a load had parasitics at every corner. The worst setup endpoints at SS lie in
+Every driver with a load had parasitics at every corner. The count was seen to fail on a bad input:
+a scratch copy of the script that leaves lane 0's parasitics out reported 53,720 loaded drivers
+without parasitics at func SS, and failed. The worst setup endpoints at SS lie in
 lane 7's queue (``u_lane_7/u_queue/bin_req_age[1]``, ``head_age``), the registers that the grants
 reach inside the lane, so flat timing and the top's sign-off point at the same grant paths.

@@ -86,20 +86,23 @@ set unannotated 0
 set unloaded 0
 set listing [open $::env(JDE_ROOT)/build/flat_timing/$mode-$corner.parasitics w]
 foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} {
+  if {![regexp {^ (\S+)$} $line -> name]} {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    set pin [get_ports -quiet $name]
-  }
-  if {![llength $pin]} {
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+    set loads 0
+    if {[llength $net] && $net ne "NULL"} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    }
+  } elseif {[llength [get_ports -quiet $name]]} {
+    # an input port always drives the design
+    set loads 1
+  } else {
     puts "FAIL  flat_timing $mode $corner: unannotated driver $name not found"
     exit 1
   }
-  set net [get_nets -quiet -of_objects $pin]
-  set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}]
   if {$loads} {
     incr unannotated
     puts $listing "$name $loads loads"
