@@ -28,7 +28,7 @@ The top's run (routed run 9) ended FAIL: its grid, macros, lvs and rtl checks pa
 carried pending rows from run 6, its routing check was killed for memory while another run shared the
 machine, and its IR check read supply sources of an older grid. The rows and sources are corrected
 since. Run again alone, the routing check passes (6 of 6), and `signoff run --only ir` with the
-corrected sources is still open (10.2%). Figures below come from these runs unless the table names another.
+corrected sources is still open (10.2%). Figures below come from these runs unless the table names another. The IR and routing checks run again alone and the flat timing figures come from the same databases, with the configuration and scripts of the commit that carries this README.
 
 RTL freeze: the RTL is frozen at its last change (commit 5acdd1a). The routed runs and both sign-off
 runs called for no further change. An RTL change now needs a reason from a report, a review finding
