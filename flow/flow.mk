@@ -111,8 +111,10 @@ lane-eco2: lane-eco
 # both corners loaded the fast view would get the slow clock-to-output. the constraints are read
 # without port drivers. the stage follows the content of the routed lane's database.
 LANE_VIEW_STAGE ?= 6_final
-# the routed lane comes from the flow (base) or from an ECO round (eco, eco2); the GDS goes with the views
-LANE_FINAL_VARIANT ?= eco
+# the routed lane comes from the flow (base) or from an ECO round (eco, eco2); the GDS goes with the views.
+# the second round's threshold-voltage swaps take the lane's setup from -86.5 to -28.2 ps and keep
+# every wire, so its lane is the one handed to the top
+LANE_FINAL_VARIANT ?= eco2
 LANE_VIEW_VARIANT = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),base,$(LANE_FINAL_VARIANT))
 LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,$(if $(filter eco eco2,$(LANE_FINAL_VARIANT)),$(LANE_FINAL_VARIANT),final))
 LANE_VIEW_SOURCE = $(LANE_RESULTS)/$(LANE_VIEW_VARIANT)/$(LANE_VIEW_STAGE)
@@ -181,7 +183,7 @@ top-cts: top-place
 	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-cts)
 
 top-route: top-cts
-	$(call stage,$(TOP_STAMPS)/route,$(TOP_STAMPS)/cts,$(TOP_CONFIG),routing,$(TOP_CONFIG),\
+	$(call stage,$(TOP_STAMPS)/route,$(TOP_STAMPS)/cts,$(TOP_CONFIG),routing,$(TOP_CONFIG) $(JDE_ROOT)/flow/jde_top/post_grt.tcl,\
 	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-route)
 
 TOP_FINAL_TCL = $(JDE_ROOT)/flow/jde_top/pre_final_report.tcl

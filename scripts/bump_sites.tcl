@@ -1,6 +1,9 @@
 # feed points of the top's supply mesh at its bump sites, printed as signoff's [power] sources.
 # the sites lie on a 50 um pitch for each rail, VSS half a pitch east of VDD, with one more site of
-# each rail over the centre of every memory group. each site lands on the nearest M9 strap of its net.
+# each rail over the centre of every memory group. each site is a bump pad of 20 um square, which
+# moves east or west onto the nearest M9 strap of its net where it covers none. the pad feeds every
+# M9 strap of its net under it, so the points lie along each such strap's centre line, 2 um apart
+# (signoff feeds a square of the strap's width at each point).
 read_db $::env(BUMP_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -55,23 +58,46 @@ foreach {net offset} {VDD 0.0 VSS 0.5} {
   }
 
   set points {}
+  set half [expr {round(10.0 * $dbu)}]
+  set step [expr {round(2.0 * $dbu)}]
   foreach site $sites {
     lassign $site x y
     set x [expr {round($x * $dbu)}]
     set y [expr {round($y * $dbu)}]
-    set best {}
-    set best_distance 1e18
+    # the straps under the pad, and the nearest one for a pad that covers none
+    set under {}
+    set nearest {}
+    set nearest_distance 1e18
     foreach strap $straps {
       lassign $strap x1 y1 x2 y2
-      set px [expr {min(max($x, $x1 + 1), $x2 - 1)}]
-      set py [expr {min(max($y, $y1 + 1), $y2 - 1)}]
-      set distance [expr {hypot($px - $x, $py - $y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best [format {["M9", %.3f, %.3f]} [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
+      if {$x2 > $x - $half && $x1 < $x + $half && $y2 > $y - $half && $y1 < $y + $half} {
+        lappend under $strap
+      }
+      set distance [expr {abs(($x1 + $x2) / 2.0 - $x)}]
+      if {$y2 > $y && $y1 < $y && $distance < $nearest_distance} {
+        set nearest_distance $distance
+        set nearest $strap
       }
     }
-    lappend points $best
+    if {![llength $under]} {
+      if {![llength $nearest]} {
+        utl::error FLW 922 "no M9 strap of $net near the site at [expr {$x / $dbu}] [expr {$y / $dbu}]"
+      }
+      set x [expr {([lindex $nearest 0] + [lindex $nearest 2]) / 2}]
+      foreach strap $straps {
+        lassign $strap x1 y1 x2 y2
+        if {$x2 > $x - $half && $x1 < $x + $half && $y2 > $y - $half && $y1 < $y + $half} {
+          lappend under $strap
+        }
+      }
+    }
+    foreach strap $under {
+      lassign $strap x1 y1 x2 y2
+      set px [expr {($x1 + $x2) / 2}]
+      for {set py [expr {max($y - $half, $y1) + $step / 2}]} {$py <= min($y + $half, $y2) - $step / 2} {incr py $step} {
+        lappend points [format {["M9", %.3f, %.3f]} [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
+      }
+    }
   }
-  puts "sources.$net = \[[join $points {, }]\]"
+  puts "sources.$net = \[[join [lsort -unique $points] {, }]\]"
 }

@@ -7,7 +7,7 @@ related_clocks = [["adc_clk", "core_clk"]]
 
 # the routed lane's flow variant (base, eco, eco2), as LANE_FINAL_VARIANT in the flow
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/jde_lane/results/asap7/jde_lane/base/1_2_yosys.v"

@@ -79,12 +79,18 @@ export POST_CTS_TCL = $(JDE_ROOT)/flow/jde_top/post_cts.tcl
 # flat timing reads hold at the lane boundary a few ps worse than the views do, and the routed top
 # read less hold slack at FF on the bank scan inputs than the last repair had left. a margin of 20 ps
 # took 13,380 hold buffers at the clock tree, near the top's hold-buffer area limit.
-export HOLD_SLACK_MARGIN = 10
+# the routed top of run 9 still missed hold by 5.9 ps at FF with 10 ps, and its hold buffers
+# took 6.06% of the top's cell area against 10%.
+export HOLD_SLACK_MARGIN = 15
 
 # routing
 # repair runs again on the global routes, which buffer the long nets that the lane feeds and the
 # grants to the outer lanes leave after the clock tree
 export SKIP_INCREMENTAL_REPAIR = 0
+# global routing weighs each layer's resistance, so that long nets such as the grants to the outer
+# lanes go up to M6 and M7 rather than staying on M2 and M3 at three times the resistance per um
+export ENABLE_RESISTANCE_AWARE = 1
+export POST_GLOBAL_ROUTE_TCL = $(JDE_ROOT)/flow/jde_top/post_grt.tcl
 export SKIP_REPORT_METRICS = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

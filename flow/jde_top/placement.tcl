@@ -47,9 +47,10 @@ set bank_channel 6.48
 set row_gap 1.08
 
 # each memory joins the supply mesh only where an M8 VDD and VSS pair of straps crosses its own M5
-# straps, and the pairs repeat every 25 um from 5 um above the core (flow/jde_top/pdn.tcl). a group's
-# lower row therefore starts 2.16 um above a pair's pitch point, which puts one whole pair across
-# each of its two rows, and the group moves at most half a pitch from its even spacing.
+# straps. the mesh repeats every 25 um from the core's edge, with pairs centred 3.44 and 10.56 um
+# above each pitch point (flow/jde_top/pdn.tcl). a group's lower row starts 2.16 um above a pitch
+# point, which centres one pair on each of its two rows, and the group moves at most half a pitch
+# from its even spacing.
 set mesh_pitch 25.0
 set mesh_start 2.16
 set row_height 0.27

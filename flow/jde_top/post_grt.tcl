@@ -1,0 +1,14 @@
+# slews and long wires on the global routes
+# the flow's repair on the global routes fixes slew and capacitance first and then setup and hold,
+# whose buffers and rebuffering come after it. in routed run 9 the input of a hold buffer in the
+# bin path reached 512 ps of slew, and a grant wire from one BUFx16f in the arbiter ran to lane 7's
+# pin with 59.7 fF and 681 ps of slew. the repair runs once more here, on the global routes, with
+# the long-wire limit of placement, and the changed nets are routed again.
+estimate_parasitics -global_routing
+repair_design -max_wire_length 100 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
