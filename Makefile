@@ -107,7 +107,9 @@ four-state-reset:
 # the [power] sources of signoff/jde_top.toml, from the top's supply mesh after its floorplan
 .PHONY: bump-sites
 bump-sites:
-	BUMP_DB=$(TOP_RESULTS)/base/2_floorplan.odb openroad -no_init -exit scripts/bump_sites.tcl | grep '^sources'
+	mkdir -p build
+	BUMP_DB=$(TOP_RESULTS)/base/2_floorplan.odb BUMP_OUT=build/bump_sites.toml openroad -no_init -exit scripts/bump_sites.tcl
+	cat build/bump_sites.toml
 
 # sign-off of every level from the committed files, then the project's own checks. each step runs
 # even when an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS = --record renews

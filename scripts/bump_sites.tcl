@@ -37,6 +37,7 @@ for {set group 0} {$group < 5} {incr group} {
   lappend group_centres [list [expr {($x_min + $x_max) / 2.0 / $dbu}] [expr {($y_min + $y_max) / 2.0 / $dbu}]]
 }
 
+set lines {}
 foreach {net offset} {VDD 0.0 VSS 0.5} {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
@@ -99,5 +100,10 @@ foreach {net offset} {VDD 0.0 VSS 0.5} {
       }
     }
   }
-  puts "sources.$net = \[[join [lsort -unique $points] {, }]\]"
+  lappend lines "sources.$net = \[[join [lsort -unique $points] {, }]\]"
 }
+
+# the lines run to some 60,000 characters, which the tool's console breaks up, so they go to a file
+set file [open $::env(BUMP_OUT) w]
+puts $file [join $lines \n]
+close $file
