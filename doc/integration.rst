@@ -124,9 +124,12 @@ Supply and bump sites
 The block has one supply, VDD and VSS. Its mesh on M8 and M9 must be fed at
 bump sites on a 50 um pitch for each rail. The rows of sites run across the
 block's full width, so that each of the five SRAM groups in the east column
-lies under a row, with sites directly over every group. The exact site
-coordinates are set by the block's power grid and are given with the
-hand-off.
+lies under a row, with sites directly over every group. Each site is a pad of
+20 um square over the M9 straps of its rail: VDD sites lie at x = 25 um + k
+50 um and VSS sites 25 um east of them, in rows at y = 25 um + k 50 um, and one
+site of each rail lies over the centre of each SRAM group, moved east or west
+onto the nearest strap of its rail. The exact coordinates follow from the
+block's power grid (``make bump-sites``) and are given with the hand-off.
 
 The block's static IR limit is 2.5% per rail, counted from its bump sites to
 every cell, and shared as 2.0% in the top and 0.5% in each lane. The drop in

@@ -1231,6 +1231,36 @@ and the current of every lane. If the top's drop exceeds its share, denser bump
 sites over the SRAM groups and wider M8 and M9 straps come before any other
 change.
 
+Each bump site is a pad of 20 um square that feeds every M9 strap of its rail
+under it. M8 and M9 are at most 2 um wide in the kit and read 0.4 ohm a square,
+so the mesh is built of many narrow straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Joins
+   * - M9, vertical
+     - 2 um, every 3 um, VDD and VSS alternate
+     - the bump pads; M8 with at most 6 by 6 cuts a crossing
+   * - M8, horizontal
+     - two pairs of 2 um straps every 25 um, centred on the two rows of each
+       SRAM group
+     - M7; the top's and the SRAMs' M5 straps by stacked vias of at most
+       seven rows of cuts
+   * - M7, vertical
+     - 0.544 um pair every 5.4 um
+     - the lanes' M6 supply pins
+   * - M5, vertical
+     - top: 0.12 um pair every 5.4 um; over each SRAM: 0.408 um pair every
+       1.536 um
+     - the rails on M1 and M2; the SRAM's M4 supply pins
+
+The top routes no signal on M8 or M9. On the power of an earlier routed top,
+this grid read 1.77% on VDD and 1.56% on VSS, where one 1.6 um strap of each
+rail every 25 um on M8 and M9 had read 10.2%.
+
 Clock trees
 ===========
 
