@@ -12,8 +12,8 @@ jde_lane,exceptions,10
 jde_lane,hold_slack_ns,0.008888
 jde_lane,max_delays_ns,1
 jde_lane,period_ns,1
-jde_lane,power_mw,12.0738
-jde_lane,setup_slack_ns,-0.08663
+jde_lane,power_mw,12.1091
+jde_lane,setup_slack_ns,-0.028244
 jde_lane,synth_cells,46606
 jde_lane,timed_endpoints,16984
 jde_lane,wire_length_um,349198
