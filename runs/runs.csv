@@ -29,3 +29,7 @@ top_run9_place,jde_top,3_place,-1.8,-0.00,-36.3,,,
 top_run9_cts,jde_top,4_cts,-89.2,-1.69,8.3,,,
 top_run9_grt,jde_top,5_1_grt,-197.9,-1.62,-0.6,0,,
 top_run9_final,jde_top,6_final,-201.0,-4.50,-5.9,0,424,10419
+top_run10_place,jde_top,3_place,-7.3,-0.01,-36.1,,,
+top_run10_cts,jde_top,4_cts,-58.9,-0.96,-55.4,,,
+top_run10_grt,jde_top,5_1_grt,-7.3,-0.01,15.0,0,,
+top_run10_final,jde_top,6_final,-69.3,-1.99,-37.3,0,1,10588
