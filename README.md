@@ -56,9 +56,9 @@ Closed:
   M6.W.2 markers of run 9 are gone; design, structure, size, placement, grid, macros, crossings,
   equivalence, bench, parasitics, corners, coverage, gate simulation, lvs, power (277.2 mW), rtl,
   exceptions, constrained, sdc, mutants, goals and lock pass; func hold is within 0.04 ps of closure;
-- the scan shift passes through every chain of the final netlists of run 9 (the lane's 2 chains of
-  2,018 registers and the top's 16 chains of 2,597 or 2,598, `make scan-shift`), and the check
-  rejects a cut chain and an exchanged listing;
+- the scan shift passes through every chain of the final netlists of the lane's second ECO round
+  (2 chains of 2,018 registers) and of top run 10 (16 chains of 2,597 or 2,598, `make scan-shift`),
+  and the check rejected a cut chain and an exchanged listing when last run on its cases (run 9);
 - hold-buffer area (lane 4.70%, top 6.15%) and SLVT share (lane 7.90%, top 1.00%) on the final
   databases;
 - CI: the function checks with coverage and mutants, the lane through global placement with the
@@ -95,8 +95,7 @@ Open:
 - sizes: the lane synthesizes to 46,606 cells and the top's own logic to 62,396, against the plan's
   estimates of half that, so the die is 365.09 by 394.74 um against the plan's 195 by 255 um;
 - the four-state reset check runs Icarus on a copy of the RTL with constructs that Icarus 13 cannot
-  read rewritten by a patch, and leaving out only one of the three resets was not seen to fail it;
-- the scan shift has not yet been run on the final netlist of run 10.
+  read rewritten by a patch, and leaving out only one of the three resets was not seen to fail it.
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
@@ -123,7 +122,7 @@ west column, the five memory groups in the top column, and the M7 supply straps 
 | Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | lane core_clk 109.0 / 399.4 ps at SS (skew missed); core_clk across lanes and top 183.4 / 780.2 ps at SS and 154.8 / 557.4 ps at FF (skew missed, insertion missed at SS); adc_clk_k 11.6 / 93.8 ps at SS | `make lane-clocks`, `make top-clocks` |
 | Hold-buffer area | 8% lane, 10% top | lane 4.70%; top 6.15% | `make lane-hold-buffers`, `make top-hold-buffers` |
 | Four-state reset | no unknown control output | 0 unknown in 200 cycles after release | `make four-state-reset` |
-| Scan chains | 16 chains, lockups at branch changes | lane 2 x 2,018 with 2 lockup latches; top 16 chains of 2,597 or 2,598 registers; shift passes through every chain of both final netlists of run 9 | `make scan-shift-lane`, `make scan-shift` |
+| Scan chains | 16 chains, lockups at branch changes | lane 2 x 2,018 with 2 lockup latches; top 16 chains of 2,597 or 2,598 registers; shift passes through every chain of the lane's and run 10's final netlists | `make scan-shift-lane`, `make scan-shift` |
 | Static IR drop | 0.5% lane, 2.0% top | lane 0.47%; top 1.85% VDD, 1.68% VSS | lane sign-off; top sign-off of run 10 |
 | Power | | lane 12.11 mW on the workload; top with eight lanes 277.2 mW | lane and top sign-off |
 
