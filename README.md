@@ -58,11 +58,13 @@ Closed:
   exceptions, constrained, sdc, mutants, goals and lock pass; func hold is within 0.04 ps of closure;
 - the scan shift passes through every chain of the final netlists of the lane's second ECO round
   (2 chains of 2,018 registers) and of top run 10 (16 chains of 2,597 or 2,598, `make scan-shift`),
-  and the check rejected a cut chain and an exchanged listing when last run on its cases (run 9);
+  and the check rejects a cut chain and an exchanged listing on the lane's final netlist
+  (`make scan-shift-cases`);
 - hold-buffer area (lane 4.70%, top 6.15%) and SLVT share (lane 7.90%, top 1.00%) on the final
   databases;
 - CI: the function checks with coverage and mutants, the lane through global placement with the
-  floorplan and scan target check, and `signoff run --early` at both levels.
+  floorplan and scan target check, and `signoff run --early` at both levels; `.ci/run` passed on a
+  clean clone of commit 436ee5f with an empty HOME in 28 minutes 45 seconds.
 
 Open:
 - the lane misses setup by 28.2 ps at SS on the grant fan-out into the queue (46 endpoints,
