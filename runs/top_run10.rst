@@ -125,7 +125,11 @@ The shift hold misses are the link FIFO's Gray pointers into the first stages of
 synchronizers under scan_clk: at FF the link register ``u_link_port/u_rx_fifo/write_pointer[3]``
 sees scan_clk at 422.6 ps and the synchronizer at 580.0 ps. The link's tree is delayed at its root
 by 21 buffers to the core registers' mean arrival at SS, a balance that does not hold at FF. The
-flow's hold repair on the global routes had read these paths met.
+flow's hold repair on the global routes had read these paths met. Read again on the routed
+database with the sign-off parasitics at FF, the flow's own constraints give the same -37.3 ps as
+sign-off's shift mode: scan_clk reaches the link's clock mux at 169.1 ps and the core's at
+301.1 ps, behind two long-wire buffers from placement (``u_core_clock_mux/wire19543`` and
+``wire19542``, 84.8 ps together), so the miss lies in the trees and not in the constraints.
 
 Own checks on the same databases: hold buffers 6.15% of the top's cell area (8,934 buffers,
 651.30 of 10,588.20 um2) against 10%; SLVT 1.00% of cells (800 of 79,858); core_clk across lanes
