@@ -128,7 +128,7 @@ by 21 buffers to the core registers' mean arrival at SS, a balance that does not
 flow's hold repair on the global routes had read these paths met. Read again on the routed
 database with the sign-off parasitics at FF, the flow's own constraints give the same -37.3 ps as
 sign-off's shift mode: scan_clk reaches the link's clock mux at 169.1 ps and the core's at
-301.1 ps, behind two long-wire buffers from placement (``u_core_clock_mux/wire19543`` and
+301.1 ps, behind two buffers added at the clock tree stage (``u_core_clock_mux/wire19543`` and
 ``wire19542``, 84.8 ps together), so the miss lies in the trees and not in the constraints.
 
 Own checks on the same databases: hold buffers 6.15% of the top's cell area (8,934 buffers,
