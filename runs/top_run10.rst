@@ -138,3 +138,7 @@ and 93.8 ps at SS. Flat timing (``make flat-timing``, both netlists with their s
 func SS setup -117.4 ps (TNS -138.8 ns, lane 7's queue behind its grants), hold +13.2 ps; func FF
 setup +240.2 ps, hold -0.0 ps as printed; shift SS setup +766.9 ps, hold -15.7 ps; shift FF hold
 -37.3 ps (TNS -302.6 ps); every driver with a load has parasitics.
+
+With the pending rows corrected, ``signoff run signoff/jde_top.toml --only ir,electrical,routing,drc``
+on the same database (6 threads, its own output folder) read electrical and ir PASS and routing and
+drc OPEN on their rows (verdict PARTIAL, as every run of some checks is).

@@ -27,8 +27,9 @@ this README with build/ holding the stage results:
   electrical alone, 24 checks passing ([runs/lane_eco.rst](runs/lane_eco.rst));
 - the top: routed run 10 on the lane views of that round, `make signoff-top SIGNOFF_FLAGS=--record`:
   **FAIL**, 22 checks passing. ir and electrical failed only because they passed under pending rows
-  left from run 9, and routing on one marker that no row listed; the rows are corrected since, and
-  drc, slack, clocks and levels are open ([runs/top_run10.rst](runs/top_run10.rst)).
+  left from run 9, and routing on one marker that no row listed; with the rows corrected, a run of
+  those checks and drc alone reads ir and electrical PASS and routing and drc OPEN, and slack, clocks
+  and levels are open ([runs/top_run10.rst](runs/top_run10.rst)).
 
 `make signoff` from a clean clone was last run on commit 97f4567 (run 9, [runs/top_signoff.rst](runs/top_signoff.rst));
 it has not been repeated for run 10.
