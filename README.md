@@ -19,8 +19,10 @@ with its M6 supply pins across it.
 ## State
 
 The design is **not signed off**. Both levels are routed to GDS and have had full `signoff` runs in
-both modes at every corner. The figures below come from these runs, made in the commit that carries
-this README with build/ holding the stage results:
+both modes at every corner. The figures below come from these runs: top run 10 was built with the
+flow of commit 5b7dc91 (its bump sites from 114be91), the lane's recorded sign-off ran at b50e849
+and the top's, with the own checks and flat timing, at f9239a2. The commits since change only run
+records, documents, pending rows and the layout picture's script.
 
 - the lane: its second ECO round (`LANE_FINAL_VARIANT = eco2`, threshold-voltage swaps on the routed
   lane of the first round), `make signoff-lane SIGNOFF_FLAGS=--record`: **OPEN** on slack and
