@@ -100,7 +100,10 @@ Open:
 - sizes: the lane synthesizes to 46,606 cells and the top's own logic to 62,396, against the plan's
   estimates of half that, so the die is 365.09 by 394.74 um against the plan's 195 by 255 um;
 - the four-state reset check runs Icarus on a copy of the RTL with constructs that Icarus 13 cannot
-  read rewritten by a patch, and leaving out only one of the three resets was not seen to fail it.
+  read rewritten by a patch. Core reset alone leaves no unknown state where ctl or adc reset is left
+  out, so these two are found only by `link_reset` and `frame_valid` before their late release.
+  `link_tx_data` is unknown after reset while `link_tx_valid` is low, against the interface's
+  statement that no output is unknown after reset, and the check leaves it out.
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
@@ -126,7 +129,7 @@ west column, the five memory groups in the top column, and the M7 supply straps 
 | SLVT share | at most 32% | lane 7.90%; top 1.00% | `make lane-slvt`, `make top-slvt` on the final databases |
 | Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | lane core_clk 109.0 / 399.4 ps at SS (skew missed); core_clk across lanes and top 183.4 / 780.2 ps at SS and 154.8 / 557.4 ps at FF (skew missed, insertion missed at SS); adc_clk_k 11.6 / 93.8 ps at SS | `make lane-clocks`, `make top-clocks` |
 | Hold-buffer area | 8% lane, 10% top | lane 4.70%; top 6.15% | `make lane-hold-buffers`, `make top-hold-buffers` |
-| Four-state reset | no unknown control output | 0 unknown in 200 cycles after release | `make four-state-reset` |
+| Four-state reset | no unknown control output or state | 0 unknown and 0 reset state misses from 20 to 280 ns; each of the four reset cases fails | `make four-state-reset` |
 | Scan chains | 16 chains, lockups at branch changes | lane 2 x 2,018 with 2 lockup latches; top 16 chains of 2,597 or 2,598 registers; shift passes through every chain of the lane's and run 10's final netlists | `make scan-shift-lane`, `make scan-shift` |
 | Static IR drop | 0.5% lane, 2.0% top | lane 0.47%; top 1.85% VDD, 1.68% VSS | lane sign-off; top sign-off of run 10 |
 | Power | | lane 12.11 mW on the workload; top with eight lanes 277.2 mW | lane and top sign-off |
