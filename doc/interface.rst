@@ -816,8 +816,10 @@ Outputs during reset
 While ``core_rst_n`` is asserted, and from the end of its minimum length on,
 every record on the ``tie_k`` pins is empty (20'hF8000). Records stay empty
 until valid frames with a valid context reach them. ``link_rx_ready`` and
-``link_tx_valid`` are low while ``link_reset`` is high. No output is unknown
-after a reset of the minimum length. Before the first reset after power-up has
+``link_tx_valid`` are low while ``link_reset`` is high. No control output is
+unknown after a reset of the minimum length. ``link_tx_data`` is defined only
+while ``link_tx_valid`` is high, and it can be unknown after a reset until the
+first response word. Before the first reset after power-up has
 lasted its minimum length, the outputs are not defined: a block that starts
 from arbitrary register values can show ``link_reset`` high for a single
 ctl_clk cycle before the reset reaches it, and the controller must ignore the

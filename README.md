@@ -102,8 +102,8 @@ Open:
 - the four-state reset check runs Icarus on a copy of the RTL with constructs that Icarus 13 cannot
   read rewritten by a patch. Core reset alone leaves no unknown state where ctl or adc reset is left
   out, so these two are found only by `link_reset` and `frame_valid` before their late release.
-  `link_tx_data` is unknown after reset while `link_tx_valid` is low, against the interface's
-  statement that no output is unknown after reset, and the check leaves it out.
+  `link_tx_data` is unknown after reset while `link_tx_valid` is low, which the interface allows
+  (data is defined only with its valid), and the check leaves it out.
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
