@@ -45,7 +45,7 @@ model:
 
 # scan shift through every chain of the final netlists, and the cut and exchanged chains it must reject
 SCAN_LANE = -lane $(LANE_RESULTS)/$(LANE_FINAL_VARIANT)/6_final.v $(LANE_RESULTS)/base/scan_chains.txt
-SCAN_TOP = -top $(TOP_RESULTS)/base/6_final.v $(TOP_RESULTS)/base/scan_chains.txt
+SCAN_TOP = -top $(TOP_RESULTS)/$(TOP_FINAL_VARIANT)/6_final.v $(TOP_RESULTS)/base/scan_chains.txt
 
 .PHONY: scan-shift scan-shift-lane scan-shift-cases
 scan-shift-lane:
@@ -87,14 +87,14 @@ lane-clocks:
 	done; exit $$status
 
 top-hold-buffers:
-	$(TOP_FLOW) $(call own_check,hold_buffer_area)
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_FINAL_VARIANT) $(call own_check,hold_buffer_area)
 
 top-slvt:
-	$(TOP_FLOW) $(call own_check,slvt_share)
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_FINAL_VARIANT) $(call own_check,slvt_share)
 
 top-clocks:
 	status=0; for corner in slow fast; do \
-	  $(TOP_FLOW) $(call own_check,clock_skew_insertion) CORNERS=$$corner LANE_CLOCK_FILE=$(LANE_CLOCK_FILE) || status=1; \
+	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_FINAL_VARIANT) $(call own_check,clock_skew_insertion) CORNERS=$$corner LANE_CLOCK_FILE=$(LANE_CLOCK_FILE) || status=1; \
 	done; exit $$status
 
 flat-timing: $(TOP_WORK)/macros/fakeregfile_32x46_slow.lib $(TOP_WORK)/macros/fakeregfile_32x46_fast.lib
@@ -103,6 +103,16 @@ flat-timing: $(TOP_WORK)/macros/fakeregfile_32x46_slow.lib $(TOP_WORK)/macros/fa
 
 four-state-reset:
 	scripts/four_state_reset.sh
+
+# each case leaves out a reset, and the check must fail on it
+.PHONY: four-state-reset-cases
+four-state-reset-cases:
+	mkdir -p build
+	for case in never_asserted without_core without_ctl without_adc; do \
+	  ! scripts/four_state_reset.sh $$(cat tests/cases/four_state_reset_$$case.args) \
+	    > build/four_state_reset_$$case.log 2>&1 || exit 1; \
+	  grep "^RESULT four_state_reset" build/four_state_reset_$$case.log || exit 1; \
+	done
 
 # the [power] sources of signoff/jde_top.toml, from the top's supply mesh after its floorplan
 .PHONY: bump-sites
@@ -115,15 +125,15 @@ bump-sites:
 # even when an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS = --record renews
 # runs/signoff.csv.
 .PHONY: signoff signoff-lane signoff-top
-signoff-lane: lane-$(if $(filter eco eco2,$(LANE_FINAL_VARIANT)),$(LANE_FINAL_VARIANT),final)
+signoff-lane: lane-$(if $(filter eco eco2 eco3,$(LANE_FINAL_VARIANT)),$(LANE_FINAL_VARIANT),final)
 	$(SIGNOFF) run signoff/jde_lane.toml -D variant=$(LANE_FINAL_VARIANT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	  --out $(OUT)/jde_lane
 
-signoff-top: top-final
-	$(SIGNOFF) run signoff/jde_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(OUT)/jde_top
+signoff-top: top-$(if $(filter eco,$(TOP_FINAL_VARIANT)),eco,final)
+	$(SIGNOFF) run signoff/jde_top.toml -D variant=$(TOP_FINAL_VARIANT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(OUT)/jde_top
 
 signoff:
 	status=0; \
-	for target in signoff-lane signoff-top own-checks scan-shift scan-shift-cases; do \
+	for target in signoff-lane signoff-top own-checks scan-shift scan-shift-cases four-state-reset-cases; do \
 	  $(MAKE) -k $$target || status=1; \
 	done; exit $$status

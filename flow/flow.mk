@@ -21,8 +21,8 @@ TOP_FLOW = mkdir -p $(TOP_WORK) && $(MAKE) --no-print-directory -C $(TOP_WORK) -
 SCAN_REPLACE = run RUN_SCRIPT=$(JDE_ROOT)/flow/scan_replace.tcl RUN_LOG_NAME_STEM=1_3_scan_replace
 CHECK_FLOORPLAN = run RUN_SCRIPT=$(JDE_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-eco2 lane-abstract lane-check
-.PHONY: top-macros top-synth top-floorplan top-place top-check top-cts top-route top-final ci-flow
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-eco2 lane-eco3 lane-abstract lane-check
+.PHONY: top-macros top-synth top-floorplan top-place top-check top-cts top-route top-final top-eco ci-flow
 
 # stages with content stamps
 # each stage runs the flow's own step targets, which ignore dates, and records a stamp of its inputs
@@ -76,16 +76,16 @@ lane-final: lane-route
 
 # lane ECO
 # a scripted round on the routed lane repairs it (flow/jde_lane/eco.tcl) and routes it again
-# (flow/jde_lane/eco_route.tcl) into 6_1_fill of its own variant, from which the flow's final report
+# (flow/eco_route.tcl) into 6_1_fill of its own variant, from which the flow's final report
 # and GDS steps write 6_final
-LANE_ECO_TCL = $(addprefix $(JDE_ROOT)/flow/,jde_lane/eco.tcl jde_lane/eco_route.tcl report_timing.tcl)
+LANE_ECO_TCL = $(addprefix $(JDE_ROOT)/flow/,jde_lane/eco.tcl eco_route.tcl report_timing.tcl)
 LANE_ECO = $(LANE_FLOW) FLOW_VARIANT=eco DONT_USE_CELLS="$(PLACE_DONT_USE)"
 
 lane-eco: lane-final
 	$(call stage,$(LANE_STAMPS)/eco,$(LANE_STAMPS)/final,$(LANE_CONFIG),routing,$(LANE_ECO_TCL) $(LANE_SDC),\
 	  $(LANE_ECO) ECO_SOURCE_DB=$(LANE_RESULTS)/base/6_final.odb run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_lane/eco.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco && \
-	  $(LANE_ECO) run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_lane/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \
+	  $(LANE_ECO) run RUN_SCRIPT=$(JDE_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \
 	  $(LANE_ECO) do-6_report do-gds)
 
 # second lane ECO
@@ -103,6 +103,20 @@ lane-eco2: lane-eco
 	    RUN_LOG_NAME_STEM=6_0_eco2_apply && \
 	  $(LANE_ECO2) do-6_report do-gds)
 
+# third lane ECO
+# a round on the routed lane of the second round splits the grant fan-outs by place, repairs slew,
+# setup and hold (flow/jde_lane/eco3.tcl) and routes every net again (flow/eco_route.tcl)
+# into 6_1_fill of the variant eco3
+LANE_ECO3_TCL = $(addprefix $(JDE_ROOT)/flow/,jde_lane/eco3.tcl eco_route.tcl report_timing.tcl)
+LANE_ECO3 = $(LANE_FLOW) FLOW_VARIANT=eco3 DONT_USE_CELLS="$(PLACE_DONT_USE)"
+
+lane-eco3: lane-eco2
+	$(call stage,$(LANE_STAMPS)/eco3,$(LANE_STAMPS)/eco2,$(LANE_CONFIG),routing,$(LANE_ECO3_TCL) $(LANE_SDC),\
+	  $(LANE_ECO3) ECO_SOURCE_DB=$(LANE_RESULTS)/eco2/6_final.odb run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_lane/eco3.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco3 && \
+	  $(LANE_ECO3) run RUN_SCRIPT=$(JDE_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \
+	  $(LANE_ECO3) do-6_report do-gds)
+
 # lane views
 # the top's timing views and abstract come from the routed lane (LANE_VIEW_STAGE = 6_final), or from
 # the lane after its clock tree (4_cts) for an early top; before the tree the clock nets are
@@ -115,8 +129,10 @@ LANE_VIEW_STAGE ?= 6_final
 # the second round's threshold-voltage swaps take the lane's setup from -86.5 to -28.2 ps and keep
 # every wire, so its lane is the one handed to the top
 LANE_FINAL_VARIANT ?= eco2
+# the routed top comes from the flow (base) or from its ECO round (eco)
+TOP_FINAL_VARIANT ?= base
 LANE_VIEW_VARIANT = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),base,$(LANE_FINAL_VARIANT))
-LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,$(if $(filter eco eco2,$(LANE_FINAL_VARIANT)),$(LANE_FINAL_VARIANT),final))
+LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,$(if $(filter eco eco2 eco3,$(LANE_FINAL_VARIANT)),$(LANE_FINAL_VARIANT),final))
 LANE_VIEW_SOURCE = $(LANE_RESULTS)/$(LANE_VIEW_VARIANT)/$(LANE_VIEW_STAGE)
 
 lane-abstract: lane-$(LANE_VIEW_AFTER)
@@ -191,6 +207,20 @@ TOP_FINAL_TCL = $(JDE_ROOT)/flow/jde_top/pre_final_report.tcl
 top-final: top-route
 	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/route,$(TOP_CONFIG),routing,$(TOP_CONFIG) $(TOP_FINAL_TCL),\
 	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" PRE_FINAL_REPORT_TCL=$(TOP_FINAL_TCL) do-finish do-gds)
+
+# top ECO
+# a scripted round on the routed top repairs it (flow/jde_top/eco.tcl) and routes every net again
+# (flow/eco_route.tcl) into 6_1_fill of the variant eco, from which the flow's final report and GDS
+# steps write 6_final. the round reads the lane views as they stand, so its stamp follows them too.
+TOP_ECO_TCL = $(addprefix $(JDE_ROOT)/flow/,jde_top/eco.tcl eco_route.tcl report_timing.tcl) $(TOP_FINAL_TCL)
+TOP_ECO = $(TOP_FLOW) FLOW_VARIANT=eco DONT_USE_CELLS="$(PLACE_DONT_USE)"
+
+top-eco: top-final
+	$(call stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/final,$(TOP_CONFIG),routing,$(TOP_ECO_TCL) $(TOP_SDC) $(TOP_VIEWS),\
+	  $(TOP_ECO) ECO_SOURCE_DB=$(TOP_RESULTS)/base/6_final.odb run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_top/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco && \
+	  $(TOP_ECO) run RUN_SCRIPT=$(JDE_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \
+	  $(TOP_ECO) PRE_FINAL_REPORT_TCL=$(TOP_FINAL_TCL) do-6_report do-gds)
 
 # continuous integration: the lane through global placement in its own variant
 CI_FLOW = $(LANE_FLOW) FLOW_VARIANT=ci SKIP_REPORT_METRICS=1 DONT_USE_CELLS="$(PLACE_DONT_USE)"
