@@ -21,7 +21,7 @@ TOP_FLOW = mkdir -p $(TOP_WORK) && $(MAKE) --no-print-directory -C $(TOP_WORK) -
 SCAN_REPLACE = run RUN_SCRIPT=$(JDE_ROOT)/flow/scan_replace.tcl RUN_LOG_NAME_STEM=1_3_scan_replace
 CHECK_FLOORPLAN = run RUN_SCRIPT=$(JDE_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-eco2 lane-eco3 lane-abstract lane-check
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-eco2 lane-eco3 lane-eco4 lane-abstract lane-check
 .PHONY: top-macros top-synth top-floorplan top-place top-check top-cts top-route top-final top-eco ci-flow
 
 # stages with content stamps
@@ -117,6 +117,19 @@ lane-eco3: lane-eco2
 	  $(LANE_ECO3) run RUN_SCRIPT=$(JDE_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \
 	  $(LANE_ECO3) do-6_report do-gds)
 
+# fourth lane ECO
+# the threshold-voltage swaps of the second round (flow/jde_lane/eco2.tcl, eco2_apply.tcl) on the
+# routed lane of the third round, into the variant eco4. the scripts keep their 6_0_eco2 file names.
+LANE_ECO4 = $(LANE_FLOW) FLOW_VARIANT=eco4 DONT_USE_CELLS="$(PLACE_DONT_USE)"
+
+lane-eco4: lane-eco3
+	$(call stage,$(LANE_STAMPS)/eco4,$(LANE_STAMPS)/eco3,$(LANE_CONFIG),routing,$(LANE_ECO2_TCL) $(LANE_SDC),\
+	  $(LANE_ECO4) ECO_SOURCE_DB=$(LANE_RESULTS)/eco3/6_final.odb run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_lane/eco2.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco2 && \
+	  $(LANE_ECO4) ECO_SOURCE_DB=$(LANE_RESULTS)/eco3/6_final.odb run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_lane/eco2_apply.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco2_apply && \
+	  $(LANE_ECO4) do-6_report do-gds)
+
 # lane views
 # the top's timing views and abstract come from the routed lane (LANE_VIEW_STAGE = 6_final), or from
 # the lane after its clock tree (4_cts) for an early top; before the tree the clock nets are
@@ -128,11 +141,11 @@ LANE_VIEW_STAGE ?= 6_final
 # the routed lane comes from the flow (base) or from an ECO round (eco, eco2); the GDS goes with the views.
 # the second round's threshold-voltage swaps take the lane's setup from -86.5 to -28.2 ps and keep
 # every wire, so its lane is the one handed to the top
-LANE_FINAL_VARIANT ?= eco2
+LANE_FINAL_VARIANT ?= eco4
 # the routed top comes from the flow (base) or from its ECO round (eco)
 TOP_FINAL_VARIANT ?= base
 LANE_VIEW_VARIANT = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),base,$(LANE_FINAL_VARIANT))
-LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,$(if $(filter eco eco2 eco3,$(LANE_FINAL_VARIANT)),$(LANE_FINAL_VARIANT),final))
+LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,$(if $(filter eco eco2 eco3 eco4,$(LANE_FINAL_VARIANT)),$(LANE_FINAL_VARIANT),final))
 LANE_VIEW_SOURCE = $(LANE_RESULTS)/$(LANE_VIEW_VARIANT)/$(LANE_VIEW_STAGE)
 
 lane-abstract: lane-$(LANE_VIEW_AFTER)

@@ -304,11 +304,115 @@ checks, drc, lvs, routing, placement and equiv among them, and leaves slack and 
 the figures above. Its record check fails because ``runs/signoff.csv`` still holds the ECO lane's
 setup slack (-86.6 ps). Antennas are not judged, since the kit has no antenna rules.
 
+Third round
+-----------
+
+The third round starts from the second round's ``6_final`` (``make lane-eco3``, 10 threads) and
+writes the variant eco3. It splits the grant fan-out as the failed attempt of the second round did,
+then repairs slew with a 20% margin, setup with a 20 ps margin and hold with a 14 ps margin, and
+routes every net from its guides, the one order that has completed on the lane
+(``flow/jde_lane/eco3.tcl``, ``flow/eco_route.tcl``).
+
+Two nets met the rule of more than 24 loads on a slew miss or a failing path::
+
+   net u_queue/net7240: 39 loads in 4 clusters
+   net u_queue/net7239: 52 loads in 5 clusters
+   inserted 9 fanout buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second round, routed
+     - After the split
+     - After the repairs, not routed
+     - Routed third round
+   * - worst setup, slow
+     - -28.2 ps
+     - -20.1 ps
+     - 9.8 ps
+     - -2.6 ps
+   * - TNS, slow
+     - -342.6 ps
+     - -200.3 ps
+     - 0.0 ps
+     - -5.1 ps
+   * - worst hold
+     - 8.9 ps
+     - 8.9 ps
+     - 14.0 ps
+     - 8.8 ps
+
+repair_design inserted 35 buffers in 31 nets against 33 slew misses at the 20% margin. Setup repair
+inserted 24 buffers, resized 181 cells (61 up, 120 threshold-voltage swaps), swapped pins on 154
+and cloned 2, and hold repair inserted 23 buffers. Legalization locked 54,998 of 55,266 cells, and
+53,247 nets were routed again. Detailed routing took 87 minutes on 10 threads (peak 18.6 GB) and
+converged::
+
+   iteration   0       1      2      3    4    5    6   7  8  9  10  11
+   violations  30,626  8,406  7,570  795  251  139  24  3  3  1  1   0
+
+No antenna violation was left. The routed figures above come from ``6_0_eco_routed_timing.rpt``, for
+which ``eco_route.tcl`` reads the constraints before its extraction, so they count the port budgets
+from the mean clock arrival of the placement estimates.
+
+``signoff run signoff/jde_lane.toml -D variant=eco3 -j 6 --only slack,electrical,clocks`` on the
+round's ``6_final`` reads the slew and capacitance of every pin within the limits at every corner
+and in both modes (worst slew 280.6 ps at SS), clocks passed, and hold is met at every corner
+(12.6 ps at FF). Setup still misses by 24.7 ps at SS, on 65 endpoints (-0.68 ns in all), from
+``bin_grant_bank[4]`` through the queue's grant decode to ``u_queue/head_age[2][3]``. The path counts
+from the reference register's clock (355.5 ps) plus the 150 ps grant budget and then runs 770 ps of
+logic, most of it already in SLVT.
+
+Fourth round
+------------
+
+The fourth round (``make lane-eco4``, 6 threads) runs the second round's threshold-voltage swaps
+(``flow/jde_lane/eco2.tcl``, ``eco2_apply.tcl``) on the routed lane of the third round and writes the
+variant eco4, which the sign-off and the lane views now take (``LANE_FINAL_VARIANT = eco4``)::
+
+   [INFO RSZ-0051] Resized 333 instances: 0 up, 0 up match, 0 down, 333 VT
+   333 swaps, 54152 nets keep their wires
+
+With the constraints read after a new extraction, the third round's lane starts at -24.4 ps
+(-661.5 ps in all) and the swaps end at -20.8 ps (-352.8 ps in all), hold 12.6 ps.
+``signoff run signoff/jde_lane.toml -j 4 --only slack,electrical,clocks`` on the round's ``6_final``
+reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second round
+     - Third round
+     - Fourth round
+   * - setup, func, SS
+     - -28.2 ps, 46 endpoints, -0.35 ns
+     - -24.7 ps, 65 endpoints, -0.68 ns
+     - -21.1 ps, 58 endpoints, -0.37 ns
+   * - hold, worst corner
+     - 8.9 ps
+     - 12.6 ps
+     - 12.6 ps
+   * - slew over 320 ps, SS / TT / FF
+     - 28 / 25 / 26 pins
+     - none
+     - none
+   * - clocks
+     - passed
+     - passed
+     - passed
+
+The remaining misses are the grant decode into ``head_age``, ``bin_req_age``, ``column_rank`` and
+``open_columns`` of the queue. Read with the flow's constraints, their own output paths have 34 to
+759 ps of setup slack and their data inputs at least 33 ps of hold, but their scan inputs only 16 to
+25 ps of hold, so a clock delay of about 25 ps on these 56 registers would need hold buffers on
+their scan inputs as well. That round, which needs another full routing, has not been run.
+
 Open
 ----
 
-- The split grant fan-out, which needs a routing of the changed nets that the detailed router
-  completes. The worst path still runs through place7240 behind 369 ps of slew.
+- Setup at SS on the grant decode into the queue (-21.1 ps in the fourth round).
 - The cause of the router's violations when the unchanged wires are kept, and the wires that the
   incremental global route removes from nets on swapped cells.
 - The order of constraints and extraction in ``eco_route.tcl``.

@@ -42,13 +42,6 @@ foreach inst [$block getInsts] {
   dict set original_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# global routes
-# the routed database's guides miss pins that the flow's last repair moved (GRT-0703 in the first
-# repair of this round), so the global routes are made again before the repair opens them
-source $::env(FASTROUTE_TCL)
-global_route -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion_before.rpt
-global_route -start_incremental
-
 # core_clk at the port registers
 # the registers that a port reaches or that reach a port should see core_clk within 50 ps of the
 # registers' mean arrival at each corner, since the port budgets count from that mean. in run 10 six
@@ -237,11 +230,9 @@ foreach entry $locked {
 }
 check_placement -verbose
 
-# global route of the changed nets
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
-
-# every wire goes, clock nets included, and flow/eco_route.tcl routes every net from the guides
-# that the incremental global route left
+# wires
+# every wire goes, clock nets included, since the global router skips a net that has wires, and
+# flow/eco_route.tcl routes every net in detail from the new guides
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
@@ -251,4 +242,19 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "rerouting $rerouted nets"
+
+# global routes
+# the repairs run with the global router closed. with it open, setup repair stopped in its first
+# pass on a global route that missed a pin (GRT-0703), also with the global routes made anew in the
+# session. every net is therefore routed globally again here.
+source $::env(FASTROUTE_TCL)
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
+set route_args $::env(GLOBAL_ROUTE_ARGS)
+append_env_var route_args ENABLE_RESISTANCE_AWARE -resistance_aware 0
+global_route -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt {*}$route_args
+
 write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
