@@ -12,10 +12,18 @@ The state column says what has run. A finding is planned while nothing that
 covers it has run. The testbench has seven runs (test=workload, slow_rate,
 cdr_step, resets, reset_min, bin_path and link), and all of them pass against
 the RTL. R19 to R21 were found while taking the lane through its clock tree.
-The bin path changes made after the first review (two-stage arbiter, staged
-entry, sixteen queue columns, a loop delay of 14 frames) have not been
-reviewed in turn. Where a model, a synthesis or a check has run, the state
-gives its result.
+Where a model, a synthesis or a check has run, the state gives its result.
+
+The bin-path changes made after the first review (two-stage arbiter, staged
+entry, sixteen queue columns) and the clock recovery's loop delay of 14 frames
+were then reviewed in turn. The review read the specification's sections Bin
+path and Clock recovery, the interface's section Requests that meet, the RTL
+of lane_queue, bin_arbiter, bin_class_arbiter, bin_path and bin_bank, the
+register chain of cdr_loop and the bin cycle of the reference model. It worked
+the cases listed under `Bin-path review cases`_ cycle by cycle through the RTL
+and looked for each in the bench runs. The RTL does what the specification
+requires in every case. R22 is a sentence of the specification that one case
+contradicts.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +69,7 @@ gives its result.
      - Bench test=bin_path, one record for a bank in each of two lanes, one
        update per record and no idle bank cycle. Bin-path loss model with the
        exact loop.
-     - model run, its checks passed; bench test=bin_path fails on the queue-full and saturation counts of a two-bank flood, where the reference model still has the one-stage arbiter
+     - model run, its checks passed, and bench test=bin_path passes with the two-stage arbiter in the reference model
    * - R4
      - The five banks of a port class chose lanes independently, so a bank
        that lost a port conflict idled while other lanes held its records.
@@ -276,3 +284,94 @@ gives its result.
        the NEQ sums, which must match the reference model.
      - bench run passes, and fails when the model resumes the grants one
        cycle later or one cycle earlier
+   * - R22
+     - A record for bank b is staged at the end of cycle c, requested in the
+       register of that edge and discarded in cycle c + 1 for want of an open
+       column. A second record for b is staged at the end of c + 1 and
+       written at the end of c + 2. The grant registered at the end of c + 2,
+       made for the discarded record, pops the second record in c + 3, so the
+       bank does not idle. The specification said that such a grant finds no
+       record and the bank idles.
+     - Minor
+     - The specification now says that the grant pops the bank's next record
+       if one is written by the grant's edge, and otherwise finds the list
+       empty. The RTL and the reference model already did so, and the records
+       that follow get no extra grant because their requests are discounted
+       against it.
+     - Bench test=bin_path, which counts in the reference model the grants
+       that took a record written at their own grant edge and fails if there
+       are none. QUEUE_FULL, BINNED and the NEQ sums of the overload must
+       match the model.
+     - specification corrected, and the bench run passes with 5 such grants
+
+Bin-path review cases
+=====================
+
+Each case was worked through the RTL by hand and then looked for in the bench
+runs. Every run named passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Case
+     - Required
+     - RTL and bench
+   * - Two lanes request one bank for the same cycle
+     - One lane is granted, by fill class, age class and the rotating lane
+       order, and each record is applied once.
+     - Each class section grants a bank to one lane in its slot, and a lane
+       granted that bank at t - 1 or t - 2 needs more or many. Bench
+       test=bin_path, the R3 case.
+   * - A grant pops a slot of the column that the staged entry writes in the
+       same cycle
+     - Both take effect, and the popped slot can be written from the next
+       cycle on.
+     - The written row was free at the start of the cycle and the popped row
+       was held, so they differ, and the release enters the next cycle's
+       ranking. The floods of test=bin_path, whose drops match the model
+       exactly, keep columns full and should meet this often, but no count
+       shows it.
+   * - A full queue with a pop and a new staged record in one cycle
+     - The record is discarded and counted in QUEUE_FULL.
+     - A column opened by a pop is open from the next cycle. The floods of
+       test=bin_path compare QUEUE_FULL exactly with the reference model.
+   * - A staged record requested and then discarded
+     - The grant made for it pops the next record or finds the list empty.
+     - R22. In test=bin_path 79 grants of bank 14 to lane 4 find the list
+       empty in the alternating flood, and 5 grants take a later record by
+       the end of the random overload.
+   * - Updates of one bin 1, 2 and 3 cycles apart
+     - Each update sees the one before it.
+     - At 1 cycle the store register and at 2 cycles the word written at the
+       read edge are forwarded, and at 3 cycles the SRAM holds the word. A
+       copy of bin_bank without the 2-cycle forwarding fails test=bin_path
+       (first error in cycle 1,367) and test=workload, so both runs reach it.
+   * - Saturation inside the forwarding window
+     - Updates after the one that fills the bin are dropped and counted in
+       SATURATED_DISCARD. A dropped update is neither written nor forwarded.
+     - The saturation step of test=bin_path drives one bin through the
+       filling write, a drop 1 cycle later, a drop 2 cycles later with a
+       dropped update between, and SRAM reads after them. A directed case
+       with each gap alone and another bin between passed and was not kept,
+       because it reaches no bank state that this step does not.
+   * - A clear requested while updates are in flight
+     - Granted updates are written first, and no grant is made until the
+       clear has ended.
+     - The clear starts only when no grant of the last two edges, no bank
+       stage and no access is left. Bench test=bin_path, the R21 case.
+   * - FREEZE set or cleared while records flow
+     - Records presented in cycle 10 while FREEZE is set are discarded, and
+       queued records are binned.
+     - FREEZE acts only on the entry stage. Bench test=bin_path, the FREEZE
+       case against traffic.
+   * - Core reset with records staged
+     - The staged records are lost with the rest of the bin path.
+     - The entry stage's valid bits are reset with the queue. Bench
+       test=resets, core reset at 8 GBd.
+   * - Loop delay of 13, 14 or 15 frames
+     - The pd_total of frame n sets the period of frame n + 14.
+     - The registers from pd_total to the phase ports match the table in
+       Clock recovery. In test=workload a timing step in frame 1,503 is first
+       corrected in frame 1,517, which gives cdr_to_lanes_cycles of 5, where
+       13 or 15 frames would give 4 or 6.

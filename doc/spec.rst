@@ -652,8 +652,11 @@ The request register loaded at the end of cycle c shows the queue after the
 pops and writes of cycle c, together with the records loaded into the entry
 stage at that edge. A staged record counts because it is written one cycle
 before any grant based on that register can pop it. A staged record that is
-requested and then discarded leaves one grant that finds no record, and the
-bank idles for that cycle.
+requested and then discarded leaves the lane one grant more than its records.
+That grant pops the bank's next record if one has been written by the grant's
+edge, and otherwise it finds the list empty and the bank idles for that cycle.
+The records that follow get no extra grant, because their requests are
+discounted against that grant like any other.
 
 Each lane also registers its fill class ``bin_req_fill``, the number of the
 thresholds 30, 36 and 42 that its record count reaches. The count is taken

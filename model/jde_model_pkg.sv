@@ -212,6 +212,7 @@ package jde_model_pkg;
     bit bins_uncertain;
     bit exact_drops;
     longint empty_grants[N_LANES][N_BANKS];
+    longint late_pops;
 
     // history for reads whose cycle the link does not fix
     longint history_counter[HISTORY][N_COUNTERS];
@@ -756,6 +757,9 @@ package jde_model_pkg;
             if (s.ready_size[lane][bank] > 0) begin
               slot_t record = s.ready[lane][bank][s.ready_head[lane][bank]];
               int write_slot = int'((cycle - 1 + GRANT_TO_WRITE) & 7);
+              // a grant made for a record that was then discarded takes the next record written by now
+              if (longint'(record.written) == cycle - 1)
+                s.late_pops++;
               s.ready_head[lane][bank] = (s.ready_head[lane][bank] + 1) % QUEUE_SLOTS;
               s.ready_size[lane][bank]--;
               s.occupancy[lane]--;

@@ -848,6 +848,9 @@
     $display("counters %p", value);
     if (value[COUNT_QUEUE_FULL] == 0)
       fail("the random overload did not fill a queue");
+    $display("grants that took a record written at their own grant edge: %0d", models.primary().s.late_pops);
+    if (models.primary().s.late_pops == 0)
+      fail("no grant made for a discarded record took the next record of its bank");
     freeze_and_check_neq();
 
     // a bin clear in the same overload drops records while it holds the grants, so the NEQ sums show the
