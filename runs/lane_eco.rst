@@ -405,8 +405,8 @@ reads:
 
 The remaining misses are the grant decode into ``head_age``, ``bin_req_age``, ``column_rank`` and
 ``open_columns`` of the queue. Read with the flow's constraints, their own output paths have 34 to
-759 ps of setup slack and their data inputs at least 33 ps of hold, but their scan inputs only 16 to
-25 ps of hold, so a clock delay of about 25 ps on these 56 registers would need hold buffers on
+759 ps of setup slack and their data inputs at least 33 ps of hold, but their scan inputs as little as 16
+ps of hold, so a clock delay of about 25 ps on these 56 registers would need hold buffers on
 their scan inputs as well. That round, which needs another full routing, has not been run.
 
 Open

@@ -20,3 +20,49 @@ at 20%, at 30 GB of memory after 15 minutes. It was stopped there, since the glo
 does not route only the changed nets, and the round that works removes every wire and routes the
 whole design again from its guides, which at the top costs a full detailed route (about 75
 minutes on 8 threads).
+
+Top ECO round on routed run 10
+==============================
+
+The round on run 10 (``flow/jde_top/eco.tcl``, then ``flow/eco_route.tcl``, variant eco) was run
+outside the Makefile's stages, because ``make top-eco`` would first rebuild the top from synthesis:
+run 10 was built on the lane views of the lane's second ECO round, and the views have since been
+written from its fourth round. The repair read the second round's views, which were still in place;
+the routing, the final report and the GDS read the fourth round's. The lane abstract kept its size
+(90,015 bytes) when it was written again.
+
+The repair session extracts the routed top with the platform's rules and reads it at both corners.
+Read so, the flow's constraints give sign-off's figures of run 10: -69.3 ps of setup at SS and
+-37.3 ps of hold at FF (the shift paths into the link FIFO's synchronizers), checked against
+sign-off's own SPEF files in a probe session.
+
+Two orders failed first. With the global router open for the repair, as in the lane's rounds, setup
+repair stopped in its first pass::
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+It did so again with the global routes made anew in the session before the repair. The repair now
+runs with the router closed. A full global route after the repair then routed only 415 nets, since
+the global router skips a net that still has wires, so the wires are now removed before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - port registers of core_clk more than 45 ps before the registers' mean (581.8 ps at SS)
+     - 6, all in the NEQ engine's sums (-51.8 to -57.2 ps), each given a BUFx2 on its clock pin
+   * - repair_design, 20% margins
+     - 20 buffers in 16 nets, 3 cells resized
+   * - setup repair, 15 ps margin
+     - -69.3 ps to -28.6 ps (TNS -1.99 ns to -0.23 ns): 22 buffers removed and 22 inserted, 331 cells
+       resized (153 up, 177 threshold-voltage swaps), 28 pin swaps
+   * - hold repair, 12 ps margin
+     - -37.3 ps to 12.0 ps with 17 hold buffers
+   * - legalization
+     - 679 cells moved, at most 3.2 um, 91,061 locked
+   * - global route of every net
+     - 84,072 nets, no overflow after 21 extra iterations, 14 minutes
+
+The setup paths left after the repair are the grants into the lanes, read against the second round's
+lane views (-28.6 ps at ``u_lane_7/bin_grant_bank[1]``, 15 endpoints).

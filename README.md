@@ -96,7 +96,6 @@ Open:
   cannot be seen through the top ([runs/lane_mutants.rst](runs/lane_mutants.rst)). The bench's seven
   runs took 36.6 s together on an unloaded machine, and sign-off's bench check counted 45.7 s in the
   top's run 10 sign-off beside flat timing and the own checks, against a budget of 40 s;
-- the bin-path changes made after the first design review have not had a review of their own;
 - sizes: the lane synthesizes to 46,606 cells and the top's own logic to 62,396, against the plan's
   estimates of half that, so the die is 365.09 by 394.74 um against the plan's 195 by 255 um;
 - the four-state reset check runs Icarus on a copy of the RTL with constructs that Icarus 13 cannot
@@ -149,12 +148,15 @@ and make.
 | `make ci-flow` | the lane through global placement and the floorplan check |
 | `make lane-final`, `make top-final` | the flow of each level to GDS; each stage runs again only when its inputs' content changes |
 | `make lane-eco` | the scripted ECO round on the routed lane (repair, then routing of every net from its guides), then its final report and GDS (variant eco) |
-| `make lane-eco2` | a second round on the routed ECO lane that swaps threshold voltages and keeps every wire (variant eco2), which sign-off and the lane views take (`LANE_FINAL_VARIANT`, default eco2) |
+| `make lane-eco2` | a second round on the routed ECO lane that swaps threshold voltages and keeps every wire (variant eco2) |
+| `make lane-eco3`, `make lane-eco4` | a third round that splits the grant fan-out by place, repairs and routes every net again (variant eco3), and a fourth that swaps threshold voltages on it (variant eco4), which sign-off and the lane views take (`LANE_FINAL_VARIANT`, default eco4) |
+| `make top-eco` | the scripted ECO round on the routed top (repair with the global router closed, a new global route and routing of every net), then its final report and GDS (variant eco, `TOP_FINAL_VARIANT`) |
 | `make lane-abstract` | the lane's LEF and its Liberty views at the slow, fast and typical corners, one corner a session, and the GDS that goes with them |
 | `make bump-sites` | the [power] sources of signoff/jde_top.toml: points under the 20 um bump pads on the top's M9 straps, from its floorplan |
 | `make signoff` | every level to GDS, `signoff run` at the lane and the top, then the project's own checks and the scan shift; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make own-checks` | hold-buffer area, SLVT share, clock skew and insertion, flat timing and the four-state reset simulation |
 | `make scan-shift`, `make scan-shift-cases` | the shift simulation through every chain, and the cut and exchanged chains it must reject |
+| `make four-state-reset-cases` | the four-state reset simulation with each reset left out, which it must reject |
 | `make model` | the bin-path loss model (about 3 minutes, outside CI) |
 
 `make ci` runs the function checks with mutants, the lane through global placement with the floorplan
