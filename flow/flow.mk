@@ -222,16 +222,20 @@ top-final: top-route
 	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" PRE_FINAL_REPORT_TCL=$(TOP_FINAL_TCL) do-finish do-gds)
 
 # top ECO
-# a scripted round on the routed top repairs it (flow/jde_top/eco.tcl) and routes every net again
-# (flow/eco_route.tcl) into 6_1_fill of the variant eco, from which the flow's final report and GDS
-# steps write 6_final. the round reads the lane views as they stand, so its stamp follows them too.
-TOP_ECO_TCL = $(addprefix $(JDE_ROOT)/flow/,jde_top/eco.tcl eco_route.tcl report_timing.tcl) $(TOP_FINAL_TCL)
+# a scripted round on the routed top repairs it on its extracted wires (flow/jde_top/eco.tcl),
+# routes every net globally and repairs it again on those routes (flow/jde_top/eco_grt.tcl), and
+# routes every net in detail (flow/eco_route.tcl) into 6_1_fill of the variant eco, from which the
+# flow's final report and GDS steps write 6_final. the round reads the lane views as they stand, so
+# its stamp follows them too.
+TOP_ECO_TCL = $(addprefix $(JDE_ROOT)/flow/,jde_top/eco.tcl jde_top/eco_grt.tcl eco_route.tcl report_timing.tcl) \
+  $(TOP_FINAL_TCL)
 TOP_ECO = $(TOP_FLOW) FLOW_VARIANT=eco DONT_USE_CELLS="$(PLACE_DONT_USE)"
 
 top-eco: top-final
 	$(call stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/final,$(TOP_CONFIG),routing,$(TOP_ECO_TCL) $(TOP_SDC) $(TOP_VIEWS),\
 	  $(TOP_ECO) ECO_SOURCE_DB=$(TOP_RESULTS)/base/6_final.odb run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_top/eco.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco && \
+	  $(TOP_ECO) run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_top/eco_grt.tcl RUN_LOG_NAME_STEM=6_0_eco_grt && \
 	  $(TOP_ECO) run RUN_SCRIPT=$(JDE_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \
 	  $(TOP_ECO) PRE_FINAL_REPORT_TCL=$(TOP_FINAL_TCL) do-6_report do-gds)
 

@@ -33,3 +33,10 @@ top_run10_place,jde_top,3_place,-7.3,-0.01,-36.1,,,
 top_run10_cts,jde_top,4_cts,-58.9,-0.96,-55.4,,,
 top_run10_grt,jde_top,5_1_grt,-7.3,-0.01,15.0,0,,
 top_run10_final,jde_top,6_final,-69.3,-1.99,-37.3,0,1,10588
+lane_eco3_repaired,jde_lane,6_0_eco3_repaired,9.8,0.00,14.0,,,
+lane_eco3,jde_lane,6_final,-24.7,-0.68,12.6,0,0,
+lane_eco4,jde_lane,6_final,-21.1,-0.37,12.6,0,0,6778
+top_eco10_repaired,jde_top,6_0_eco_repaired,-28.6,-0.23,12.0,,,
+top_eco10_first,jde_top,6_0_eco_routed,-77.9,-1.51,4.9,0,0,
+top_eco10_grt,jde_top,6_0_eco_grt_before,-26.2,-0.19,6.0,0,,
+top_eco10_grt_repaired,jde_top,6_0_eco_grt_repaired,-19.9,-0.03,12.0,0,,

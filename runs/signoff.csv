@@ -4,19 +4,19 @@ jde_lane,bench_cdr_to_lanes_cycles,5
 jde_lane,bench_dropped_crossings,0
 jde_lane,bench_sample_to_tie_cycles,11
 jde_lane,bench_sample_to_tie_spread_cycles,0
-jde_lane,cell_area_um2,6761.78
+jde_lane,cell_area_um2,6777.98
 jde_lane,core_area_um2,10368.7
 jde_lane,die_area_um2,10593.2
 jde_lane,excepted_endpoints,12
 jde_lane,exceptions,10
-jde_lane,hold_slack_ns,0.008888
+jde_lane,hold_slack_ns,0.012581
 jde_lane,max_delays_ns,1
 jde_lane,period_ns,1
-jde_lane,power_mw,12.1091
-jde_lane,setup_slack_ns,-0.028244
+jde_lane,power_mw,12.1291
+jde_lane,setup_slack_ns,-0.021081
 jde_lane,synth_cells,46606
 jde_lane,timed_endpoints,16984
-jde_lane,wire_length_um,349198
+jde_lane,wire_length_um,349361
 jde_top,bench_binned_per_kcycle,17607
 jde_top,bench_cdr_to_lanes_cycles,5
 jde_top,bench_dropped_crossings,0

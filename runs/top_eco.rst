@@ -66,3 +66,35 @@ the global router skips a net that still has wires, so the wires are now removed
 
 The setup paths left after the repair are the grants into the lanes, read against the second round's
 lane views (-28.6 ps at ``u_lane_7/bin_grant_bank[1]``, 15 endpoints).
+
+The first routing of the round (``flow/eco_route.tcl``, 12 threads) took 56 minutes at up to
+32.2 GB and ended with no violation (30,828, 6,541, 5,391, 218, 7 and 0 in its passes) and no
+antenna violation. Its timing, however, was worse than run 10's (``6_0_eco_routed_timing.rpt``, the
+lane views of the fourth round):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10
+     - Repaired, not routed
+     - First routing of the round
+   * - setup, SS
+     - -69.3 ps
+     - -28.6 ps
+     - -77.9 ps (TNS -1.51 ns)
+   * - hold, worst corner
+     - -37.3 ps
+     - 12.0 ps
+     - 4.9 ps
+   * - pins over 320 ps of slew, SS
+     - none at sign-off
+     - none reported
+     - 102, worst 686.9 ps (``u_bin_path/wire18803/A``)
+
+Every net had taken a new global route, and the repairs had been made on the extracted wires of
+run 10, which those routes no longer follow. The worst setup path runs to
+``u_bin_path/access_rdata[33]`` again. The round now repairs a second time on the new global routes,
+in the order of the flow's own stage (``flow/jde_top/eco_grt.tcl``: repair_design with the long-wire
+limit of 100 um, then setup and hold repair, each followed by an incremental global route), before
+the detailed routing.

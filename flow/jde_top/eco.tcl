@@ -9,8 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 # the routed top misses setup at SS on the bin path and the grants, hold in shift at FF on the link
 # FIFO's Gray pointers into their synchronizers, and the port-register skew of core_clk at SS
 # (runs/top_run10.rst). this round repairs them with the routed top's extracted parasitics and routes
-# every net again from its guides (flow/eco_route.tcl), the one order of routing that has completed
-# on a routed database of this flow (runs/top_eco.rst, runs/lane_eco.rst).
+# every net globally, flow/jde_top/eco_grt.tcl repairs again on those routes, and flow/eco_route.tcl
+# routes every net in detail, the one order of routing that has completed on a routed database of
+# this flow (runs/top_eco.rst, runs/lane_eco.rst).
 
 # fillers go ahead of any parasitics (EST-0104)
 remove_fillers
@@ -231,8 +232,7 @@ foreach entry $locked {
 check_placement -verbose
 
 # wires
-# every wire goes, clock nets included, since the global router skips a net that has wires, and
-# flow/eco_route.tcl routes every net in detail from the new guides
+# every wire goes, clock nets included, since the global router skips a net that has wires
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {

@@ -19,19 +19,23 @@ with its M6 supply pins across it.
 ## State
 
 The design is **not signed off**. Both levels are routed to GDS and have had full `signoff` runs in
-both modes at every corner. The figures below come from these runs: top run 10 was built with the
-flow of commit 5b7dc91 (its bump sites from 114be91), the lane's recorded sign-off ran at b50e849
-and the top's, with the own checks and flat timing, at f9239a2. The commits since change only run
-records, documents, pending rows and the layout picture's script.
+both modes at every corner. The lane's figures come from its recorded sign-off at commit 1d8137e,
+on its fourth ECO round. The top's come from routed run 10, built with the flow of commit 5b7dc91
+(its bump sites from 114be91) on the lane views of the lane's second ECO round, and from its
+recorded sign-off, own checks and flat timing at f9239a2.
 
-- the lane: its second ECO round (`LANE_FINAL_VARIANT = eco2`, threshold-voltage swaps on the routed
-  lane of the first round), `make signoff-lane SIGNOFF_FLAGS=--record`: **OPEN** on slack and
-  electrical alone, 24 checks passing ([runs/lane_eco.rst](runs/lane_eco.rst));
-- the top: routed run 10 on the lane views of that round, `make signoff-top SIGNOFF_FLAGS=--record`:
-  **FAIL**, 22 checks passing. ir and electrical failed only because they passed under pending rows
-  left from run 9, and routing on one marker that no row listed; with the rows corrected, a run of
-  those checks and drc alone reads ir and electrical PASS and routing and drc OPEN, and slack, clocks
-  and levels are open ([runs/top_run10.rst](runs/top_run10.rst)).
+- the lane: its fourth ECO round (`LANE_FINAL_VARIANT = eco4`: the grant fan-out split by place and
+  every net routed again, then threshold-voltage swaps), `make signoff-lane SIGNOFF_FLAGS=--record`:
+  **OPEN** on slack alone (-21.1 ps at SS), 25 checks passing
+  ([runs/lane_eco.rst](runs/lane_eco.rst));
+- the top: routed run 10, `make signoff-top SIGNOFF_FLAGS=--record`: **FAIL**, 22 checks passing.
+  ir and electrical failed only because they passed under pending rows left from run 9, and routing
+  on one marker that no row listed; with the rows corrected, a run of those checks and drc alone
+  reads ir and electrical PASS and routing and drc OPEN, and slack, clocks and levels are open
+  ([runs/top_run10.rst](runs/top_run10.rst));
+- an ECO round on routed run 10 (`make top-eco`, variant eco) is being routed; its first routing
+  missed setup by 77.9 ps and left 102 pins over the slew limit, and the round now repairs a second
+  time on its new global routes ([runs/top_eco.rst](runs/top_eco.rst)). It has no sign-off run yet.
 
 `make signoff` from a clean clone was last run on commit 97f4567 (run 9, [runs/top_signoff.rst](runs/top_signoff.rst));
 it has not been repeated for run 10.
@@ -42,16 +46,18 @@ finding or a failing test. The die outline that the floorplan gives at 58% lane 
 365.09 um by 394.74 um (lane 245.21 um by 43.20 um).
 
 Closed:
-- specification, interface, integration notes, review record (R1 to R21, C1 to C4);
+- specification, interface, integration notes, review record (R1 to R22, C1 to C4), with the bin-path
+  changes after the first review worked through in ten cases (R22 corrects the specification);
 - RTL of both levels at full size, N_TIMERS = 6, frozen; the testbench passes all seven runs at
   both levels, with 99.4% of lines and 97.4% of branches at the top and 100% and 99.3% in the lane;
   the lane's mutant check catches 30 of 30 (19 of 20 control), the top's 29 of 30 (18 of 20);
   coverage and mutants run in CI;
 - the bench's workload figures meet every locked goal;
-- the lane (second ECO round): 24 checks pass, among them gate simulation, equivalence, rtl,
-  crossings, grid, routing, power (12.11 mW), static IR (0.47%), DRC, LVS, clocks and the
-  constraints checks; hold is met at every corner, and the scan shift passes on its final netlist;
-- the lane's timing views are written from the routed lane of the second round, one corner a
+- the lane (fourth ECO round): 25 checks pass, among them gate simulation, equivalence, rtl,
+  crossings, grid, routing, electrical (no pin over the slew or capacitance limit at any corner),
+  power (12.13 mW), static IR (0.46%), DRC, LVS, clocks, mutants and the constraints checks; hold is
+  met at every corner;
+- the lane's timing views are written from the routed lane of the fourth round, one corner a
   session, and the GDS goes with them;
 - the top (run 10): detailed routing ends with no violation and no antenna violation; static IR
   1.85% on VDD and 1.68% on VSS against 2.0%, with each bump site a 20 um pad over the M9 straps of
@@ -59,22 +65,21 @@ Closed:
   M6.W.2 markers of run 9 are gone; design, structure, size, placement, grid, macros, crossings,
   equivalence, bench, parasitics, corners, coverage, gate simulation, lvs, power (277.2 mW), rtl,
   exceptions, constrained, sdc, mutants, goals and lock pass; func hold is within 0.04 ps of closure;
-- the scan shift passes through every chain of the final netlists of the lane's second ECO round
+- the scan shift passes through every chain of the final netlists of the lane's fourth ECO round
   (2 chains of 2,018 registers) and of top run 10 (16 chains of 2,597 or 2,598, `make scan-shift`),
   and the check rejects a cut chain and an exchanged listing on the lane's final netlist
   (`make scan-shift-cases`);
-- hold-buffer area (lane 4.70%, top 6.15%) and SLVT share (lane 7.90%, top 1.00%) on the final
+- hold-buffer area (lane 4.71%, top 6.15%) and SLVT share (lane 8.73%, top 1.00%) on the final
   databases;
 - CI: the function checks with coverage and mutants, the lane through global placement with the
   floorplan and scan target check, and `signoff run --early` at both levels; `.ci/run` passed on a
-  clean clone of commit 436ee5f with an empty HOME in 28 minutes 45 seconds.
+  clean clone of commit 1d8137e with an empty HOME in 25 minutes 58 seconds.
 
 Open:
-- the lane misses setup by 28.2 ps at SS on the grant fan-out into the queue (46 endpoints,
-  -0.35 ns), behind a 52-load buffer with 368 ps of input slew, and 28 pins exceed the slew limit
-  at SS (25 at TT, 26 at FF). Splitting that fan-out failed in detailed routing, because the
-  router does not route only the changed nets ([runs/lane_eco.rst](runs/lane_eco.rst),
-  [runs/top_eco.rst](runs/top_eco.rst));
+- the lane misses setup by 21.1 ps at SS on the grant decode into the queue (58 endpoints,
+  -0.37 ns): after the 150 ps grant budget the path from the pin runs 770 ps of logic, most of it
+  already SLVT. A clock delay of about 25 ps on the 56 capture registers, with hold buffers on their
+  scan inputs, would need one more full routing of the lane ([runs/lane_eco.rst](runs/lane_eco.rst));
 - the lane's core_clk skew is 109.0 ps at SS and 100.5 ps at FF against 100 ps;
 - the top misses setup by 69.3 ps at SS (95 endpoints, -1.99 ns): from the north memory group's
   forwarding register across the bin path to the read data register, then the grants to the outer
@@ -115,23 +120,23 @@ west column, the five memory groups in the top column, and the M7 supply straps 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, adc_clk_k | 1.0 GHz | lane -28.2 ps setup at SS (missed); top -69.3 ps at SS (missed) | lane sign-off (second ECO round); top sign-off of run 10 |
+| core_clk, adc_clk_k | 1.0 GHz | lane -21.1 ps setup at SS (missed); top -69.3 ps at SS (missed) | lane sign-off (fourth ECO round); top sign-off of run 10 |
 | Hold, SS/TT/FF | met | lane met at every corner; top func -0.04 ps at FF, shift -15.7 / -27.3 / -37.3 ps (missed) | same |
 | Sample-to-TIE latency | at most 12 cycles, equal on all lanes | 11 on every lane, spread 0 | bench test=workload |
 | CDR correction to lanes | within 8 cycles | 5 | bench test=workload |
 | Dropped crossings at 14.1 GBd | 0 | 0 (RTL); 0 in 10^9 (loss model) | bench test=workload; binpath_model, seed 1 |
 | Binned per kcycle | at least 17,400 | 17,607 | bench test=workload |
-| Lane cells | 44,000 (1.5 times allowed) | 46,606 synthesized (42,214 logic), 54,137 placed | lane sign-off |
+| Lane cells | 44,000 (1.5 times allowed) | 46,606 synthesized (42,214 logic), 54,230 placed | lane sign-off |
 | Top cells (own) | 40,000 (1.5 times allowed) | 62,396 synthesized (57,628 logic), 79,858 placed | top sign-off of run 10 |
-| Lane utilization | 58% at start | 58% at the floorplan, 65.5% routed | lane floorplan, lane sign-off |
+| Lane utilization | 58% at start | 58% at the floorplan, 65.4% routed | lane floorplan, lane sign-off |
 | Top channels | at most 12 um | 3.24 um | top floorplan |
-| SLVT share | at most 32% | lane 7.90%; top 1.00% | `make lane-slvt`, `make top-slvt` on the final databases |
-| Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | lane core_clk 109.0 / 399.4 ps at SS (skew missed); core_clk across lanes and top 183.4 / 780.2 ps at SS and 154.8 / 557.4 ps at FF (skew missed, insertion missed at SS); adc_clk_k 11.6 / 93.8 ps at SS | `make lane-clocks`, `make top-clocks` |
-| Hold-buffer area | 8% lane, 10% top | lane 4.70%; top 6.15% | `make lane-hold-buffers`, `make top-hold-buffers` |
+| SLVT share | at most 32% | lane 8.73%; top 1.00% | `make lane-slvt`, `make top-slvt` on the final databases |
+| Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | lane core_clk 109.0 / 399.4 ps at SS (skew missed, unchanged by the ECO rounds); core_clk across lanes and top 183.4 / 780.2 ps at SS and 154.8 / 557.4 ps at FF (skew missed, insertion missed at SS); adc_clk_k 11.6 / 93.8 ps at SS | `make lane-clocks`, `make top-clocks` |
+| Hold-buffer area | 8% lane, 10% top | lane 4.71%; top 6.15% | `make lane-hold-buffers`, `make top-hold-buffers` |
 | Four-state reset | no unknown control output or state | 0 unknown and 0 reset state misses from 20 to 280 ns; each of the four reset cases fails | `make four-state-reset` |
 | Scan chains | 16 chains, lockups at branch changes | lane 2 x 2,018 with 2 lockup latches; top 16 chains of 2,597 or 2,598 registers; shift passes through every chain of the lane's and run 10's final netlists | `make scan-shift-lane`, `make scan-shift` |
-| Static IR drop | 0.5% lane, 2.0% top | lane 0.47%; top 1.85% VDD, 1.68% VSS | lane sign-off; top sign-off of run 10 |
-| Power | | lane 12.11 mW on the workload; top with eight lanes 277.2 mW | lane and top sign-off |
+| Static IR drop | 0.5% lane, 2.0% top | lane 0.46%; top 1.85% VDD, 1.68% VSS | lane sign-off; top sign-off of run 10 |
+| Power | | lane 12.13 mW on the workload; top with eight lanes 277.2 mW | lane and top sign-off |
 
 The run table is [runs/runs.csv](runs/runs.csv).
 
