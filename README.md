@@ -13,8 +13,8 @@ specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 
 ![routed lane](runs/jde_lane_route.png)
 
-The picture is one routed lane (run lane_final_10, before its ECO rounds), 245.21 um by 43.20 um, west edge on the left,
-with its M6 supply pins across it.
+The picture is one routed lane (its fourth ECO round, lane_eco4 in the run table), 245.21 um by
+43.20 um, west edge on the left, with its M6 supply pins across it.
 
 ## State
 
