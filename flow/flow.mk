@@ -143,7 +143,7 @@ LANE_VIEW_STAGE ?= 6_final
 # every wire, so its lane is the one handed to the top
 LANE_FINAL_VARIANT ?= eco4
 # the routed top comes from the flow (base) or from its ECO round (eco)
-TOP_FINAL_VARIANT ?= base
+TOP_FINAL_VARIANT ?= eco
 LANE_VIEW_VARIANT = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),base,$(LANE_FINAL_VARIANT))
 LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,$(if $(filter eco eco2 eco3 eco4,$(LANE_FINAL_VARIANT)),$(LANE_FINAL_VARIANT),final))
 LANE_VIEW_SOURCE = $(LANE_RESULTS)/$(LANE_VIEW_VARIANT)/$(LANE_VIEW_STAGE)

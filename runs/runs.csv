@@ -40,3 +40,4 @@ top_eco10_repaired,jde_top,6_0_eco_repaired,-28.6,-0.23,12.0,,,
 top_eco10_first,jde_top,6_0_eco_routed,-77.9,-1.51,4.9,0,0,
 top_eco10_grt,jde_top,6_0_eco_grt_before,-26.2,-0.19,6.0,0,,
 top_eco10_grt_repaired,jde_top,6_0_eco_grt_repaired,-19.9,-0.03,12.0,0,,
+top_eco10,jde_top,6_0_eco_routed,-21.8,-0.12,5.9,0,0,10707

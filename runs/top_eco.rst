@@ -98,3 +98,43 @@ run 10, which those routes no longer follow. The worst setup path runs to
 in the order of the flow's own stage (``flow/jde_top/eco_grt.tcl``: repair_design with the long-wire
 limit of 100 um, then setup and hold repair, each followed by an incremental global route), before
 the detailed routing.
+
+On the new global routes, before its own repair, the round read -26.2 ps of setup (TNS -0.19 ns),
+6.0 ps of hold and 57 pins over the slew limit. The repair there found 64 slew violations and 393
+wires over 100 um and inserted 444 buffers in 398 nets, then took setup from its remaining 81
+endpoints to -19.9 ps (TNS -0.03 ns, 15 buffers removed, 3 inserted, 114 cells resized) and hold to
+12.0 ps with 9 hold buffers (``6_0_eco_grt_repaired_timing.rpt``). The two endpoints left are grants
+into lane 7, read against the fourth round's lane views. In run 10 the same kind of estimate read
+-7.3 ps where the routed top gave -69.3 ps, so these figures are not expected to hold after detailed
+routing.
+
+The second detailed routing took 62 minutes on 10 threads at up to 31.2 GB and again ended with no
+violation (29,252, 5,345, 4,357, 155, 6, 1, 1 and 0 in its passes) and no antenna violation. Its own
+timing report (``6_0_eco_routed_timing.rpt``, the fourth round's lane views) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10
+     - First routing
+     - Second routing
+   * - setup, SS
+     - -69.3 ps (TNS -1.99 ns)
+     - -77.9 ps (TNS -1.51 ns)
+     - -21.8 ps (TNS -0.12 ns)
+   * - hold, worst corner
+     - -37.3 ps
+     - 4.9 ps
+     - 5.9 ps
+   * - pins over 320 ps of slew, SS
+     - none
+     - 102
+     - none
+
+The worst paths are the grants into lane 7 (-21.8 ps), ``u_bin_path/access_rdata[25]`` (-19.5 ps)
+and the CDR loop's ``pd_total[14]`` (-16.8 ps). The top's own checks on this database: hold buffers
+6.34% of the cell area (9,299 buffers, 678.32 of 10,707.11 um2), SLVT 1.22% of cells (982 of
+80,690), core_clk skew and insertion across lanes and top 183.3 ps and 780.1 ps at SS and 154.8 ps
+and 557.4 ps at FF, adc_clk_k 11.6 ps and 94.1 ps at SS. The round added to the clock trees only
+the six port-register buffers, and their skew and insertion moved by 0.1 ps from run 10.
