@@ -22,16 +22,16 @@ jde_top,bench_cdr_to_lanes_cycles,5
 jde_top,bench_dropped_crossings,0
 jde_top,bench_sample_to_tie_cycles,11
 jde_top,bench_sample_to_tie_spread_cycles,0
-jde_top,cell_area_um2,10588.2
+jde_top,cell_area_um2,10707.1
 jde_top,core_area_um2,142481
 jde_top,die_area_um2,144117
 jde_top,excepted_endpoints,252
 jde_top,exceptions,17
-jde_top,hold_slack_ns,-0.037317
+jde_top,hold_slack_ns,0.005902
 jde_top,max_delays_ns,3
 jde_top,period_ns,1
-jde_top,power_mw,277.232
-jde_top,setup_slack_ns,-0.069341
+jde_top,power_mw,277.53
+jde_top,setup_slack_ns,-0.021798
 jde_top,synth_cells,62396
 jde_top,timed_endpoints,44856
-jde_top,wire_length_um,1.04853e+06
+jde_top,wire_length_um,1.05389e+06

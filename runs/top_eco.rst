@@ -138,3 +138,45 @@ and the CDR loop's ``pd_total[14]`` (-16.8 ps). The top's own checks on this dat
 80,690), core_clk skew and insertion across lanes and top 183.3 ps and 780.1 ps at SS and 154.8 ps
 and 557.4 ps at FF, adc_clk_k 11.6 ps and 94.1 ps at SS. The round added to the clock trees only
 the six port-register buffers, and their skew and insertion moved by 0.1 ps from run 10.
+
+Sign-off
+--------
+
+``signoff run signoff/jde_top.toml -D variant=eco -j 12 --record`` on the round's ``6_final`` (with
+the fourth round's lane views, 37 minutes) passes 24 checks. clocks, routing and drc failed only
+because they passed under rows of run 10 that are now removed: every core_clk port register is
+within 50 ps of the mean at every corner, and the routing check and the deck report no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10
+     - ECO round
+   * - setup, func, SS
+     - -69.3 ps, 95 endpoints, -1.99 ns
+     - -21.8 ps, 18 endpoints, -0.12 ns
+   * - hold, worst of both modes and three corners
+     - -37.3 ps (shift, FF)
+     - 5.9 ps
+   * - core_clk port registers over 50 ps from the mean, SS
+     - 6 of 968, worst 57.2 ps
+     - none
+   * - routing and DRC markers
+     - 1 (M2 corner spacing)
+     - none
+   * - static IR, VDD / VSS
+     - 1.85% / 1.68%
+     - 1.85% / 1.68%
+   * - power, workload at TT
+     - 277.2 mW
+     - 277.5 mW
+   * - cell area
+     - 10,588 um2
+     - 10,707 um2
+
+The worst setup paths are the grants from the arbiter's class 0 into lane 7 (-21.8 ps), the bin
+path's ``access_rdata[25]`` (-19.5 ps) and the CDR loop's ``pd_total[14]`` (-16.8 ps). The bench's
+seven runs took 32.4 s together in this run. Flat timing (``make flat-timing``) on the same
+netlists and parasitics reads -87.4 ps of setup at SS in lane 7's queue behind the grants, and meets
+hold in both modes at both corners.

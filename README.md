@@ -20,26 +20,27 @@ The picture is one routed lane (its fourth ECO round, lane_eco4 in the run table
 
 The design is **not signed off**. Both levels are routed to GDS and have had full `signoff` runs in
 both modes at every corner. The lane's figures come from its recorded sign-off at commit 1d8137e,
-on its fourth ECO round. The top's come from routed run 10, built with the flow of commit 5b7dc91
-(its bump sites from 114be91) on the lane views of the lane's second ECO round, and from its
-recorded sign-off, own checks and flat timing at f9239a2.
+on its fourth ECO round. The top's come from an ECO round on routed run 10 and from its recorded
+sign-off, own checks and flat timing at commit d75a2ab. Run 10 was built with the flow of commit
+5b7dc91 (its bump sites from 114be91) on the lane views of the lane's second ECO round; the round
+was repaired on those views and routed, reported and signed off on the fourth round's.
 
 - the lane: its fourth ECO round (`LANE_FINAL_VARIANT = eco4`: the grant fan-out split by place and
   every net routed again, then threshold-voltage swaps), `make signoff-lane SIGNOFF_FLAGS=--record`:
   **OPEN** on slack alone (-21.1 ps at SS), 25 checks passing
   ([runs/lane_eco.rst](runs/lane_eco.rst));
-- the top: routed run 10, `make signoff-top SIGNOFF_FLAGS=--record`: **FAIL**, 22 checks passing.
-  ir and electrical failed only because they passed under pending rows left from run 9, and routing
-  on one marker that no row listed; with the rows corrected, a run of those checks and drc alone
-  reads ir and electrical PASS and routing and drc OPEN, and slack, clocks and levels are open
-  ([runs/top_run10.rst](runs/top_run10.rst));
-- an ECO round on routed run 10 (`make top-eco`, variant eco, now `TOP_FINAL_VARIANT`) is routed
-  with no violation: its own report reads -21.8 ps of setup at SS, 5.9 ps of hold and no pin over
-  the slew limit, against -69.3 ps, -37.3 ps and none for run 10
-  ([runs/top_eco.rst](runs/top_eco.rst)). Its sign-off run has not ended at this commit.
+- the top: the ECO round on run 10 (`TOP_FINAL_VARIANT = eco`: repair on the extracted wires and on
+  new global routes, every net routed again), `signoff run signoff/jde_top.toml -D variant=eco
+  --record`: **FAIL**, 24 checks passing. clocks, routing and drc failed only because they passed
+  under pending rows left from run 10; slack is open on setup alone (-21.8 ps at SS, 18 endpoints,
+  the grants into lane 7), and levels on the lane's open slack. Hold is met in both modes at every
+  corner ([runs/top_eco.rst](runs/top_eco.rst)).
+
+The round ran outside `make top-eco`, whose stages would first rebuild the top from synthesis,
+since the lane views have changed since run 10 was built.
 
 `make signoff` from a clean clone was last run on commit 97f4567 (run 9, [runs/top_signoff.rst](runs/top_signoff.rst));
-it has not been repeated for run 10.
+it has not been repeated since.
 
 RTL freeze: the RTL is frozen at its last change (commit 5acdd1a). The routed runs and the sign-off
 runs since have called for no change. An RTL change now needs a reason from a report, a review
@@ -60,18 +61,22 @@ Closed:
   met at every corner;
 - the lane's timing views are written from the routed lane of the fourth round, one corner a
   session, and the GDS goes with them;
-- the top (run 10): detailed routing ends with no violation and no antenna violation; static IR
-  1.85% on VDD and 1.68% on VSS against 2.0%, with each bump site a 20 um pad over the M9 straps of
-  its rail ([runs/top_grid.rst](runs/top_grid.rst)); no pin over the slew limit at any corner; the
-  M6.W.2 markers of run 9 are gone; design, structure, size, placement, grid, macros, crossings,
-  equivalence, bench, parasitics, corners, coverage, gate simulation, lvs, power (277.2 mW), rtl,
-  exceptions, constrained, sdc, mutants, goals and lock pass; func hold is within 0.04 ps of closure;
+- the top (ECO round on run 10): detailed routing ends with no violation and no antenna violation;
+  hold met in both modes at every corner, among them the shift paths into the link FIFO's
+  synchronizers that missed by 37.3 ps at FF in run 10; every core_clk port register within 50 ps of
+  the mean; no pin over the slew or capacitance limit; routing and DRC clean, the M2 corner-spacing
+  marker of run 10 gone; static IR 1.85% on VDD and 1.68% on VSS against 2.0%, with each bump site a
+  20 um pad over the M9 straps of its rail ([runs/top_grid.rst](runs/top_grid.rst)); design,
+  structure, size, placement, grid, macros, crossings, equivalence, bench, parasitics, corners,
+  coverage, gate simulation, lvs, power (277.5 mW), rtl, exceptions, constrained, sdc, mutants,
+  goals and lock pass;
 - the scan shift passes through every chain of the final netlists of the lane's fourth ECO round
-  (2 chains of 2,018 registers) and of top run 10 (16 chains of 2,597 or 2,598, `make scan-shift`),
+  (2 chains of 2,018 registers) and of the top's ECO round (16 chains of 2,597 or 2,598, `make scan-shift`),
   and the check rejects a cut chain and an exchanged listing on the lane's final netlist
   (`make scan-shift-cases`);
-- hold-buffer area (lane 4.71%, top 6.15%) and SLVT share (lane 8.73%, top 1.00%) on the final
+- hold-buffer area (lane 4.71%, top 6.34%) and SLVT share (lane 8.73%, top 1.22%) on the final
   databases;
+- the bench's seven runs took 32.4 s together in the top's sign-off run, against 40 s;
 - CI: the function checks with coverage and mutants, the lane through global placement with the
   floorplan and scan target check, and `signoff run --early` at both levels; `.ci/run` passed on a
   clean clone of commit 1d8137e with an empty HOME in 25 minutes 58 seconds.
@@ -82,26 +87,17 @@ Open:
   already SLVT. A clock delay of about 25 ps on the 56 capture registers, with hold buffers on their
   scan inputs, would need one more full routing of the lane ([runs/lane_eco.rst](runs/lane_eco.rst));
 - the lane's core_clk skew is 109.0 ps at SS and 100.5 ps at FF against 100 ps;
-- the top misses setup by 69.3 ps at SS (95 endpoints, -1.99 ns): from the north memory group's
-  forwarding register across the bin path to the read data register, then the grants to the outer
-  lanes (-54.5 ps, against -201.0 ps in run 9) and the arbiter's staging registers;
-- the top misses hold in shift by 15.7 ps at SS, 27.3 ps at TT and 37.3 ps at FF on the link FIFO
-  pointers into their synchronizers, whose link registers see scan_clk 157 ps before the
-  synchronizers at FF; func hold misses by 0.04 ps at FF on one endpoint;
-- one M2 corner-spacing marker at (275.93, 80.67) um fails both the routing and the drc check; an
-  ECO round that routes again only the two nets is not available (runs/top_eco.rst);
-- six core_clk port registers are up to 57.2 ps from the mean clock arrival against 50 ps;
-- the core_clk skew across lanes and top is 183.4 ps and the insertion 780.2 ps at SS (154.8 and
+- the top misses setup by 21.8 ps at SS (18 endpoints, -0.12 ns): the grants into lane 7 read
+  against the lane view, then the bin path's read data and the CDR loop's phase-detector sum;
+- the core_clk skew across lanes and top is 183.3 ps and the insertion 780.1 ps at SS (154.8 and
   557.4 ps at FF), against 100 ps and 595 ps;
-- flat timing of routed run 10 misses setup by 117.4 ps at SS (TNS -138.8 ns, in lane 7's queue
-  behind the grants) and hold in shift by 15.7 ps at SS and 37.3 ps at FF; func hold at FF prints
-  -0.0 ps; every driver with a load has parasitics;
+- flat timing of the top's ECO round with the lane's fourth round misses setup by 87.4 ps at SS
+  (TNS -91.7 ns, in lane 7's queue behind the grants), and meets hold in both modes at both corners
+  and setup everywhere else; every driver with a load has parasitics;
 - three mutants of the top survive: the link reset clear with core_hold stuck at 1, an arbiter
   staging reset and the bin path's access-step reset, which show only under resets shorter than the
   16 ns minimum ([runs/top_mutants.rst](runs/top_mutants.rst)); the lane's timer-select usable bit
-  cannot be seen through the top ([runs/lane_mutants.rst](runs/lane_mutants.rst)). The bench's seven
-  runs took 36.6 s together on an unloaded machine, and sign-off's bench check counted 45.7 s in the
-  top's run 10 sign-off beside flat timing and the own checks, against a budget of 40 s;
+  cannot be seen through the top ([runs/lane_mutants.rst](runs/lane_mutants.rst));
 - sizes: the lane synthesizes to 46,606 cells and the top's own logic to 62,396, against the plan's
   estimates of half that, so the die is 365.09 by 394.74 um against the plan's 195 by 255 um;
 - the four-state reset check runs Icarus on a copy of the RTL with constructs that Icarus 13 cannot
