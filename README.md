@@ -110,30 +110,31 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
 ![routed top](runs/jde_top_route.png)
 
-The routed top of run 10 (365.09 um by 394.74 um), drawn without M8 and M9: the eight lanes in the
-west column, the five memory groups in the top column, and the M7 supply straps every 5.4 um.
+The routed top of the ECO round on run 10 (365.09 um by 394.74 um), drawn without M8 and M9: the
+eight lanes in the west column, the five memory groups in the top column, and the M7 supply straps
+every 5.4 um.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, adc_clk_k | 1.0 GHz | lane -21.1 ps setup at SS (missed); top -69.3 ps at SS (missed) | lane sign-off (fourth ECO round); top sign-off of run 10 |
-| Hold, SS/TT/FF | met | lane met at every corner; top func -0.04 ps at FF, shift -15.7 / -27.3 / -37.3 ps (missed) | same |
+| core_clk, adc_clk_k | 1.0 GHz | lane -21.1 ps setup at SS (missed); top -21.8 ps at SS (missed) | lane sign-off (fourth ECO round); top sign-off (ECO round on run 10) |
+| Hold, SS/TT/FF | met | lane met at every corner (12.6 ps); top met in both modes at every corner (5.9 ps) | same |
 | Sample-to-TIE latency | at most 12 cycles, equal on all lanes | 11 on every lane, spread 0 | bench test=workload |
 | CDR correction to lanes | within 8 cycles | 5 | bench test=workload |
 | Dropped crossings at 14.1 GBd | 0 | 0 (RTL); 0 in 10^9 (loss model) | bench test=workload; binpath_model, seed 1 |
 | Binned per kcycle | at least 17,400 | 17,607 | bench test=workload |
 | Lane cells | 44,000 (1.5 times allowed) | 46,606 synthesized (42,214 logic), 54,230 placed | lane sign-off |
-| Top cells (own) | 40,000 (1.5 times allowed) | 62,396 synthesized (57,628 logic), 79,858 placed | top sign-off of run 10 |
+| Top cells (own) | 40,000 (1.5 times allowed) | 62,396 synthesized (57,628 logic), 80,690 placed | top sign-off (ECO round) |
 | Lane utilization | 58% at start | 58% at the floorplan, 65.4% routed | lane floorplan, lane sign-off |
 | Top channels | at most 12 um | 3.24 um | top floorplan |
-| SLVT share | at most 32% | lane 8.73%; top 1.00% | `make lane-slvt`, `make top-slvt` on the final databases |
-| Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | lane core_clk 109.0 / 399.4 ps at SS (skew missed, unchanged by the ECO rounds); core_clk across lanes and top 183.4 / 780.2 ps at SS and 154.8 / 557.4 ps at FF (skew missed, insertion missed at SS); adc_clk_k 11.6 / 93.8 ps at SS | `make lane-clocks`, `make top-clocks` |
-| Hold-buffer area | 8% lane, 10% top | lane 4.71%; top 6.15% | `make lane-hold-buffers`, `make top-hold-buffers` |
+| SLVT share | at most 32% | lane 8.73%; top 1.22% | `make lane-slvt`, `make top-slvt` on the final databases |
+| Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | lane core_clk 109.0 / 399.4 ps at SS (skew missed, unchanged by the ECO rounds); core_clk across lanes and top 183.3 / 780.1 ps at SS and 154.8 / 557.4 ps at FF (skew missed, insertion missed at SS); adc_clk_k 11.6 / 94.1 ps at SS | `make lane-clocks`, `make top-clocks` |
+| Hold-buffer area | 8% lane, 10% top | lane 4.71%; top 6.34% | `make lane-hold-buffers`, `make top-hold-buffers` |
 | Four-state reset | no unknown control output or state | 0 unknown and 0 reset state misses from 20 to 280 ns; each of the four reset cases fails | `make four-state-reset` |
-| Scan chains | 16 chains, lockups at branch changes | lane 2 x 2,018 with 2 lockup latches; top 16 chains of 2,597 or 2,598 registers; shift passes through every chain of the lane's and run 10's final netlists | `make scan-shift-lane`, `make scan-shift` |
-| Static IR drop | 0.5% lane, 2.0% top | lane 0.46%; top 1.85% VDD, 1.68% VSS | lane sign-off; top sign-off of run 10 |
-| Power | | lane 12.13 mW on the workload; top with eight lanes 277.2 mW | lane and top sign-off |
+| Scan chains | 16 chains, lockups at branch changes | lane 2 x 2,018 with 2 lockup latches; top 16 chains of 2,597 or 2,598 registers; shift passes through every chain of the lane's and the top's final netlists | `make scan-shift-lane`, `make scan-shift` |
+| Static IR drop | 0.5% lane, 2.0% top | lane 0.46%; top 1.85% VDD, 1.68% VSS | lane sign-off; top sign-off (ECO round) |
+| Power | | lane 12.13 mW on the workload; top with eight lanes 277.5 mW | lane and top sign-off |
 
 The run table is [runs/runs.csv](runs/runs.csv).
 
@@ -152,7 +153,7 @@ and make.
 | `make lane-eco` | the scripted ECO round on the routed lane (repair, then routing of every net from its guides), then its final report and GDS (variant eco) |
 | `make lane-eco2` | a second round on the routed ECO lane that swaps threshold voltages and keeps every wire (variant eco2) |
 | `make lane-eco3`, `make lane-eco4` | a third round that splits the grant fan-out by place, repairs and routes every net again (variant eco3), and a fourth that swaps threshold voltages on it (variant eco4), which sign-off and the lane views take (`LANE_FINAL_VARIANT`, default eco4) |
-| `make top-eco` | the scripted ECO round on the routed top (repair with the global router closed, a new global route and routing of every net), then its final report and GDS (variant eco, `TOP_FINAL_VARIANT`) |
+| `make top-eco` | the scripted ECO round on the routed top (repair on the extracted wires with the global router closed, a new global route of every net and a second repair on it, then routing of every net), then its final report and GDS (variant eco, `TOP_FINAL_VARIANT`, default eco) |
 | `make lane-abstract` | the lane's LEF and its Liberty views at the slow, fast and typical corners, one corner a session, and the GDS that goes with them |
 | `make bump-sites` | the [power] sources of signoff/jde_top.toml: points under the 20 um bump pads on the top's M9 straps, from its floorplan |
 | `make signoff` | every level to GDS, `signoff run` at the lane and the top, then the project's own checks and the scan shift; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
