@@ -146,6 +146,9 @@ Sign-off
 the fourth round's lane views, 37 minutes) passes 24 checks. clocks, routing and drc failed only
 because they passed under rows of run 10 that are now removed: every core_clk port register is
 within 50 ps of the mean at every corner, and the routing check and the deck report no violation.
+With the rows corrected, ``signoff run signoff/jde_top.toml -j 12 --only clocks,routing,drc,slack,levels``
+on the same database (its own output folder, 29 minutes) read clocks, routing and drc PASS and
+slack and levels OPEN (verdict PARTIAL, as every run of some checks is).
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +183,19 @@ path's ``access_rdata[25]`` (-19.5 ps) and the CDR loop's ``pd_total[14]`` (-16.
 seven runs took 32.4 s together in this run. Flat timing (``make flat-timing``) on the same
 netlists and parasitics reads -87.4 ps of setup at SS in lane 7's queue behind the grants, and meets
 hold in both modes at both corners.
+
+Threshold-voltage swaps on the routed round, with the lane's second-round scripts run on the top
+(``flow/jde_lane/eco2.tcl``, 4 threads), chose 180 swaps that took the total negative slack from
+-117.6 ps to -42.8 ps but left the worst path at -21.8 ps, a grant from the arbiter into lane 7 whose
+margin lies in the wire to the lane's pin and in the lane view. Hold fell from 5.9 ps to 5.2 ps. The
+swaps were not applied.
+
+Open
+----
+
+- Setup at SS on the grants into lane 7, the bin path's read data and the CDR loop's phase-detector
+  sum (-21.8 ps, 18 endpoints).
+- ``make top-eco`` rebuilds the top from synthesis on the current lane views before the round, so
+  this round, which ran on run 10 as built, is not what a clean build repeats.
+- The global route's estimates read the bin path's read data 50 to 60 ps better than the routed
+  wires, so the repair margins on the global routes leave too little there.

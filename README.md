@@ -34,7 +34,8 @@ was repaired on those views and routed, reported and signed off on the fourth ro
   --record`: **FAIL**, 24 checks passing. clocks, routing and drc failed only because they passed
   under pending rows left from run 10; slack is open on setup alone (-21.8 ps at SS, 18 endpoints,
   the grants into lane 7), and levels on the lane's open slack. Hold is met in both modes at every
-  corner ([runs/top_eco.rst](runs/top_eco.rst)).
+  corner. With the rows corrected, a run of clocks, routing, drc, slack and levels alone reads
+  clocks, routing and drc PASS and slack and levels OPEN ([runs/top_eco.rst](runs/top_eco.rst)).
 
 The round ran outside `make top-eco`, whose stages would first rebuild the top from synthesis,
 since the lane views have changed since run 10 was built.
