@@ -27,8 +27,9 @@ Top ECO round on routed run 10
 The round on run 10 (``flow/jde_top/eco.tcl``, then ``flow/eco_route.tcl``, variant eco) was run
 outside the Makefile's stages, because ``make top-eco`` would first rebuild the top from synthesis:
 run 10 was built on the lane views of the lane's second ECO round, and the views have since been
-written from its fourth round. The repair read the second round's views, which were still in place;
-the routing, the final report and the GDS read the fourth round's. The lane abstract kept its size
+written from its fourth round. The first repair read the second round's views, which were still in
+place; the second repair on the new global routes, the routing, the final report and the GDS read
+the fourth round's. The lane abstract kept its size
 (90,015 bytes) when it was written again.
 
 The repair session extracts the routed top with the platform's rules and reads it at both corners.

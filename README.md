@@ -22,8 +22,9 @@ The design is **not signed off**. Both levels are routed to GDS and have had ful
 both modes at every corner. The lane's figures come from its recorded sign-off at commit 1d8137e,
 on its fourth ECO round. The top's come from an ECO round on routed run 10 and from its recorded
 sign-off, own checks and flat timing at commit d75a2ab. Run 10 was built with the flow of commit
-5b7dc91 (its bump sites from 114be91) on the lane views of the lane's second ECO round; the round
-was repaired on those views and routed, reported and signed off on the fourth round's.
+5b7dc91 (its bump sites from 114be91) on the lane views of the lane's second ECO round. The
+round's first repair read those views, and its second repair, routing, report and sign-off read the
+fourth round's.
 
 - the lane: its fourth ECO round (`LANE_FINAL_VARIANT = eco4`: the grant fan-out split by place and
   every net routed again, then threshold-voltage swaps), `make signoff-lane SIGNOFF_FLAGS=--record`:
