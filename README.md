@@ -81,7 +81,7 @@ Closed:
 - the bench's seven runs took 32.4 s together in the top's sign-off run, against 40 s;
 - CI: the function checks with coverage and mutants, the lane through global placement with the
   floorplan and scan target check, and `signoff run --early` at both levels; `.ci/run` passed on a
-  clean clone of commit 1d8137e with an empty HOME in 25 minutes 58 seconds.
+  clean clone of commit 2775b8f with an empty HOME in 23 minutes 42 seconds.
 
 Open:
 - the lane misses setup by 21.1 ps at SS on the grant decode into the queue (58 endpoints,
