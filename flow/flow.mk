@@ -21,8 +21,8 @@ TOP_FLOW = mkdir -p $(TOP_WORK) && $(MAKE) --no-print-directory -C $(TOP_WORK) -
 SCAN_REPLACE = run RUN_SCRIPT=$(JDE_ROOT)/flow/scan_replace.tcl RUN_LOG_NAME_STEM=1_3_scan_replace
 CHECK_FLOORPLAN = run RUN_SCRIPT=$(JDE_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-eco2 lane-eco3 lane-eco4 lane-abstract lane-check
-.PHONY: top-macros top-synth top-floorplan top-place top-check top-cts top-route top-final top-eco ci-flow
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-eco2 lane-eco3 lane-eco4 lane-eco5 lane-abstract lane-check
+.PHONY: top-macros top-synth top-floorplan top-place top-check top-cts top-route top-final top-eco top-eco2 ci-flow
 
 # stages with content stamps
 # each stage runs the flow's own step targets, which ignore dates, and records a stamp of its inputs
@@ -130,6 +130,21 @@ lane-eco4: lane-eco3
 	    RUN_LOG_NAME_STEM=6_0_eco2_apply && \
 	  $(LANE_ECO4) do-6_report do-gds)
 
+# fifth lane ECO
+# a round on the routed lane of the fourth round delays the clock of the queue registers that the
+# grant inputs reach late, by a chain of buffers beside each as far as its launch paths allow,
+# repairs hold and setup (flow/jde_lane/eco5.tcl) and routes every net again (flow/eco_route.tcl)
+# into 6_1_fill of the variant eco5
+LANE_ECO5_TCL = $(addprefix $(JDE_ROOT)/flow/,jde_lane/eco5.tcl eco_route.tcl report_timing.tcl)
+LANE_ECO5 = $(LANE_FLOW) FLOW_VARIANT=eco5 DONT_USE_CELLS="$(PLACE_DONT_USE)"
+
+lane-eco5: lane-eco4
+	$(call stage,$(LANE_STAMPS)/eco5,$(LANE_STAMPS)/eco4,$(LANE_CONFIG),routing,$(LANE_ECO5_TCL) $(LANE_SDC),\
+	  $(LANE_ECO5) ECO_SOURCE_DB=$(LANE_RESULTS)/eco4/6_final.odb run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_lane/eco5.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco5 && \
+	  $(LANE_ECO5) run RUN_SCRIPT=$(JDE_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \
+	  $(LANE_ECO5) do-6_report do-gds)
+
 # lane views
 # the top's timing views and abstract come from the routed lane (LANE_VIEW_STAGE = 6_final), or from
 # the lane after its clock tree (4_cts) for an early top; before the tree the clock nets are
@@ -145,7 +160,7 @@ LANE_FINAL_VARIANT ?= eco4
 # the routed top comes from the flow (base) or from its ECO round (eco)
 TOP_FINAL_VARIANT ?= eco
 LANE_VIEW_VARIANT = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),base,$(LANE_FINAL_VARIANT))
-LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,$(if $(filter eco eco2 eco3 eco4,$(LANE_FINAL_VARIANT)),$(LANE_FINAL_VARIANT),final))
+LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,$(if $(filter eco eco2 eco3 eco4 eco5,$(LANE_FINAL_VARIANT)),$(LANE_FINAL_VARIANT),final))
 LANE_VIEW_SOURCE = $(LANE_RESULTS)/$(LANE_VIEW_VARIANT)/$(LANE_VIEW_STAGE)
 
 lane-abstract: lane-$(LANE_VIEW_AFTER)
@@ -238,6 +253,24 @@ top-eco: top-final
 	  $(TOP_ECO) run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_top/eco_grt.tcl RUN_LOG_NAME_STEM=6_0_eco_grt && \
 	  $(TOP_ECO) run RUN_SCRIPT=$(JDE_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \
 	  $(TOP_ECO) PRE_FINAL_REPORT_TCL=$(TOP_FINAL_TCL) do-6_report do-gds)
+
+# second top ECO
+# a round on the routed top of the first round, with the lane views as they stand, delays the clock
+# of the top registers that capture late paths, by a chain of buffers beside each as far as its
+# launch paths allow, repairs on the extracted wires (flow/jde_top/eco2.tcl), repairs again on new
+# global routes (flow/jde_top/eco_grt.tcl) and routes every net in detail (flow/eco_route.tcl)
+# into 6_1_fill of the variant eco2
+TOP_ECO2_TCL = $(addprefix $(JDE_ROOT)/flow/,jde_top/eco2.tcl jde_top/eco_grt.tcl eco_route.tcl report_timing.tcl) \
+  $(TOP_FINAL_TCL)
+TOP_ECO2 = $(TOP_FLOW) FLOW_VARIANT=eco2 DONT_USE_CELLS="$(PLACE_DONT_USE)"
+
+top-eco2: top-eco
+	$(call stage,$(TOP_STAMPS)/eco2,$(TOP_STAMPS)/eco,$(TOP_CONFIG),routing,$(TOP_ECO2_TCL) $(TOP_SDC) $(TOP_VIEWS),\
+	  $(TOP_ECO2) ECO_SOURCE_DB=$(TOP_RESULTS)/eco/6_final.odb run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_top/eco2.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco2 && \
+	  $(TOP_ECO2) run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_top/eco_grt.tcl RUN_LOG_NAME_STEM=6_0_eco_grt && \
+	  $(TOP_ECO2) run RUN_SCRIPT=$(JDE_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \
+	  $(TOP_ECO2) PRE_FINAL_REPORT_TCL=$(TOP_FINAL_TCL) do-6_report do-gds)
 
 # continuous integration: the lane through global placement in its own variant
 CI_FLOW = $(LANE_FLOW) FLOW_VARIANT=ci SKIP_REPORT_METRICS=1 DONT_USE_CELLS="$(PLACE_DONT_USE)"

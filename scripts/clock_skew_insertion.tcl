@@ -16,7 +16,28 @@ foreach file [list ${level}_func.sdc $level.sdc ${level}_scan.sdc] {
   source $::env(JDE_ROOT)/constraints/$file
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# a routed database is read with its extracted wires, since the placement estimate of a routed
+# clock net takes the platform's clock wire resistance and reads the tree's spread too wide; a
+# placed one with the estimate
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/clock_skew_insertion_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  puts "parasitics: extracted from the routed wires"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics: placement estimate"
+}
 
 # the tree is judged without on-chip variation, so derates would only widen the spread
 unset_timing_derate
