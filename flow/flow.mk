@@ -153,10 +153,10 @@ lane-eco5: lane-eco4
 # both corners loaded the fast view would get the slow clock-to-output. the constraints are read
 # without port drivers. the stage follows the content of the routed lane's database.
 LANE_VIEW_STAGE ?= 6_final
-# the routed lane comes from the flow (base) or from an ECO round (eco, eco2); the GDS goes with the views.
-# the second round's threshold-voltage swaps take the lane's setup from -86.5 to -28.2 ps and keep
-# every wire, so its lane is the one handed to the top
-LANE_FINAL_VARIANT ?= eco4
+# the routed lane comes from the flow (base) or from an ECO round (eco to eco5); the GDS goes with the
+# views. the fifth round's clock delay chains take the lane's setup from -21.1 to -14.7 ps, so its
+# lane is the one handed to the top (runs/lane_eco.rst)
+LANE_FINAL_VARIANT ?= eco5
 # the routed top comes from the flow (base) or from its ECO round (eco)
 TOP_FINAL_VARIANT ?= eco
 LANE_VIEW_VARIANT = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),base,$(LANE_FINAL_VARIANT))

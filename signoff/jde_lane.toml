@@ -5,9 +5,9 @@ patience = 2
 # adc_clk is frequency-locked to core_clk at a fixed bring-up phase and is timed as synchronous
 related_clocks = [["adc_clk", "core_clk"]]
 
-# the routed lane's flow variant (base, eco, eco2, eco3, eco4), as LANE_FINAL_VARIANT in the flow
+# the routed lane's flow variant (base, eco to eco5), as LANE_FINAL_VARIANT in the flow
 [vars]
-variant = "eco4"
+variant = "eco5"
 
 [files]
 synth = "build/jde_lane/results/asap7/jde_lane/base/1_2_yosys.v"
