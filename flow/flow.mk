@@ -154,9 +154,9 @@ lane-eco5: lane-eco4
 # without port drivers. the stage follows the content of the routed lane's database.
 LANE_VIEW_STAGE ?= 6_final
 # the routed lane comes from the flow (base) or from an ECO round (eco to eco5); the GDS goes with the
-# views. the fifth round's clock delay chains take the lane's setup from -21.1 to -14.7 ps, so its
-# lane is the one handed to the top (runs/lane_eco.rst)
-LANE_FINAL_VARIANT ?= eco5
+# views. the fourth round is the one handed to the top: the fifth round's lane has 23 clock nets
+# without wires, and moves the grant loop's miss into the top (runs/lane_eco.rst)
+LANE_FINAL_VARIANT ?= eco4
 # the routed top comes from the flow (base) or from its ECO round (eco)
 TOP_FINAL_VARIANT ?= eco
 LANE_VIEW_VARIANT = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),base,$(LANE_FINAL_VARIANT))

@@ -409,10 +409,130 @@ The remaining misses are the grant decode into ``head_age``, ``bin_req_age``, ``
 ps of hold, so a clock delay of about 25 ps on these 56 registers would need hold buffers on
 their scan inputs as well. That round, which needs another full routing, has not been run.
 
+Fifth round
+-----------
+
+The fifth round (``make lane-eco5``, 11 threads) takes the routed lane of the fourth round and delays
+the clock of the registers that capture the late grant paths (``flow/jde_lane/eco5.tcl``). Each
+register on a path within 10 ps of failing setup wants its deficit and 20 ps more. It gets a chain of
+BUFx2 cells beside it, between its leaf net and its clock pin, of as many stages of about 15 ps at SS
+as that asks for. Its own launch paths must keep 15 ps of setup slack, and its arrival may end at most
+5 ps after the latest register's, as the round reads arrivals (the mean of the derated early and late
+clock paths at each corner). The round then repairs slew, setup (10 ps margin) and hold (14 ps
+margin), legalizes the new cells with every other cell locked, and routes every net again from its
+guides (``flow/eco_route.tcl``; 91 minutes of detailed routing to no violation)::
+
+   core_clk: 3953 registers, arrivals 292.6 to 357.4 ps at SS and 172.8 to 231.6 ps at FF
+   105 registers want a later clock, 105 of them for setup
+   71 registers get a delay chain, 34 get none
+   inserted 102 clock delay buffers
+   [INFO RSZ-0032] Inserted 34 hold buffers.
+
+41 registers got one stage, 29 two and one three. The 34 without a chain were already within 5 ps of
+the latest arrival, so the limit left them none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup, SS
+     - TNS
+     - Hold
+   * - fourth round, extracted
+     - -20.8 ps
+     - -352.8 ps
+     - 12.6 ps
+   * - chains inserted
+     - -11.0 ps
+     - -36.3 ps
+     - -3.8 ps
+   * - repaired (placement estimates for changed nets)
+     - +10.2 ps
+     - 0
+     - 14.0 ps
+   * - routed, extracted (flow report)
+     - -12.2 ps
+     - -25.2 ps
+     - 4.9 ps
+
+``signoff run signoff/jde_lane.toml -D variant=eco5 -j 4 --only slack,electrical,clocks`` on the
+round's ``6_final`` reads setup -14.7 ps at SS in func on 6 endpoints (-0.034 ns in all), from
+``bin_grant_bank[4]`` to ``u_queue/bin_req_age[13]``, hold met at every corner (9.7 ps at FF),
+electrical and clocks passed. The endpoints left are ``bin_req_age[13]`` and ``[11]`` (-14.7 and
+-11.5 ps), ``head_age[1][11]`` (-6.4 ps) and three within 1 ps. The repair had met them on
+placement estimates, which read the changed nets about 25 ps better than their routed wires, and
+their registers were among the 34 that the arrival limit left without a chain.
+
+A full ``signoff run signoff/jde_lane.toml -D variant=eco5 -j 4 --record`` was started on the
+round and stopped after lvs and parasitics failed, so it recorded nothing: 23 nets have no wires,
+each the clock net between two stages of a chain or between a chain and its register::
+
+   FAIL  lvs          6 of 7 items passed
+         fail opens: 23 of 54397 nets open: skew_delay_7614778 (skew_delay_7614779/Y on M1 at
+         172.620 23.256 um does not reach skew_delay_7714780/A), ...
+   FAIL  parasitics   0 of 3 items passed
+         fail SS: 23 of 54313 loaded nets have no or partial parasitics (unrouted or open?): ...
+
+Read in the round's ``6_final.odb``, each of the 23 has neither wires nor guides, and both its pins
+lie in one routing cell. The incremental global route that ended the round's repairs gave no guide
+to such a new clock net, and the detailed router routed only guided nets, so it ended with no
+violation and left them open. The top's second round routes every net globally anew once the wires
+are gone, which guides them. A stage that cleared every guide, routed globally the nets without
+wires (23 nets got guides) and then routed in detail reached 283 violations after its first
+iteration, with the other nets' wires fixed; it was stopped there, to keep memory for the top's
+detailed routing, and is not part of the flow.
+
+The fourth round stays the lane handed to the top and to sign-off (``LANE_FINAL_VARIANT = eco4``).
+
+The limit was the wrong way round to read. The registers' spread as the clock check reads it on the
+extracted wires (see below) was 84.2 ps at SS, so about 15 ps more would have stayed within 100 ps.
+A sixth round with a looser limit was prepared and not run, because of what the top read next.
+
+The grant loop
+~~~~~~~~~~~~~~
+
+``bin_req_age`` leaves the lane as the request age that the top's arbiter compares, and the arbiter's
+grant comes back into the lane to pop the queue and to step ``bin_req_age`` and ``head_age``. Lane,
+arbiter staging and grant registers form a loop of three register stages across the partition
+edge. A later clock on the lane's ``bin_req_age`` registers lengthens the path out of the lane, which
+the lane's own 0.6 ns output budget hides. The first step of the top's second round, on the same
+routed top with the same extraction, read the top's worst setup at -21.8 ps against the fourth
+round's views and at -35.2 ps against the fifth's, now on the arbiter's ``staged_keep`` and
+``staged_second`` registers behind lane 7's ``bin_req_age``. Useful skew moves slack round this loop
+and does not add to it. With the lane at -14.7 ps and the top at about -11 ps after its repair,
+closing both needs a shorter path somewhere in the loop: logic in the queue's grant decode (770 ps
+after the 150 ps budget) or in the arbiter's staging, or a pipeline stage, which the RTL freeze
+allows only with this report as its reason. None has been made.
+
+Clock check on extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_skew_insertion.tcl`` read every database with placement estimates, which give a
+routed clock net the platform's clock wire resistance. It now extracts a routed database with the
+platform's rules and reads those parasitics, and keeps the estimate for a placed one. On the fourth
+round's lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - core_clk skew SS / FF
+     - core_clk insertion SS / FF
+   * - placement estimates
+     - 109.0 / 100.5 ps (fail)
+     - 399.4 / 283.3 ps
+   * - extracted wires
+     - 84.2 / 68.8 ps (pass)
+     - 368.4 / 238.0 ps
+
+The check's case (``tests/cases/clock_register_off_tree.tcl``) was run again on that routed database
+with the new reading, and the check failed on it as it must (adc_clk skew 85.5 ps against 80 ps).
+
 Open
 ----
 
-- Setup at SS on the grant decode into the queue (-21.1 ps in the fourth round).
+- Setup at SS on the grant paths into the queue (-14.7 ps in the fifth round), in the grant loop
+  across the partition edge, which useful skew cannot close.
 - The cause of the router's violations when the unchanged wires are kept, and the wires that the
   incremental global route removes from nets on swapped cells.
 - The order of constraints and extraction in ``eco_route.tcl``.
