@@ -191,6 +191,68 @@ Threshold-voltage swaps on the routed round, with the lane's second-round script
 margin lies in the wire to the lane's pin and in the lane view. Hold fell from 5.9 ps to 5.2 ps. The
 swaps were not applied.
 
+Second round, a trial on the lane's fifth round
+-----------------------------------------------
+
+A second round (``flow/jde_top/eco2.tcl``, then ``flow/jde_top/eco_grt.tcl`` and
+``flow/eco_route.tcl``, variant eco2, 10 threads, run by hand like the first) took the routed top of
+the first round with the lane views of the lane's fifth ECO round (runs/lane_eco.rst). It delays the
+clock of each top register that captures a path within 10 ps of failing by a chain of BUFx2 beside
+it, as far as its launch paths allow (15 ps kept), then repairs on the extracted wires, routes every
+net globally anew, repairs on the global routes and routes every net in detail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (the flow's readings)
+     - Setup, SS
+     - TNS
+     - Hold
+   * - first round's top, fourth-round lane views
+     - -21.8 ps
+     - -117.6 ps
+     - 5.9 ps
+   * - first round's top, fifth-round lane views
+     - -35.2 ps
+     - -394.1 ps
+     - 5.9 ps
+   * - 38 registers delayed (75 buffers), repaired on extracted wires
+     - -10.8 ps
+     - -30.9 ps
+     - 12.0 ps
+   * - new global routes, before and after their repair
+     - -37.5 / -22.5 ps
+     - -271.6 / -31.2 ps
+     - 10.6 / 12.0 ps
+   * - routed (61 minutes, no violation), extracted
+     - -22.0 ps
+     - -86.1 ps
+     - 3.3 ps
+
+The fifth round's lane views move the worst paths from the grants into lane 7 to the arbiter's
+``staged_keep`` and ``staged_second`` registers behind the lanes' ``bin_req_age``, whose clock the
+lane's round had delayed. After routing, the worst paths are ``u_symbol_context/symbols_in_valid[31]``
+(-22.0 ps), the arbiter's ``staged_keep`` of class 0 (-17.0 ps) and grants into lanes 0 and 6 (-6.5
+and -5.6 ps), so the round ends where the first did. This is the grant loop of
+runs/lane_eco.rst seen from the top: useful skew moves its miss between the levels. The round was not
+signed off, since the lane round it reads has open nets, and the top handed over stays the first
+round's.
+
+Flat timing against the views
+-----------------------------
+
+The first round's worst path at the top, from the arbiter's ``grant_bank[1]`` of class 0 into lane 7,
+reads -21.8 ps against the lane view and -87.4 ps in flat timing, on the same netlists and
+parasitics. Both readings launch at 634.7 ps and reach the lane's pin at about 804 ps. Against the
+view, the pin is required by 804.3 ps: the lane's clock pin at 293.0 ps, less 30 ps of uncertainty,
+plus the period, less the view's setup arc of 458.7 ps. In flat timing the path runs 769 ps more
+inside the lane to ``u_queue/column_rank[0][10]``, whose clock arrives at 549.2 ps, 256.2 ps after
+the lane's pin, and needs 33.6 ps of setup. Counted from the pin, the view's arc (with the 22 ps that
+it puts on the pin itself) stands for 480.7 ps where flat timing takes 546.4 ps. The 65.7 ps
+between them lie inside the lane. The on-chip variation derates (5% on the lane's 769 ps of data and
+on its clock path) would account for most of it if the views leave them out; that has not been
+checked, and a lane timing run to check it did not finish in 15 minutes and was stopped.
+
 Open
 ----
 
@@ -200,3 +262,7 @@ Open
   this round, which ran on run 10 as built, is not what a clean build repeats.
 - The global route's estimates read the bin path's read data 50 to 60 ps better than the routed
   wires, so the repair margins on the global routes leave too little there.
+- The grant loop (arbiter, grant, lane queue, request age) misses at both levels, and useful skew
+  only moves the miss between them.
+- The lane views read the paths into the lanes about 66 ps better than flat timing (lane 7's grant
+  path); the cause inside the lane is not settled.
