@@ -41,6 +41,16 @@ fourth round's.
 The round ran outside `make top-eco`, whose stages would first rebuild the top from synthesis,
 since the lane views have changed since run 10 was built.
 
+Two useful-skew rounds were tried after these runs and are kept as trials, not handed over: the
+lane's fifth ECO round (`make lane-eco5`: clock delay chains on the capture registers of the grant
+paths, -14.7 ps, but 23 clock nets left without wires) and a second top round on its views
+(`top-eco2`, routed -22.0 ps). Together they show that the grant loop, from the lanes' request ages
+through the top's arbiter and back into the lanes' queues, misses at both levels and that useful skew
+only moves the miss between them ([runs/lane_eco.rst](runs/lane_eco.rst),
+[runs/top_eco.rst](runs/top_eco.rst)). The clock skew and insertion figures below are read on the
+extracted wires of the routed databases (commit 8238407); before, the check read placement
+estimates.
+
 `make signoff` from a clean clone was last run on commit 97f4567 (run 9, [runs/top_signoff.rst](runs/top_signoff.rst));
 it has not been repeated since.
 
@@ -78,6 +88,8 @@ Closed:
   (`make scan-shift-cases`);
 - hold-buffer area (lane 4.71%, top 6.34%) and SLVT share (lane 8.73%, top 1.22%) on the final
   databases;
+- the lane's clock tree on its extracted wires (fourth ECO round): core_clk skew 84.2 ps at SS and
+  68.8 ps at FF against 100 ps, insertion 368.4 ps, adc_clk 11.8 ps and 88.4 ps;
 - the bench's seven runs took 32.4 s together in the top's sign-off run, against 40 s;
 - CI: the function checks with coverage and mutants, the lane through global placement with the
   floorplan and scan target check, and `signoff run --early` at both levels; `.ci/run` passed on a
@@ -86,16 +98,21 @@ Closed:
 Open:
 - the lane misses setup by 21.1 ps at SS on the grant decode into the queue (58 endpoints,
   -0.37 ns): after the 150 ps grant budget the path from the pin runs 770 ps of logic, most of it
-  already SLVT. A clock delay of about 25 ps on the 56 capture registers, with hold buffers on their
-  scan inputs, would need one more full routing of the lane ([runs/lane_eco.rst](runs/lane_eco.rst));
-- the lane's core_clk skew is 109.0 ps at SS and 100.5 ps at FF against 100 ps;
+  already SLVT. The path is one leg of the grant loop across the partition edge; the fifth ECO
+  round's clock delay chains took the lane to -14.7 ps and the top's paths out of the lanes' request
+  ages to -35.2 ps before repair, so closing the loop needs a shorter path in it (the queue's grant
+  decode or the arbiter's staging), an RTL change for which these reports are the reason
+  ([runs/lane_eco.rst](runs/lane_eco.rst));
 - the top misses setup by 21.8 ps at SS (18 endpoints, -0.12 ns): the grants into lane 7 read
   against the lane view, then the bin path's read data and the CDR loop's phase-detector sum;
-- the core_clk skew across lanes and top is 183.3 ps and the insertion 780.1 ps at SS (154.8 and
-  557.4 ps at FF), against 100 ps and 595 ps;
+- the core_clk skew across lanes and top is 187.0 ps and the insertion 693.1 ps at SS (123.9 and
+  445.5 ps at FF), against 100 ps and 595 ps, read on the extracted wires;
 - flat timing of the top's ECO round with the lane's fourth round misses setup by 87.4 ps at SS
   (TNS -91.7 ns, in lane 7's queue behind the grants), and meets hold in both modes at both corners
-  and setup everywhere else; every driver with a load has parasitics;
+  and setup everywhere else; every driver with a load has parasitics. On lane 7's worst grant path
+  65.7 ps of the difference from the top's -21.8 ps lie inside the lane, where the view's setup arc
+  stands for less than flat timing reads; the cause is not settled
+  ([runs/top_eco.rst](runs/top_eco.rst));
 - three mutants of the top survive: the link reset clear with core_hold stuck at 1, an arbiter
   staging reset and the bin path's access-step reset, which show only under resets shorter than the
   16 ns minimum ([runs/top_mutants.rst](runs/top_mutants.rst)); the lane's timer-select usable bit
@@ -131,7 +148,7 @@ every 5.4 um.
 | Lane utilization | 58% at start | 58% at the floorplan, 65.4% routed | lane floorplan, lane sign-off |
 | Top channels | at most 12 um | 3.24 um | top floorplan |
 | SLVT share | at most 32% | lane 8.73%; top 1.22% | `make lane-slvt`, `make top-slvt` on the final databases |
-| Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | lane core_clk 109.0 / 399.4 ps at SS (skew missed, unchanged by the ECO rounds); core_clk across lanes and top 183.3 / 780.1 ps at SS and 154.8 / 557.4 ps at FF (skew missed, insertion missed at SS); adc_clk_k 11.6 / 94.1 ps at SS | `make lane-clocks`, `make top-clocks` |
+| Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | lane core_clk 84.2 / 368.4 ps at SS and 68.8 / 238.0 ps at FF; core_clk across lanes and top 187.0 / 693.1 ps at SS and 123.9 / 445.5 ps at FF (skew missed, insertion missed at SS); adc_clk_k 11.8 / 92.8 ps at SS, all on extracted wires | `make lane-clocks`, `make top-clocks` (commit 8238407, lane fourth ECO round, top ECO round on run 10) |
 | Hold-buffer area | 8% lane, 10% top | lane 4.71%; top 6.34% | `make lane-hold-buffers`, `make top-hold-buffers` |
 | Four-state reset | no unknown control output or state | 0 unknown and 0 reset state misses from 20 to 280 ns; each of the four reset cases fails | `make four-state-reset` |
 | Scan chains | 16 chains, lockups at branch changes | lane 2 x 2,018 with 2 lockup latches; top 16 chains of 2,597 or 2,598 registers; shift passes through every chain of the lane's and the top's final netlists | `make scan-shift-lane`, `make scan-shift` |
@@ -155,6 +172,7 @@ and make.
 | `make lane-eco` | the scripted ECO round on the routed lane (repair, then routing of every net from its guides), then its final report and GDS (variant eco) |
 | `make lane-eco2` | a second round on the routed ECO lane that swaps threshold voltages and keeps every wire (variant eco2) |
 | `make lane-eco3`, `make lane-eco4` | a third round that splits the grant fan-out by place, repairs and routes every net again (variant eco3), and a fourth that swaps threshold voltages on it (variant eco4), which sign-off and the lane views take (`LANE_FINAL_VARIANT`, default eco4) |
+| `make lane-eco5`, `make top-eco2` | trials of useful skew: clock delay chains on the registers that capture late paths, repair and routing of every net, on the lane's fourth round and on the top's first round; not handed over |
 | `make top-eco` | the scripted ECO round on the routed top (repair on the extracted wires with the global router closed, a new global route of every net and a second repair on it, then routing of every net), then its final report and GDS (variant eco, `TOP_FINAL_VARIANT`, default eco) |
 | `make lane-abstract` | the lane's LEF and its Liberty views at the slow, fast and typical corners, one corner a session, and the GDS that goes with them |
 | `make bump-sites` | the [power] sources of signoff/jde_top.toml: points under the 20 um bump pads on the top's M9 straps, from its floorplan |
