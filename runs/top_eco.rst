@@ -138,7 +138,9 @@ and the CDR loop's ``pd_total[14]`` (-16.8 ps). The top's own checks on this dat
 6.34% of the cell area (9,299 buffers, 678.32 of 10,707.11 um2), SLVT 1.22% of cells (982 of
 80,690), core_clk skew and insertion across lanes and top 183.3 ps and 780.1 ps at SS and 154.8 ps
 and 557.4 ps at FF, adc_clk_k 11.6 ps and 94.1 ps at SS. The round added to the clock trees only
-the six port-register buffers, and their skew and insertion moved by 0.1 ps from run 10.
+the six port-register buffers, and their skew and insertion moved by 0.1 ps from run 10. These clock
+figures read placement estimates; the check now reads a routed database's extracted wires, and gives
+187.0 ps and 693.1 ps at SS and 123.9 ps and 445.5 ps at FF on the same database (runs/lane_eco.rst).
 
 Sign-off
 --------
