@@ -251,9 +251,17 @@ plus the period, less the view's setup arc of 458.7 ps. In flat timing the path 
 inside the lane to ``u_queue/column_rank[0][10]``, whose clock arrives at 549.2 ps, 256.2 ps after
 the lane's pin, and needs 33.6 ps of setup. Counted from the pin, the view's arc (with the 22 ps that
 it puts on the pin itself) stands for 480.7 ps where flat timing takes 546.4 ps. The 65.7 ps
-between them lie inside the lane. The on-chip variation derates (5% on the lane's 769 ps of data and
-on its clock path) would account for most of it if the views leave them out; that has not been
-checked, and a lane timing run to check it did not finish in 15 minutes and was stopped.
+between them lie inside the lane.
+
+The views leave out the on-chip variation derates. The lane's slow view was written again from its
+fourth round in the flow's abstract step, once as the flow writes it and once with
+``unset_timing_derate`` just before ``write_timing_model``, and the two files are identical, and
+identical to the view in use (the setup arc of ``bin_grant_bank[1]`` to core_clk is 458.7 ps in
+each). The derates of the lane's constraints, 5% late on the 769 ps of data and 5% early on the
+256.2 ps of capture clock, come to about 50 ps of the 65.7 ps; the rest is not taken apart. Sign-off
+at the top reads these views, so a path that crosses into a lane meets there with about 5% of its
+in-lane part to spare that flat timing does not grant. An earlier lane timing run meant to show this,
+from the port through to the register, did not finish in 15 minutes and was stopped.
 
 Open
 ----
@@ -267,4 +275,4 @@ Open
 - The grant loop (arbiter, grant, lane queue, request age) misses at both levels, and useful skew
   only moves the miss between them.
 - The lane views read the paths into the lanes about 66 ps better than flat timing (lane 7's grant
-  path); the cause inside the lane is not settled.
+  path), about 50 ps of it from the derates, which the views leave out.

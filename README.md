@@ -110,9 +110,10 @@ Open:
 - flat timing of the top's ECO round with the lane's fourth round misses setup by 87.4 ps at SS
   (TNS -91.7 ns, in lane 7's queue behind the grants), and meets hold in both modes at both corners
   and setup everywhere else; every driver with a load has parasitics. On lane 7's worst grant path
-  65.7 ps of the difference from the top's -21.8 ps lie inside the lane, where the view's setup arc
-  stands for less than flat timing reads; the cause is not settled
-  ([runs/top_eco.rst](runs/top_eco.rst));
+  65.7 ps of the difference from the top's -21.8 ps lie inside the lane: the lane's timing views
+  are written without its on-chip variation derates (the view is the same with them unset), which
+  accounts for about 50 ps, so the top's sign-off on the views reads paths into and out of the lanes
+  better than flat timing does ([runs/top_eco.rst](runs/top_eco.rst));
 - three mutants of the top survive: the link reset clear with core_hold stuck at 1, an arbiter
   staging reset and the bin path's access-step reset, which show only under resets shorter than the
   16 ns minimum ([runs/top_mutants.rst](runs/top_mutants.rst)); the lane's timer-select usable bit
