@@ -41,3 +41,9 @@ top_eco10_first,jde_top,6_0_eco_routed,-77.9,-1.51,4.9,0,0,
 top_eco10_grt,jde_top,6_0_eco_grt_before,-26.2,-0.19,6.0,0,,
 top_eco10_grt_repaired,jde_top,6_0_eco_grt_repaired,-19.9,-0.03,12.0,0,,
 top_eco10,jde_top,6_0_eco_routed,-21.8,-0.12,5.9,0,0,10707
+lane_eco5_repaired,jde_lane,6_0_eco5_repaired,10.2,0.0,14.0,,,
+lane_eco5,jde_lane,6_0_eco_routed,-12.2,-0.03,4.9,,0,
+top_eco2_repaired,jde_top,6_0_eco2_repaired,-10.8,-0.03,12.0,,,
+top_eco2_grt,jde_top,6_0_eco_grt_before,-37.5,-0.27,10.6,0,,
+top_eco2_grt_repaired,jde_top,6_0_eco_grt_repaired,-22.5,-0.03,12.0,,,
+top_eco2,jde_top,6_0_eco_routed,-22.0,-0.09,3.3,0,0,
