@@ -504,6 +504,17 @@ closing both needs a shorter path somewhere in the loop: logic in the queue's gr
 after the 150 ps budget) or in the arbiter's staging, or a pipeline stage, which the RTL freeze
 allows only with this report as its reason. None has been made.
 
+Read in ``rtl/lane_queue.sv``, the lane's leg runs: the grant's bank number selects the head slot of
+one of the class's five banks (``pop_slot``), every one of the 48 slots compares its predecessor
+pointer with that slot (``follow_select``), the ages of the matching slots are ORed
+(``follow_age``), stepped (``age_step``) and chosen into ``head_age_next`` and ``bin_req_age``. The
+same ``pop_slot`` is decoded into the column it frees, which feeds the column ranking
+(``column_rank``, ``open_columns``). The comparisons depend on the grant only through the head
+that it selects. Done for every bank ahead of the grant (20 banks by 48 slots of 6-bit compares,
+against 4 by 48 now), or from a bank number kept with each slot, they would leave the grant a
+five-way choice of ready ages; either costs some thousands of cells in a lane of 54,230, which the
+floorplan at 58% would have to take.
+
 Clock check on extracted wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
