@@ -515,6 +515,18 @@ against 4 by 48 now), or from a bank number kept with each slot, they would leav
 five-way choice of ready ages; either costs some thousands of cells in a lane of 54,230, which the
 floorplan at 58% would have to take.
 
+The first of these was tried on a branch (``grant-loop``, commit 1875f1f, not merged): every bank's
+successor slot, age and column found ahead of the grant, the grant choosing among its class's five
+banks. Both benches pass on it (the top's 20 items and the lane's 12, ``make bench`` and ``make
+bench-lane``). Synthesized and placed in a build of its own (``make lane-place``, 6 threads), the
+lane grows from 46,606 to 59,545 cells (5,718.6 to 7,306.8 um2 of synthesized area), and the
+floorplan at 58% grows with it. At placement the grant paths into ``head_age`` and ``bin_req_age``
+no longer miss, but the grant now reaches the slots' ``linked_q`` through the per-slot choice of the
+five banks' successor flags (-47.7 ps) and ``column_rank`` (-39.1 ps), where the lane of run 10 read
+-5.2 ps at its worst at the same stage. The change costs too much area for what it moves, and is not
+taken; a successor flag kept with each slot, or a change on the arbiter's side of the loop, are
+still open.
+
 Clock check on extracted wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
