@@ -54,9 +54,12 @@ estimates.
 `make signoff` from a clean clone was last run on commit 97f4567 (run 9, [runs/top_signoff.rst](runs/top_signoff.rst));
 it has not been repeated since.
 
-RTL freeze: the RTL is frozen at its last change (commit 5acdd1a). The routed runs and the sign-off
-runs since have called for no change. An RTL change now needs a reason from a report, a review
-finding or a failing test. The die outline that the floorplan gives at 58% lane utilization is
+RTL freeze: the RTL is frozen at its last change (commit 5acdd1a). An RTL change now needs a reason
+from a report, a review finding or a failing test. The grant loop's misses are such a reason for a
+change in the lane's queue or the top's arbiter. A first candidate, which finds every bank's
+successor ahead of the grant, passes both benches but grows the lane by 28% and moves the miss at
+placement; it stays on the branch grant-loop, not merged ([runs/lane_eco.rst](runs/lane_eco.rst)),
+so the RTL on main is still that of 5acdd1a. The die outline that the floorplan gives at 58% lane utilization is
 365.09 um by 394.74 um (lane 245.21 um by 43.20 um).
 
 Closed:
