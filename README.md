@@ -29,7 +29,8 @@ fourth round's.
 - the lane: its fourth ECO round (`LANE_FINAL_VARIANT = eco4`: the grant fan-out split by place and
   every net routed again, then threshold-voltage swaps), `make signoff-lane SIGNOFF_FLAGS=--record`:
   **OPEN** on slack alone (-21.1 ps at SS), 25 checks passing
-  ([runs/lane_eco.rst](runs/lane_eco.rst));
+  ([runs/lane_eco.rst](runs/lane_eco.rst)). `make signoff-lane` again at commit 655c591, not
+  recorded: **OPEN** on slack alone, 26 checks passing, its figures equal to the recorded ones;
 - the top: the ECO round on run 10 (`TOP_FINAL_VARIANT = eco`: repair on the extracted wires and on
   new global routes, every net routed again), `signoff run signoff/jde_top.toml -D variant=eco
   --record`: **FAIL**, 24 checks passing. clocks, routing and drc failed only because they passed
