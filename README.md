@@ -38,6 +38,9 @@ fourth round's.
   the grants into lane 7), and levels on the lane's open slack. Hold is met in both modes at every
   corner. With the rows corrected, a run of clocks, routing, drc, slack and levels alone reads
   clocks, routing and drc PASS and slack and levels OPEN ([runs/top_eco.rst](runs/top_eco.rst)).
+  The full run again at commit 80a7c19 (`-D variant=eco`, not recorded): **OPEN** on slack
+  (-21.8 ps at SS, 18 endpoints) and levels alone, 28 checks passing, its figures equal to the
+  recorded ones.
 
 The round ran outside `make top-eco`, whose stages would first rebuild the top from synthesis,
 since the lane views have changed since run 10 was built.
