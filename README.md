@@ -100,7 +100,7 @@ Closed:
 - the bench's seven runs took 32.4 s together in the top's sign-off run, against 40 s;
 - CI: the function checks with coverage and mutants, the lane through global placement with the
   floorplan and scan target check, and `signoff run --early` at both levels; `.ci/run` passed on a
-  clean clone of commit b2bd03a with an empty HOME in 23 minutes 12 seconds.
+  clean clone of commit 265789a with an empty HOME in 24 minutes 20 seconds.
 
 Open:
 - the lane misses setup by 21.1 ps at SS on the grant decode into the queue (58 endpoints,
