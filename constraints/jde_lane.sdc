@@ -106,9 +106,11 @@ if {$sdc_mode ne "func"} {
 # clocked 30 ps early with 15 ps of clock-to-output at ff.
 lane_input_budget $core_ports 250 -15 [get_ports {ctx_in_* phase_* cfg_* core_reset frame_valid}]
 
-# the grants come from one register per lane beside its pins, with 20 um of wire, because the grant
-# selects, unlinks and ages a queue record inside the lane in the same cycle
-lane_input_budget $core_ports 150 -15 [get_ports bin_grant_*]
+# the grants pop the queue in the cycle in which they arrive. they come one-hot from the arbiter's
+# grant registers in the top column, which are spread along the lane column, so the top keeps 200 ps
+# for its clock-to-output and wire; the lane finds each bank's successor, place and column ahead of
+# the grant and keeps the rest of the cycle for the pop
+lane_input_budget $core_ports 200 -15 [get_ports bin_grant_*]
 
 # east outputs, to top registers
 # the top may clock its capture registers up to 30 ps after the lane's mean arrival, so every output

@@ -161,7 +161,7 @@ input passes logic before its first register.
      - synchronous reset of the lane's control registers
    * - ``cfg_freeze``
      - discard of the entering records and their count
-   * - ``bin_grant_valid``, ``bin_grant_bank``
+   * - ``bin_grant_bank``
      - pop of the queue, in the cycle in which the grant arrives
    * - ``test_mode``, ``scan_en``
      - clock mux select and clock-gate test enable
@@ -180,7 +180,7 @@ port buffers on a lane's data and its clock.
        ``frame_valid``
      - input 250 and -15
    * - ``bin_grant_*``
-     - input 150 and -15
+     - input 200 and -15
    * - ``rec_records``
      - output 300 and -30
    * - ``bin_data_*``, ``stat_*``
@@ -339,18 +339,13 @@ document.
      - core_clk
      -
      - fill class of the lane's queue
-   * - ``bin_grant_valid``
-     - in
-     - 4
-     - core_clk
-     -
-     - class c in bit c
    * - ``bin_grant_bank``
      - in
-     - 12
+     - 20
      - core_clk
      -
-     - class c in [3c+2:3c], bank within the class (0 to 4)
+     - bank b in bit b, one-hot within each class (class c in [5c+4:5c]);
+       all zero in a class without a grant
    * - ``bin_data_valid``
      - out
      - 4

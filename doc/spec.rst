@@ -609,9 +609,14 @@ Lane queue
 
 Each lane has one queue of 48 record slots, the capacity of eight entries of
 six records. The slots are arranged as 16 columns of three. A slot holds the
-bin index and the TIE (15 bits), the record's age and a link to the record
-before it of the same bank. The records of each bank form a ready list of
-their own, oldest first. The queue is shared by the lane's four bin ports and
+bin index and the TIE (15 bits), the record's age, its bank and its place in
+the bank's list, the number of the bank's records ahead of it. The records of
+each bank form a ready list of their own, oldest first. A pop moves every
+record of its bank one place up. The slot and age of each bank's second
+record, and whether and where its pop would open a column, are found from the
+slot registers alone, so that a grant only chooses among the five banks of its
+class. The grant reaches the lane one-hot, one bit per bank and at most one in
+each class, so the lane needs no decode. The queue is shared by the lane's four bin ports and
 does not depend on ``N_TIMERS``, because the load on the banks does not.
 
 The queue takes the binnable records of the lane output register in cycle 10,

@@ -154,11 +154,11 @@ lane-eco5: lane-eco4
 # without port drivers. the stage follows the content of the routed lane's database.
 LANE_VIEW_STAGE ?= 6_final
 # the routed lane comes from the flow (base) or from an ECO round (eco to eco5); the GDS goes with the
-# views. the fourth round is the one handed to the top: the fifth round's lane has 23 clock nets
-# without wires, and moves the grant loop's miss into the top (runs/lane_eco.rst)
-LANE_FINAL_VARIANT ?= eco4
+# views. the ECO rounds were written for the lane before the queue found each bank's successor ahead
+# of the grant (runs/lane_eco.rst); the present lane is the flow's own
+LANE_FINAL_VARIANT ?= base
 # the routed top comes from the flow (base) or from its ECO round (eco)
-TOP_FINAL_VARIANT ?= eco
+TOP_FINAL_VARIANT ?= base
 LANE_VIEW_VARIANT = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),base,$(LANE_FINAL_VARIANT))
 LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,$(if $(filter eco eco2 eco3 eco4 eco5,$(LANE_FINAL_VARIANT)),$(LANE_FINAL_VARIANT),final))
 LANE_VIEW_SOURCE = $(LANE_RESULTS)/$(LANE_VIEW_VARIANT)/$(LANE_VIEW_STAGE)

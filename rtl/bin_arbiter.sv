@@ -12,7 +12,8 @@ module bin_arbiter
   input  logic [N_BANKS-1:0]               bank_busy_next,
 
   output logic [N_LANES*N_CLASSES-1:0]     grant_valid,
-  output logic [3*N_LANES*N_CLASSES-1:0]   grant_bank
+  output logic [3*N_LANES*N_CLASSES-1:0]   grant_bank,
+  output logic [N_LANES*N_BANKS-1:0]       grant_onehot
 );
 
   // rotating bank and lane order
@@ -72,8 +73,9 @@ module bin_arbiter
     logic [1:0]         age [BANKS_PER_CLASS][N_LANES];
     logic [N_LANES-1:0] more [BANKS_PER_CLASS];
     logic [N_LANES-1:0] many [BANKS_PER_CLASS];
-    logic [N_LANES-1:0] class_grant_valid;
-    logic [2:0]         class_grant_bank [N_LANES];
+    logic [N_LANES-1:0]         class_grant_valid;
+    logic [2:0]                 class_grant_bank [N_LANES];
+    logic [BANKS_PER_CLASS-1:0] class_grant_member [N_LANES];
 
     always_comb begin
       for (int j = 0; j < BANKS_PER_CLASS; j++) begin
@@ -101,12 +103,14 @@ module bin_arbiter
       .fill_above        (fill_above),
       .level_before      (level_before),
       .grant_valid       (class_grant_valid),
-      .grant_bank        (class_grant_bank)
+      .grant_bank        (class_grant_bank),
+      .grant_member      (class_grant_member)
     );
 
     for (genvar l = 0; l < N_LANES; l++) begin : g_lane
       assign grant_valid[N_CLASSES*l + c] = class_grant_valid[l];
       assign grant_bank[3*(N_CLASSES*l + c) +: 3] = class_grant_bank[l];
+      assign grant_onehot[N_BANKS*l + BANKS_PER_CLASS*c +: BANKS_PER_CLASS] = class_grant_member[l];
     end
   end
 

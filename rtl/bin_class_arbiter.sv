@@ -17,7 +17,8 @@ module bin_class_arbiter
   input  logic [N_LANES*N_LANES-1:0]   level_before,
 
   output logic [N_LANES-1:0]           grant_valid,
-  output logic [2:0]                   grant_bank [N_LANES]
+  output logic [2:0]                   grant_bank [N_LANES],
+  output logic [BANKS_PER_CLASS-1:0]   grant_member [N_LANES]
 );
 
   localparam int SLOTS = BANKS_PER_CLASS;
@@ -307,15 +308,19 @@ module bin_class_arbiter
     end
   end
 
-  // grants in lane terms
-  logic [2:0] grant_bank_next [N_LANES];
+  // grants in lane terms: the bank's number for the payload, and the bank one-hot for the lane,
+  // which pops its queue in the cycle in which the grant arrives and so is spared a decode
+  logic [2:0]                 grant_bank_next [N_LANES];
+  logic [BANKS_PER_CLASS-1:0] grant_member_next [N_LANES];
 
   always_comb begin
     for (int l = 0; l < N_LANES; l++) begin
       grant_bank_next[l] = '0;
+      grant_member_next[l] = '0;
       for (int s = 0; s < SLOTS; s++) begin
         if (slot_win[s][l]) begin
           grant_bank_next[l] = grant_bank_next[l] | slot_code[s];
+          grant_member_next[l] = grant_member_next[l] | (BANKS_PER_CLASS'(1) << slot_code[s]);
         end
       end
     end
@@ -324,11 +329,17 @@ module bin_class_arbiter
   always_ff @(posedge clk) begin
     if (reset) begin
       grant_valid <= '0;
+      for (int l = 0; l < N_LANES; l++) begin
+        grant_member[l] <= '0;
+      end
       for (int s = 0; s < SLOTS; s++) begin
         last_win[s] <= '0;
       end
     end else begin
       grant_valid <= ~port_free[SLOTS];
+      for (int l = 0; l < N_LANES; l++) begin
+        grant_member[l] <= grant_member_next[l];
+      end
       for (int s = 0; s < SLOTS; s++) begin
         last_win[s] <= slot_win[s];
       end

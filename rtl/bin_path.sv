@@ -12,6 +12,7 @@ module bin_path
   input  logic [2*N_LANES-1:0]                    bin_req_fill,
   output logic [N_LANES*N_CLASSES-1:0]            bin_grant_valid,
   output logic [3*N_LANES*N_CLASSES-1:0]          bin_grant_bank,
+  output logic [N_LANES*N_BANKS-1:0]              bin_grant_onehot,
   input  logic [N_LANES*N_CLASSES-1:0]            bin_data_valid,
   input  logic [5*N_LANES*N_CLASSES-1:0]          bin_data_bin,
   input  logic [TIE_BITS*N_LANES*N_CLASSES-1:0]   bin_data_tie,
@@ -54,7 +55,8 @@ module bin_path
     .request_fill  (bin_req_fill),
     .bank_busy_next(bank_busy_next),
     .grant_valid   (bin_grant_valid),
-    .grant_bank    (bin_grant_bank)
+    .grant_bank    (bin_grant_bank),
+    .grant_onehot  (bin_grant_onehot)
   );
 
   // grants one cycle old name the bank of each payload now arriving

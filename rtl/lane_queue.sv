@@ -18,8 +18,7 @@ module lane_queue
   output logic [N_BANKS-1:0]            bin_req_more,
   output logic [N_BANKS-1:0]            bin_req_many,
   output logic [1:0]                    bin_req_fill,
-  input  logic [N_CLASSES-1:0]          bin_grant_valid,
-  input  logic [3*N_CLASSES-1:0]        bin_grant_bank,
+  input  logic [N_BANKS-1:0]            bin_grant_bank,
   output logic [N_CLASSES-1:0]          bin_data_valid,
   output logic [5*N_CLASSES-1:0]        bin_data_bin,
   output logic [TIE_BITS*N_CLASSES-1:0] bin_data_tie,
@@ -43,14 +42,13 @@ module lane_queue
   localparam int FILL_HIGH = 42;
 
   logic [ROWS-1:0]      slot_free [COLUMNS];
-  logic [ROWS-1:0]      slot_linked [COLUMNS];
   logic [4:0]           slot_bin [COLUMNS][ROWS];
   logic [TIE_BITS-1:0]  slot_tie [COLUMNS][ROWS];
-  logic [SLOT_BITS-1:0] slot_previous [COLUMNS][ROWS];
+  logic [4:0]           slot_bank [COLUMNS][ROWS];
+  logic [LIST_BITS-1:0] slot_place [COLUMNS][ROWS];
   logic [AGE_BITS-1:0]  slot_age [COLUMNS][ROWS];
 
   logic [SLOT_BITS-1:0] head [N_BANKS];
-  logic [SLOT_BITS-1:0] tail [N_BANKS];
   logic [AGE_BITS-1:0]  head_age [N_BANKS];
   logic [LIST_BITS-1:0] list_count [N_BANKS];
   logic [N_BANKS-1:0]   list_filled;
@@ -68,6 +66,18 @@ module lane_queue
       return age;
     end
     return age + 1'b1;
+  endfunction
+
+  // whether this cycle's grant pops a bank; the grant names the bank one-hot, bank b in bit b
+  function automatic logic grant_pops(input logic [4:0] bank, input logic [N_BANKS-1:0] grant);
+    logic hit;
+    hit = 1'b0;
+    for (int b = 0; b < N_BANKS; b++) begin
+      if (bank == 5'(b)) begin
+        hit = grant[b];
+      end
+    end
+    return hit;
   endfunction
 
   // ones of a column vector, added as a balanced tree
@@ -186,45 +196,67 @@ module lane_queue
     end
   end
 
+  // the second record of each bank, which a pop of the bank makes its head, found from the
+  // registers alone, so that the grant only chooses it
+  logic [SLOT_BITS-1:0] second_slot [N_BANKS];
+  logic [AGE_BITS-1:0]  second_age [N_BANKS];
+
+  always_comb begin
+    for (int b = 0; b < N_BANKS; b++) begin
+      second_slot[b] = '0;
+      second_age[b] = '0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        for (int r = 0; r < ROWS; r++) begin
+          if (!slot_free[c][r] && slot_bank[c][r] == 5'(b) && slot_place[c][r] == LIST_BITS'(1)) begin
+            second_slot[b] = second_slot[b] | {COLUMN_BITS'(c), ROW_BITS'(r)};
+            second_age[b] = second_age[b] | slot_age[c][r];
+          end
+        end
+      end
+    end
+  end
+
   // pops, one per port on the registered grant
-  // a popped head's successor is the live slot that names it as its predecessor
-  logic [N_CLASSES-1:0] pop_listed;
+  // each bank's head is decoded to its column and row ahead of the grant, its column only while the
+  // bank holds a record, so that the grant selects among the five banks of its class
+  logic [COLUMNS-1:0]   head_column [N_BANKS];
+  logic [ROWS-1:0]      head_row [N_BANKS];
+  logic [N_BANKS-1:0]   bank_popped;
   logic [N_CLASSES-1:0] pop;
-  logic [SLOT_BITS-1:0] pop_slot [N_CLASSES];
   logic [COLUMNS-1:0]   pop_column [N_CLASSES];
   logic [ROWS-1:0]      pop_row [N_CLASSES];
-  logic [ROWS-1:0]      follow_select [N_CLASSES][COLUMNS];
-  logic [SLOT_BITS-1:0] follow_slot [N_CLASSES];
-  logic [AGE_BITS-1:0]  follow_age [N_CLASSES];
   logic [4:0]           pop_bin [N_CLASSES];
   logic [TIE_BITS-1:0]  pop_tie [N_CLASSES];
   logic [ROWS-1:0]      slot_released [COLUMNS];
-  logic [ROWS-1:0]      slot_promoted [COLUMNS];
+
+  always_comb begin
+    for (int b = 0; b < N_BANKS; b++) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        head_column[b][c] = list_filled[b] & (head[b][SLOT_BITS-1:ROW_BITS] == COLUMN_BITS'(c));
+      end
+      for (int r = 0; r < ROWS; r++) begin
+        head_row[b][r] = (head[b][ROW_BITS-1:0] == ROW_BITS'(r));
+      end
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
       slot_released[c] = '0;
-      slot_promoted[c] = '0;
     end
     for (int p = 0; p < N_CLASSES; p++) begin
-      pop_listed[p] = 1'b0;
-      pop_slot[p] = '0;
+      pop[p] = 1'b0;
+      pop_column[p] = '0;
+      pop_row[p] = '0;
       for (int j = 0; j < BANKS_PER_CLASS; j++) begin
-        if (bin_grant_bank[3*p +: 3] == 3'(j)) begin
-          pop_listed[p] = list_filled[BANKS_PER_CLASS*p + j];
-          pop_slot[p] = head[BANKS_PER_CLASS*p + j];
+        bank_popped[BANKS_PER_CLASS*p + j] = bin_grant_bank[BANKS_PER_CLASS*p + j] & list_filled[BANKS_PER_CLASS*p + j];
+        pop[p] = pop[p] | bank_popped[BANKS_PER_CLASS*p + j];
+        if (bin_grant_bank[BANKS_PER_CLASS*p + j]) begin
+          pop_column[p] = pop_column[p] | head_column[BANKS_PER_CLASS*p + j];
+          pop_row[p] = pop_row[p] | head_row[BANKS_PER_CLASS*p + j];
         end
       end
-      pop[p] = bin_grant_valid[p] & pop_listed[p];
-      for (int c = 0; c < COLUMNS; c++) begin
-        pop_column[p][c] = (pop_slot[p][SLOT_BITS-1:ROW_BITS] == COLUMN_BITS'(c));
-      end
-      for (int r = 0; r < ROWS; r++) begin
-        pop_row[p][r] = (pop_slot[p][ROW_BITS-1:0] == ROW_BITS'(r));
-      end
 
-      follow_slot[p] = '0;
-      follow_age[p] = '0;
       pop_bin[p] = '0;
       pop_tie[p] = '0;
       for (int c = 0; c < COLUMNS; c++) begin
@@ -237,82 +269,64 @@ module lane_queue
             row_bin = row_bin | slot_bin[c][r];
             row_tie = row_tie | slot_tie[c][r];
           end
-          follow_select[p][c][r] = slot_linked[c][r] & (slot_previous[c][r] == pop_slot[p]);
-          if (follow_select[p][c][r]) begin
-            follow_slot[p] = follow_slot[p] | {COLUMN_BITS'(c), ROW_BITS'(r)};
-            follow_age[p] = follow_age[p] | slot_age[c][r];
-          end
         end
         if (pop_column[p][c]) begin
           pop_bin[p] = pop_bin[p] | row_bin;
           pop_tie[p] = pop_tie[p] | row_tie;
         end
-        if (pop[p] && pop_column[p][c]) begin
+        if (pop_column[p][c]) begin
           slot_released[c] = slot_released[c] | pop_row[p];
-        end
-        if (pop[p]) begin
-          slot_promoted[c] = slot_promoted[c] | follow_select[p][c];
         end
       end
     end
   end
 
-  logic [N_BANKS-1:0] bank_popped;
   logic [N_BANKS-1:0] remaining_one;
 
   always_comb begin
     for (int b = 0; b < N_BANKS; b++) begin
-      logic [1:0] p;
-      p = 2'(b / BANKS_PER_CLASS);
-      bank_popped[b] = pop[p] & (bin_grant_bank[3*p +: 3] == 3'(b % BANKS_PER_CLASS));
       remaining_one[b] = bank_popped[b] ? list_double[b] : list_filled[b];
     end
   end
 
-  // each accepted entry links to its bank's tail or to an earlier entry of this cycle
+  // each accepted entry takes its place in its bank's list behind the records left after this
+  // cycle's pop and the earlier entries of its bank in this cycle
   logic [N_TIMERS-1:0]  earlier_same;
-  logic [N_TIMERS-1:0]  later_same;
-  logic [N_TIMERS-1:0]  entry_linked;
-  logic [SLOT_BITS-1:0] entry_previous [N_TIMERS];
+  logic [RANK_BITS-1:0] earlier_count [N_TIMERS];
+  logic [LIST_BITS-1:0] entry_place [N_TIMERS];
 
   always_comb begin
     for (int k = 0; k < N_TIMERS; k++) begin
+      logic [LIST_BITS-1:0] place_kept;
       earlier_same[k] = 1'b0;
-      later_same[k] = 1'b0;
-      entry_previous[k] = tail[staged_bank[k]];
+      earlier_count[k] = '0;
       for (int other = 0; other < N_TIMERS; other++) begin
         if (other < k && staged_same[k][other]) begin
           earlier_same[k] = 1'b1;
-          entry_previous[k] = rank_slot[other];
-        end
-        if (other > k && accepted[other] && staged_same[k][other]) begin
-          later_same[k] = 1'b1;
+          earlier_count[k] = earlier_count[k] + 1'b1;
         end
       end
-      entry_linked[k] = earlier_same[k] | remaining_one[staged_bank[k]];
+      place_kept = list_count[staged_bank[k]] + LIST_BITS'(earlier_count[k]);
+      if (list_filled[staged_bank[k]] && grant_pops(staged_bank[k], bin_grant_bank)) begin
+        entry_place[k] = place_kept - 1'b1;
+      end else begin
+        entry_place[k] = place_kept;
+      end
     end
   end
 
-  logic [N_BANKS-1:0]   bank_entered;
   logic [RANK_BITS-1:0] bank_entries [N_BANKS];
   logic [SLOT_BITS-1:0] bank_first [N_BANKS];
-  logic [SLOT_BITS-1:0] bank_last [N_BANKS];
 
   always_comb begin
     for (int b = 0; b < N_BANKS; b++) begin
-      bank_entered[b] = 1'b0;
       bank_entries[b] = '0;
       bank_first[b] = '0;
-      bank_last[b] = '0;
       for (int k = 0; k < N_TIMERS; k++) begin
         if (accepted[k] && staged_bank[k] == 5'(b)) begin
-          bank_entered[b] = 1'b1;
           bank_entries[b] = bank_entries[b] + 1'b1;
           if (!earlier_same[k]) begin
             bank_first[b] = bank_first[b] | rank_slot[k];
-          end
-          if (!later_same[k]) begin
-            bank_last[b] = bank_last[b] | rank_slot[k];
           end
         end
       end
@@ -343,10 +357,8 @@ module lane_queue
   // that these requests can give returns
   always_comb begin
     for (int b = 0; b < N_BANKS; b++) begin
-      logic [1:0]           p;
       logic [LIST_BITS-1:0] entered_count;
       logic [4:0]           request_count;
-      p = 2'(b / BANKS_PER_CLASS);
       entered_count = list_count[b] + LIST_BITS'(bank_entries[b]);
       request_count = (list_count[b] > LIST_BITS'(3)) ? 5'd4 : 5'(list_count[b]);
       request_count = request_count + 5'(bank_entries[b]) + 5'(packed_entries[b]);
@@ -365,8 +377,8 @@ module lane_queue
         head_next[b] = bank_first[b];
         head_age_next[b] = '0;
       end else if (bank_popped[b]) begin
-        head_next[b] = follow_slot[p];
-        head_age_next[b] = age_step(follow_age[p]);
+        head_next[b] = second_slot[b];
+        head_age_next[b] = age_step(second_age[b]);
       end else begin
         head_next[b] = head[b];
         head_age_next[b] = age_step(head_age[b]);
@@ -407,9 +419,6 @@ module lane_queue
     for (int b = 0; b < N_BANKS; b++) begin
       head[b] <= head_next[b];
       head_age[b] <= head_age_next[b];
-      if (bank_entered[b]) begin
-        tail[b] <= bank_last[b];
-      end
     end
   end
 
@@ -438,14 +447,47 @@ module lane_queue
   end
 
   // columns opened by this cycle's pops, each counted once, at most one a port
-  logic [COLUMNS-1:0] column_reopened [N_CLASSES];
+  // a pop reopens its head's column when the column is not kept open and no pop of a lower port
+  // takes the same column. each bank's head column, its free slots and whether it is kept open are
+  // found ahead of the grant, which then only chooses among the five banks of a class
+  logic [1:0]             bank_space [N_BANKS];
+  logic [N_BANKS-1:0]     bank_reopens;
+  logic [COLUMN_BITS-1:0] pop_column_index [N_CLASSES];
+  logic [1:0]             pop_space [N_CLASSES];
+  logic [N_CLASSES-1:0]   pop_reopens;
 
   always_comb begin
-    logic [COLUMNS-1:0] seen;
-    seen = column_kept_open;
+    for (int b = 0; b < N_BANKS; b++) begin
+      bank_space[b] = '0;
+      bank_reopens[b] = 1'b0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (head[b][SLOT_BITS-1:ROW_BITS] == COLUMN_BITS'(c)) begin
+          bank_space[b] = column_space[c];
+          bank_reopens[b] = list_filled[b] & ~column_kept_open[c];
+        end
+      end
+    end
+  end
+
+  always_comb begin
     for (int p = 0; p < N_CLASSES; p++) begin
-      column_reopened[p] = {COLUMNS{pop[p]}} & pop_column[p] & ~seen;
-      seen = seen | column_reopened[p];
+      logic opens;
+      logic taken;
+      pop_column_index[p] = '0;
+      pop_space[p] = '0;
+      opens = 1'b0;
+      for (int j = 0; j < BANKS_PER_CLASS; j++) begin
+        if (bin_grant_bank[BANKS_PER_CLASS*p + j]) begin
+          pop_column_index[p] = pop_column_index[p] | head[BANKS_PER_CLASS*p + j][SLOT_BITS-1:ROW_BITS];
+          pop_space[p] = pop_space[p] | bank_space[BANKS_PER_CLASS*p + j];
+          opens = opens | bank_reopens[BANKS_PER_CLASS*p + j];
+        end
+      end
+      taken = 1'b0;
+      for (int q = 0; q < p; q++) begin
+        taken = taken | (pop[q] & (pop_column_index[q] == pop_column_index[p]));
+      end
+      pop_reopens[p] = opens & ~taken;
     end
   end
 
@@ -459,14 +501,17 @@ module lane_queue
   logic [N_TIMERS-1:0]  column_rank_next [COLUMNS];
   logic [N_TIMERS-1:0]  open_columns_next;
 
+  // the number of hits among the four ports, one-hot, from the counts of the two pairs
   function automatic logic [N_CLASSES:0] reopened_number(input logic [N_CLASSES-1:0] hits);
-    logic [2:0]           count;
-    logic [N_CLASSES:0]   number;
-    count = 3'(hits[0]) + 3'(hits[1]) + 3'(hits[2]) + 3'(hits[3]);
-    for (int n = 0; n <= N_CLASSES; n++) begin
-      number[n] = (count == 3'(n));
-    end
-    return number;
+    logic [2:0] low;
+    logic [2:0] high;
+    low = {hits[0] & hits[1], hits[0] ^ hits[1], ~(hits[0] | hits[1])};
+    high = {hits[2] & hits[3], hits[2] ^ hits[3], ~(hits[2] | hits[3])};
+    return {low[2] & high[2],
+            (low[2] & high[1]) | (low[1] & high[2]),
+            (low[2] & high[0]) | (low[1] & high[1]) | (low[0] & high[2]),
+            (low[1] & high[0]) | (low[0] & high[1]),
+            low[0] & high[0]};
   endfunction
 
   always_comb begin
@@ -489,7 +534,7 @@ module lane_queue
     end
 
     for (int p = 0; p < N_CLASSES; p++) begin
-      hits[p] = |column_reopened[p];
+      hits[p] = pop_reopens[p];
     end
     late = reopened_number(hits);
     early = count_ones(column_kept_open);
@@ -502,7 +547,9 @@ module lane_queue
 
     for (int c = 0; c < COLUMNS; c++) begin
       for (int p = 0; p < N_CLASSES; p++) begin
-        hits[p] = |(column_reopened[p] & column_ahead[c]);
+        // the column of each reopening pop is ahead of this one as column_ahead orders them
+        hits[p] = pop_reopens[p] & ((pop_space[p] > column_space[c]) |
+                                    ((pop_space[p] == column_space[c]) & (pop_column_index[p] < COLUMN_BITS'(c))));
       end
       late = reopened_number(hits);
       early = count_ones(column_kept_open & column_ahead[c]);
@@ -538,48 +585,55 @@ module lane_queue
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     logic [4:0]           bus_bin;
     logic [TIE_BITS-1:0]  bus_tie;
-    logic [SLOT_BITS-1:0] bus_previous;
-    logic                 bus_linked;
+    logic [4:0]           bus_bank;
+    logic [LIST_BITS-1:0] bus_place;
 
     always_comb begin
       bus_bin = '0;
       bus_tie = '0;
-      bus_previous = '0;
-      bus_linked = 1'b0;
+      bus_bank = '0;
+      bus_place = '0;
       for (int k = 0; k < N_TIMERS; k++) begin
         if (column_rank[c][k]) begin
           bus_bin = bus_bin | staged_bin[k];
           bus_tie = bus_tie | staged_tie[k];
-          bus_previous = bus_previous | entry_previous[k];
-          bus_linked = bus_linked | entry_linked[k];
+          bus_bank = bus_bank | staged_bank[k];
+          bus_place = bus_place | entry_place[k];
         end
       end
     end
 
     for (genvar r = 0; r < ROWS; r++) begin : g_row
       logic                 written;
+      logic                 advanced;
       logic                 payload_clk;
       logic                 free_q;
-      logic                 linked_q;
       logic [AGE_BITS-1:0]  age_q;
       logic [4:0]           bin_q;
       logic [TIE_BITS-1:0]  tie_q;
-      logic [SLOT_BITS-1:0] previous_q;
+      logic [4:0]           bank_q;
+      logic [LIST_BITS-1:0] place_q;
 
       assign written = column_take[c] & column_row[c][r];
+
+      // a held record moves one place up when its bank pops; the popped head itself is released
+      assign advanced = ~free_q & grant_pops(bank_q, bin_grant_bank);
 
       always_ff @(posedge clk) begin
         if (reset) begin
           free_q <= 1'b1;
-          linked_q <= 1'b0;
         end else begin
           free_q <= slot_free_next[c][r];
-          linked_q <= written ? bus_linked : (linked_q & ~slot_promoted[c][r]);
         end
       end
 
       always_ff @(posedge clk) begin
         age_q <= written ? '0 : age_step(age_q);
+        if (written) begin
+          place_q <= bus_place;
+        end else if (advanced) begin
+          place_q <= place_q - 1'b1;
+        end
       end
 
       clock_gate u_payload_gate (
@@ -592,15 +646,15 @@ module lane_queue
       always_ff @(posedge payload_clk) begin
         bin_q <= bus_bin;
         tie_q <= bus_tie;
-        previous_q <= bus_previous;
+        bank_q <= bus_bank;
       end
 
       assign slot_free[c][r] = free_q;
-      assign slot_linked[c][r] = linked_q;
       assign slot_age[c][r] = age_q;
       assign slot_bin[c][r] = bin_q;
       assign slot_tie[c][r] = tie_q;
-      assign slot_previous[c][r] = previous_q;
+      assign slot_bank[c][r] = bank_q;
+      assign slot_place[c][r] = place_q;
     end
   end
 

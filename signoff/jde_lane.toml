@@ -7,7 +7,7 @@ related_clocks = [["adc_clk", "core_clk"]]
 
 # the routed lane's flow variant (base, eco to eco5), as LANE_FINAL_VARIANT in the flow
 [vars]
-variant = "eco4"
+variant = "base"
 
 [files]
 synth = "build/jde_lane/results/asap7/jde_lane/base/1_2_yosys.v"

@@ -241,11 +241,14 @@
     end
 
     // response words
+    // the outputs are defined only once the power-up reset, asserted from time 0, has lasted its
+    // minimum length of 16 ns; before that a block that starts from arbitrary register values may
+    // show anything on the link, and the controller ignores it
     if (tx_held && !link_reset && !(link_tx_valid && link_tx_data == tx_held_data))
       fail("link_tx_valid or link_tx_data changed before the word moved");
-    if (link_tx_valid && link_tx_ready && !link_reset)
+    if (link_tx_valid && link_tx_ready && !link_reset && $realtime >= 16.0)
       take_response_word(link_tx_data);
-    tx_held = link_tx_valid && !link_tx_ready && !link_reset;
+    tx_held = link_tx_valid && !link_tx_ready && !link_reset && $realtime >= 16.0;
     tx_held_data = link_tx_data;
     link_tx_ready <= random.below(100) >= tx_stall_percent;
   end
