@@ -67,7 +67,7 @@ lane-cts: lane-place
 	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-cts)
 
 lane-route: lane-cts
-	$(call stage,$(LANE_STAMPS)/route,$(LANE_STAMPS)/cts,$(LANE_CONFIG),routing,$(LANE_CONFIG),\
+	$(call stage,$(LANE_STAMPS)/route,$(LANE_STAMPS)/cts,$(LANE_CONFIG),routing,$(LANE_CONFIG) $(JDE_ROOT)/flow/jde_lane/pre_grt.tcl,\
 	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-route)
 
 lane-final: lane-route

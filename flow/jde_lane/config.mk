@@ -32,9 +32,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan
-# 160 rows: eight lanes of 6,010 um2 of cells at 58%, eight 3.24 um channels, a 20 um north strip
-# and a 50 um top column make a die 1.3 times as tall as it is wide
-export LANE_HEIGHT = 43.2
+# 190 rows: eight lanes of 6,650 um2 of cells at 58%, eight 3.24 um channels, a 20 um north strip
+# and a 110 um top column make a die 1.3 times as tall as it is wide. at 160 rows the queue's
+# horizontal wires overflowed global routing by 10 to 15% (runs/lane_height.rst)
+export LANE_HEIGHT = 51.3
 export LANE_UTILIZATION = 58
 export PRE_FLOORPLAN_TCL = $(JDE_ROOT)/flow/jde_lane/floorplan.tcl
 export FOOTPRINT_TCL = $(JDE_ROOT)/flow/jde_lane/footprint.tcl
@@ -61,6 +62,7 @@ export TNS_END_PERCENT = 20
 
 # routing
 export SKIP_REPORT_METRICS = 1
+export PRE_GLOBAL_ROUTE_TCL = $(JDE_ROOT)/flow/jde_lane/pre_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
