@@ -1493,17 +1493,18 @@ costs about 2,000 cells, so four timers would still leave about 38,000 cells.
 Fewer than six timers would also lose the specification's full capture at
 14.1 GBd. ``N_TIMERS`` therefore stays 6.
 
-At 58% a lane needs about 9,400 um2 of core. At the planned 27 um height it
-would be about 350 um wide and the die wider than tall, so the lane is 43.2
-um tall (160 rows) and its width follows from its cell area, 245.214 um for
-46,606 synthesized cells. The top column was first 50.22 um wide, from the
-top's own cell area of about 9,500 um2. Global routing of the placed top then
-overflowed in thousands of cells, and its routes spilled over the lanes, where
-only M7 is free, because the column carries every lane's bin-path, record and
-phase wires north and south past the memories. The column is therefore
+At 58% a lane needs about 11,400 um2 of core. At the planned 27 um height it
+would be about 420 um wide and the die wider than tall, so the lane is 51.3 um
+tall (190 rows) and its width follows from its cell area, 227.07 um for 52,292
+synthesized cells (6,620 um2 with scan). At 160 rows the queue's horizontal
+wires overflowed global routing. The top column was first 50.22 um wide, from
+the top's own cell area of about 9,500 um2. Global routing of the placed top
+then overflowed in thousands of cells, and its routes spilled over the lanes,
+where only M7 is free, because the column carries every lane's bin-path, record
+and phase wires north and south past the memories. The column is therefore
 110.16 um wide. The die is then::
 
-    width  = 1.08 + 4.32 + 245.214 + 3.24 + 110.16 + 1.08     = 365.09 um
-    height = 1.08 + 1.08 + 8 × 43.2 + 8 × 3.24 + 19.98 + 1.08  = 394.74 um
+    width  = 1.08 + 4.32 + 227.07 + 3.24 + 110.16 + 1.08       = 346.95 um
+    height = 1.08 + 1.08 + 8 × 51.3 + 8 × 3.24 + 19.98 + 1.08   = 459.54 um
 
-which is 1.08 to 1. The SRAMs take 2,040 um2 of the top column.
+which is 1.32 to 1. The SRAMs take 2,040 um2 of the top column.

@@ -47,3 +47,9 @@ top_eco2_repaired,jde_top,6_0_eco2_repaired,-10.8,-0.03,12.0,,,
 top_eco2_grt,jde_top,6_0_eco_grt_before,-37.5,-0.27,10.6,0,,
 top_eco2_grt_repaired,jde_top,6_0_eco_grt_repaired,-22.5,-0.03,12.0,,,
 top_eco2,jde_top,6_0_eco_routed,-22.0,-0.09,3.3,0,0,
+lane_160rows_cts,jde_lane,4_cts,-19.3,-0.04,-6.3,,,
+lane_160rows_grt,jde_lane,5_1_grt,,,,17302,,
+lane_190rows_place,jde_lane,3_place,-465.5,-0.98,-16.5,,,
+top_run11_place,jde_top,3_place,-1.8,-0.01,-11.4,,,
+lane_190rows_cts,jde_lane,4_cts,-2.9,-0.01,-10.2,,,
+lane_190rows_grt,jde_lane,5_1_grt,0.5,0.00,6.0,0,,

@@ -46,7 +46,7 @@ input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = "bin_grant_*"
-input_ns = [0.0, 0.15]
+input_ns = [0.0, 0.20]
 
 [[timing.port]]
 name = "cfg_*"
