@@ -38,9 +38,9 @@ in their records and no longer describe the RTL on main.
 - the top (commit c1e6b74, `make top-cts LANE_VIEW_STAGE=4_cts`, on the lane's views after its
   clock tree): the die is 346.95 um by 459.54 um, 1.32 to 1, and placement read -1.8 ps of setup.
   After the clock tree the grants into the lanes missed setup by 160.1 ps, and repair took them to
-  -111.2 ps (112 endpoints, with the flow's 45 ps lane-input margin in). Hold repair started from
-  4,801 endpoints down to -148.4 ps, most of them scan inputs of the bin banks' store registers.
-  The top is not routed at this commit;
+  -110.8 ps (TNS -2.80 ns, with the flow's 45 ps lane-input margin in). Hold repair met 4,801
+  endpoints, from -148.4 ps, with 9,502 buffers and left +13.3 ps
+  ([runs/top_run11.rst](runs/top_run11.rst)). The top is not routed at this commit;
 - the bench, coverage and mutants on the current RTL (`make ci-function`, commit f925111): all
   twenty runs pass, coverage and mutants pass (29 of 30 mutants caught, 19 of 20 control);
 - the four-state reset check on the current RTL passes, and fails on each of its four cases.
@@ -71,10 +71,11 @@ Open:
 - the lane of the current RTL: detailed routing, GDS, its sign-off, its timing views from the
   routed lane, and the own checks that read its final database (hold-buffer area, SLVT share, clock
   skew and insertion, scan shift);
-- the top of the current RTL: the grants into the lanes miss setup by 111.2 ps after the clock
+- the top of the current RTL: the grants into the lanes miss setup by 110.8 ps after the clock
   tree, from -1.4 ps at placement with ideal clocks. The arbiter's 160 grant registers were placed
   between 171 and 321 um from the south edge, and the lanes span 2 to 435 um, so the grants to the
-  southern and northern lanes run far. Hold repair after the tree faces 4,801 endpoints. Routing, sign-off, flat timing and the top's own checks have not run;
+  southern and northern lanes run far. Hold took 9,502 buffers after the tree. Detailed routing,
+  sign-off, flat timing and the top's own checks have not run;
 - the core_clk skew across lanes and top, last read at 187.0 ps and 693.1 ps of insertion at SS on
   the previous RTL, against 100 ps and 595 ps;
 - three mutants of the top survived on the previous RTL and two on the current one (the link reset
@@ -95,8 +96,8 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, adc_clk_k | 1.0 GHz | current RTL: lane +0.5 ps setup at SS after repair on the global routes (estimated); top -111.2 ps after the clock tree (missed). Previous RTL, signed off: lane -21.1 ps, top -21.8 ps (missed) | lane_190rows_grt, top run 11 (clock tree); previous: lane sign-off (fourth ECO round), top sign-off (ECO round on run 10) |
-| Hold, SS/TT/FF | met | current RTL: lane +6.0 ps at SS after repair on the global routes; top not yet repaired. Previous RTL: met at both levels in both modes at every corner | same |
+| core_clk, adc_clk_k | 1.0 GHz | current RTL: lane +0.5 ps setup at SS after repair on the global routes (estimated); top -110.8 ps after the clock tree (missed). Previous RTL, signed off: lane -21.1 ps, top -21.8 ps (missed) | lane_190rows_grt, top run 11 (clock tree); previous: lane sign-off (fourth ECO round), top sign-off (ECO round on run 10) |
+| Hold, SS/TT/FF | met | current RTL: lane +6.0 ps at SS after repair on the global routes; top +13.3 ps after the clock tree. Previous RTL: met at both levels in both modes at every corner | same |
 | Sample-to-TIE latency | at most 12 cycles, equal on all lanes | 11 on every lane, spread 0 | bench test=workload (commit f925111) |
 | CDR correction to lanes | within 8 cycles | 5 | bench test=workload (commit f925111) |
 | Dropped crossings at 14.1 GBd | 0 | 0 (RTL); 0 in 10^9 (loss model) | bench test=workload (commit f925111); binpath_model, seed 1 |
