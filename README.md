@@ -41,8 +41,11 @@ in their records and no longer describe the RTL on main.
   -110.8 ps (TNS -2.80 ns, with the flow's 45 ps lane-input margin in). Hold repair met 4,801
   endpoints, from -148.4 ps, with 9,502 buffers and left +13.3 ps
   ([runs/top_run11.rst](runs/top_run11.rst)). The top is not routed at this commit;
-- the bench, coverage and mutants on the current RTL (`make ci-function`, commit f925111): all
-  twenty runs pass, coverage and mutants pass (29 of 30 mutants caught, 19 of 20 control);
+- the bench, coverage and mutants on the current RTL (`make ci-function`, commit f925111): the
+  bench passes (20 of 20 items), coverage and mutants pass (29 of 30 mutants caught, 19 of 20
+  control). The bench's runs took 80 s together, against 40 s, on a machine also running the lane's
+  flow; on a clean clone of c1e6b74 they took 86 s beside the lane's detailed routing. Alone, on the
+  previous RTL, they took 32.4 s;
 - the four-state reset check on the current RTL passes, and fails on each of its four cases.
 
 The last complete pair, on the previous RTL, was the lane's fourth ECO round (recorded sign-off
@@ -59,8 +62,8 @@ reason above. The die outline that the floorplan now gives at 58% lane utilizati
 Closed:
 - specification, interface, integration notes, review record (R1 to R22, C1 to C4), with the bin-path
   changes after the first review worked through in ten cases (R22 corrects the specification);
-- RTL of both levels at full size, N_TIMERS = 6; the top's bench passes all twenty items of its
-  runs with 99.4% of lines and 97.4% of branches, and its mutant check catches 29 of 30 (19 of 20
+- RTL of both levels at full size, N_TIMERS = 6; the top's bench passes all twenty items with
+  99.4% of lines and 97.4% of branches, and its mutant check catches 29 of 30 (19 of 20
   control), on commit f925111; coverage and mutants run in CI;
 - the bench's workload figures meet every locked goal;
 - the four-state reset check on the current RTL;
@@ -76,6 +79,8 @@ Open:
   between 171 and 321 um from the south edge, and the lanes span 2 to 435 um, so the grants to the
   southern and northern lanes run far. Hold took 9,502 buffers after the tree. Detailed routing,
   sign-off, flat timing and the top's own checks have not run;
+- the bench's run time on the current RTL has only been measured on a loaded machine (80 s and
+  86 s together, against 40 s);
 - the core_clk skew across lanes and top, last read at 187.0 ps and 693.1 ps of insertion at SS on
   the previous RTL, against 100 ps and 595 ps;
 - three mutants of the top survived on the previous RTL and two on the current one (the link reset
