@@ -272,7 +272,9 @@ top-eco2: top-eco
 	  $(TOP_ECO2) run RUN_SCRIPT=$(JDE_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \
 	  $(TOP_ECO2) PRE_FINAL_REPORT_TCL=$(TOP_FINAL_TCL) do-6_report do-gds)
 
-# continuous integration: the lane through global placement in its own variant
+# continuous integration: the lane through detailed placement in its own variant. the floorplan and
+# scan targets are checked on the legal placement, since global placement left a register 3 nm past
+# the core's east edge on the 190-row lane
 CI_FLOW = $(LANE_FLOW) FLOW_VARIANT=ci SKIP_REPORT_METRICS=1 DONT_USE_CELLS="$(PLACE_DONT_USE)"
 
 ci-flow:
@@ -281,5 +283,6 @@ ci-flow:
 	$(CI_FLOW) $(SCAN_REPLACE)
 	$(CI_FLOW) floorplan
 	$(CI_FLOW) 3_3_place_gp
+	$(CI_FLOW) 3_5_place_dp
 	! grep -HE "STA-[0-9]+\] .*(not found|no valid objects)" $(LANE_WORK)/logs/asap7/jde_lane/ci/*.log
-	$(CI_FLOW) $(CHECK_FLOORPLAN) CHECK_DB=3_3_place_gp.odb
+	$(CI_FLOW) $(CHECK_FLOORPLAN) CHECK_DB=3_5_place_dp.odb

@@ -51,3 +51,18 @@ Not covered
 
 The lane has no macro, so the macro items pass on zero macros there. Scan chains are not yet
 stitched, so the check counts scan registers and their enables but no chains.
+
+Lane of 190 rows
+----------------
+
+On the 190-row lane (*Lane height and routing reserve*) the check failed on a clean clone of commit
+c1e6b74, after the function checks had passed::
+
+   FAIL  1 cells outside the core
+   floorplan check: 1 failed
+
+The cell was one register, ``u_tagger/ahead_valid``, whose box after global placement ended at
+x = 225.993 um against the core's 225.990 um. Global placement does not put cells on sites, and
+detailed placement moves them onto the rows. CI now takes the lane through detailed placement and
+checks the targets there. On the same clone's detailed placement every item passed, with
+utilization at 60.1% against 58%, a lane height of 51.3 um and 4,108 scan registers.

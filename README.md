@@ -67,7 +67,7 @@ Closed:
   control), on commit f925111; coverage and mutants run in CI;
 - the bench's workload figures meet every locked goal;
 - the four-state reset check on the current RTL;
-- CI: the function checks with coverage and mutants, the lane through global placement with the
+- CI: the function checks with coverage and mutants, the lane through detailed placement with the
   floorplan and scan target check, and `signoff run --early` at both levels.
 
 Open:
@@ -132,7 +132,7 @@ and make.
 |---|---|
 | `.ci/run` | the test command: `make ci` |
 | `make bench` | sign-off's lock, design and bench checks of the top |
-| `make ci-flow` | the lane through global placement and the floorplan check |
+| `make ci-flow` | the lane through detailed placement and the floorplan check |
 | `make lane-final`, `make top-final` | the flow of each level to GDS; each stage runs again only when its inputs' content changes |
 | `make lane-eco` | the scripted ECO round on the routed lane (repair, then routing of every net from its guides), then its final report and GDS (variant eco) |
 | `make lane-eco2` | a second round on the routed ECO lane that swaps threshold voltages and keeps every wire (variant eco2) |
@@ -147,6 +147,6 @@ and make.
 | `make four-state-reset-cases` | the four-state reset simulation with each reset left out, which it must reject |
 | `make model` | the bin-path loss model (about 3 minutes, outside CI) |
 
-`make ci` runs the function checks with mutants, the lane through global placement with the floorplan
+`make ci` runs the function checks with mutants, the lane through detailed placement with the floorplan
 and scan target check, the top's synthesis with the lanes as black boxes, and `signoff run --early` on
 both levels. Build output goes to build/, which may be a link to a scratch disk.
