@@ -65,3 +65,9 @@ The flow now sets 15% on M2 to M6 for global routing alone (``flow/jde_lane/pre_
 placement still reads the platform's figure. With it, global routing of the lane after its clock tree
 ended with no overflow after 10 extra rounds, with 43.4% of the routing resources in use (M2 64.5%,
 M4 48.8%, M6 32.1%).
+
+Detailed routing of that lane, at 10 threads, left 64,568 violations after its first pass
+(33 minutes, 17.7 GB) and 38,937 after its second (49 minutes). It was stopped there, so whether
+the 15% reserve leaves a routable lane is not known yet. The placement report's worst slack
+(-465.5 ps) lies on the scan inputs of the ADC transfer registers, timed with ideal clocks; after the
+clock tree the lane read -2.9 ps.

@@ -33,8 +33,9 @@ in their records and no longer describe the RTL on main.
   tall (227.07 um by 51.30 um) and global routing keeps a 15% reserve on M2 to M6
   ([runs/lane_height.rst](runs/lane_height.rst)). After the clock tree the lane read -2.9 ps of
   setup at SS; global routing ended with no overflow, and repair on the global routes left
-  +0.5 ps of setup and +6.0 ps of hold (estimated parasitics). Detailed routing was running when
-  this commit was made: its first pass left 64,568 violations. No sign-off has run on this lane;
+  +0.5 ps of setup and +6.0 ps of hold (estimated parasitics). Detailed routing left 64,568
+  violations after its first pass (33 minutes) and 38,937 after its second (49 minutes), and was
+  stopped there to free the machine for CI. No sign-off has run on this lane;
 - the top (commit c1e6b74, `make top-cts LANE_VIEW_STAGE=4_cts`, on the lane's views after its
   clock tree): the die is 346.95 um by 459.54 um, 1.32 to 1, and placement read -1.8 ps of setup.
   After the clock tree the grants into the lanes missed setup by 160.1 ps, and repair took them to
