@@ -28,7 +28,7 @@ The change adds 10% to a lane's cells, and both levels are being rebuilt from sy
 a figure below comes from the previous RTL (commit 5acdd1a) it says so; those runs are described
 in their records and no longer describe the RTL on main.
 
-- the lane (commit 9d19914, `make lane-final`): at the old height of 160 rows the rebuilt lane
+- the lane (flow of commit 60b2ac7, `make lane-final`): at the old height of 160 rows the rebuilt lane
   overflowed global routing on the queue's horizontal wires and was stopped. It is now 190 rows
   tall (227.07 um by 51.30 um) and global routing keeps a 15% reserve on M2 to M6
   ([runs/lane_height.rst](runs/lane_height.rst)). After the clock tree the lane read -2.9 ps of
@@ -110,13 +110,13 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure.
 | Binned per kcycle | at least 17,400 | 17,607 | bench test=workload (commit f925111) |
 | Lane cells | 44,000 (1.5 times allowed) | 52,292 synthesized (6,620 um2 with scan) | lane synthesis (commit c452a35) |
 | Top cells (own) | 40,000 (1.5 times allowed) | 64,132 synthesized | top synthesis (commit c1e6b74) |
-| Lane utilization | 58% at start | 58% at the floorplan | lane floorplan (commit 9d19914) |
+| Lane utilization | 58% at start | 58% at the floorplan | lane floorplan (commit 60b2ac7) |
 | Top channels | at most 12 um | 3.24 um | top floorplan (commit c1e6b74) |
 | Outline | about 1.3 to 1, long north-south | 346.95 um by 459.54 um, 1.32 to 1 | top floorplan (commit c1e6b74) |
 | SLVT share | at most 32% | not read on the current RTL; previous RTL lane 8.73%, top 1.22% | `make lane-slvt`, `make top-slvt` |
 | Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | not read on the current RTL; previous RTL: core_clk across lanes and top 187.0 / 693.1 ps at SS (missed), lane alone 84.2 / 368.4 ps, adc_clk_k 11.8 / 92.8 ps | `make lane-clocks`, `make top-clocks` (commit 8238407) |
 | Hold-buffer area | 8% lane, 10% top | not read on the current RTL; previous RTL lane 4.71%, top 6.34% | `make lane-hold-buffers`, `make top-hold-buffers` |
-| Four-state reset | no unknown control output or state | 0 unknown and 0 reset state misses from 20 to 280 ns; each of the four reset cases fails | `make four-state-reset`, `make four-state-reset-cases` (commit 9d19914) |
+| Four-state reset | no unknown control output or state | 0 unknown and 0 reset state misses from 20 to 280 ns; each of the four reset cases fails | `make four-state-reset`, `make four-state-reset-cases` (RTL of commit c452a35) |
 | Scan chains | 16 chains, lockups at branch changes | not shifted on the current RTL; previous RTL: lane 2 x 2,018 with 2 lockup latches, top 16 chains of 2,597 or 2,598 registers, shift passed through every chain | `make scan-shift-lane`, `make scan-shift` |
 | Static IR drop | 0.5% lane, 2.0% top | not read on the current RTL; previous RTL lane 0.46%, top 1.85% VDD, 1.68% VSS | lane and top sign-off |
 | Power | | not read on the current RTL; previous RTL lane 12.13 mW, top with eight lanes 277.5 mW | lane and top sign-off |
