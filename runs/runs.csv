@@ -55,3 +55,4 @@ lane_190rows_cts,jde_lane,4_cts,-2.9,-0.01,-10.2,,,
 lane_190rows_grt,jde_lane,5_1_grt,0.5,0.00,6.0,0,,
 top_run11_cts,jde_top,4_cts,-110.8,-2.80,13.3,,,
 lane_190rows_drt,jde_lane,5_2_route,,,,,38937,
+top_run11_grt,jde_top,5_1_grt,,,,118,

@@ -53,6 +53,15 @@ more area). The tree stage took 95 minutes, most of it in hold repair.
      - -2.80 ns
      - +13.3 ps
 
+Global routing
+--------------
+
+Global routing after the tree, by the flow's own step at 4 threads, did not end within its first 30
+extra rounds, and was stopped after 25 rounds to free the machine. The overflow fell from 1,528
+tracks in 708 gcells after 5 rounds to 118 in 106 after 25, all in the top column between x = 200
+and 300 um and y = 200 and 300 um, beside the arbiter and the middle memory group. Run 10 ended
+global routing without overflow on the shorter die.
+
 Not done in this run: the check of the floorplan targets on the placed top (``make top-check``),
 detailed routing, sign-off and the project's own checks. The grants need a shorter or earlier path
 to the outer lanes before the top is routed.
