@@ -56,11 +56,11 @@ more area). The tree stage took 95 minutes, most of it in hold repair.
 Global routing
 --------------
 
-Global routing after the tree, by the flow's own step at 4 threads, did not end within its first 30
-extra rounds, and was stopped after 25 rounds to free the machine. The overflow fell from 1,528
-tracks in 708 gcells after 5 rounds to 118 in 106 after 25, all in the top column between x = 200
-and 300 um and y = 200 and 300 um, beside the arbiter and the middle memory group. Run 10 ended
-global routing without overflow on the shorter die.
+Global routing after the tree, by the flow's own step at 4 threads, still had overflow after 28
+of its 30 extra rounds and was stopped there to free the machine. The overflow fell from 1,528
+tracks in 708 gcells at the report after 5 rounds to 118 in 106 after 25, then all in the top
+column between x = 232 and 260 um and y = 202 and 290 um, beside the arbiter. Run 10 ended global
+routing without overflow on the shorter die.
 
 Not done in this run: the check of the floorplan targets on the placed top (``make top-check``),
 detailed routing, sign-off and the project's own checks. The grants need a shorter or earlier path
