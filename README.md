@@ -41,7 +41,9 @@ in their records and no longer describe the RTL on main.
   After the clock tree the grants into the lanes missed setup by 160.1 ps, and repair took them to
   -110.8 ps (TNS -2.80 ns, with the flow's 45 ps lane-input margin in). Hold repair met 4,801
   endpoints, from -148.4 ps, with 9,502 buffers and left +13.3 ps
-  ([runs/top_run11.rst](runs/top_run11.rst)). The top is not routed at this commit;
+  ([runs/top_run11.rst](runs/top_run11.rst)). Global routing was stopped after 28 extra rounds
+  with overflow left beside the arbiter (118 tracks after 25 rounds). The top is not routed in
+  detail at this commit;
 - the bench, coverage and mutants on the current RTL (`make ci-function`, commit f925111): the
   bench passes (20 of 20 items), coverage and mutants pass (29 of 30 mutants caught, 19 of 20
   control). The bench's runs took 80 s together, against 40 s, on a machine also running the lane's
