@@ -47,8 +47,8 @@ in their records and no longer describe the RTL on main.
 - the bench, coverage and mutants on the current RTL (`make ci-function`, commit f925111): the
   bench passes (20 of 20 items), coverage and mutants pass (29 of 30 mutants caught, 19 of 20
   control). The bench's runs took 80 s together, against 40 s, on a machine also running the lane's
-  flow; on a clean clone of c1e6b74 they took 86 s beside the lane's detailed routing. Alone, on the
-  previous RTL, they took 32.4 s;
+  flow, 86 s on a clean clone of c1e6b74 beside the lane's detailed routing, and 78 s on a clean
+  clone of d2b6c96 beside a 4-thread global routing. On the previous RTL they took 32.4 s;
 - the four-state reset check on the current RTL passes, and fails on each of its four cases.
 
 The last complete pair, on the previous RTL, was the lane's fourth ECO round (recorded sign-off
@@ -82,8 +82,8 @@ Open:
   between 171 and 321 um from the south edge, and the lanes span 2 to 435 um, so the grants to the
   southern and northern lanes run far. Hold took 9,502 buffers after the tree. Detailed routing,
   sign-off, flat timing and the top's own checks have not run;
-- the bench's run time on the current RTL has only been measured on a loaded machine (80 s and
-  86 s together, against 40 s);
+- the bench's runs take 78 to 86 s together on the current RTL, against 40 s (32.4 s on the
+  previous RTL), so the larger queue slows the simulation; not yet measured on an idle machine;
 - the core_clk skew across lanes and top, last read at 187.0 ps and 693.1 ps of insertion at SS on
   the previous RTL, against 100 ps and 595 ps;
 - three mutants of the top survived on the previous RTL and two on the current one (the link reset
