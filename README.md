@@ -83,7 +83,7 @@ Open:
   southern and northern lanes run far. Hold took 9,502 buffers after the tree. Detailed routing,
   sign-off, flat timing and the top's own checks have not run;
 - the bench's runs take 78 to 86 s together on the current RTL, against 40 s (32.4 s on the
-  previous RTL), so the larger queue slows the simulation; not yet measured on an idle machine;
+  previous RTL); the cause has not been measured, nor the time on an idle machine;
 - the core_clk skew across lanes and top, last read at 187.0 ps and 693.1 ps of insertion at SS on
   the previous RTL, against 100 ps and 595 ps;
 - three mutants of the top survived on the previous RTL and two on the current one (the link reset
