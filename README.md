@@ -71,7 +71,9 @@ Closed:
 - the bench's workload figures meet every locked goal;
 - the four-state reset check on the current RTL;
 - CI: the function checks with coverage and mutants, the lane through detailed placement with the
-  floorplan and scan target check, and `signoff run --early` at both levels.
+  floorplan and scan target check, and `signoff run --early` at both levels; `.ci/run` passed on a
+  clean clone of commit d2b6c96 with an empty HOME in 42 minutes 37 seconds, beside a 4-thread
+  global routing of the top for its first 18 minutes.
 
 Open:
 - the lane of the current RTL: detailed routing, GDS, its sign-off, its timing views from the
