@@ -220,7 +220,8 @@ top-check: top-place
 	$(TOP_FLOW) $(CHECK_FLOORPLAN) CHECK_DB=3_place.odb
 
 TOP_CTS_TCL = $(addprefix $(JDE_ROOT)/flow/,pre_cts.tcl post_cts.tcl report_timing.tcl jde_top/pre_cts.tcl \
-  jde_top/post_cts.tcl jde_top/memory_clocks.tcl jde_top/lane_clocks.tcl)
+  jde_top/post_cts.tcl jde_top/memory_clocks.tcl jde_top/lane_clocks.tcl jde_top/lockup_clocks.tcl \
+  jde_top/lane_realign.tcl)
 
 top-cts: top-place
 	$(call stage,$(TOP_STAMPS)/cts,$(TOP_STAMPS)/place,$(TOP_CONFIG),clock_tree,$(TOP_CTS_TCL),\

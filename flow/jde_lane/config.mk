@@ -32,11 +32,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan
-# 190 rows: eight lanes of 6,650 um2 of cells at 58%, eight 3.24 um channels, a 20 um north strip
-# and a 110 um top column make a die 1.3 times as tall as it is wide. at 160 rows the queue's
-# horizontal wires overflowed global routing by 10 to 15% (runs/lane_height.rst)
-export LANE_HEIGHT = 51.3
-export LANE_UTILIZATION = 58
+# 200 rows at 52%: the lane started at 58% (160 and then 190 rows), where the queue's wires did not
+# route: at 160 rows global routing overflowed, at 190 rows detailed routing kept 38,937 violations
+# after two passes (runs/lane_height.rst). eight lanes of 6,620 um2 of cells at 52%, eight 3.24 um
+# channels, a 20 um north strip and a 110 um top column make a die 1.34 times as tall as it is wide
+export LANE_HEIGHT = 54.0
+export LANE_UTILIZATION = 52
 export PRE_FLOORPLAN_TCL = $(JDE_ROOT)/flow/jde_lane/floorplan.tcl
 export FOOTPRINT_TCL = $(JDE_ROOT)/flow/jde_lane/footprint.tcl
 export PDN_TCL = $(JDE_ROOT)/flow/jde_lane/pdn.tcl
@@ -46,7 +47,8 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(JDE_ROOT)/flow/scan_stitch.tcl
-export PLACE_DENSITY = 0.66
+# the target density keeps the ratio to the utilization that the 58% lane had (0.66)
+export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(JDE_ROOT)/flow/post_place.tcl
 
 # clock tree

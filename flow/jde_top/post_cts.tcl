@@ -6,3 +6,4 @@ source $::env(JDE_ROOT)/flow/jde_top/lane_clocks.tcl
 source $::env(JDE_ROOT)/flow/jde_top/lockup_clocks.tcl
 source $::env(JDE_ROOT)/flow/jde_top/memory_clocks.tcl
 source $::env(JDE_ROOT)/flow/post_cts.tcl
+source $::env(JDE_ROOT)/flow/jde_top/lane_realign.tcl
