@@ -228,7 +228,7 @@ top-cts: top-place
 	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-cts)
 
 top-route: top-cts
-	$(call stage,$(TOP_STAMPS)/route,$(TOP_STAMPS)/cts,$(TOP_CONFIG),routing,$(TOP_CONFIG) $(JDE_ROOT)/flow/jde_top/post_grt.tcl,\
+	$(call stage,$(TOP_STAMPS)/route,$(TOP_STAMPS)/cts,$(TOP_CONFIG),routing,$(TOP_CONFIG) $(JDE_ROOT)/flow/jde_top/pre_grt.tcl $(JDE_ROOT)/flow/jde_top/post_grt.tcl,\
 	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-route)
 
 TOP_FINAL_TCL = $(JDE_ROOT)/flow/jde_top/pre_final_report.tcl

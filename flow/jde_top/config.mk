@@ -90,6 +90,7 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # global routing weighs each layer's resistance, so that long nets such as the grants to the outer
 # lanes go up to M6 and M7 rather than staying on M2 and M3 at three times the resistance per um
 export ENABLE_RESISTANCE_AWARE = 1
+export PRE_GLOBAL_ROUTE_TCL = $(JDE_ROOT)/flow/jde_top/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(JDE_ROOT)/flow/jde_top/post_grt.tcl
 export SKIP_REPORT_METRICS = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
