@@ -5,10 +5,9 @@ Lassen-JDE integration notes
 ``jde_top`` is a hard block that the acquisition ASIC places once per 64 GS/s
 channel. It takes the channel's eight ADC slices on its west edge, drives the
 channel's TIE records to the acquisition memory on its east edge, and talks to
-the instrument controller over a 16-bit link on its north edge. From trial
-synthesis and the lane's placement its floorplan is 291.44 um wide and
-377.46 um tall. The block has not been routed, and the final outline is the
-one in the block's LEF. Ports, packets and registers are
+the instrument controller over a 16-bit link on its north edge. Its floorplan is
+360.23 um wide and 481.14 um tall, and the final outline is the one in the
+block's LEF. Ports, packets and registers are
 specified in *Lassen-JDE interface*, and the function in
 *Lassen-JDE specification*.
 

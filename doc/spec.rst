@@ -1190,18 +1190,18 @@ simulated yet.
 Floorplan
 =========
 
-The lane size below comes from trial synthesis and the fourth placement of
-the lane (run record *Lane placement*), and the die from the top's floorplan
-script with that lane. Neither the top nor the lane has been routed.
+The lane size below comes from synthesis of the RTL and the routing runs of
+the lane (run record *Lane height and routing reserve*), and the die from the
+top's floorplan script with that lane.
 
-The die is a rectangle of 291.44 um by 377.46 um (1.30 to 1), long
+The die is a rectangle of 360.23 um by 481.14 um (1.34 to 1), long
 north-south, so the west and east edges hold the lane buses. The eight lanes
-form a column on the west, lane 0 south, each 233.66 um by 41.04 um (152
+form a column on the west, lane 0 south, each 240.35 um by 54.00 um (200
 rows), with channels of 3.24 um between them (the specification's limit is
 12 um). Samples enter a lane at its west edge. Its records, context, phase,
 bin, configuration, status, clock and test ports leave at its east edge, so
-data flows west to east. A lane starts at 58% utilization, and its width is
-set by its cell area at that utilization. The capture, transfer and hold
+data flows west to east. A lane started at 58% utilization and is now at 52%,
+and its width is set by its cell area at that utilization. The capture, transfer and hold
 registers are kept in a band of 8.64 um beside the lane's west pins.
 
 The top owns a column of 110.16 um on the east, a strip of 4.32 um on the west
@@ -1459,11 +1459,11 @@ Pins per lane edge
    * - west edge (adc_clk, adc_data, adc_rst_n)
      - 82
 
-Each ``N_TIMERS`` step adds 20 pins. The 41.04 um east edge has 855 tracks on
-M4 (48 nm pitch) and 641 on M6 (64 nm pitch). The flow's stock pin spacing of
-two tracks on M4 alone gives about 427 slots, too few, so pins alternate
-between M4 and M6, each on a track of its layer, filling 31% of the 1,496
-tracks.
+Each ``N_TIMERS`` step adds 20 pins. The 54.0 um east edge has 1,125 tracks on
+M4 (48 nm pitch) and 843 on M6 (64 nm pitch). Pins alternate between M4 and
+M6, each on a track of its layer, and fill 24% of the 1,968 tracks. On the
+41.04 um edge of the first placement the flow's stock spacing of two M4 tracks
+gave about 427 slots, too few for the east pins.
 
 Hold-buffer and SLVT budgets
 ----------------------------
@@ -1494,17 +1494,19 @@ Fewer than six timers would also lose the specification's full capture at
 14.1 GBd. ``N_TIMERS`` therefore stays 6.
 
 At 58% a lane needs about 11,400 um2 of core. At the planned 27 um height it
-would be about 420 um wide and the die wider than tall, so the lane is 51.3 um
-tall (190 rows) and its width follows from its cell area, 227.07 um for 52,292
-synthesized cells (6,620 um2 with scan). At 160 rows the queue's horizontal
-wires overflowed global routing. The top column was first 50.22 um wide, from
+would be about 420 um wide and the die wider than tall, so the lane was made
+51.3 um tall (190 rows), 227.07 um wide for 52,292 synthesized cells (6,620 um2
+with scan). At 160 rows the queue's horizontal wires overflowed global routing,
+and at 190 rows detailed routing still left 38,937 violations after two passes.
+The lane is therefore 54.0 um tall (200 rows) at 52% utilization, 240.35 um
+wide. The top column was first 50.22 um wide, from
 the top's own cell area of about 9,500 um2. Global routing of the placed top
 then overflowed in thousands of cells, and its routes spilled over the lanes,
 where only M7 is free, because the column carries every lane's bin-path, record
 and phase wires north and south past the memories. The column is therefore
 110.16 um wide. The die is then::
 
-    width  = 1.08 + 4.32 + 227.07 + 3.24 + 110.16 + 1.08       = 346.95 um
-    height = 1.08 + 1.08 + 8 × 51.3 + 8 × 3.24 + 19.98 + 1.08   = 459.54 um
+    width  = 1.08 + 4.32 + 240.35 + 3.24 + 110.16 + 1.08       = 360.23 um
+    height = 1.08 + 1.08 + 8 × 54.0 + 8 × 3.24 + 19.98 + 1.08   = 481.14 um
 
-which is 1.32 to 1. The SRAMs take 2,040 um2 of the top column.
+which is 1.34 to 1. The SRAMs take 2,040 um2 of the top column.
