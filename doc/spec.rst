@@ -1447,7 +1447,7 @@ Pins per lane edge
    * - phase-detector value
      - 13
    * - bin requests, grants and payloads
-     - 182
+     - 186
    * - configuration
      - 31
    * - status
@@ -1455,7 +1455,7 @@ Pins per lane edge
    * - clocks, reset, frame valid, test
      - 10
    * - east edge total
-     - 467
+     - 471
    * - west edge (adc_clk, adc_data, adc_rst_n)
      - 82
 

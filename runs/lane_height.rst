@@ -67,7 +67,40 @@ ended with no overflow after 10 extra rounds, with 43.4% of the routing resource
 M4 48.8%, M6 32.1%).
 
 Detailed routing of that lane, at 10 threads, left 64,568 violations after its first pass
-(33 minutes, 17.7 GB) and 38,937 after its second (49 minutes). It was stopped there, so whether
-the 15% reserve leaves a routable lane is not known yet. The placement report's worst slack
+(33 minutes, 17.7 GB) and 38,937 after its second (49 minutes). It was stopped there, since at
+that rate it would have needed many more hours. The placement report's worst slack
 (-465.5 ps) lies on the scan inputs of the ADC transfer registers, timed with ideal clocks; after the
 clock tree the lane read -2.9 ps.
+
+200 rows at 52%
+---------------
+
+The lane's utilization was lowered from 58% to 52% and its height raised to 200 rows (54.00 um), so
+the lane is 240.35 um wide and the die 360.23 um by 481.14 um, 1.34 to 1. The placement density
+target went from 0.66 to 0.60, the same ratio to the utilization, and global routing keeps 20% on
+M2 to M6 instead of 15%, which had let the router pack more wires than detailed routing could
+place. The run is ``make lane-final FLOW_THREADS=10`` at commit 5ad5ff5. The floorplan check passes
+at 54.2% after placement.
+
+Global placement still ended above its routability target (4,407.0 overflow, 9,017 tiles or 22.79%,
+against 4,781.5 and 25.03% at 58%). Global routing ended with no overflow (M2 64.5%, M4 48.8%,
+M6 32.1% in use). A scratch global route of the same database with the reserve graded by layer (45%
+on M2, 30% on M3, 25% on M4, 10% on M5 and M6) still had 760 gcells of horizontal overflow after 15
+extra rounds, all in the queue between x = 109 and 126 um, and was stopped; the queue's horizontal
+demand at the middle of the lane is what limits the lane, not M2 alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Violations after pass 1
+     - after pass 2
+   * - 190 rows, 58%, 15% reserve
+     - 64,568
+     - 38,937
+   * - 200 rows, 52%, 20% reserve
+     - 47,072
+     - 22,641
+
+Setup after the clock tree read -11.0 ps and after repair on the global routes -8.0 ps (one
+endpoint, ``u_slicer/crossing_total[2]``), and hold +6.0 ps, on estimated parasitics.

@@ -1,0 +1,40 @@
+Top run 12
+==========
+
+Run 12 is the top of the 200-row lane at 52% (*Lane height and routing reserve*), built by ``make
+top-cts LANE_VIEW_STAGE=4_cts FLOW_THREADS=4`` at commit a52be5d on the lane's views after its clock
+tree. Like run 11 it reads the lane through those views, so its figures show where the top stands
+and are not a result to sign off.
+
+Why the grants missed after the tree in run 11
+----------------------------------------------
+
+Run 11's clock-tree database was read again with scratch OpenSTA scripts (placement parasitics,
+clock wires at M5's resistance as in the flow, slow corner). The lane feeds had been balanced to a
+mean core_clk arrival of 467.8 ps at the top's registers (the target of 306.9 ps at the lane pins
+plus the lane's own 160.9 ps). At the end of the stage the same mean (sign-off's
+``mean_clock_arrival``) read 538.8 ps, while the lane pins still read 311.0 to 318.5 ps. The top's
+registers had moved 71 ps later after the feeds were built, and the lanes' registers had not. The
+grant registers themselves sat at 558.6 to 617.9 ps (median 573.7), so a grant left about 95 ps
+after the lane that captured it had been clocked, on top of the wire to the far lanes::
+
+    core_clk (in)                                     17.3
+    core_clk_port_0/Y                                 47.3
+    u_core_clock_mux/_4_/A1 (after two wire buffers) 165.8
+    clkbuf_0_top_clk_regs/Y (root of the tree)       268.1
+    u_lane_0/core_clk                                318.5
+
+The clock mux was placed at (285, 216) um beside the tree's root, 350 um from the core_clk port at
+(176, 457) um, so 118 ps of the top's insertion lie between the port and the mux. With the
+platform's own clock-wire resistance the mean read 641.3 ps. The cause of the 71 ps drift inside
+the stage has not been isolated; the stage moves the memories' and lockup latches' clock pins onto
+the tree and repairs setup and hold after the feeds are built.
+
+Fix
+---
+
+The top's clock-tree stage now measures the lane feeds once more after repair
+(``flow/jde_top/lane_realign.tcl``): each lane whose registers see the clock more than half a tap
+(13.5 ps) ahead of the top's mean gets further tap buffers ahead of its pin driver, and where any are
+added, timing is repaired once more. Global routing of the top keeps a 20% reserve on M2 to M7,
+since run 11 kept 118 tracks of overflow beside the arbiter at the platform's 25%.
