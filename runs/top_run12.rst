@@ -38,3 +38,44 @@ The top's clock-tree stage now measures the lane feeds once more after repair
 (13.5 ps) ahead of the top's mean gets further tap buffers ahead of its pin driver, and where any are
 added, timing is repaired once more. Global routing of the top keeps a 20% reserve on M2 to M7,
 since run 11 kept 118 tracks of overflow beside the arbiter at the platform's 25%.
+
+Results
+-------
+
+Placement read -4.3 ps at SS with ideal clocks, now on the arbiter's own paths into its grant
+registers (``level_before`` through 18 cells to ``grant_member``), which global placement had pulled
+toward the lanes, and -1.4 ps on a grant into lane 0. After the tree the grants missed by 145.0 ps,
+and the first repair took them to -98.5 ps (TNS -3.04 ns). Hold repair then met 4,879 endpoints
+from -98.1 ps with 10,334 buffers, and the repair of setup and hold together took 134 minutes. The new step found the top's mean 28.7 ps later than when the feeds were built (target
+343.2 ps at the lane pins against 314.5 ps) and gave every lane one more tap::
+
+    [INFO FLW-0957] u_lane_0/core_clk: 326.6 ps at the pin, target 343.2 ps, 1 taps added
+    [INFO FLW-0957] u_lane_0/core_clk: 354.7 ps at the pin after the new taps
+
+The second repair took 7 minutes and added 49 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 11
+     - Run 12
+   * - placement, setup
+     - -1.8 ps
+     - -4.3 ps
+   * - clock tree, before repair
+     - -160.1 ps
+     - -145.0 ps
+   * - clock tree, after repair (TNS)
+     - -110.8 ps (-2.80 ns)
+     - -72.6 ps (-0.70 ns)
+   * - hold after repair
+     - +13.3 ps
+     - +15.0 ps
+
+The worst paths are still the grants into lanes 0, 1 and 5 (-72.6 ps to ``u_lane_0/bin_grant_bank[18]``).
+The grant loop spans two cycles, the arbiter's logic before its grant registers takes about 850 ps
+and a grant about 300 ps from its register to a far lane's pin, and the lanes' timing views take
+about 630 ps from the pin to their registers, so the loop has little to give at this die size.
+The stage's report also lists the select input of the core clock mux at 766.9 ps of slew against
+320 ps, on the test_mode wire from the north edge to the mux beside the tree's root.

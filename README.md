@@ -13,8 +13,8 @@ specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 
 ![lane after global routing](runs/jde_lane_grt.png)
 
-The picture is one lane of the current RTL after global routing (run lane_190rows_grt in the run
-table), 227.07 um by 51.30 um, west edge on the left: its placed cells, drawn without M1, M2 and
+The picture is one lane of the current RTL after global routing (run lane_200rows_grt in the run
+table), 240.35 um by 54.00 um, west edge on the left: its placed cells, drawn without M1, M2 and
 M5, and its M6 supply pins across it. The routed lane and top of the previous RTL are in
 [runs/jde_lane_route.png](runs/jde_lane_route.png) and [runs/jde_top_route.png](runs/jde_top_route.png).
 
@@ -28,22 +28,24 @@ The change adds 10% to a lane's cells, and both levels are being rebuilt from sy
 a figure below comes from the previous RTL (commit 5acdd1a) it says so; those runs are described
 in their records and no longer describe the RTL on main.
 
-- the lane (flow of commit 60b2ac7, `make lane-final`): at the old height of 160 rows the rebuilt lane
-  overflowed global routing on the queue's horizontal wires and was stopped. It is now 190 rows
-  tall (227.07 um by 51.30 um) and global routing keeps a 15% reserve on M2 to M6
-  ([runs/lane_height.rst](runs/lane_height.rst)). After the clock tree the lane read -2.9 ps of
-  setup at SS; global routing ended with no overflow, and repair on the global routes left
-  +0.5 ps of setup and +6.0 ps of hold (estimated parasitics). Detailed routing left 64,568
-  violations after its first pass (33 minutes) and 38,937 after its second (49 minutes), and was
-  stopped there to free the machine for CI. No sign-off has run on this lane;
-- the top (commit c1e6b74, `make top-cts LANE_VIEW_STAGE=4_cts`, on the lane's views after its
-  clock tree): the die is 346.95 um by 459.54 um, 1.32 to 1, and placement read -1.8 ps of setup.
-  After the clock tree the grants into the lanes missed setup by 160.1 ps, and repair took them to
-  -110.8 ps (TNS -2.80 ns, with the flow's 45 ps lane-input margin in). Hold repair met 4,801
-  endpoints, from -148.4 ps, with 9,502 buffers and left +13.3 ps
-  ([runs/top_run11.rst](runs/top_run11.rst)). Global routing was stopped after 28 extra rounds
-  with overflow left beside the arbiter (118 tracks after 25 rounds). The top is not routed in
-  detail at this commit;
+- the lane (flow of commit 5ad5ff5, `make lane-final FLOW_THREADS=10`): at 58% utilization the
+  rebuilt lane did not route, first at 160 rows (global routing overflowed on the queue's
+  horizontal wires) and then at 190 rows (38,937 detailed-routing violations after two passes). It
+  is now 200 rows tall at 52%, 240.35 um by 54.00 um, and global routing keeps a 20% reserve on M2
+  to M6 ([runs/lane_height.rst](runs/lane_height.rst)). After the clock tree it read -11.0 ps of
+  setup at SS, and after repair on the global routes -8.0 ps (one endpoint) and +6.0 ps of hold
+  (estimated parasitics), with no overflow. Detailed routing left 47,072 violations after its
+  first pass, 22,641 after the second, 22,806 after the third and 11,414 after the fourth, and was
+  still running at this commit. No sign-off has run on this lane;
+- the top (run 12, commit a52be5d, `make top-cts LANE_VIEW_STAGE=4_cts`, on the lane's views after
+  its clock tree): the die is 360.23 um by 481.14 um, 1.34 to 1, and placement read -4.3 ps of
+  setup. The clock-tree stage now balances the lanes' clock feeds once more after repair, since the
+  top's registers had moved 71 ps later in run 11 after the feeds were built (28.7 ps in run 12).
+  After the tree the grants into the lanes missed setup by 72.6 ps (TNS -0.70 ns, with the flow's
+  45 ps lane-input margin in), against 110.8 ps in run 11, and hold repair left +15.0 ps with 10,383
+  buffers ([runs/top_run12.rst](runs/top_run12.rst)). Global routing at a 20% reserve was at 15
+  gcells of overflow after 15 extra rounds, beside the arbiter, and still running at this commit.
+  The top is not routed in detail;
 - the bench, coverage and mutants on the current RTL (`make ci-function`, commit f925111): the
   bench passes (20 of 20 items), coverage and mutants pass (29 of 30 mutants caught, 19 of 20
   control). The bench's runs took 80 s together, against 40 s, on a machine also running the lane's
@@ -59,8 +61,9 @@ round on run 10 (sign-off at commit 80a7c19: **OPEN** on slack, -21.8 ps at SS, 
 97f4567 ([runs/top_signoff.rst](runs/top_signoff.rst)).
 
 RTL freeze: the RTL was frozen at commit 5acdd1a and changed once since, at c452a35, for the
-reason above. The die outline that the floorplan now gives at 58% lane utilization is 346.95 um by
-459.54 um (lane 227.07 um by 51.30 um).
+reason above. The die outline that the floorplan now gives is 360.23 um by 481.14 um, with the lane at 52%
+utilization, 240.35 um by 54.00 um. At the specification's starting 58% the lane did not route
+(above).
 
 Closed:
 - specification, interface, integration notes, review record (R1 to R22, C1 to C4), with the bin-path
@@ -79,11 +82,15 @@ Open:
 - the lane of the current RTL: detailed routing, GDS, its sign-off, its timing views from the
   routed lane, and the own checks that read its final database (hold-buffer area, SLVT share, clock
   skew and insertion, scan shift);
-- the top of the current RTL: the grants into the lanes miss setup by 110.8 ps after the clock
-  tree, from -1.4 ps at placement with ideal clocks. The arbiter's 160 grant registers were placed
-  between 171 and 321 um from the south edge, and the lanes span 2 to 435 um, so the grants to the
-  southern and northern lanes run far. Hold took 9,502 buffers after the tree. Detailed routing,
-  sign-off, flat timing and the top's own checks have not run;
+- the lane's utilization: the specification starts partitions at 58%, and the lane is at 52%
+  because at 58% it did not route;
+- the top of the current RTL: the grants into the lanes miss setup by 72.6 ps after the clock
+  tree. The grant loop from a lane's request through the arbiter's logic (about 850 ps) and back
+  to the lane's queue (about 300 ps of wire to a far lane and about 630 ps inside the lane) spans
+  two cycles and has little left at this die size. The select input of the core clock mux has
+  766.9 ps of slew (limit 320 ps) on the test_mode wire from the north edge to the mux beside the
+  tree's root. Hold took 10,383 buffers after the tree. Detailed routing, sign-off, flat timing
+  and the top's own checks have not run;
 - the bench's runs take 78 to 86 s together on the current RTL, against 40 s (32.4 s on the
   previous RTL); the cause has not been measured, nor the time on an idle machine;
 - the core_clk skew across lanes and top, last read at 187.0 ps and 693.1 ps of insertion at SS on
@@ -93,7 +100,7 @@ Open:
   shorter than the 16 ns minimum ([runs/top_mutants.rst](runs/top_mutants.rst)); the lane's
   timer-select usable bit cannot be seen through the top ([runs/lane_mutants.rst](runs/lane_mutants.rst));
 - sizes: the lane synthesizes to 52,292 cells and the top's own logic to 64,132, against the plan's
-  estimates of half that, so the die is 346.95 by 459.54 um against the plan's 195 by 255 um;
+  estimates of half that, so the die is 360.23 by 481.14 um against the plan's 195 by 255 um;
 - the four-state reset check runs Icarus on a copy of the RTL with constructs that Icarus 13 cannot
   read rewritten by a patch. Core reset alone leaves no unknown state where ctl or adc reset is left
   out, so these two are found only by `link_reset` and `frame_valid` before their late release.
@@ -106,17 +113,17 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, adc_clk_k | 1.0 GHz | current RTL: lane +0.5 ps setup at SS after repair on the global routes (estimated); top -110.8 ps after the clock tree (missed). Previous RTL, signed off: lane -21.1 ps, top -21.8 ps (missed) | lane_190rows_grt, top run 11 (clock tree); previous: lane sign-off (fourth ECO round), top sign-off (ECO round on run 10) |
-| Hold, SS/TT/FF | met | current RTL: lane +6.0 ps at SS after repair on the global routes; top +13.3 ps after the clock tree. Previous RTL: met at both levels in both modes at every corner | same |
+| core_clk, adc_clk_k | 1.0 GHz | current RTL: lane -8.0 ps setup at SS after repair on the global routes (estimated); top -72.6 ps after the clock tree (missed). Previous RTL, signed off: lane -21.1 ps, top -21.8 ps (missed) | lane_200rows_grt, top run 12 (clock tree); previous: lane sign-off (fourth ECO round), top sign-off (ECO round on run 10) |
+| Hold, SS/TT/FF | met | current RTL: lane +6.0 ps at SS after repair on the global routes; top +15.0 ps after the clock tree. Previous RTL: met at both levels in both modes at every corner | same |
 | Sample-to-TIE latency | at most 12 cycles, equal on all lanes | 11 on every lane, spread 0 | bench test=workload (commit f925111) |
 | CDR correction to lanes | within 8 cycles | 5 | bench test=workload (commit f925111) |
 | Dropped crossings at 14.1 GBd | 0 | 0 (RTL); 0 in 10^9 (loss model) | bench test=workload (commit f925111); binpath_model, seed 1 |
 | Binned per kcycle | at least 17,400 | 17,607 | bench test=workload (commit f925111) |
 | Lane cells | 44,000 (1.5 times allowed) | 52,292 synthesized (6,620 um2 with scan) | lane synthesis (commit c452a35) |
 | Top cells (own) | 40,000 (1.5 times allowed) | 64,132 synthesized | top synthesis (commit c1e6b74) |
-| Lane utilization | 58% at start | 58% at the floorplan | lane floorplan (commit 60b2ac7) |
-| Top channels | at most 12 um | 3.24 um | top floorplan (commit c1e6b74) |
-| Outline | about 1.3 to 1, long north-south | 346.95 um by 459.54 um, 1.32 to 1 | top floorplan (commit c1e6b74) |
+| Lane utilization | 58% at start | started at 58% (160 and 190 rows), which did not route; now 52% at the floorplan, 54.2% after placement (missed, listed) | lane_160rows, lane_190rows; lane floorplan check (commit 5ad5ff5) |
+| Top channels | at most 12 um | 3.24 um | top floorplan (commit a52be5d) |
+| Outline | about 1.3 to 1, long north-south | 360.23 um by 481.14 um, 1.34 to 1 | top floorplan (commit a52be5d) |
 | SLVT share | at most 32% | not read on the current RTL; previous RTL lane 8.73%, top 1.22% | `make lane-slvt`, `make top-slvt` |
 | Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | not read on the current RTL; previous RTL: core_clk across lanes and top 187.0 / 693.1 ps at SS (missed), lane alone 84.2 / 368.4 ps, adc_clk_k 11.8 / 92.8 ps | `make lane-clocks`, `make top-clocks` (commit 8238407) |
 | Hold-buffer area | 8% lane, 10% top | not read on the current RTL; previous RTL lane 4.71%, top 6.34% | `make lane-hold-buffers`, `make top-hold-buffers` |
