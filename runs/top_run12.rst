@@ -79,3 +79,9 @@ and a grant about 300 ps from its register to a far lane's pin, and the lanes' t
 about 630 ps from the pin to their registers, so the loop has little to give at this die size.
 The stage's report also lists the select input of the core clock mux at 766.9 ps of slew against
 320 ps, on the test_mode wire from the north edge to the mux beside the tree's root.
+
+Global routing of the tree's database (``do-5_1_grt``, 4 threads, beside the lane's detailed routing
+at 10) with the 20% reserve ended with no overflow after 20 extra rounds. The overflow fell from 322
+tracks in 247 gcells after 5 rounds to 15 after 15, all beside the arbiter between x = 245 and 273 um
+and y = 203 and 238 um. In use at the end: M2 18.2%, M3 26.9%, M4 14.4%, M5 20.2%, M6 11.7%, M7
+18.4%, 1,335,304 um of wire.

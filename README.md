@@ -43,9 +43,9 @@ in their records and no longer describe the RTL on main.
   top's registers had moved 71 ps later in run 11 after the feeds were built (28.7 ps in run 12).
   After the tree the grants into the lanes missed setup by 72.6 ps (TNS -0.70 ns, with the flow's
   45 ps lane-input margin in), against 110.8 ps in run 11, and hold repair left +15.0 ps with 10,383
-  buffers ([runs/top_run12.rst](runs/top_run12.rst)). Global routing at a 20% reserve was at 15
-  gcells of overflow after 15 extra rounds, beside the arbiter, and still running at this commit.
-  The top is not routed in detail;
+  buffers ([runs/top_run12.rst](runs/top_run12.rst)). Global routing at a 20% reserve ended with no
+  overflow after 20 extra rounds (run 11 kept 118 tracks after 25 at 25%); its repair on the global
+  routes was still running at this commit. The top is not routed in detail;
 - the bench, coverage and mutants on the current RTL (`make ci-function`, commit f925111): the
   bench passes (20 of 20 items), coverage and mutants pass (29 of 30 mutants caught, 19 of 20
   control). The bench's runs took 80 s together, against 40 s, on a machine also running the lane's
