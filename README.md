@@ -75,8 +75,10 @@ Closed:
 - the four-state reset check on the current RTL;
 - CI: the function checks with coverage and mutants, the lane through detailed placement with the
   floorplan and scan target check, and `signoff run --early` at both levels; `.ci/run` passed on a
-  clean clone of commit d2b6c96 with an empty HOME in 42 minutes 37 seconds, beside a 4-thread
-  global routing of the top for its first 18 minutes.
+  clean clone of commit 934b5d4 with an empty HOME in 55 minutes 46 seconds, beside the lane's
+  10-thread detailed routing and the top's 4-thread global routing (42 minutes 37 seconds on
+  d2b6c96 beside one 4-thread run). The commits after 934b5d4 change documents, run records and
+  signoff/pending only.
 
 Open:
 - the lane of the current RTL: detailed routing, GDS, its sign-off, its timing views from the
@@ -91,8 +93,9 @@ Open:
   766.9 ps of slew (limit 320 ps) on the test_mode wire from the north edge to the mux beside the
   tree's root. Hold took 10,383 buffers after the tree. Detailed routing, sign-off, flat timing
   and the top's own checks have not run;
-- the bench's runs take 78 to 86 s together on the current RTL, against 40 s (32.4 s on the
-  previous RTL); the cause has not been measured, nor the time on an idle machine;
+- the bench's runs take 78 to 106 s together on the current RTL on a loaded machine (106 s in the
+  CI run on 934b5d4), against 40 s (32.4 s on the previous RTL); the cause has not been measured,
+  nor the time on an idle machine;
 - the core_clk skew across lanes and top, last read at 187.0 ps and 693.1 ps of insertion at SS on
   the previous RTL, against 100 ps and 595 ps;
 - three mutants of the top survived on the previous RTL and two on the current one (the link reset
