@@ -94,8 +94,11 @@ Open:
   tree's root. Hold took 10,383 buffers after the tree. Detailed routing, sign-off, flat timing
   and the top's own checks have not run;
 - the bench's runs take 78 to 106 s together on the current RTL on a loaded machine (106 s in the
-  CI run on 934b5d4), against 40 s (32.4 s on the previous RTL); the cause has not been measured,
-  nor the time on an idle machine;
+  CI run on 934b5d4), against 40 s. About half of the added time comes from the bench's longer
+  bin-path run and the reference model's bin path, and half from the lane queue's searches over all
+  48 slots for each bank ([runs/bench_time.rst](runs/bench_time.rst)). A rewrite of those searches
+  brought the runs to about 50 s in a scratch build and is not in the RTL; no model change has been
+  tried;
 - the core_clk skew across lanes and top, last read at 187.0 ps and 693.1 ps of insertion at SS on
   the previous RTL, against 100 ps and 595 ps;
 - three mutants of the top survived on the previous RTL and two on the current one (the link reset
