@@ -46,11 +46,10 @@ in their records and no longer describe the RTL on main.
   buffers ([runs/top_run12.rst](runs/top_run12.rst)). Global routing at a 20% reserve ended with no
   overflow after 20 extra rounds (run 11 kept 118 tracks after 25 at 25%); its repair on the global
   routes was still running at this commit. The top is not routed in detail;
-- the bench, coverage and mutants on the current RTL (`make ci-function`, commit f925111): the
-  bench passes (20 of 20 items), coverage and mutants pass (29 of 30 mutants caught, 19 of 20
-  control). The bench's runs took 80 s together, against 40 s, on a machine also running the lane's
-  flow, 86 s on a clean clone of c1e6b74 beside the lane's detailed routing, and 78 s on a clean
-  clone of d2b6c96 beside a 4-thread global routing. On the previous RTL they took 32.4 s;
+- the bench, coverage and mutants on the current RTL (`make ci-function`, commit f925111, and
+  again in the CI run on 934b5d4): the bench passes (20 of 20 items), coverage and mutants pass
+  (29 of 30 mutants caught, 19 of 20 control, on f925111). The bench's runs took 78 to 106 s
+  together on a loaded machine, against 40 s ([runs/bench_time.rst](runs/bench_time.rst));
 - the four-state reset check on the current RTL passes, and fails on each of its four cases.
 
 The last complete pair, on the previous RTL, was the lane's fourth ECO round (recorded sign-off
