@@ -85,3 +85,10 @@ at 10) with the 20% reserve ended with no overflow after 20 extra rounds. The ov
 tracks in 247 gcells after 5 rounds to 15 after 15, all beside the arbiter between x = 245 and 273 um
 and y = 203 and 238 um. In use at the end: M2 18.2%, M3 26.9%, M4 14.4%, M5 20.2%, M6 11.7%, M7
 18.4%, 1,335,304 um of wire.
+
+On the global routes, with the routes' own parasitics, the grants read much better than on the
+placement estimate after the tree, since resistance-aware layer assignment takes the long grant
+wires up to M6 and M7, as in run 10. Repair started from -22.6 ps (71 endpoints, TNS -0.40 ns) and
+left -8.8 ps (4 endpoints, ``u_lane_2/bin_grant_bank[14]``, TNS -0.02 ns), and hold repair met 409
+endpoints with 403 buffers and left +15.0 ps. The flow's second slew repair on the global routes
+(``flow/jde_top/post_grt.tcl``) was still running when this record was written.

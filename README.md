@@ -44,8 +44,10 @@ in their records and no longer describe the RTL on main.
   After the tree the grants into the lanes missed setup by 72.6 ps (TNS -0.70 ns, with the flow's
   45 ps lane-input margin in), against 110.8 ps in run 11, and hold repair left +15.0 ps with 10,383
   buffers ([runs/top_run12.rst](runs/top_run12.rst)). Global routing at a 20% reserve ended with no
-  overflow after 20 extra rounds (run 11 kept 118 tracks after 25 at 25%); its repair on the global
-  routes was still running at this commit. The top is not routed in detail;
+  overflow after 20 extra rounds (run 11 kept 118 tracks after 25 at 25%). On the global routes
+  the grants read -22.6 ps, and repair left -8.8 ps of setup (TNS -0.02 ns) and +15.0 ps of hold
+  (estimated parasitics); the flow's second slew repair there was still running at this commit.
+  The top is not routed in detail;
 - the bench, coverage and mutants on the current RTL (`make ci-function`, commit f925111, and
   again in the CI run on 934b5d4): the bench passes (20 of 20 items), coverage and mutants pass
   (29 of 30 mutants caught, 19 of 20 control, on f925111). The bench's runs took 78 to 106 s
@@ -86,7 +88,7 @@ Open:
 - the lane's utilization: the specification starts partitions at 58%, and the lane is at 52%
   because at 58% it did not route;
 - the top of the current RTL: the grants into the lanes miss setup by 72.6 ps after the clock
-  tree. The grant loop from a lane's request through the arbiter's logic (about 850 ps) and back
+  tree and by 8.8 ps after repair on the global routes. The grant loop from a lane's request through the arbiter's logic (about 850 ps) and back
   to the lane's queue (about 300 ps of wire to a far lane and about 630 ps inside the lane) spans
   two cycles and has little left at this die size. The select input of the core clock mux has
   766.9 ps of slew (limit 320 ps) on the test_mode wire from the north edge to the mux beside the
@@ -118,8 +120,8 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, adc_clk_k | 1.0 GHz | current RTL: lane -8.0 ps setup at SS after repair on the global routes (estimated); top -72.6 ps after the clock tree (missed). Previous RTL, signed off: lane -21.1 ps, top -21.8 ps (missed) | lane_200rows_grt, top run 12 (clock tree); previous: lane sign-off (fourth ECO round), top sign-off (ECO round on run 10) |
-| Hold, SS/TT/FF | met | current RTL: lane +6.0 ps at SS after repair on the global routes; top +15.0 ps after the clock tree. Previous RTL: met at both levels in both modes at every corner | same |
+| core_clk, adc_clk_k | 1.0 GHz | current RTL: lane -8.0 ps setup at SS after repair on the global routes (estimated); top -72.6 ps after the clock tree and -8.8 ps after repair on the global routes (estimated). Previous RTL, signed off: lane -21.1 ps, top -21.8 ps (missed) | lane_200rows_grt, top run 12 (clock tree, global routing); previous: lane sign-off (fourth ECO round), top sign-off (ECO round on run 10) |
+| Hold, SS/TT/FF | met | current RTL: lane +6.0 ps at SS after repair on the global routes; top +15.0 ps after the clock tree and on the global routes. Previous RTL: met at both levels in both modes at every corner | same |
 | Sample-to-TIE latency | at most 12 cycles, equal on all lanes | 11 on every lane, spread 0 | bench test=workload (commit f925111) |
 | CDR correction to lanes | within 8 cycles | 5 | bench test=workload (commit f925111) |
 | Dropped crossings at 14.1 GBd | 0 | 0 (RTL); 0 in 10^9 (loss model) | bench test=workload (commit f925111); binpath_model, seed 1 |
