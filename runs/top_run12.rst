@@ -90,5 +90,13 @@ On the global routes, with the routes' own parasitics, the grants read much bett
 placement estimate after the tree, since resistance-aware layer assignment takes the long grant
 wires up to M6 and M7, as in run 10. Repair started from -22.6 ps (71 endpoints, TNS -0.40 ns) and
 left -8.8 ps (4 endpoints, ``u_lane_2/bin_grant_bank[14]``, TNS -0.02 ns), and hold repair met 409
-endpoints with 403 buffers and left +15.0 ps. The flow's second slew repair on the global routes
-(``flow/jde_top/post_grt.tcl``) was still running when this record was written.
+endpoints with 403 buffers and left +15.0 ps. The step then failed in the flow's second slew repair on the global routes
+(``flow/jde_top/post_grt.tcl``), in the incremental global route after the first repairs, after
+2 hours 8 minutes in all, so no database of the routed top was written::
+
+    [ERROR GRT-0183] Net u_bin_path/net35990: heap underflow during 3D maze routing.
+    Error: global_route.tcl, 121 GRT-0183
+
+The net is one that repair had created in this step, and its cause has not been looked into. The
+same error on a clock net was cured elsewhere by taking the tree's non-default rules off before
+repair; whether that serves here is open, and the step has not been run again.

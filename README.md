@@ -46,8 +46,9 @@ in their records and no longer describe the RTL on main.
   buffers ([runs/top_run12.rst](runs/top_run12.rst)). Global routing at a 20% reserve ended with no
   overflow after 20 extra rounds (run 11 kept 118 tracks after 25 at 25%). On the global routes
   the grants read -22.6 ps, and repair left -8.8 ps of setup (TNS -0.02 ns) and +15.0 ps of hold
-  (estimated parasitics); the flow's second slew repair there was still running at this commit.
-  The top is not routed in detail;
+  (estimated parasitics). The step then stopped in the flow's second slew repair on the global
+  routes with GRT-0183 (heap underflow in the incremental global route on a net that repair had
+  made), so no routed database of the top was written. The top is not routed in detail;
 - the bench, coverage and mutants on the current RTL (`make ci-function`, commit f925111, and
   again in the CI run on 934b5d4): the bench passes (20 of 20 items), coverage and mutants pass
   (29 of 30 mutants caught, 19 of 20 control, on f925111). The bench's runs took 78 to 106 s
@@ -92,8 +93,9 @@ Open:
   to the lane's queue (about 300 ps of wire to a far lane and about 630 ps inside the lane) spans
   two cycles and has little left at this die size. The select input of the core clock mux has
   766.9 ps of slew (limit 320 ps) on the test_mode wire from the north edge to the mux beside the
-  tree's root. Hold took 10,383 buffers after the tree. Detailed routing, sign-off, flat timing
-  and the top's own checks have not run;
+  tree's root. Hold took 10,383 buffers after the tree. Global routing of run 12 stopped with
+  GRT-0183 in the post-route slew repair, and detailed routing, sign-off, flat timing and the
+  top's own checks have not run;
 - the bench's runs take 78 to 106 s together on the current RTL on a loaded machine (106 s in the
   CI run on 934b5d4), against 40 s. About half of the added time comes from the bench's longer
   bin-path run and the reference model's bin path, and half from the lane queue's searches over all
