@@ -210,7 +210,7 @@ top-floorplan: top-synth
 	$(call stage,$(TOP_STAMPS)/floorplan,$(TOP_STAMPS)/synth,$(TOP_CONFIG),floorplan,$(TOP_FLOORPLAN_TCL),\
 	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-floorplan)
 
-TOP_PLACE_TCL = $(LANE_PLACE_TCL) $(JDE_ROOT)/flow/jde_top/post_place.tcl
+TOP_PLACE_TCL = $(LANE_PLACE_TCL) $(JDE_ROOT)/flow/jde_top/post_global_place.tcl $(JDE_ROOT)/flow/jde_top/post_place.tcl
 
 top-place: top-floorplan
 	$(call stage,$(TOP_STAMPS)/place,$(TOP_STAMPS)/floorplan,$(TOP_CONFIG),placement,$(TOP_PLACE_TCL),\

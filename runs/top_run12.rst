@@ -100,3 +100,20 @@ endpoints with 403 buffers and left +15.0 ps. The step then failed in the flow's
 The net is one that repair had created in this step, and its cause has not been looked into. The
 same error on a clock net was cured elsewhere by taking the tree's non-default rules off before
 repair; whether that serves here is open, and the step has not been run again.
+
+Clock muxes
+-----------
+
+The tree stage's report of run 12 lists the select input of the core clock mux at 766.9 ps of slew.
+The mux is three gates, and global placement had left the inverter of test_mode and the gate of
+scan_clk at (247, 35) um near the south edge, beside the scan clock's tree, and the AO21 at (300,
+243) um beside the core tree's root, while the core_clk, scan_clk and test_mode ports sit on the
+north edge at y = 480 um. The inverter, an INVx1, drove the 260 um between them with 45.1 fF of
+wire, and repair leaves that net alone because it feeds a gate of the clock tree.
+
+The top's placement now puts the gates of both clock muxes beside their clock ports in the north
+strip after global placement (``flow/jde_top/post_global_place.tcl``), where the specification
+places them. A placement of the run 12 netlist with it (``make top-place KEEP_LANE_VIEWS=1
+FLOW_THREADS=4`` at the commit that adds it, run 13) has the AO21 at (191, 477) um, the inverted
+test_mode with 0.1 fF of wire, no pin over the slew limit, and -3.8 ps of setup with ideal clocks
+(TNS -0.01 ns, hold -10.5 ps). Its clock tree has not been built.

@@ -59,7 +59,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(JDE_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(JDE_ROOT)/flow/jde_top/post_global_place.tcl
 # the top's cells fill about 40% of its rows, and a low target spreads them over the column
 export PLACE_DENSITY = 0.50
 export POST_DETAIL_PLACE_TCL = $(JDE_ROOT)/flow/jde_top/post_place.tcl
