@@ -35,8 +35,9 @@ in their records and no longer describe the RTL on main.
   to M6 ([runs/lane_height.rst](runs/lane_height.rst)). After the clock tree it read -11.0 ps of
   setup at SS, and after repair on the global routes -8.0 ps (one endpoint) and +6.0 ps of hold
   (estimated parasitics), with no overflow. Detailed routing left 47,072 violations after its
-  first pass, 22,641 after the second, 22,806 after the third and 11,414 after the fourth, and was
-  still running at this commit. No sign-off has run on this lane;
+  first pass, 22,641 after the second, 22,806 after the third, 11,414 after the fourth, then
+  8,632, 7,550 and 5,908 after the seventh, each pass taking 40 to 60 minutes, and was still
+  running at this commit. No sign-off has run on this lane;
 - the top (run 12, commit a52be5d, `make top-cts LANE_VIEW_STAGE=4_cts`, on the lane's views after
   its clock tree): the die is 360.23 um by 481.14 um, 1.34 to 1, and placement read -4.3 ps of
   setup. The clock-tree stage now balances the lanes' clock feeds once more after repair, since the
@@ -48,7 +49,9 @@ in their records and no longer describe the RTL on main.
   the grants read -22.6 ps, and repair left -8.8 ps of setup (TNS -0.02 ns) and +15.0 ps of hold
   (estimated parasitics). The step then stopped in the flow's second slew repair on the global
   routes with GRT-0183 (heap underflow in the incremental global route on a net that repair had
-  made), so no routed database of the top was written. The top is not routed in detail;
+  made), so no routed database of the top was written. The top is not routed in detail. Run 13
+  placed the same netlist with the clock muxes' gates beside their north ports (-3.8 ps of setup
+  with ideal clocks, no pin over the slew limit);
 - the bench, coverage and mutants on the current RTL (`make ci-function`, commit f925111, and
   again in the CI run on 934b5d4): the bench passes (20 of 20 items), coverage and mutants pass
   (29 of 30 mutants caught, 19 of 20 control, on f925111). The bench's runs took 78 to 106 s
@@ -91,9 +94,10 @@ Open:
 - the top of the current RTL: the grants into the lanes miss setup by 72.6 ps after the clock
   tree and by 8.8 ps after repair on the global routes. The grant loop from a lane's request through the arbiter's logic (about 850 ps) and back
   to the lane's queue (about 300 ps of wire to a far lane and about 630 ps inside the lane) spans
-  two cycles and has little left at this die size. The select input of the core clock mux has
-  766.9 ps of slew (limit 320 ps) on the test_mode wire from the north edge to the mux beside the
-  tree's root. Hold took 10,383 buffers after the tree. Global routing of run 12 stopped with
+  two cycles and has little left at this die size. The select input of the core clock mux had
+  766.9 ps of slew (limit 320 ps) on a 260 um test_mode wire; the placement now puts the muxes'
+  gates beside their ports, which cleared it in a placement of the same netlist (run 13), whose
+  clock tree has not been built. Hold took 10,383 buffers after the tree. Global routing of run 12 stopped with
   GRT-0183 in the post-route slew repair, and detailed routing, sign-off, flat timing and the
   top's own checks have not run;
 - the bench's runs take 78 to 106 s together on the current RTL on a loaded machine (106 s in the
