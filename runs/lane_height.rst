@@ -102,8 +102,8 @@ demand at the middle of the lane is what limits the lane, not M2 alone.
      - 47,072
      - 22,641
 
-The 200-row lane's later passes left 22,806, 11,414, 8,632, 7,550 and 5,908 violations (passes 3
-to 7), each pass taking 40 to 60 minutes at 10 threads beside other runs, at about 18 GB. The run
+The 200-row lane's later passes left 22,806, 11,414, 8,632, 7,550, 5,908 and 5,133 violations
+(passes 3 to 8), each pass taking 40 to 60 minutes at 10 threads beside other runs, at about 18 GB. The run
 had not finished when this record was written. At this rate the lane routes in many more hours if
 at all, so the queue's wiring itself (its searches over all 48 slots for every bank) is the next
 thing to look at, since neither a taller lane nor a lower utilization has brought the first pass

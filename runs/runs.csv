@@ -64,4 +64,4 @@ top_run12_cts,jde_top,4_cts,-72.6,-0.70,15.0,,,
 top_run12_grt_repaired,jde_top,5_1_grt_repaired,-8.8,-0.02,15.0,0,,
 top_run12_grt,jde_top,5_1_grt,,,,,,
 top_run13_place,jde_top,3_place,-3.8,-0.01,-10.5,,,
-lane_200rows_drt,jde_lane,5_2_route,,,,,5908,
+lane_200rows_drt,jde_lane,5_2_route,,,,,5133,

@@ -36,7 +36,7 @@ in their records and no longer describe the RTL on main.
   setup at SS, and after repair on the global routes -8.0 ps (one endpoint) and +6.0 ps of hold
   (estimated parasitics), with no overflow. Detailed routing left 47,072 violations after its
   first pass, 22,641 after the second, 22,806 after the third, 11,414 after the fourth, then
-  8,632, 7,550 and 5,908 after the seventh, each pass taking 40 to 60 minutes, and was still
+  8,632, 7,550, 5,908 and 5,133 after the eighth, each pass taking 40 to 60 minutes, and was still
   running at this commit. No sign-off has run on this lane;
 - the top (run 12, commit a52be5d, `make top-cts LANE_VIEW_STAGE=4_cts`, on the lane's views after
   its clock tree): the die is 360.23 um by 481.14 um, 1.34 to 1, and placement read -4.3 ps of
