@@ -4,7 +4,7 @@ OUT = build/signoff
 
 include flow/flow.mk
 
-.PHONY: all bench bench-lane ci ci-function ci-early top-synth-ci model
+.PHONY: all bench bench-lane queue-age-check ci ci-function ci-early top-synth-ci model
 
 all: top-place
 
@@ -14,6 +14,10 @@ bench:
 
 bench-lane:
 	$(SIGNOFF) run signoff/jde_lane.toml --only lock,design,bench --out $(OUT)/bench-lane
+
+# the queue's second-record age read through the pop port against the search it replaced
+queue-age-check:
+	QUEUE_AGE_OUT=build/queue_age_check sh scripts/queue_age_check.sh
 
 # continuous integration
 ci: ci-function ci-flow ci-early

@@ -612,10 +612,12 @@ six records. The slots are arranged as 16 columns of three. A slot holds the
 bin index and the TIE (15 bits), the record's age, its bank and its place in
 the bank's list, the number of the bank's records ahead of it. The records of
 each bank form a ready list of their own, oldest first. A pop moves every
-record of its bank one place up. The slot and age of each bank's second
+record of its bank one place up. The slot of each bank's second
 record, and whether and where its pop would open a column, are found from the
 slot registers alone, so that a grant only chooses among the five banks of its
-class. The grant reaches the lane one-hot, one bit per bank and at most one in
+class. The age of the popped bank's second record, which becomes its head, is
+read through the pop's port from that slot, as the payload is read from the
+head's slot. The grant reaches the lane one-hot, one bit per bank and at most one in
 each class, so the lane needs no decode. The queue is shared by the lane's four bin ports and
 does not depend on ``N_TIMERS``, because the load on the banks does not.
 
@@ -1499,7 +1501,11 @@ would be about 420 um wide and the die wider than tall, so the lane was made
 with scan). At 160 rows the queue's horizontal wires overflowed global routing,
 and at 190 rows detailed routing still left 38,937 violations after two passes.
 The lane is therefore 54.0 um tall (200 rows) at 52% utilization, 240.35 um
-wide. The top column was first 50.22 um wide, from
+wide. Detailed routing of that lane still left 5,133 violations after eight
+passes, most of them where each bank's second record and its age were searched
+over all 48 slots. The queue now reads that age through the pop's port, which
+leaves a lane of 6,224 um2 with scan. The outline is kept, so the lane is at
+48.9% utilization. The top column was first 50.22 um wide, from
 the top's own cell area of about 9,500 um2. Global routing of the placed top
 then overflowed in thousands of cells, and its routes spilled over the lanes,
 where only M7 is free, because the column carries every lane's bin-path, record

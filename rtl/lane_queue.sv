@@ -42,11 +42,11 @@ module lane_queue
   localparam int FILL_HIGH = 42;
 
   logic [ROWS-1:0]      slot_free [COLUMNS];
+  logic [AGE_BITS-1:0]  slot_age_step [COLUMNS][ROWS];
   logic [4:0]           slot_bin [COLUMNS][ROWS];
   logic [TIE_BITS-1:0]  slot_tie [COLUMNS][ROWS];
   logic [4:0]           slot_bank [COLUMNS][ROWS];
   logic [LIST_BITS-1:0] slot_place [COLUMNS][ROWS];
-  logic [AGE_BITS-1:0]  slot_age [COLUMNS][ROWS];
 
   logic [SLOT_BITS-1:0] head [N_BANKS];
   logic [AGE_BITS-1:0]  head_age [N_BANKS];
@@ -197,21 +197,28 @@ module lane_queue
   end
 
   // the second record of each bank, which a pop of the bank makes its head, found from the
-  // registers alone, so that the grant only chooses it
+  // registers alone, so that the grant only chooses it. only its slot is searched for every bank;
+  // its age is read through the pop's port from that slot (pop_next_age), since an age search over
+  // all 48 slots for every bank was the lane's densest wiring
   logic [SLOT_BITS-1:0] second_slot [N_BANKS];
-  logic [AGE_BITS-1:0]  second_age [N_BANKS];
+  logic [COLUMNS-1:0]   second_column [N_BANKS];
+  logic [ROWS-1:0]      second_row [N_BANKS];
 
   always_comb begin
     for (int b = 0; b < N_BANKS; b++) begin
       second_slot[b] = '0;
-      second_age[b] = '0;
       for (int c = 0; c < COLUMNS; c++) begin
         for (int r = 0; r < ROWS; r++) begin
           if (!slot_free[c][r] && slot_bank[c][r] == 5'(b) && slot_place[c][r] == LIST_BITS'(1)) begin
             second_slot[b] = second_slot[b] | {COLUMN_BITS'(c), ROW_BITS'(r)};
-            second_age[b] = second_age[b] | slot_age[c][r];
           end
         end
+      end
+      for (int c = 0; c < COLUMNS; c++) begin
+        second_column[b][c] = (second_slot[b][SLOT_BITS-1:ROW_BITS] == COLUMN_BITS'(c));
+      end
+      for (int r = 0; r < ROWS; r++) begin
+        second_row[b][r] = (second_slot[b][ROW_BITS-1:0] == ROW_BITS'(r));
       end
     end
   end
@@ -227,6 +234,9 @@ module lane_queue
   logic [ROWS-1:0]      pop_row [N_CLASSES];
   logic [4:0]           pop_bin [N_CLASSES];
   logic [TIE_BITS-1:0]  pop_tie [N_CLASSES];
+  logic [COLUMNS-1:0]   pop_next_column [N_CLASSES];
+  logic [ROWS-1:0]      pop_next_row [N_CLASSES];
+  logic [AGE_BITS-1:0]  pop_next_age [N_CLASSES];
   logic [ROWS-1:0]      slot_released [COLUMNS];
 
   always_comb begin
@@ -248,12 +258,31 @@ module lane_queue
       pop[p] = 1'b0;
       pop_column[p] = '0;
       pop_row[p] = '0;
+      pop_next_column[p] = '0;
+      pop_next_row[p] = '0;
       for (int j = 0; j < BANKS_PER_CLASS; j++) begin
         bank_popped[BANKS_PER_CLASS*p + j] = bin_grant_bank[BANKS_PER_CLASS*p + j] & list_filled[BANKS_PER_CLASS*p + j];
         pop[p] = pop[p] | bank_popped[BANKS_PER_CLASS*p + j];
         if (bin_grant_bank[BANKS_PER_CLASS*p + j]) begin
           pop_column[p] = pop_column[p] | head_column[BANKS_PER_CLASS*p + j];
           pop_row[p] = pop_row[p] | head_row[BANKS_PER_CLASS*p + j];
+          pop_next_column[p] = pop_next_column[p] | second_column[BANKS_PER_CLASS*p + j];
+          pop_next_row[p] = pop_next_row[p] | second_row[BANKS_PER_CLASS*p + j];
+        end
+      end
+
+      // the stepped age of the popped bank's second record, its head from the next cycle
+      pop_next_age[p] = '0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        logic [AGE_BITS-1:0] row_age;
+        row_age = '0;
+        for (int r = 0; r < ROWS; r++) begin
+          if (pop_next_row[p][r]) begin
+            row_age = row_age | slot_age_step[c][r];
+          end
+        end
+        if (pop_next_column[p][c]) begin
+          pop_next_age[p] = pop_next_age[p] | row_age;
         end
       end
 
@@ -378,7 +407,7 @@ module lane_queue
         head_age_next[b] = '0;
       end else if (bank_popped[b]) begin
         head_next[b] = second_slot[b];
-        head_age_next[b] = age_step(second_age[b]);
+        head_age_next[b] = pop_next_age[b / BANKS_PER_CLASS];
       end else begin
         head_next[b] = head[b];
         head_age_next[b] = age_step(head_age[b]);
@@ -609,12 +638,14 @@ module lane_queue
       logic                 payload_clk;
       logic                 free_q;
       logic [AGE_BITS-1:0]  age_q;
+      logic [AGE_BITS-1:0]  age_step_q;
       logic [4:0]           bin_q;
       logic [TIE_BITS-1:0]  tie_q;
       logic [4:0]           bank_q;
       logic [LIST_BITS-1:0] place_q;
 
       assign written = column_take[c] & column_row[c][r];
+      assign age_step_q = age_step(age_q);
 
       // a held record moves one place up when its bank pops; the popped head itself is released
       assign advanced = ~free_q & grant_pops(bank_q, bin_grant_bank);
@@ -628,7 +659,7 @@ module lane_queue
       end
 
       always_ff @(posedge clk) begin
-        age_q <= written ? '0 : age_step(age_q);
+        age_q <= written ? '0 : age_step_q;
         if (written) begin
           place_q <= bus_place;
         end else if (advanced) begin
@@ -650,7 +681,7 @@ module lane_queue
       end
 
       assign slot_free[c][r] = free_q;
-      assign slot_age[c][r] = age_q;
+      assign slot_age_step[c][r] = age_step_q;
       assign slot_bin[c][r] = bin_q;
       assign slot_tie[c][r] = tie_q;
       assign slot_bank[c][r] = bank_q;

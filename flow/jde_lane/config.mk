@@ -32,12 +32,16 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan
-# 200 rows at 52%: the lane started at 58% (160 and then 190 rows), where the queue's wires did not
-# route: at 160 rows global routing overflowed, at 190 rows detailed routing kept 38,937 violations
-# after two passes (runs/lane_height.rst). eight lanes of 6,620 um2 of cells at 52%, eight 3.24 um
-# channels, a 20 um north strip and a 110 um top column make a die 1.34 times as tall as it is wide
+# 200 rows, 240.354 um wide: the lane started at 58% (160 and then 190 rows), where the queue's wires
+# did not route: at 160 rows global routing overflowed, at 190 rows detailed routing kept 38,937
+# violations after two passes, and at 200 rows and 52% still 5,133 after eight (runs/lane_height.rst).
+# the outline of that lane (6,620 um2 of cells at 52%) is kept, since the top's floorplan and bump
+# sites were made for it: eight such lanes, eight 3.24 um channels, a 20 um north strip and a 110 um
+# top column make a die 1.34 times as tall as it is wide. the queue that reads its second record's
+# age through the pop's port (runs/queue_age.rst) has less cell area, so the lane is now at about 49%
 export LANE_HEIGHT = 54.0
-export LANE_UTILIZATION = 52
+export LANE_WIDTH = 240.354
+export LANE_UTILIZATION = 49
 export PRE_FLOORPLAN_TCL = $(JDE_ROOT)/flow/jde_lane/floorplan.tcl
 export FOOTPRINT_TCL = $(JDE_ROOT)/flow/jde_lane/footprint.tcl
 export PDN_TCL = $(JDE_ROOT)/flow/jde_lane/pdn.tcl
@@ -47,8 +51,8 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(JDE_ROOT)/flow/scan_stitch.tcl
-# the target density keeps the ratio to the utilization that the 58% lane had (0.66)
-export PLACE_DENSITY = 0.60
+# the target density keeps about the ratio to the utilization that the 58% lane had (0.66)
+export PLACE_DENSITY = 0.56
 export POST_DETAIL_PLACE_TCL = $(JDE_ROOT)/flow/post_place.tcl
 
 # clock tree

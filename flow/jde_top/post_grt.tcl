@@ -5,6 +5,18 @@
 # pin with 59.7 fF and 681 ps of slew. the repair runs once more here, on the global routes, with
 # the long-wire limit of placement, and the changed nets are routed again.
 estimate_parasitics -global_routing
+
+# the tree's non-default rules come off first, because in run 12 this repair stopped on a net it had
+# made with GRT-0183 (heap underflow in the maze router), which the rules on the clock nets provoke
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+utl::info FLW 963 "non-default rules taken off $cleared nets"
+
 repair_design -max_wire_length 100 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement

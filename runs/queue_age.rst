@@ -1,0 +1,99 @@
+Lane queue: second record's age through the pop port
+====================================================
+
+The 200-row lane at 52% (*Lane height and routing reserve*) routed globally with no overflow, but
+detailed routing fell only slowly, to 5,133 violations after eight passes. This record gives the
+cause found in that run's reports, the RTL change made for it after the RTL freeze, the checks that
+show the change keeps the queue's behaviour, and the first figures of the lane built from it.
+
+Where the violations were
+-------------------------
+
+The router's progress report after its fifth pass (``5_route_drc.rpt-5.rpt`` of the 200-row run,
+read with a scratch script) lists 7,550 violations. 6,827 of them lie in one patch of about 30 um by
+30 um, x = 100 to 130 um and y = 24 to 54 um, in the middle of the queue and against the lane's
+north edge, and 674 more between x = 160 and 180 um. The cells were not denser there than elsewhere
+(50 to 60% in 10 um by 6 um bins, against 50 to 75% over the lane), but they had about 21 pins per
+um2 against 17 to 18 elsewhere. Of the 2,730 cells between x = 105 and 130 um above y = 30 um, 725
+are OA22x2, 350 NAND2x1, 313 AND4x1, 163 OA222x2 and 141 AND5x1, and almost no registers except 45 of
+the queue's 192 slot age registers. That is the shape of the search that found each bank's second
+record, its slot and its age, among all 48 slots: for every bank and every slot a match of bank,
+place and free bit, and for every bank four AND-OR trees of 48 ages. The ages were pulled into
+the patch because every age bit fed all twenty banks' trees.
+
+The change
+----------
+
+Only the second record's slot is still searched for every bank ahead of the grant. Its column and
+row are decoded, also ahead of the grant, as the head's are. The grant chooses the popped bank's
+second column and row among the five banks of its class, as it chooses the head's for the payload,
+and the second record's age is read through the pop's port from that slot. Each slot's age step
+is formed beside its register, so the read gives the head age of the next cycle directly. Four
+ports read 4 bits each from 48 slots where twenty banks each searched 4 bits over them.
+
+The behaviour at every port and in every cycle stays the same. Both benches pass with the figures
+they gave before (``make bench`` 20 of 20 items, ``make bench-lane`` 12 of 12,
+``bench_binned_per_kcycle=17607``, no record dropped). A lockstep check bound into every lane's
+queue (``tests/cases/queue_age_check.sv``, run by ``make queue-age-check``) repeats the old search of
+each bank's second-record age over all 48 slots and compares it with the age the pop reads, for
+every bank that pops with a second record, from the first reset on, in the bench's seven runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Pops compared
+     - Differences
+   * - workload
+     - 71,513
+     - 0
+   * - slow_rate
+     - 255
+     - 0
+   * - cdr_step
+     - 17,707
+     - 0
+   * - bin_path
+     - 18,782
+     - 0
+   * - link
+     - 8,650
+     - 0
+   * - resets
+     - 2,928
+     - 0
+   * - reset_min (random start state)
+     - 8,013
+     - 0
+
+Before the first reset of the random start state, 70 of 8,083 comparisons differed, each in a bank
+that the random state had given no record or two at place 1, which is why the check starts at the
+first reset. With one bit of the searched age inverted at the 1,000th comparison of each queue
+(``QUEUE_AGE_FLIP=1``), the check fails in five of the seven runs (8, 8, 8, 8 and 3 differences);
+the other two have fewer than 1,000 comparisons in any queue.
+
+Synthesis
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Queue area (um2)
+     - Lane area (um2)
+     - Cells
+     - With scan (um2)
+   * - 200-row lane (commit 5ad5ff5)
+     - 3,772.2
+     - 6,320.8
+     - 52,292
+     - 6,620.3
+   * - age through the pop port
+     - 3,392.9
+     - 5,925.4
+     - 49,179
+     - 6,224.1
+
+The lane keeps the outline of 240.35 um by 54.00 um, for which the top's floorplan and bump sites
+were made, so its utilization falls from 52% to 48.9% at the floorplan. The placement density
+target is 0.56, about the same ratio to the utilization as before.
