@@ -247,8 +247,11 @@ package jde_model_pkg;
     return quotient;
   endfunction
 
+  // The loops that every candidate runs each frame carry unroll_disable. Unrolled by Verilator, they fill
+  // the instruction cache that the simulated RTL needs, and the bench runs slower.
   function automatic int bank_of(int from, int to, int threshold);
     int bank = 0;
+    /*verilator unroll_disable*/
     for (int a = 0; a < 4; a++)
       for (int b = 0; b < 4; b++) begin
         int low = (a < b) ? a : b;
@@ -342,6 +345,7 @@ package jde_model_pkg;
       result.clamped[r] = 0;
     end
 
+    /*verilator unroll_disable*/
     for (int i = 0; i < 8; i++)
       for (int j = 0; j < 3; j++) begin
         int s0 = lane.sample[i];
@@ -407,6 +411,13 @@ package jde_model_pkg;
     return result;
   endfunction
 
+  // a package function rather than a class method, so that Verilator inlines it into the signature
+  function automatic longint mix(longint hash, longint value);
+    hash = hash ^ value;
+    hash = hash * 64'h100000001b3;
+    return hash ^ (hash >> 29);
+  endfunction
+
   function automatic string record_text(record_t record);
     return $sformatf("bank %0d tie %0d parity %0d p1 %0d p2 %0d", record[19:15], $signed(record[14:5]),
                      record[4], record[3:2], record[1:0]);
@@ -432,9 +443,9 @@ package jde_model_pkg;
       core_reset();
     endfunction
 
+    // a shallow copy, since the state holds only values and the constructor's reset would be overwritten
     function jde_model clone();
-      jde_model copy = new();
-      copy.s = s;
+      jde_model copy = new this;
       return copy;
     endfunction
 
@@ -603,6 +614,7 @@ package jde_model_pkg;
       end
 
       // slicing and owned symbols
+      /*verilator unroll_disable*/
       for (int lane = 0; lane < N_LANES; lane++) begin
         bit captured = s.adc_valid && !s.adc_leading[lane];
         lanes[lane].frame_valid = valid && captured;
@@ -632,6 +644,7 @@ package jde_model_pkg;
 
       // back context of frame n
       recent = s.history;
+      /*verilator unroll_disable*/
       for (int lane = 0; lane < N_LANES; lane++) begin
         lanes[lane].back = recent;
         for (int j = 0; j < lanes[lane].owned; j++) begin
@@ -668,6 +681,7 @@ package jde_model_pkg;
       int slot = int'(frame % PREDICTIONS);
       longint pd_total = 0;
       bit flexible = frame >= s.flexible_first && frame <= s.flexible_last;
+      /*verilator unroll_disable*/
       for (int lane = 0; lane < N_LANES; lane++) begin
         lane_result_t result;
         symbol_t ahead;
@@ -731,6 +745,7 @@ package jde_model_pkg;
       end
 
       // bank writes, five cycles after the grant
+      /*verilator unroll_disable*/
       for (int bank = 0; bank < N_BANKS; bank++)
         if (s.update_valid[cycle & 7][bank]) begin
           slot_t update = s.update[cycle & 7][bank];
@@ -750,6 +765,7 @@ package jde_model_pkg;
 
       // pops on the grant registered last cycle
       free_start = s.column_free;
+      /*verilator unroll_disable*/
       for (int lane = 0; lane < N_LANES; lane++)
         for (int port = 0; port < N_CLASSES; port++)
           if (s.grant[last][lane][port] >= 0) begin
@@ -778,6 +794,7 @@ package jde_model_pkg;
       if (s.clear_state == CLEAR_IDLE) begin
         int start_bank = int'(s.arbiter_cycle % BANKS_PER_CLASS);
         int first_lane = int'(s.arbiter_cycle % N_LANES);
+        /*verilator unroll_disable*/
         for (int port = 0; port < N_CLASSES; port++) begin
           bit port_free[N_LANES];
           foreach (port_free[lane])
@@ -788,6 +805,7 @@ package jde_model_pkg;
             int best_lane = -1;
             int best_fill = -1;
             int best_age = -1;
+            /*verilator unroll_disable*/
             for (int step = 0; step < N_LANES; step++) begin
               int lane = (first_lane + step) % N_LANES;
               int seen = int'(s.grant[last][lane][port] == offset) + int'(s.grant[now][lane][port] == offset);
@@ -823,24 +841,20 @@ package jde_model_pkg;
         clear_bins();
       end
 
-      // staged records into the open columns, emptier columns of the cycle before first
+      // staged records into the open columns, emptier columns of the cycle before first, ties to the lower column
+      /*verilator unroll_disable*/
       for (int lane = 0; lane < N_LANES; lane++) begin
-        int order[$];
-        for (int column = 0; column < QUEUE_COLUMNS; column++)
-          if (free_start[lane][column] > 0)
-            order.push_back(column);
-        for (int i = 1; i < order.size(); i++)
-          for (int j = i; j > 0; j--) begin
-            int ahead = order[j - 1];
-            int behind = order[j];
-            if (s.column_free_before[lane][behind] > s.column_free_before[lane][ahead]) begin
-              order[j - 1] = behind;
-              order[j] = ahead;
-            end
-          end
+        bit taken[QUEUE_COLUMNS];
+        foreach (taken[column])
+          taken[column] = 0;
         for (int index = 0; index < s.staged_size[lane]; index++) begin
           slot_t entry = s.staged[lane][index];
-          if (index >= order.size()) begin
+          int chosen = -1;
+          for (int column = 0; column < QUEUE_COLUMNS; column++)
+            if (free_start[lane][column] > 0 && !taken[column]
+                && (chosen < 0 || s.column_free_before[lane][column] > s.column_free_before[lane][chosen]))
+              chosen = column;
+          if (chosen < 0) begin
             s.counter[COUNT_QUEUE_FULL]++;
             // which records fall out of a full queue follows the arbiter's rotation, so only a run that
             // knows the rotation and meets no link access in the flood can predict them
@@ -852,9 +866,10 @@ package jde_model_pkg;
             end
           end else begin
             int bank = int'(entry.bank);
-            entry.column = 4'(order[index]);
+            taken[chosen] = 1;
+            entry.column = 4'(chosen);
             entry.written = 32'(cycle);
-            s.column_free[lane][order[index]]--;
+            s.column_free[lane][chosen]--;
             s.ready[lane][bank][(s.ready_head[lane][bank] + s.ready_size[lane][bank]) % QUEUE_SLOTS] = entry;
             s.ready_size[lane][bank]++;
             s.occupancy[lane]++;
@@ -865,6 +880,7 @@ package jde_model_pkg;
       end
 
       // entry stage, FREEZE as the records are presented
+      /*verilator unroll_disable*/
       for (int lane = 0; lane < N_LANES; lane++) begin
         int entry_slot = int'(cycle & 15);
         for (int index = 0; index < s.entering_size[entry_slot][lane]; index++)
@@ -878,21 +894,25 @@ package jde_model_pkg;
       end
 
       // request registers after the pops and writes, with the staged records
+      /*verilator unroll_disable*/
       for (int lane = 0; lane < N_LANES; lane++) begin
         int held = s.occupancy[lane] + s.staged_size[lane];
         int fill = 0;
+        int staged_count[N_BANKS];
         for (int j = 0; j < 3; j++)
           if (held >= FILL_THRESHOLD[j])
             fill++;
         s.request_fill[now][lane] = fill;
+        foreach (staged_count[bank])
+          staged_count[bank] = 0;
+        for (int index = 0; index < s.staged_size[lane]; index++)
+          if (s.staged[lane][index].bank < N_BANKS)
+            staged_count[s.staged[lane][index].bank]++;
         for (int bank = 0; bank < N_BANKS; bank++) begin
-          int size = s.ready_size[lane][bank];
+          int size = s.ready_size[lane][bank] + staged_count[bank];
           longint age = 0;
-          if (size > 0)
+          if (s.ready_size[lane][bank] > 0)
             age = (cycle - longint'(s.ready[lane][bank][s.ready_head[lane][bank]].written)) / 4;
-          for (int index = 0; index < s.staged_size[lane]; index++)
-            if (int'(s.staged[lane][index].bank) == bank)
-              size++;
           s.request_valid[now][lane][bank] = size > 0;
           s.request_more[now][lane][bank] = size > 1;
           s.request_many[now][lane][bank] = size > 2;
@@ -904,11 +924,13 @@ package jde_model_pkg;
 
     // a grant of the last two cycles or an update not yet written
     function bit updates_in_flight(longint cycle);
+      /*verilator unroll_disable*/
       for (int lane = 0; lane < N_LANES; lane++)
         for (int index = 0; index < 2; index++)
           for (int port = 0; port < N_CLASSES; port++)
             if (s.grant[index][lane][port] >= 0)
               return 1;
+      /*verilator unroll_disable*/
       for (int index = 0; index < 8; index++)
         for (int bank = 0; bank < N_BANKS; bank++)
           if (s.update_valid[index][bank])
@@ -919,6 +941,7 @@ package jde_model_pkg;
     function bit idle();
       if (s.clear_state != CLEAR_IDLE)
         return 0;
+      /*verilator unroll_disable*/
       for (int lane = 0; lane < N_LANES; lane++) begin
         if (s.occupancy[lane] > 0 || s.staged_size[lane] > 0)
           return 0;
@@ -927,6 +950,7 @@ package jde_model_pkg;
             if (s.grant[index][lane][port] >= 0)
               return 0;
       end
+      /*verilator unroll_disable*/
       for (int index = 0; index < 8; index++)
         for (int bank = 0; bank < N_BANKS; bank++)
           if (s.update_valid[index][bank])
@@ -938,6 +962,7 @@ package jde_model_pkg;
     function bit drained();
       if (!idle())
         return 0;
+      /*verilator unroll_disable*/
       for (int index = 0; index < 16; index++) begin
         for (int lane = 0; lane < N_LANES; lane++)
           if (s.entering_size[index][lane] > 0)
@@ -1146,6 +1171,7 @@ package jde_model_pkg;
       end
       hash = mix(hash, s.arbiter_cycle);
       hash = mix(hash, s.clear_state * 256 + s.clear_step);
+      /*verilator unroll_disable*/
       for (int index = 0; index < 8; index++)
         for (int bank = 0; bank < N_BANKS; bank++)
           if (s.update_valid[(s.frame + index) & 7][bank])
@@ -1153,11 +1179,13 @@ package jde_model_pkg;
       hash = mix(hash, s.t_int);
       hash = mix(hash, s.c0);
       hash = mix(hash, s.p0);
+      /*verilator unroll_disable*/
       for (int index = 0; index < 16; index++)
         hash = mix(hash, s.pd_total[index]);
       for (int j = 0; j < 3; j++)
         hash = mix(hash, s.history[j].value * 2 + s.history[j].valid);
       hash = mix(hash, s.last_sample * 2 + s.last_sample_valid);
+      /*verilator unroll_disable*/
       for (int lane = 0; lane < N_LANES; lane++) begin
         hash = mix(hash, s.previous[lane].frame_valid);
         hash = mix(hash, s.previous[lane].centre);
@@ -1188,6 +1216,7 @@ package jde_model_pkg;
           for (int entry = 0; entry < s.entering_size[index][lane]; entry++)
             hash = mix(hash, s.entering[index][lane][entry]);
       end
+      /*verilator unroll_disable*/
       for (int slot = 0; slot < PREDICTIONS; slot++)
         if (s.predicted_frame[slot] >= s.frame - 16)
           for (int lane = 0; lane < N_LANES; lane++)
@@ -1195,19 +1224,15 @@ package jde_model_pkg;
               hash = mix(hash, s.predicted[slot][lane][r]);
       for (int index = 0; index < N_COUNTERS; index++)
         hash = mix(hash, s.counter[index]);
+      /*verilator unroll_disable*/
       for (int index = 0; index < 16; index++)
         for (int counter = 0; counter < 4; counter++)
           hash = mix(hash, s.reported[index][counter]);
+      /*verilator unroll_disable*/
       for (int bank = 0; bank < N_BANKS; bank++)
         for (int bin = 0; bin < N_BINS; bin++)
           hash = mix(hash, s.bin_count[bank][bin] * 64'd1000003 + s.bin_sum[bank][bin]);
       return hash;
-    endfunction
-
-    static function longint mix(longint hash, longint value);
-      hash = hash ^ value;
-      hash = hash * 64'h100000001b3;
-      return hash ^ (hash >> 29);
     endfunction
 
   endclass

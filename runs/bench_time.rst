@@ -59,11 +59,80 @@ lane-cycles, no difference), and all seven runs pass with it. It is not in the R
 change the lane's netlist, the ``advanced`` term sits behind the grant, the lane's critical input,
 and synthesis, timing, equivalence, the lane's bench, coverage and mutants have not been run on it.
 
+Model
+-----
+
+Most of the model's instructions went to three places, all repeated for every candidate in every
+frame:
+
+* The column allocation filled a queue with every open column of every lane and sorted it each
+  cycle, whether or not a record was staged. The queue's ``std::deque`` accesses alone were 16% of the
+  instructions of ``cdr_step``.
+* ``clone()`` ran the constructor, whose reset of the whole state (random under ``--x-initial unique``)
+  was overwritten at once.
+* The hash step of the signature was a class method, which Verilator does not inline, and Verilator
+  unrolled the constant loops of the signature, the bin cycle and ``finish_frame`` into about
+  220,000 lines of C++. With the first two causes removed, those functions still took 180 M of the
+  run's 530 M instruction-cache misses.
+
+The allocation now takes each staged record's column directly (the open column with the most free
+slots in the cycle before, ties to the lower column, which is the order the sort gave), the request
+count takes the staged records per bank in one pass, ``clone()`` is a shallow copy, the hash step is
+a package function, and the outer loops of the per-candidate code carry ``unroll_disable``. The
+model's C++ is now about 18,000 lines. On ``cdr_step`` under callgrind the run falls from 14.8 G to
+8.0 G instructions, and its instruction-cache misses from 530 M to 351 M, about 3 M of them in the
+model.
+
+Nothing that the model computes has changed. A scratch copy of the bench printed, after every frame
+and for every candidate and the loop-step shadow model, the signature, the frame's predicted
+records, a hash of all bins, of the request, grant, update and empty-grant state, of the NEQ values
+(every eighth frame), and the loop, idle, clear, counter and uncertainty state, and after every
+record check the candidate count and the mismatch text. All seven runs (about 541,000 lines) are
+identical between the old and the new model, apart from the simulator's time and memory lines. So
+are the logs of sign-off's own bench runs, and the figures line. The same comparison reports a
+difference when the arbiter's discount of seen requests is changed in a scratch copy of the model.
+
+.. list-table:: Sign-off bench runs of the top, wall time in s (``-j 2``, loaded machine)
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - bin_path
+     - 22.8
+     - 19.6
+   * - cdr_step
+     - 4.8
+     - 3.2
+   * - link
+     - 10.5
+     - 9.9
+   * - reset_min
+     - 8.5
+     - 6.6
+   * - resets
+     - 4.0
+     - 3.1
+   * - slow_rate
+     - 10.1
+     - 7.0
+   * - workload
+     - 15.2
+     - 14.1
+   * - all seven
+     - 76
+     - 63
+
+The lane's sign-off runs the same seven runs and read 71 s before and 67 s after. The same build's
+``workload`` run took 15.2 s in one sign-off and 12.6 s in the other, so the smaller changes in
+``link`` and ``workload`` are within the noise of this machine.
+
 Not done
 --------
 
-* No change to the model has been tried, so no measured change yet meets 40 s: the rewritten RTL
-  still leaves about 50 s, and the model's bin path would have to lose 10 to 17 s more.
+* The runs still take 63 s against 40 s. What is left is mostly the RTL: in ``cdr_step`` the model
+  keeps about 3 G instructions with few cache misses, while the RTL's 351 M instruction-cache misses
+  remain, and the lane queue's rewritten searches are not in the RTL.
 * No figure was taken on an idle machine.
 * The 5acdd1a bench built here printed BENCH FAIL in ``bin_path`` (two register reads at 6272.4 and
   6344.4 ns), and the 32.4 s of its recorded run was not reproduced (26.5 s and 25.1 s here). The

@@ -100,12 +100,11 @@ Open:
   clock tree has not been built. Hold took 10,383 buffers after the tree. Global routing of run 12 stopped with
   GRT-0183 in the post-route slew repair, and detailed routing, sign-off, flat timing and the
   top's own checks have not run;
-- the bench's runs take 78 to 106 s together on the current RTL on a loaded machine (106 s in the
-  CI run on 934b5d4), against 40 s. About half of the added time comes from the bench's longer
-  bin-path run and the reference model's bin path, and half from the lane queue's searches over all
-  48 slots for each bank ([runs/bench_time.rst](runs/bench_time.rst)). A rewrite of those searches
-  brought the runs to about 50 s in a scratch build and is not in the RTL; no model change has been
-  tried;
+- the bench's runs take 63 s together on the current RTL on a loaded machine, against 40 s. The
+  reference model's bin path and signature were made cheaper without changing any result, which took
+  the runs from 76 s to 63 s in the same conditions. What is left is mostly the RTL, with the lane
+  queue's searches over all 48 slots for each bank ([runs/bench_time.rst](runs/bench_time.rst)). A
+  rewrite of those searches brought the runs to about 50 s in a scratch build and is not in the RTL;
 - the core_clk skew across lanes and top, last read at 187.0 ps and 693.1 ps of insertion at SS on
   the previous RTL, against 100 ps and 595 ps;
 - three mutants of the top survived on the previous RTL and two on the current one (the link reset
