@@ -127,12 +127,18 @@ The lane's sign-off runs the same seven runs and read 71 s before and 67 s after
 ``workload`` run took 15.2 s in one sign-off and 12.6 s in the other, so the smaller changes in
 ``link`` and ``workload`` are within the noise of this machine.
 
+These figures were taken at commit 3f80750. With the queue that reads its second record's age
+through the pop port (*Lane queue: second record's age through the pop port*, commit eb24647) and
+the faster model (commit e7c7201), sign-off's bench runs took 56 s together at both levels, on a
+machine loaded by two place-and-route runs.
+
 Not done
 --------
 
-* The runs still take 63 s against 40 s. What is left is mostly the RTL: in ``cdr_step`` the model
+* The runs still take 56 s against 40 s. What is left is mostly the RTL: in ``cdr_step`` the model
   keeps about 3 G instructions with few cache misses, while the RTL's 351 M instruction-cache misses
-  remain, and the lane queue's rewritten searches are not in the RTL.
+  remain (figures of commit 3f80750), and the rest of the lane queue's searches over all 48 slots
+  are as they were.
 * No figure was taken on an idle machine.
 * The 5acdd1a bench built here printed BENCH FAIL in ``bin_path`` (two register reads at 6272.4 and
   6344.4 ns), and the 32.4 s of its recorded run was not reproduced (26.5 s and 25.1 s here). The

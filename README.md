@@ -100,11 +100,11 @@ Open:
   clock tree has not been built. Hold took 10,383 buffers after the tree. Global routing of run 12 stopped with
   GRT-0183 in the post-route slew repair, and detailed routing, sign-off, flat timing and the
   top's own checks have not run;
-- the bench's runs take 63 s together on the current RTL on a loaded machine, against 40 s. The
-  reference model's bin path and signature were made cheaper without changing any result, which took
-  the runs from 76 s to 63 s in the same conditions. What is left is mostly the RTL, with the lane
-  queue's searches over all 48 slots for each bank ([runs/bench_time.rst](runs/bench_time.rst)). A
-  rewrite of those searches brought the runs to about 50 s in a scratch build and is not in the RTL;
+- the bench's runs take 56 s together at both levels on a loaded machine (sign-off bench runs on
+  commit e7c7201), against 40 s. The reference model's bin path and signature were made cheaper
+  without changing any result (76 s to 63 s in the same conditions), and the queue's age search is
+  gone from the RTL. What is left is mostly the RTL, with the lane queue's other searches over all
+  48 slots ([runs/bench_time.rst](runs/bench_time.rst));
 - the core_clk skew across lanes and top, last read at 187.0 ps and 693.1 ps of insertion at SS on
   the previous RTL, against 100 ps and 595 ps;
 - three mutants of the top survived on the previous RTL and two on the current one (the link reset
