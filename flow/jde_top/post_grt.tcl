@@ -2,25 +2,20 @@
 # the flow's repair on the global routes fixes slew and capacitance first and then setup and hold,
 # whose buffers and rebuffering come after it. in routed run 9 the input of a hold buffer in the
 # bin path reached 512 ps of slew, and a grant wire from one BUFx16f in the arbiter ran to lane 7's
-# pin with 59.7 fF and 681 ps of slew. the repair runs once more here, on the global routes, with
-# the long-wire limit of placement, and the changed nets are routed again.
+# pin with 59.7 fF and 681 ps of slew. the repair runs once more here with the long-wire limit of
+# placement, and the changed nets are routed again.
 estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
 
-# the tree's non-default rules come off first, because in run 12 this repair stopped on a net it had
-# made with GRT-0183 (heap underflow in the maze router), which the rules on the clock nets provoke
-set cleared 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr cleared
-  }
-}
-utl::info FLW 963 "non-default rules taken off $cleared nets"
-
-repair_design -max_wire_length 100 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# the repair reads placement parasitics, because on the global routes it routes each new net at
+# once, before legalization, and in runs 12 and 14 that stopped on a net it had just made with
+# GRT-0183 (heap underflow in the maze router)
 global_route -start_incremental
+estimate_parasitics -placement
+repair_design -max_wire_length 100 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 global_route -end_incremental -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
+
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
