@@ -97,3 +97,38 @@ Synthesis
 The lane keeps the outline of 240.35 um by 54.00 um, for which the top's floorplan and bump sites
 were made, so its utilization falls from 52% to 48.9% at the floorplan. The placement density
 target is 0.56, about the same ratio to the utilization as before.
+
+Placement and routing
+---------------------
+
+The lane was built by ``make lane-final FLOW_THREADS=10`` at commit eb24647, beside the top's
+clock tree and global routing at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 200 rows at 52%
+     - age through the pop port, 48.9%
+   * - routing overflow in global placement, first routability round
+     - 4,407.0 (22.79% of tiles)
+     - 988.5 (10.33% of tiles)
+   * - setup after the tree, after repair
+     - -11.0 ps
+     - +0.018 ps
+   * - extra rounds of global routing, overflow left
+     - 14, none
+     - 2, none
+   * - M2 in use, all layers
+     - 64.5%, 43.4%
+     - 60.9%, 41.1%
+   * - setup and hold after repair on the global routes
+     - -8.0 ps, +6.0 ps
+     - -0.033 ps (one endpoint), +6.0 ps
+   * - detailed-routing violations after passes 1, 2 and 3
+     - 47,072, 22,641, 22,806
+     - 36,552, 12,471, 10,487
+
+Before repair the new lane read -52.2 ps after the tree and -52.5 ps on the global routes, on the
+queue's column ranking behind the grant, against the lane's 200 ps grant-input budget. Hold took
+2,403 buffers after the tree and 192 more on the global routes.

@@ -13,50 +13,49 @@ specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 
 ![lane after global routing](runs/jde_lane_grt.png)
 
-The picture is one lane of the current RTL after global routing (run lane_200rows_grt in the run
-table), 240.35 um by 54.00 um, west edge on the left: its placed cells, drawn without M1, M2 and
-M5, and its M6 supply pins across it. The routed lane and top of the previous RTL are in
-[runs/jde_lane_route.png](runs/jde_lane_route.png) and [runs/jde_top_route.png](runs/jde_top_route.png).
+The picture is one lane of the current RTL after global routing (run lane_queue_age_grt in the run
+table, commit eb24647), 240.35 um by 54.00 um, west edge on the left: its placed cells, drawn
+without M1, M2 and M5, and its M6 supply pins across it. The routed lane and top of the previous RTL
+are in [runs/jde_lane_route.png](runs/jde_lane_route.png) and [runs/jde_top_route.png](runs/jde_top_route.png).
 
 ## State
 
 The design is **not signed off**, and at this commit neither level has a routed database or a
-sign-off run. The RTL changed after the freeze (commit c452a35), for the grant loop between the
-lanes' queues and the top's arbiter, whose setup misses at both levels were the reason
+sign-off run. The RTL changed twice after the freeze. Commit c452a35 changed the grant loop between
+the lanes' queues and the top's arbiter, whose setup misses at both levels were the reason
 ([runs/grant_loop_rtl.rst](runs/grant_loop_rtl.rst), [runs/lane_eco.rst](runs/lane_eco.rst)).
-The change adds 10% to a lane's cells, and both levels are being rebuilt from synthesis. Where
-a figure below comes from the previous RTL (commit 5acdd1a) it says so; those runs are described
-in their records and no longer describe the RTL on main.
+Commit eb24647 reads the second record's age through the queue's pop port instead of searching it
+over all 48 slots for every bank, because the lane's detailed-routing violations lay in that
+search ([runs/queue_age.rst](runs/queue_age.rst)). Where a figure below comes from the previous RTL
+(commit 5acdd1a) it says so; those runs are described in their records and no longer describe the
+RTL on main.
 
-- the lane (flow of commit 5ad5ff5, `make lane-final FLOW_THREADS=10`): at 58% utilization the
-  rebuilt lane did not route, first at 160 rows (global routing overflowed on the queue's
-  horizontal wires) and then at 190 rows (38,937 detailed-routing violations after two passes). It
-  is now 200 rows tall at 52%, 240.35 um by 54.00 um, and global routing keeps a 20% reserve on M2
-  to M6 ([runs/lane_height.rst](runs/lane_height.rst)). After the clock tree it read -11.0 ps of
-  setup at SS, and after repair on the global routes -8.0 ps (one endpoint) and +6.0 ps of hold
-  (estimated parasitics), with no overflow. Detailed routing left 47,072 violations after its
-  first pass, 22,641 after the second, 22,806 after the third, 11,414 after the fourth, then
-  8,632, 7,550, 5,908 and 5,133 after the eighth, each pass taking 40 to 60 minutes, and was still
-  running at this commit. No sign-off has run on this lane;
-- the top (run 12, commit a52be5d, `make top-cts LANE_VIEW_STAGE=4_cts`, on the lane's views after
-  its clock tree): the die is 360.23 um by 481.14 um, 1.34 to 1, and placement read -4.3 ps of
-  setup. The clock-tree stage now balances the lanes' clock feeds once more after repair, since the
-  top's registers had moved 71 ps later in run 11 after the feeds were built (28.7 ps in run 12).
-  After the tree the grants into the lanes missed setup by 72.6 ps (TNS -0.70 ns, with the flow's
-  45 ps lane-input margin in), against 110.8 ps in run 11, and hold repair left +15.0 ps with 10,383
-  buffers ([runs/top_run12.rst](runs/top_run12.rst)). Global routing at a 20% reserve ended with no
-  overflow after 20 extra rounds (run 11 kept 118 tracks after 25 at 25%). On the global routes
-  the grants read -22.6 ps, and repair left -8.8 ps of setup (TNS -0.02 ns) and +15.0 ps of hold
-  (estimated parasitics). The step then stopped in the flow's second slew repair on the global
-  routes with GRT-0183 (heap underflow in the incremental global route on a net that repair had
-  made), so no routed database of the top was written. The top is not routed in detail. Run 13
-  placed the same netlist with the clock muxes' gates beside their north ports (-3.8 ps of setup
-  with ideal clocks, no pin over the slew limit);
+- the lane (commit eb24647, `make lane-final FLOW_THREADS=10`): at 58% utilization the lane of
+  commit c452a35 did not route at 160 or 190 rows, and at 200 rows and 52% detailed routing still
+  left 5,133 violations after eight passes of 40 to 60 minutes ([runs/lane_height.rst](runs/lane_height.rst)).
+  6,827 of the 7,550 left after the fifth pass lay in one 30 um patch of the queue's age search.
+  With the search removed, the lane has 6,224 um2 of cells with scan and keeps the 240.35 um by
+  54.00 um outline at 48.9%. After the clock tree it read +0.018 ps of setup at SS, and after
+  repair on the global routes -0.033 ps (one endpoint) and +6.0 ps of hold (estimated parasitics),
+  with no overflow after 2 extra rounds. Detailed routing left 36,552 violations after its first
+  pass, 12,471 after the second and 10,487 after the third (47,072, 22,641 and 22,806 before), about
+  20 minutes a pass, and was still running at this commit. No sign-off has run on this lane;
+- the top (run 14, on the placement of run 13 and the post-CTS views of the lane before the age
+  change, `make top-cts KEEP_LANE_VIEWS=1 LANE_VIEW_STAGE=4_cts` at commit 3f80750): the die is
+  360.23 um by 481.14 um, 1.34 to 1. After the tree the grants into the lanes missed setup by
+  64.6 ps (TNS -0.76 ns, with the flow's 45 ps lane-input margin in), against 72.6 ps in run 12,
+  and hold repair left +15.0 ps with 7,771 buffers (10,383 in run 12). Global routing ended with
+  no overflow after 16 extra rounds, and on the global routes the flow's repair met setup
+  (+0.041 ps, from -18.8 ps) and hold (+15.0 ps) on estimated parasitics. The post-route slew
+  repair then stopped with GRT-0183 on a net it had just made, as in run 12, so no routed database
+  of the top was written ([runs/top_run14.rst](runs/top_run14.rst)). That repair now works on
+  placement parasitics; its run had not finished at this commit. The top must be built again on
+  the routed lane's views;
 - the bench, coverage and mutants on the current RTL (`make ci-function`, commit f925111, and
   again in the CI run on 934b5d4): the bench passes (20 of 20 items), coverage and mutants pass
   (29 of 30 mutants caught, 19 of 20 control, on f925111). The bench's runs took 78 to 106 s
   together on a loaded machine, against 40 s ([runs/bench_time.rst](runs/bench_time.rst));
-- the four-state reset check on the current RTL passes, and fails on each of its four cases.
+- the four-state reset check on the current RTL (commit eb24647) passes, and fails on each of its four cases.
 
 The last complete pair, on the previous RTL, was the lane's fourth ECO round (recorded sign-off
 at commit 1d8137e: **OPEN** on slack alone, -21.1 ps at SS, 25 checks passing) and the top's ECO
@@ -89,17 +88,16 @@ Open:
 - the lane of the current RTL: detailed routing, GDS, its sign-off, its timing views from the
   routed lane, and the own checks that read its final database (hold-buffer area, SLVT share, clock
   skew and insertion, scan shift);
-- the lane's utilization: the specification starts partitions at 58%, and the lane is at 52%
-  because at 58% it did not route;
-- the top of the current RTL: the grants into the lanes miss setup by 72.6 ps after the clock
-  tree and by 8.8 ps after repair on the global routes. The grant loop from a lane's request through the arbiter's logic (about 850 ps) and back
-  to the lane's queue (about 300 ps of wire to a far lane and about 630 ps inside the lane) spans
-  two cycles and has little left at this die size. The select input of the core clock mux had
-  766.9 ps of slew (limit 320 ps) on a 260 um test_mode wire; the placement now puts the muxes'
-  gates beside their ports, which cleared it in a placement of the same netlist (run 13), whose
-  clock tree has not been built. Hold took 10,383 buffers after the tree. Global routing of run 12 stopped with
-  GRT-0183 in the post-route slew repair, and detailed routing, sign-off, flat timing and the
-  top's own checks have not run;
+- the lane's utilization: the specification starts partitions at 58%, and the lane is at 48.9%,
+  in the outline that was sized at 52% because at 58% it did not route;
+- the top of the current RTL: after the clock tree of run 14 the grants into the lanes miss setup
+  by 64.6 ps with the flow's 45 ps lane-input margin. The worst grant leaves its register 574.5 ps
+  into the cycle, 245 ps after lane 0's clock pin, and needs 259 ps to reach the pin, against the
+  lane view's 486 ps of setup, while the requests in the other direction have about 1 ps left; the
+  loop through the arbiter and the lanes' queues has little margin at this die size. On the global
+  routes the flow's repair met setup. The post-route slew repair stopped with GRT-0183 in runs 12
+  and 14, and detailed routing, sign-off, flat timing and the top's own checks have not run on this
+  RTL;
 - the bench's runs take 56 s together at both levels on a loaded machine (sign-off bench runs on
   commit e7c7201), against 40 s. The reference model's bin path and signature were made cheaper
   without changing any result (76 s to 63 s in the same conditions), and the queue's age search is
@@ -125,21 +123,21 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, adc_clk_k | 1.0 GHz | current RTL: lane -8.0 ps setup at SS after repair on the global routes (estimated); top -72.6 ps after the clock tree and -8.8 ps after repair on the global routes (estimated). Previous RTL, signed off: lane -21.1 ps, top -21.8 ps (missed) | lane_200rows_grt, top run 12 (clock tree, global routing); previous: lane sign-off (fourth ECO round), top sign-off (ECO round on run 10) |
+| core_clk, adc_clk_k | 1.0 GHz | current RTL: lane -0.033 ps setup at SS after repair on the global routes (estimated); top -64.6 ps after the clock tree and +0.041 ps after repair on the global routes (estimated, lane views before the age change). Previous RTL, signed off: lane -21.1 ps, top -21.8 ps (missed) | lane_queue_age_grt, top run 14 (clock tree, global routing); previous: lane sign-off (fourth ECO round), top sign-off (ECO round on run 10) |
 | Hold, SS/TT/FF | met | current RTL: lane +6.0 ps at SS after repair on the global routes; top +15.0 ps after the clock tree and on the global routes. Previous RTL: met at both levels in both modes at every corner | same |
 | Sample-to-TIE latency | at most 12 cycles, equal on all lanes | 11 on every lane, spread 0 | bench test=workload (commit f925111) |
 | CDR correction to lanes | within 8 cycles | 5 | bench test=workload (commit f925111) |
 | Dropped crossings at 14.1 GBd | 0 | 0 (RTL); 0 in 10^9 (loss model) | bench test=workload (commit f925111); binpath_model, seed 1 |
 | Binned per kcycle | at least 17,400 | 17,607 | bench test=workload (commit f925111) |
-| Lane cells | 44,000 (1.5 times allowed) | 52,292 synthesized (6,620 um2 with scan) | lane synthesis (commit c452a35) |
+| Lane cells | 44,000 (1.5 times allowed) | 49,179 synthesized (6,224 um2 with scan; 52,292 before the age change) | lane synthesis (commit eb24647) |
 | Top cells (own) | 40,000 (1.5 times allowed) | 64,132 synthesized | top synthesis (commit c1e6b74) |
-| Lane utilization | 58% at start | started at 58% (160 and 190 rows), which did not route; now 52% at the floorplan, 54.2% after placement (missed, listed) | lane_160rows, lane_190rows; lane floorplan check (commit 5ad5ff5) |
+| Lane utilization | 58% at start | started at 58% (160 and 190 rows), which did not route, then 52% at 200 rows; now 48.9% at the floorplan in the same outline (missed, listed) | lane_160rows, lane_190rows, lane_200rows; lane floorplan (commit eb24647) |
 | Top channels | at most 12 um | 3.24 um | top floorplan (commit a52be5d) |
 | Outline | about 1.3 to 1, long north-south | 360.23 um by 481.14 um, 1.34 to 1 | top floorplan (commit a52be5d) |
 | SLVT share | at most 32% | not read on the current RTL; previous RTL lane 8.73%, top 1.22% | `make lane-slvt`, `make top-slvt` |
 | Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | not read on the current RTL; previous RTL: core_clk across lanes and top 187.0 / 693.1 ps at SS (missed), lane alone 84.2 / 368.4 ps, adc_clk_k 11.8 / 92.8 ps | `make lane-clocks`, `make top-clocks` (commit 8238407) |
 | Hold-buffer area | 8% lane, 10% top | not read on the current RTL; previous RTL lane 4.71%, top 6.34% | `make lane-hold-buffers`, `make top-hold-buffers` |
-| Four-state reset | no unknown control output or state | 0 unknown and 0 reset state misses from 20 to 280 ns; each of the four reset cases fails | `make four-state-reset`, `make four-state-reset-cases` (RTL of commit c452a35) |
+| Four-state reset | no unknown control output or state | 0 unknown and 0 reset state misses from 20 to 280 ns; each of the four reset cases fails | `make four-state-reset`, `make four-state-reset-cases` (RTL of commit eb24647) |
 | Scan chains | 16 chains, lockups at branch changes | not shifted on the current RTL; previous RTL: lane 2 x 2,018 with 2 lockup latches, top 16 chains of 2,597 or 2,598 registers, shift passed through every chain | `make scan-shift-lane`, `make scan-shift` |
 | Static IR drop | 0.5% lane, 2.0% top | not read on the current RTL; previous RTL lane 0.46%, top 1.85% VDD, 1.68% VSS | lane and top sign-off |
 | Power | | not read on the current RTL; previous RTL lane 12.13 mW, top with eight lanes 277.5 mW | lane and top sign-off |
