@@ -51,10 +51,10 @@ RTL on main.
   of the top was written ([runs/top_run14.rst](runs/top_run14.rst)). That repair now works on
   placement parasitics; its run had not finished at this commit. The top must be built again on
   the routed lane's views;
-- the bench, coverage and mutants on the current RTL (`make ci-function`, commit f925111, and
-  again in the CI run on 934b5d4): the bench passes (20 of 20 items), coverage and mutants pass
-  (29 of 30 mutants caught, 19 of 20 control, on f925111). The bench's runs took 78 to 106 s
-  together on a loaded machine, against 40 s ([runs/bench_time.rst](runs/bench_time.rst));
+- the bench, coverage and mutants on the current RTL (`make ci-function` in the CI run on commit
+  6fe85cc): the bench passes (20 of 20 items), and coverage and mutants pass, with three survivors
+  listed below. The bench's runs took 56 s together on a loaded machine, against 40 s
+  ([runs/bench_time.rst](runs/bench_time.rst));
 - the four-state reset check on the current RTL (commit eb24647) passes, and fails on each of its four cases.
 
 The last complete pair, on the previous RTL, was the lane's fourth ECO round (recorded sign-off
@@ -79,10 +79,9 @@ Closed:
 - the four-state reset check on the current RTL;
 - CI: the function checks with coverage and mutants, the lane through detailed placement with the
   floorplan and scan target check, and `signoff run --early` at both levels; `.ci/run` passed on a
-  clean clone of commit 934b5d4 with an empty HOME in 55 minutes 46 seconds, beside the lane's
-  10-thread detailed routing and the top's 4-thread global routing (42 minutes 37 seconds on
-  d2b6c96 beside one 4-thread run). The commits after 934b5d4 change documents, run records and
-  signoff/pending only.
+  clean clone of commit 6fe85cc with an empty HOME in 43 minutes 58 seconds, beside the lane's
+  10-thread detailed routing and the top's 4-thread global routing. The commits after 6fe85cc
+  change documents, run records and signoff/pending only.
 
 Open:
 - the lane of the current RTL: detailed routing, GDS, its sign-off, its timing views from the
@@ -105,11 +104,14 @@ Open:
   48 slots ([runs/bench_time.rst](runs/bench_time.rst));
 - the core_clk skew across lanes and top, last read at 187.0 ps and 693.1 ps of insertion at SS on
   the previous RTL, against 100 ps and 595 ps;
-- three mutants of the top survived on the previous RTL and two on the current one (the link reset
-  clear with core_hold stuck at 1, and an arbiter staging reset), which show only under resets
-  shorter than the 16 ns minimum ([runs/top_mutants.rst](runs/top_mutants.rst)); the lane's
-  timer-select usable bit cannot be seen through the top ([runs/lane_mutants.rst](runs/lane_mutants.rst));
-- sizes: the lane synthesizes to 52,292 cells and the top's own logic to 64,132, against the plan's
+- three mutants of the top survived on the previous RTL, and three on the current one (CI run on
+  6fe85cc): the link reset clear with core_hold stuck at 1 and an arbiter staging reset, which show
+  only under resets shorter than the 16 ns minimum ([runs/top_mutants.rst](runs/top_mutants.rst)),
+  and one slot's stepped age inverted in lane 2's queue, which can change a request's age class and
+  so the arbitration order. The bench does not compare requests and grants cycle by cycle, and saw
+  no difference in records or bins; the lane's timer-select usable bit cannot be seen through the top
+  ([runs/lane_mutants.rst](runs/lane_mutants.rst));
+- sizes: the lane synthesizes to 49,179 cells and the top's own logic to 64,132, against the plan's
   estimates of half that, so the die is 360.23 by 481.14 um against the plan's 195 by 255 um;
 - the four-state reset check runs Icarus on a copy of the RTL with constructs that Icarus 13 cannot
   read rewritten by a patch. Core reset alone leaves no unknown state where ctl or adc reset is left
