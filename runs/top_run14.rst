@@ -49,8 +49,20 @@ the clock tree's non-default rules off 187 nets, and still stopped on a net it h
 Run 12 had stopped the same way on another new net. The repair on the global routes routes every
 net it makes at once, before the new buffers are legalized, so the script now repairs on placement
 parasitics inside an incremental global route and routes the changed nets after legalization. The
-clock nets keep their non-default rules. That version was started on the same clock-tree database
-and had not finished when this record was written.
+clock nets keep their non-default rules. That version, run on the same clock-tree database, ended
+without an error and wrote the global-route database (89 minutes at 4 threads). On placement
+parasitics the repair found 8 slew violations and 75 wires over its 100 um limit and put 82
+buffers into 75 nets. On the global routes, read again with a scratch script::
+
+    worst slack max -25.58
+    tns max -82.70
+    worst slack min 14.90
+    place21193/A                          320.00  382.59  -62.59 (VIOLATED)
+
+The worst endpoints are lane 0's grants again (-25.6, -18.9, -18.7 and -14.6 ps) and one of lane 7's
+(-4.2 ps), so the wire-length limit undid part of what the flow's repair had gained on the grants,
+and one slew violation is left. The grant wires need a repair after this step, or a limit that
+leaves them alone.
 
 .. list-table::
    :header-rows: 1
@@ -69,4 +81,4 @@ and had not finished when this record was written.
      - -18.8 ps, +0.041 ps
    * - post-route repair
      - GRT-0183
-     - GRT-0183
+     - GRT-0183, then on placement parasitics -25.6 ps (TNS -0.08 ns), hold +14.9 ps

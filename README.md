@@ -48,9 +48,10 @@ RTL on main.
   no overflow after 16 extra rounds, and on the global routes the flow's repair met setup
   (+0.041 ps, from -18.8 ps) and hold (+15.0 ps) on estimated parasitics. The post-route slew
   repair then stopped with GRT-0183 on a net it had just made, as in run 12, so no routed database
-  of the top was written ([runs/top_run14.rst](runs/top_run14.rst)). That repair now works on
-  placement parasitics; its run had not finished at this commit. The top must be built again on
-  the routed lane's views;
+  of the top was written ([runs/top_run14.rst](runs/top_run14.rst)). Moved onto placement
+  parasitics, that repair ran through, and its 82 buffers on long wires left -25.6 ps on lane 0's
+  grants (TNS -0.08 ns), +14.9 ps of hold and one pin over the slew limit on the global routes. The
+  top is not routed in detail, and it must be built again on the routed lane's views;
 - the bench, coverage and mutants on the current RTL (`make ci-function` in the CI run on commit
   6fe85cc): the bench passes (20 of 20 items), and coverage and mutants pass, with three survivors
   listed below. The bench's runs took 56 s together on a loaded machine, against 40 s
@@ -94,8 +95,8 @@ Open:
   into the cycle, 245 ps after lane 0's clock pin, and needs 259 ps to reach the pin, against the
   lane view's 486 ps of setup, while the requests in the other direction have about 1 ps left; the
   loop through the arbiter and the lanes' queues has little margin at this die size. On the global
-  routes the flow's repair met setup. The post-route slew repair stopped with GRT-0183 in runs 12
-  and 14, and detailed routing, sign-off, flat timing and the top's own checks have not run on this
+  routes the flow's repair met setup, and the post-route long-wire repair then left -25.6 ps on
+  lane 0's grants. Detailed routing, sign-off, flat timing and the top's own checks have not run on this
   RTL;
 - the bench's runs take 56 s together at both levels on a loaded machine (sign-off bench runs on
   commit e7c7201), against 40 s. The reference model's bin path and signature were made cheaper
