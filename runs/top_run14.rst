@@ -62,7 +62,9 @@ buffers into 75 nets. On the global routes, read again with a scratch script::
 The worst endpoints are lane 0's grants again (-25.6, -18.9, -18.7 and -14.6 ps) and one of lane 7's
 (-4.2 ps), so the wire-length limit undid part of what the flow's repair had gained on the grants,
 and one slew violation is left. The grant wires need a repair after this step, or a limit that
-leaves them alone.
+leaves them alone. A scratch run of the flow's setup repair on that database, on the global routes
+and followed by legalization and an incremental global route, brought the grants to -17.7 ps
+(TNS -0.02 ns, two endpoints of lane 0) and hold to +8.7 ps; the database was not kept.
 
 .. list-table::
    :header-rows: 1
