@@ -47,8 +47,8 @@ RTL on main.
   and hold repair left +15.0 ps with 7,771 buffers (10,383 in run 12). Global routing ended with
   no overflow after 16 extra rounds, and on the global routes the flow's repair met setup
   (+0.041 ps, from -18.8 ps) and hold (+15.0 ps) on estimated parasitics. The post-route slew
-  repair then stopped with GRT-0183 on a net it had just made, as in run 12, so no routed database
-  of the top was written ([runs/top_run14.rst](runs/top_run14.rst)). Moved onto placement
+  repair then stopped with GRT-0183 on a net it had just made, as in run 12, and that attempt wrote
+  no global-route database ([runs/top_run14.rst](runs/top_run14.rst)). Moved onto placement
   parasitics, that repair ran through, and its 82 buffers on long wires left -25.6 ps on lane 0's
   grants (TNS -0.08 ns), +14.9 ps of hold and one pin over the slew limit on the global routes. The
   top is not routed in detail, and it must be built again on the routed lane's views;
