@@ -229,3 +229,34 @@ The top's mutant check after the change (``signoff run signoff/jde_top.toml --on
 in 1,870 s) caught 108 in test=bin_path with the same errors as above, after 7.1 s of CPU time. It
 caught 29 of the 30 mutants over all modules, one of them (14) by hanging in test=resets, and 18 of the
 20 control mutants. Gate simulation was not run on this change.
+
+Survivors on the current RTL
+----------------------------
+
+The CI run on commit 6fe85cc left three survivors: 18 and 96 as before, and 107, bit 1 of
+``age_step_q`` inverted in the age update of one slot of lane 2's queue (column 2, row 1). That slot's
+wrong age can change its bank's age class in ``bin_req_age`` and so the arbitration order, while the
+bench compares records and bins, which the order does not change.
+
+A scratch bench compared every lane's ``bin_req_*`` outputs and ``bin_grant_bank`` inputs with the
+model in every core cycle from the first core release, pausing while core reset was asserted and
+while a link access to a bank was outstanding. On the current RTL the two agreed in every compared
+cycle of the seven runs. With the mutation of 107 in a scratch copy of the RTL it failed in bin_path
+(cycle 700, lane 2, ``bin_req_age`` 2 against 1 for bank 0), workload and cdr_step, and with that of
+96 it failed in reset_min (cycle 656, a grant of bank 9 to lane 0 right after a core reset). The same
+copy of 107 also fails the unchanged bench in bin_path when the registers start at zero (QUEUE_FULL
+read 539 against 529), and passes it from a start at one or at random values, as the check's own
+runs use.
+
+That bench cannot land: sign-off's design check rejects a bench that reaches inside the design
+(``bench/inside``, 48 places through ``dut.u_lane_k``), and the mutant check simulates a flat netlist
+without lane instances, where it does not build. The three survivors stay listed, since no test at
+the pins has been found that sees them.
+
+Before the pause around link accesses was added, the scratch bench found two cycles in which the
+model granted a bank that the design did not (test=resets, cycle 1054, lane 5, bank 12; test=link,
+cycle 1754, lane 4, bank 15). The specification (Arbitration; Bank pipeline) gives a bank no grant
+at the end of cycle a + 1 after a link access to it is accepted in cycle a, as the design does, and
+the model does not withhold that grant. Whether an access to those banks was accepted in those
+cycles was not confirmed, and the bench's records and bins show no difference, so this stays an open
+question about the model's bin path.

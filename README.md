@@ -110,8 +110,14 @@ Open:
   only under resets shorter than the 16 ns minimum ([runs/top_mutants.rst](runs/top_mutants.rst)),
   and one slot's stepped age inverted in lane 2's queue, which can change a request's age class and
   so the arbitration order. The bench does not compare requests and grants cycle by cycle, and saw
-  no difference in records or bins; the lane's timer-select usable bit cannot be seen through the top
+  no difference in records or bins. A scratch bench that compares them with the model catches 107
+  and 96, but sign-off rejects a bench that reaches inside the design, so it is not in the
+  repository ([runs/top_mutants.rst](runs/top_mutants.rst)); the lane's timer-select usable bit cannot be seen through the top
   ([runs/lane_mutants.rst](runs/lane_mutants.rst));
+- that scratch bench also found two cycles in which the model granted a bank that the design did
+  not, each during a link access to a bank, where the specification withholds the grant as the
+  design does. It was not confirmed that the accesses were to those banks, and records and bins
+  agree ([runs/top_mutants.rst](runs/top_mutants.rst));
 - sizes: the lane synthesizes to 49,179 cells and the top's own logic to 64,132, against the plan's
   estimates of half that, so the die is 360.23 by 481.14 um against the plan's 195 by 255 um;
 - the four-state reset check runs Icarus on a copy of the RTL with constructs that Icarus 13 cannot
