@@ -128,7 +128,13 @@ clock tree and global routing at 4 threads.
    * - detailed-routing violations after passes 1, 2 and 3
      - 47,072, 22,641, 22,806
      - 36,552, 12,471, 10,487
+   * - after passes 4 to 8
+     - 11,414, 8,632, 7,550, 5,908, 5,133
+     - 2,532, 1,512, 1,095, 797, 532
 
 Before repair the new lane read -52.2 ps after the tree and -52.5 ps on the global routes, on the
 queue's column ranking behind the grant, against the lane's 200 ps grant-input budget. Hold took
 2,403 buffers after the tree and 192 more on the global routes.
+
+The passes took 12 to 22 minutes at 10 threads, against 40 to 60 for the 200-row lane's later
+passes. Detailed routing had not finished when this record was written.

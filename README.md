@@ -38,8 +38,9 @@ RTL on main.
   54.00 um outline at 48.9%. After the clock tree it read +0.018 ps of setup at SS, and after
   repair on the global routes -0.033 ps (one endpoint) and +6.0 ps of hold (estimated parasitics),
   with no overflow after 2 extra rounds. Detailed routing left 36,552 violations after its first
-  pass, 12,471 after the second and 10,487 after the third (47,072, 22,641 and 22,806 before), about
-  20 minutes a pass, and was still running at this commit. No sign-off has run on this lane;
+  pass, 12,471 after the second and 10,487 after the third (47,072, 22,641 and 22,806 before), then
+  2,532, 1,512, 1,095, 797 and 532 after the eighth (5,133 before), 12 to 22 minutes a pass, and
+  was still running at this commit. No sign-off has run on this lane;
 - the top (run 14, on the placement of run 13 and the post-CTS views of the lane before the age
   change, `make top-cts KEEP_LANE_VIEWS=1 LANE_VIEW_STAGE=4_cts` at commit 3f80750): the die is
   360.23 um by 481.14 um, 1.34 to 1. After the tree the grants into the lanes missed setup by
