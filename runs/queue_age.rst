@@ -136,5 +136,5 @@ Before repair the new lane read -52.2 ps after the tree and -52.5 ps on the glob
 queue's column ranking behind the grant, against the lane's 200 ps grant-input budget. Hold took
 2,403 buffers after the tree and 192 more on the global routes.
 
-The passes took 12 to 22 minutes at 10 threads, against 40 to 60 for the 200-row lane's later
+The passes took 18 to 34 minutes at 10 threads (21.5 for the first), against 40 to 60 for the 200-row lane's later
 passes. Detailed routing had not finished when this record was written.
