@@ -131,6 +131,9 @@ clock tree and global routing at 4 threads.
    * - after passes 4 to 8
      - 11,414, 8,632, 7,550, 5,908, 5,133
      - 2,532, 1,512, 1,095, 797, 532
+   * - after passes 9 to 11
+     - not run
+     - 455, 365, 212
 
 Before repair the new lane read -52.2 ps after the tree and -52.5 ps on the global routes, on the
 queue's column ranking behind the grant, against the lane's 200 ps grant-input budget. Hold took
@@ -138,3 +141,16 @@ queue's column ranking behind the grant, against the lane's 200 ps grant-input b
 
 The passes took 18 to 34 minutes at 10 threads (21.5 for the first), against 40 to 60 for the 200-row lane's later
 passes. Detailed routing had not finished when this record was written.
+
+The router's report after the fifth pass (1,095 violations) puts 931 of them in a band at y = 42 to
+48 um between x = 100 and 190 um, 448 of them end-of-line keep-outs, mostly on M2 and M3. Between
+x = 140 and 180 um that band holds 852 cells at 64% of its area, among them 165 OA22x2, 84 OA33x2,
+68 OA222x2 and 46 BUFx12f.
+
+A placement of the same floorplan with one site of padding on either side of every cell
+(``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT`` and ``CELL_PAD_IN_SITES_DETAIL_PLACEMENT`` of 1, variant pad,
+8 threads) stopped in legalization, since 13 cells of the capture unit could not keep their padding
+inside the capture region at the west edge::
+
+    [WARNING DPL-0011] Padding check failed (13).
+    [ERROR DPL-0033] detailed placement checks failed.
