@@ -143,7 +143,8 @@ The passes took 18 to 34 minutes at 10 threads (21.5 for the first), against 40 
 passes. Detailed routing had not finished when this record was written.
 
 The router's report after the fifth pass (1,095 violations) puts 931 of them in a band at y = 42 to
-48 um between x = 100 and 190 um, 448 of them end-of-line keep-outs, mostly on M2 and M3. Between
+48 um, and all but one between x = 100 and 200 um. 448 of the 1,095 are end-of-line keep-outs, and
+508 lie on M2 and 293 on M3. Between
 x = 140 and 180 um that band holds 852 cells at 64% of its area, among them 165 OA22x2, 84 OA33x2,
 68 OA222x2 and 46 BUFx12f.
 
