@@ -9,7 +9,7 @@ show the change keeps the queue's behaviour, and the first figures of the lane b
 Where the violations were
 -------------------------
 
-The router's progress report after its fifth pass (``5_route_drc.rpt-5.rpt`` of the 200-row run,
+The router's progress report after its sixth pass (``5_route_drc.rpt-5.rpt`` of the 200-row run,
 read with a scratch script) lists 7,550 violations. 6,827 of them lie in one patch of about 30 um by
 30 um, x = 100 to 130 um and y = 24 to 54 um, in the middle of the queue and against the lane's
 north edge, and 674 more between x = 160 and 180 um. The cells were not denser there than elsewhere
@@ -142,7 +142,7 @@ queue's column ranking behind the grant, against the lane's 200 ps grant-input b
 The passes took 18 to 34 minutes at 10 threads (21.5 for the first), against 40 to 60 for the 200-row lane's later
 passes. Detailed routing had not finished when this record was written.
 
-The router's report after the fifth pass (1,095 violations) puts 931 of them in a band at y = 42 to
+The router's report after the sixth pass (1,095 violations) puts 931 of them in a band at y = 42 to
 48 um, and all but one between x = 100 and 200 um. 448 of the 1,095 are end-of-line keep-outs, and
 508 lie on M2 and 293 on M3. Between
 x = 140 and 180 um that band holds 852 cells at 64% of its area, among them 165 OA22x2, 84 OA33x2,

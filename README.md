@@ -33,7 +33,7 @@ RTL on main.
 - the lane (commit eb24647, `make lane-final FLOW_THREADS=10`): at 58% utilization the lane of
   commit c452a35 did not route at 160 or 190 rows, and at 200 rows and 52% detailed routing still
   left 5,133 violations after eight passes of 40 to 60 minutes ([runs/lane_height.rst](runs/lane_height.rst)).
-  6,827 of the 7,550 left after the fifth pass lay in one 30 um patch of the queue's age search.
+  6,827 of the 7,550 left after the sixth pass lay in one 30 um patch of the queue's age search.
   With the search removed, the lane has 6,224 um2 of cells with scan and keeps the 240.35 um by
   54.00 um outline at 48.9%. After the clock tree it read +0.018 ps of setup at SS, and after
   repair on the global routes -0.033 ps (one endpoint) and +6.0 ps of hold (estimated parasitics),
