@@ -131,16 +131,16 @@ clock tree and global routing at 4 threads.
    * - after passes 4 to 8
      - 11,414, 8,632, 7,550, 5,908, 5,133
      - 2,532, 1,512, 1,095, 797, 532
-   * - after passes 9 to 11
+   * - after passes 9 to 12
      - not run
-     - 455, 365, 212
+     - 455, 365, 212, 129
 
 Before repair the new lane read -52.2 ps after the tree and -52.5 ps on the global routes, on the
 queue's column ranking behind the grant, against the lane's 200 ps grant-input budget. Hold took
 2,403 buffers after the tree and 192 more on the global routes.
 
 The passes took 18 to 34 minutes at 10 threads (21.5 for the first), against 40 to 60 for the 200-row lane's later
-passes. Detailed routing had not finished when this record was written.
+passes. Detailed routing had not finished after twelve passes (about 4 h 50 min) and was stopped, so no routed database of this lane was written.
 
 The router's report after the sixth pass (1,095 violations) puts 931 of them in a band at y = 42 to
 48 um, and all but one between x = 100 and 200 um. 448 of the 1,095 are end-of-line keep-outs, and

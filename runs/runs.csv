@@ -72,5 +72,5 @@ top_run14_grt_slew_repair,jde_top,5_1_grt,-25.6,-0.08,14.9,0,,
 lane_queue_age_place,jde_lane,3_place,-471.8,-0.95,,,,
 lane_queue_age_cts,jde_lane,4_cts,0.018,0.00,6.0,,,
 lane_queue_age_grt,jde_lane,5_1_grt,-0.033,0.00,6.0,0,,
-lane_queue_age_drt,jde_lane,5_2_route,,,,,212,
+lane_queue_age_drt,jde_lane,5_2_route,,,,,129,
 lane_queue_age_pad,jde_lane,3_5_place_dp,,,,,,

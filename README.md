@@ -39,8 +39,8 @@ RTL on main.
   repair on the global routes -0.033 ps (one endpoint) and +6.0 ps of hold (estimated parasitics),
   with no overflow after 2 extra rounds. Detailed routing left 36,552 violations after its first
   pass, 12,471 after the second and 10,487 after the third (47,072, 22,641 and 22,806 before), then
-  2,532, 1,512, 1,095, 797 and 532 after the eighth (5,133 before), then 455, 365 and 212 after
-  the eleventh, 18 to 34 minutes a pass (21.5 for the first), and was still running at this commit. No sign-off has run on this lane;
+  2,532, 1,512, 1,095, 797 and 532 after the eighth (5,133 before), then 455, 365, 212 and 129 after
+  the twelfth, 18 to 34 minutes a pass (21.5 for the first), and was stopped there with the session, so no routed database was written. No sign-off has run on this lane;
 - the top (run 14, on the placement of run 13 and the post-CTS views of the lane before the age
   change, `make top-cts KEEP_LANE_VIEWS=1 LANE_VIEW_STAGE=4_cts` at commit 3f80750): the die is
   360.23 um by 481.14 um, 1.34 to 1. After the tree the grants into the lanes missed setup by
