@@ -22,7 +22,7 @@ SCAN_REPLACE = run RUN_SCRIPT=$(JDE_ROOT)/flow/scan_replace.tcl RUN_LOG_NAME_STE
 CHECK_FLOORPLAN = run RUN_SCRIPT=$(JDE_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-eco2 lane-eco3 lane-eco4 lane-eco5 lane-abstract lane-check
-.PHONY: top-macros top-synth top-floorplan top-place top-check top-cts top-route top-final top-eco top-eco2 ci-flow
+.PHONY: top-macros top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-eco top-eco2 ci-flow
 
 # stages with content stamps
 # each stage runs the flow's own step targets, which ignore dates, and records a stamp of its inputs
@@ -43,9 +43,10 @@ LANE_RTL = $(addprefix $(JDE_ROOT)/rtl/,jde_pkg.sv clock_gate.sv clock_mux.sv re
   $(sort $(wildcard $(JDE_ROOT)/rtl/lane_*.sv))
 LANE_SDC = $(sort $(wildcard $(JDE_ROOT)/constraints/jde_lane*.sdc))
 LANE_FLOORPLAN_TCL = $(addprefix $(JDE_ROOT)/flow/jde_lane/,floorplan.tcl footprint.tcl pdn.tcl)
-LANE_PLACE_TCL = $(addprefix $(JDE_ROOT)/flow/,scan_stitch.tcl connect_supplies.tcl post_place.tcl report_timing.tcl)
+LANE_PLACE_TCL = $(addprefix $(JDE_ROOT)/flow/,scan_stitch.tcl connect_supplies.tcl post_place.tcl report_timing.tcl \
+  jde_lane/padding.tcl)
 LANE_CTS_TCL = $(addprefix $(JDE_ROOT)/flow/,pre_cts.tcl post_cts.tcl report_timing.tcl jde_lane/post_cts.tcl \
-  jde_lane/scan_clock_balance.tcl)
+  jde_lane/scan_clock_balance.tcl jde_lane/padding.tcl)
 
 lane-synth:
 	$(call stage,$(LANE_STAMPS)/synth,none,$(LANE_CONFIG),sources synthesis timing_corners,$(LANE_RTL) $(LANE_SDC) $(JDE_ROOT)/flow/scan_replace.tcl,\
@@ -67,7 +68,7 @@ lane-cts: lane-place
 	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-cts)
 
 lane-route: lane-cts
-	$(call stage,$(LANE_STAMPS)/route,$(LANE_STAMPS)/cts,$(LANE_CONFIG),routing,$(LANE_CONFIG) $(JDE_ROOT)/flow/jde_lane/pre_grt.tcl,\
+	$(call stage,$(LANE_STAMPS)/route,$(LANE_STAMPS)/cts,$(LANE_CONFIG),routing,$(LANE_CONFIG) $(JDE_ROOT)/flow/jde_lane/pre_grt.tcl $(JDE_ROOT)/flow/jde_lane/padding.tcl,\
 	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-route)
 
 lane-final: lane-route
@@ -227,9 +228,15 @@ top-cts: top-place
 	$(call stage,$(TOP_STAMPS)/cts,$(TOP_STAMPS)/place,$(TOP_CONFIG),clock_tree,$(TOP_CTS_TCL),\
 	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-cts)
 
-top-route: top-cts
-	$(call stage,$(TOP_STAMPS)/route,$(TOP_STAMPS)/cts,$(TOP_CONFIG),routing,$(TOP_CONFIG) $(JDE_ROOT)/flow/jde_top/pre_grt.tcl $(JDE_ROOT)/flow/jde_top/post_grt.tcl,\
-	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-route)
+# global routing is a stage of its own, so that the top is judged on its global routes, and routed in
+# detail only with no overflow and timing nearly met, and never beside the lane's detailed routing
+top-grt: top-cts
+	$(call stage,$(TOP_STAMPS)/grt,$(TOP_STAMPS)/cts,$(TOP_CONFIG),routing,$(TOP_CONFIG) $(JDE_ROOT)/flow/jde_top/pre_grt.tcl $(JDE_ROOT)/flow/jde_top/post_grt.tcl,\
+	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-5_1_grt)
+
+top-route: top-grt
+	$(call stage,$(TOP_STAMPS)/route,$(TOP_STAMPS)/grt,$(TOP_CONFIG),routing,$(TOP_CONFIG),\
+	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 TOP_FINAL_TCL = $(JDE_ROOT)/flow/jde_top/pre_final_report.tcl
 

@@ -54,6 +54,10 @@ export POST_GLOBAL_PLACE_TCL = $(JDE_ROOT)/flow/scan_stitch.tcl
 # the target density keeps about the ratio to the utilization that the 58% lane had (0.66)
 export PLACE_DENSITY = 0.56
 export POST_DETAIL_PLACE_TCL = $(JDE_ROOT)/flow/post_place.tcl
+# a free site on each side of the many-input gates, which crowded the queue's selection logic
+# (flow/jde_lane/padding.tcl); the clock-tree and global-routing steps legalize with it too
+export PADDING_TCL = $(JDE_ROOT)/flow/jde_lane/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(PADDING_TCL)
 
 # clock tree
 export PRE_CTS_TCL = $(JDE_ROOT)/flow/pre_cts.tcl
@@ -71,6 +75,9 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(JDE_ROOT)/flow/jde_lane/pre_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# detailed routing stops after 16 passes and saves its database, so that a scripted round can
+# repair what is left
+export DETAILED_ROUTE_END_ITERATION = 16
 
 # views
 # the top's sign-off times hold at the typical corner too, so the lane gets a typical view as well

@@ -5,3 +5,6 @@
 # detailed routing 64,568 violations after its first pass (runs/lane_height.rst). 20% ended with
 # none after 13 rounds on the same placement. placement keeps the platform's figure.
 set_global_routing_layer_adjustment M2-M6 0.20
+
+# placement padding, which the repair's legalization keeps (flow/jde_lane/padding.tcl)
+source $::env(PADDING_TCL)

@@ -19,3 +19,21 @@ global_route -end_incremental -resistance_aware \
 
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
+
+# setup on the new routes
+# the long-wire repair shortens the grant wires into the lanes with buffers, and in run 14 setup on
+# the global routes fell from +0.041 ps before it to -25.6 ps after it (32 endpoints, the grants into
+# lane 0). one setup repair on the global routes, legalized and routed again like the flow's own,
+# took a copy of that database to -17.7 ps on two endpoints with hold at +8.7 ps (runs/top_run14.rst).
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
