@@ -21,7 +21,7 @@ TOP_FLOW = mkdir -p $(TOP_WORK) && $(MAKE) --no-print-directory -C $(TOP_WORK) -
 SCAN_REPLACE = run RUN_SCRIPT=$(JDE_ROOT)/flow/scan_replace.tcl RUN_LOG_NAME_STEM=1_3_scan_replace
 CHECK_FLOORPLAN = run RUN_SCRIPT=$(JDE_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-eco2 lane-eco3 lane-eco4 lane-eco5 lane-abstract lane-check
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-eco lane-eco2 lane-eco3 lane-eco4 lane-eco5 lane-abstract lane-check
 .PHONY: top-macros top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-eco top-eco2 ci-flow
 
 # stages with content stamps
@@ -67,9 +67,15 @@ lane-cts: lane-place
 	$(call stage,$(LANE_STAMPS)/cts,$(LANE_STAMPS)/place,$(LANE_CONFIG),clock_tree,$(LANE_CTS_TCL),\
 	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-cts)
 
-lane-route: lane-cts
-	$(call stage,$(LANE_STAMPS)/route,$(LANE_STAMPS)/cts,$(LANE_CONFIG),routing,$(LANE_CONFIG) $(JDE_ROOT)/flow/jde_lane/pre_grt.tcl $(JDE_ROOT)/flow/jde_lane/padding.tcl,\
-	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-route)
+# global routing is a stage of its own, so that the lane is judged on its global routes and its
+# detailed routing can change without routing it globally again
+lane-grt: lane-cts
+	$(call stage,$(LANE_STAMPS)/grt,$(LANE_STAMPS)/cts,$(LANE_CONFIG),routing,$(JDE_ROOT)/flow/jde_lane/pre_grt.tcl $(JDE_ROOT)/flow/jde_lane/padding.tcl,\
+	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-5_1_grt)
+
+lane-route: lane-grt
+	$(call stage,$(LANE_STAMPS)/route,$(LANE_STAMPS)/grt,$(LANE_CONFIG),detailed_routing,/dev/null,\
+	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 lane-final: lane-route
 	$(call stage,$(LANE_STAMPS)/final,$(LANE_STAMPS)/route,$(LANE_CONFIG),routing,$(LANE_CONFIG),\

@@ -75,9 +75,13 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(JDE_ROOT)/flow/jde_lane/pre_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# detailed routing stops after 16 passes and saves its database, so that a scripted round can
-# repair what is left
-export DETAILED_ROUTE_END_ITERATION = 16
+
+# detailed routing
+# the router's passes take 20 to 35 minutes each on this lane, and a run that is stopped keeps
+# nothing. the first round stops after three passes and saves its database, which the next round
+# routes on from; antennas are repaired after the last round.
+export DETAILED_ROUTE_END_ITERATION = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # views
 # the top's sign-off times hold at the typical corner too, so the lane gets a typical view as well
