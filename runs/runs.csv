@@ -74,3 +74,9 @@ lane_queue_age_cts,jde_lane,4_cts,0.018,0.00,6.0,,,
 lane_queue_age_grt,jde_lane,5_1_grt,-0.033,0.00,6.0,0,,
 lane_queue_age_drt,jde_lane,5_2_route,,,,,129,
 lane_queue_age_pad,jde_lane,3_5_place_dp,,,,,,
+lane_pad_place,jde_lane,3_place,-472.3,-1.07,,,,
+lane_pad_cts,jde_lane,4_cts,0.224,0.00,6.0,,,
+lane_pad_grt,jde_lane,5_1_grt,0.080,0.00,6.0,0,,
+top_run15_place,jde_top,3_place,-2.1,-0.01,-12.3,,,
+top_run15_cts,jde_top,4_cts,-64.9,-0.95,15.0,,,
+top_run15_grt,jde_top,5_1_grt,-4.76,-0.01,13.87,0,,

@@ -1,0 +1,81 @@
+Lane routing with padded gates
+==============================
+
+The lane of the current RTL (the queue that reads its second record's age through the pop port,
+*Queue age through the pop port*) routed globally with no overflow, but its detailed routing still
+held 129 violations after twelve passes of 18 to 34 minutes each, and was stopped without a routed
+database. After the sixth pass 931 of its 1,095 violations lay in one band of the queue's selection
+logic (y = 42 to 48 um, x = 100 to 200 um), where OA22x2, OA33x2 and OA222x2 gates stand side by
+side; 448 of the 1,095 were end-of-line keep-outs on M2 and M3.
+
+Change
+------
+
+Legalization now keeps one free site on each side of every combinational gate with four or more
+signal inputs (``flow/jde_lane/padding.tcl``): 11,542 instances of 162 masters. The adc capture
+fence at the west edge is full and its 415 cells keep no padding, which is where the earlier trial
+with one site on every cell stopped (DPL-0033). Global placement is unchanged; the clock-tree and
+global-routing steps source the same file, so their legalization keeps the padding.
+
+Both routing steps are now stages of their own (``lane-grt`` and ``lane-route``), and detailed
+routing stops after three passes and saves its database (``DETAILED_ROUTE_END_ITERATION = 3``,
+antenna repair after the last round), since a stopped router keeps nothing.
+
+Run
+---
+
+``make lane-final FLOW_THREADS=10`` at commit 16c4ce5, beside the top's clock tree at 4 threads.
+That run's detailed routing, with the end at 16 passes, was stopped 26 minutes into its first pass
+(24,129 violations at 80% of it), since 16 passes could not end within the session and a stopped
+router keeps nothing. The routing stage was then split at commit a59ae64. Its global routes were
+kept: the new global-routing stage's stamp was computed by ``flow/stage.sh`` from the committed
+files and written by hand, since the change between the two commits touched only the
+detailed-routing settings, which global routing does not read. ``make lane-route FLOW_THREADS=11``
+then routed in detail from them, beside the top's global routing at 4 threads and a CI run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - no padding (commit eb24647)
+     - padded gates (commit 16c4ce5)
+   * - placed setup (scan inputs, ideal clocks)
+     - -471.8 ps
+     - -472.3 ps
+   * - legalization, average and largest displacement
+     - 0.3 um, 7.8 um
+     - 0.4 um, 7.8 um
+   * - setup after the tree, before and after repair
+     - -52.2 ps, +0.018 ps
+     - -51.3 ps, +0.224 ps
+   * - hold buffers after the tree, hold after repair
+     - 2,403, +6.0 ps
+     - 1,518, +6.0 ps
+   * - clock-tree stage time (10 threads)
+     - 43 min
+     - 1 h 32 min (82 min in the hold repair)
+   * - extra rounds of global routing, overflow left
+     - 2, none
+     - 3, none
+   * - M2 in use, all layers
+     - 60.9%, 41.1%
+     - 61.2%, 41.3%
+   * - setup on the global routes, before and after repair
+     - -52.5 ps, -0.033 ps
+     - -58.8 ps, +0.080 ps
+   * - hold buffers on the global routes, hold after repair
+     - 192, +6.0 ps
+     - 222, +6.0 ps
+   * - violations at 80% of the first pass
+     - 24,655
+     - 24,129
+   * - violations after passes 1, 2 and 3
+     - 36,552, 12,471, 10,487
+     - 35,591, 11,469, 9,625
+
+The flow's own timing report after the tree, taken after the last legalization, reads -3.6 ps of
+setup (TNS -3.9 ps) and +4.1 ps of hold at the slow corner. The hold repair after the tree spent
+about 300 of its 1,560 iterations at -23.5 ps on ``u_slicer/period[5]`` before it moved on.
+
+The first pass finds about as many violations with padding as without, so the padding is judged
+by the later passes, where the band held the unpadded lane back.

@@ -30,33 +30,36 @@ search ([runs/queue_age.rst](runs/queue_age.rst)). Where a figure below comes fr
 (commit 5acdd1a) it says so; those runs are described in their records and no longer describe the
 RTL on main.
 
-- the lane (commit eb24647, `make lane-final FLOW_THREADS=10`): at 58% utilization the lane of
+- the lane (commits eb24647 and 16c4ce5, `make lane-final FLOW_THREADS=10`): at 58% utilization the lane of
   commit c452a35 did not route at 160 or 190 rows, and at 200 rows and 52% detailed routing still
   left 5,133 violations after eight passes of 40 to 60 minutes ([runs/lane_height.rst](runs/lane_height.rst)).
-  6,827 of the 7,550 left after the sixth pass lay in one 30 um patch of the queue's age search.
-  With the search removed, the lane has 6,224 um2 of cells with scan and keeps the 240.35 um by
-  54.00 um outline at 48.9%. After the clock tree it read +0.018 ps of setup at SS, and after
-  repair on the global routes -0.033 ps (one endpoint) and +6.0 ps of hold (estimated parasitics),
-  with no overflow after 2 extra rounds. Detailed routing left 36,552 violations after its first
-  pass, 12,471 after the second and 10,487 after the third (47,072, 22,641 and 22,806 before), then
-  2,532, 1,512, 1,095, 797 and 532 after the eighth (5,133 before), then 455, 365, 212 and 129 after
-  the twelfth, 18 to 34 minutes a pass (21.5 for the first), and was stopped there with the session, so no routed database was written. No sign-off has run on this lane;
-- the top (run 14, on the placement of run 13 and the post-CTS views of the lane before the age
-  change, `make top-cts KEEP_LANE_VIEWS=1 LANE_VIEW_STAGE=4_cts` at commit 3f80750): the die is
+  With the queue's age search removed (commit eb24647), the lane has 6,224 um2 of cells with scan
+  and keeps the 240.35 um by 54.00 um outline at 48.9%; its detailed routing fell to 129
+  violations after twelve passes of 18 to 34 minutes, and was stopped without a routed database
+  ([runs/queue_age.rst](runs/queue_age.rst)). Most of what was left lay in a band of the queue's
+  many-input selection gates, so legalization now keeps a free site beside every combinational
+  gate with four or more inputs (commit 16c4ce5, [runs/lane_route.rst](runs/lane_route.rst)). The
+  padded lane (run lane_pad) met setup after the tree (+0.224 ps at SS, 1,518 hold buffers, +6.0 ps
+  of hold) and on the global routes (+0.080 ps, +6.0 ps, estimated parasitics), with no overflow
+  after 3 extra rounds. Detailed routing now runs in rounds that save their database: the first
+  round (`make lane-route FLOW_THREADS=11`, commit a59ae64) left 35,591 violations after its first
+  pass and 11,469 after its second (36,552 and 12,471 without padding), LANE_PASS3. No sign-off
+  has run on this lane;
+- the top (run 15, `make top-cts` and `make top-grt` with `KEEP_LANE_VIEWS=1 LANE_VIEW_STAGE=4_cts`
+  at commit 16c4ce5, on the post-CTS views of the current lane before padding): the die is
   360.23 um by 481.14 um, 1.34 to 1. After the tree the grants into the lanes missed setup by
-  64.6 ps (TNS -0.76 ns, with the flow's 45 ps lane-input margin in), against 72.6 ps in run 12,
-  and hold repair left +15.0 ps with 7,771 buffers (10,383 in run 12). Global routing ended with
-  no overflow after 16 extra rounds, and on the global routes the flow's repair met setup
-  (+0.041 ps, from -18.8 ps) and hold (+15.0 ps) on estimated parasitics. The post-route slew
-  repair then stopped with GRT-0183 on a net it had just made, as in run 12, and that attempt wrote
-  no global-route database ([runs/top_run14.rst](runs/top_run14.rst)). Moved onto placement
-  parasitics, that repair ran through, and its 82 buffers on long wires left -25.6 ps on lane 0's
-  grants (TNS -0.08 ns), +14.9 ps of hold and one pin over the slew limit on the global routes. The
-  top is not routed in detail, and it must be built again on the routed lane's views;
-- the bench, coverage and mutants on the current RTL (`make ci-function` in the CI run on commit
-  6fe85cc): the bench passes (20 of 20 items), and coverage and mutants pass, with three survivors
-  listed below. The bench's runs took 56 s together on a loaded machine, against 40 s
-  ([runs/bench_time.rst](runs/bench_time.rst));
+  64.9 ps (TNS -0.95 ns, with the flow's 45 ps lane-input margin in), as in run 14 (-64.6 ps),
+  although the new lane view asks 414.9 ps of setup at its grant pins where the old one asked
+  486.1 ps; hold repair left +15.0 ps with 9,178 buffers. Global routing ended with no overflow,
+  and on the global routes the flow's repair left -4.9 ps on two grant endpoints (TNS -5.6 ps) and
+  +15.0 ps of hold (331 buffers). The post-route long-wire repair (100 buffers on 90 nets) then left -10.1 ps, and the
+  new setup repair after it -4.76 ps (TNS -5.37 ps) and +13.87 ps of hold, with two pins up to
+  351.5 ps of slew against 320 ps. The top is not routed in detail, and it must be built
+  again on the routed lane's views ([runs/top_run15.rst](runs/top_run15.rst));
+- the bench, coverage and mutants on the current RTL (`make ci-function` in the CI runs on commits
+  6fe85cc and a59ae64): the bench passes (20 of 20 items), and coverage and mutants pass, with the
+  same three survivors in both runs, listed below. The bench's runs took 56 s together on a loaded
+  machine, against 40 s ([runs/bench_time.rst](runs/bench_time.rst));
 - the four-state reset check on the current RTL (commit eb24647) passes, and fails on each of its four cases.
 
 The last complete pair, on the previous RTL, was the lane's fourth ECO round (recorded sign-off
@@ -66,10 +69,10 @@ round on run 10 (sign-off at commit 80a7c19: **OPEN** on slack, -21.8 ps at SS, 
 [runs/top_eco.rst](runs/top_eco.rst)). `make signoff` from a clean clone was last run on commit
 97f4567 ([runs/top_signoff.rst](runs/top_signoff.rst)).
 
-RTL freeze: the RTL was frozen at commit 5acdd1a and changed once since, at c452a35, for the
-reason above. The die outline that the floorplan now gives is 360.23 um by 481.14 um, with the lane at 52%
-utilization, 240.35 um by 54.00 um. At the specification's starting 58% the lane did not route
-(above).
+RTL freeze: the RTL was frozen at commit 5acdd1a and changed twice since, at c452a35 and eb24647, for
+the reasons above. The die outline that the floorplan gives is 360.23 um by 481.14 um, with the lane
+240.35 um by 54.00 um, sized at 52% utilization and now at 48.9%. At the specification's starting
+58% the lane did not route (above).
 
 Closed:
 - specification, interface, integration notes, review record (R1 to R22, C1 to C4), with the bin-path
@@ -81,33 +84,35 @@ Closed:
 - the four-state reset check on the current RTL;
 - CI: the function checks with coverage and mutants, the lane through detailed placement with the
   floorplan and scan target check, and `signoff run --early` at both levels; `.ci/run` passed on a
-  clean clone of commit 6fe85cc with an empty HOME in 43 minutes 58 seconds, beside the lane's
-  10-thread detailed routing and the top's 4-thread global routing. The commits after 6fe85cc
+  clean clone of commit a59ae64 with an empty HOME in 69 minutes 16 seconds, beside the lane's
+  11-thread detailed routing and the top's 4-thread global routing. The commits after a59ae64
   change documents, run records and signoff/pending only.
 
 Open:
-- the lane of the current RTL: detailed routing, GDS, its sign-off, its timing views from the
-  routed lane, and the own checks that read its final database (hold-buffer area, SLVT share, clock
+- the lane of the current RTL: the rest of detailed routing (the first round's database is
+  saved; a round that routes on from it is not written yet), GDS, its sign-off, its timing views
+  from the routed lane, and the own checks that read its final database (hold-buffer area, SLVT share, clock
   skew and insertion, scan shift);
 - the lane's utilization: the specification starts partitions at 58%, and the lane is at 48.9%,
   in the outline that was sized at 52% because at 58% it did not route;
-- the top of the current RTL: after the clock tree of run 14 the grants into the lanes miss setup
-  by 64.6 ps with the flow's 45 ps lane-input margin. The worst grant leaves its register 574.5 ps
-  into the cycle, 245 ps after lane 0's clock pin, and needs 259 ps to reach the pin, against the
-  lane view's 486 ps of setup, while the requests in the other direction have about 1 ps left; the
-  loop through the arbiter and the lanes' queues has little margin at this die size. On the global
-  routes the flow's repair met setup, and the post-route long-wire repair then left -25.6 ps on
-  lane 0's grants. Detailed routing, sign-off, flat timing and the top's own checks have not run on this
-  RTL;
+- the top of the current RTL: after the clock tree of run 15 the grants into the lanes miss setup
+  by 64.9 ps with the flow's 45 ps lane-input margin, as in run 14 (-64.6 ps), although the new
+  lane view asks 71 ps less setup at its grant pins; in run 14 the worst grant left its register
+  574.5 ps into the cycle, 245 ps after lane 0's clock pin, while the requests in the other
+  direction had about 1 ps left, so the loop through the arbiter and the lanes' queues has little
+  margin at this die size. On the global routes of run 15 the repairs leave -4.76 ps on the grants
+  (TNS -5.37 ps) and two pins over the slew limit. Detailed routing, sign-off, flat timing and the
+  top's own checks have not run on this RTL;
 - the bench's runs take 56 s together at both levels on a loaded machine (sign-off bench runs on
-  commit e7c7201), against 40 s. The reference model's bin path and signature were made cheaper
+  commit e7c7201; 84 s in the CI run on commit a59ae64 beside 11 threads of detailed routing),
+  against 40 s. The reference model's bin path and signature were made cheaper
   without changing any result (76 s to 63 s in the same conditions), and the queue's age search is
   gone from the RTL. What is left is mostly the RTL, with the lane queue's other searches over all
   48 slots ([runs/bench_time.rst](runs/bench_time.rst));
 - the core_clk skew across lanes and top, last read at 187.0 ps and 693.1 ps of insertion at SS on
   the previous RTL, against 100 ps and 595 ps;
-- three mutants of the top survived on the previous RTL, and three on the current one (CI run on
-  6fe85cc): the link reset clear with core_hold stuck at 1 and an arbiter staging reset, which show
+- three mutants of the top survived on the previous RTL, and three on the current one (CI runs on
+  6fe85cc and a59ae64): the link reset clear with core_hold stuck at 1 and an arbiter staging reset, which show
   only under resets shorter than the 16 ns minimum ([runs/top_mutants.rst](runs/top_mutants.rst)),
   and one slot's stepped age inverted in lane 2's queue, which can change a request's age class and
   so the arbitration order. The bench does not compare requests and grants cycle by cycle, and saw
@@ -133,8 +138,8 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, adc_clk_k | 1.0 GHz | current RTL: lane -0.033 ps setup at SS after repair on the global routes (estimated); top -64.6 ps after the clock tree and +0.041 ps after repair on the global routes (estimated, lane views before the age change). Previous RTL, signed off: lane -21.1 ps, top -21.8 ps (missed) | lane_queue_age_grt, top run 14 (clock tree, global routing); previous: lane sign-off (fourth ECO round), top sign-off (ECO round on run 10) |
-| Hold, SS/TT/FF | met | current RTL: lane +6.0 ps at SS after repair on the global routes; top +15.0 ps after the clock tree and on the global routes. Previous RTL: met at both levels in both modes at every corner | same |
+| core_clk, adc_clk_k | 1.0 GHz | current RTL: lane +0.080 ps setup at SS after repair on the global routes (estimated, padded lane); top -64.9 ps after the clock tree and -4.76 ps after repair on the global routes (estimated, lane views of the unpadded lane after its tree). Previous RTL, signed off: lane -21.1 ps, top -21.8 ps (missed) | lane_pad_grt, top_run15_cts, top_run15_grt; previous: lane sign-off (fourth ECO round), top sign-off (ECO round on run 10) |
+| Hold, SS/TT/FF | met | current RTL: lane +6.0 ps at SS after repair on the global routes; top +15.0 ps after the clock tree and +13.87 ps on the global routes. Previous RTL: met at both levels in both modes at every corner | same |
 | Sample-to-TIE latency | at most 12 cycles, equal on all lanes | 11 on every lane, spread 0 | bench test=workload (commit f925111) |
 | CDR correction to lanes | within 8 cycles | 5 | bench test=workload (commit f925111) |
 | Dropped crossings at 14.1 GBd | 0 | 0 (RTL); 0 in 10^9 (loss model) | bench test=workload (commit f925111); binpath_model, seed 1 |
@@ -166,6 +171,7 @@ and make.
 | `make bench` | sign-off's lock, design and bench checks of the top |
 | `make ci-flow` | the lane through detailed placement and the floorplan check |
 | `make lane-final`, `make top-final` | the flow of each level to GDS; each stage runs again only when its inputs' content changes |
+| `make lane-grt`, `make top-grt` | each level through global routing and the repair on the global routes, where runs are judged before detailed routing (`make lane-route`, `make top-route`); the lane's detailed routing stops after the passes that `DETAILED_ROUTE_END_ITERATION` allows and saves its database |
 | `make lane-eco` | the scripted ECO round on the routed lane (repair, then routing of every net from its guides), then its final report and GDS (variant eco) |
 | `make lane-eco2` | a second round on the routed ECO lane that swaps threshold voltages and keeps every wire (variant eco2) |
 | `make lane-eco3`, `make lane-eco4` | a third round that splits the grant fan-out by place, repairs and routes every net again (variant eco3), and a fourth that swaps threshold voltages on it (variant eco4); written for the lane of the previous RTL. Sign-off and the lane views take the variant named by `LANE_FINAL_VARIANT` (default base, the flow's own lane) |
