@@ -18,8 +18,10 @@ with one site on every cell stopped (DPL-0033). Global placement is unchanged; t
 global-routing steps source the same file, so their legalization keeps the padding.
 
 Both routing steps are now stages of their own (``lane-grt`` and ``lane-route``), and detailed
-routing stops after three passes and saves its database (``DETAILED_ROUTE_END_ITERATION = 3``,
-antenna repair after the last round), since a stopped router keeps nothing.
+routing stops after the router's iteration 3, its fourth pass, and saves its database
+(``DETAILED_ROUTE_END_ITERATION = 3``, antenna repair after the last round), since a stopped router
+keeps nothing. The configuration's comment said three passes at first; it was corrected after the
+run, and the routing stage's stamp was written again by hand for the corrected file.
 
 Run
 ---
@@ -69,9 +71,12 @@ then routed in detail from them, beside the top's global routing at 4 threads an
    * - violations at 80% of the first pass
      - 24,655
      - 24,129
-   * - violations after passes 1, 2 and 3
-     - 36,552, 12,471, 10,487
-     - 35,591, 11,469, 9,625
+   * - violations after passes 1, 2, 3 and 4
+     - 36,552, 12,471, 10,487, 2,532
+     - 35,591, 11,469, 9,625, 1,935
+   * - pass times
+     - 21.5, 32, 29, 34 min (10 threads)
+     - 31.0, 47.0, 39.7, 34.1 min (11 threads)
 
 The flow's own timing report after the tree, taken after the last legalization, reads -3.6 ps of
 setup (TNS -3.9 ps) and +4.1 ps of hold at the slow corner. The hold repair after the tree spent
@@ -79,3 +84,25 @@ about 300 of its 1,560 iterations at -23.5 ps on ``u_slicer/period[5]`` before i
 
 The first pass finds about as many violations with padding as without, so the padding is judged
 by the later passes, where the band held the unpadded lane back.
+
+The first round of detailed routing ended after its fourth pass with 1,935 violations, and wrote
+its database (``5_2_route.odb``, then the fill and ``5_route.odb``) in 2 h 32 min; the unpadded lane
+had 2,532 after the same pass. The passes were slower than the unpadded run's while a CI run and the
+top's global routing shared the machine. The report of that pass, read with a scratch script, puts
+1,101 of the 1,935 violations at y = 42 to 48 um and 196 above it, and 1,754 between x = 100 and
+200 um: the band of the queue's selection logic still holds most of them. By kind, 1,035 are
+end-of-line keep-outs and end-of-line spacing, 473 shorts, 315 metal spacing, 92 cut spacing and
+20 rechecks; 889 of them are on M2.
+
+Not done
+--------
+
+The next round, which routes on from the saved database, is not written yet. A scratch session
+that loads the saved database and runs one more pass of the router was started at the end of the
+session to see whether it keeps the wires (``detailed_route`` with the flow's arguments and one
+iteration, 14 threads). At 30% of its first pass it counted 971 violations, where the first round
+had counted 9,095 at the same point, so the wires are kept and the router works on what is left;
+it was stopped there, 4 minutes into the pass, and wrote nothing.
+
+The lane after this round, drawn from ``5_2_route.odb`` without M1, M2 and M5, is
+``runs/jde_lane_route1.png``.

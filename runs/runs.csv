@@ -80,3 +80,4 @@ lane_pad_grt,jde_lane,5_1_grt,0.080,0.00,6.0,0,,
 top_run15_place,jde_top,3_place,-2.1,-0.01,-12.3,,,
 top_run15_cts,jde_top,4_cts,-64.9,-0.95,15.0,,,
 top_run15_grt,jde_top,5_1_grt,-4.76,-0.01,13.87,0,,
+lane_pad_drt1,jde_lane,5_2_route,,,,,1935,

@@ -36,7 +36,20 @@ buffers (7,719 in run 14). The realignment added one tap to every lane (target 3
 Hold then read +15.0 ps after 35 more buffers. The stage's report reads -64.9 ps of setup (TNS
 -0.95 ns) and +15.0 ps of hold, and lists ``u_lane_7/bin_grant_bank[3]`` at 490.7 ps of slew
 against 320 ps. The lane view's setup fell by 71 ps, and the grant loop's miss stayed where it was
-(-64.6 ps in run 14); where the time went was not read on this run.
+(-64.6 ps in run 14). The worst grant, read again on the stage's database with the flow's
+clock-wire setting (slow corner, placement parasitics)::
+
+    grant_member[3] clock pin (class 0)              606.7
+    QN, inverter, BUFx16f                             93.0
+    wire to u_lane_7/bin_grant_bank[3], 490.6 ps slew 162.3 -> 861.9
+    u_lane_7/core_clk                               1328.8
+    clock uncertainty (30 ps and the 45 ps lane-input margin)  -75.0
+    lane view setup at that slew                    -456.8 -> 797.0 required
+    slack                                            -64.9
+
+The register's clock arrives 32 ps later than in run 14 (574.5 ps), and the 50.8 fF wire to lane 7
+and its slew take back most of what the view gave: at this slew the view asks
+456.8 ps, not 414.9 ps. On the global routes the long-wire repair buffers such wires (below).
 
 Global routing
 --------------

@@ -78,8 +78,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # detailed routing
 # the router's passes take 20 to 35 minutes each on this lane, and a run that is stopped keeps
-# nothing. the first round stops after three passes and saves its database, which the next round
-# routes on from; antennas are repaired after the last round.
+# nothing. the first round stops after the router's iteration 3, its fourth pass, and saves its
+# database, which the next round routes on from; antennas are repaired after the last round.
 export DETAILED_ROUTE_END_ITERATION = 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 

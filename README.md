@@ -15,7 +15,8 @@ specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 
 The picture is one lane of the current RTL after global routing (run lane_queue_age_grt in the run
 table, commit eb24647), 240.35 um by 54.00 um, west edge on the left: its placed cells, drawn
-without M1, M2 and M5, and its M6 supply pins across it. The routed lane and top of the previous RTL
+without M1, M2 and M5, and its M6 supply pins across it. The padded lane after its first round of detailed
+routing (run lane_pad_drt1, commit a59ae64) is in [runs/jde_lane_route1.png](runs/jde_lane_route1.png). The routed lane and top of the previous RTL
 are in [runs/jde_lane_route.png](runs/jde_lane_route.png) and [runs/jde_top_route.png](runs/jde_top_route.png).
 
 ## State
@@ -43,8 +44,10 @@ RTL on main.
   of hold) and on the global routes (+0.080 ps, +6.0 ps, estimated parasitics), with no overflow
   after 3 extra rounds. Detailed routing now runs in rounds that save their database: the first
   round (`make lane-route FLOW_THREADS=11`, commit a59ae64) left 35,591 violations after its first
-  pass and 11,469 after its second (36,552 and 12,471 without padding), LANE_PASS3. No sign-off
-  has run on this lane;
+  pass, 11,469 after its second, 9,625 after its third and 1,935 after its fourth (36,552, 12,471,
+  10,487 and 2,532 without padding), and saved its database; 1,101 of them still lie in the band of
+  the queue's selection logic. The round that routes on from that database is not written yet.
+  No sign-off has run on this lane;
 - the top (run 15, `make top-cts` and `make top-grt` with `KEEP_LANE_VIEWS=1 LANE_VIEW_STAGE=4_cts`
   at commit 16c4ce5, on the post-CTS views of the current lane before padding): the die is
   360.23 um by 481.14 um, 1.34 to 1. After the tree the grants into the lanes missed setup by
@@ -86,7 +89,7 @@ Closed:
   floorplan and scan target check, and `signoff run --early` at both levels; `.ci/run` passed on a
   clean clone of commit a59ae64 with an empty HOME in 69 minutes 16 seconds, beside the lane's
   11-thread detailed routing and the top's 4-thread global routing. The commits after a59ae64
-  change documents, run records and signoff/pending only.
+  change documents, run records, signoff/pending and one comment in the lane's configuration only.
 
 Open:
 - the lane of the current RTL: the rest of detailed routing (the first round's database is
