@@ -32,7 +32,8 @@ Clocks
      - controller clock, asynchronous to the others
    * - ``scan_clk``
      - 100 MHz
-     - tester shift clock, used only with test_mode high
+     - tester shift clock, used only with test_mode high. May run or stop in
+       func, where it has no effect
 
 Each adc_clk_k is timed as synchronous to core_clk. At the block pins it must
 lag core_clk by 750 ps, held within +-120 ps in operation, drift included. The

@@ -44,7 +44,7 @@ clock arrival at the block's registers.
      - in
      - 1
      - 10 ns
-     - shift mode only, north
+     - shift mode only, north. May run or stop in func, where it has no effect
    * - ``adc_data_0`` to ``adc_data_7``
      - in
      - 80 each
@@ -556,8 +556,8 @@ sent high word first.
 
 The bin word is V = {2'b00, count[17:0], sum[27:0]}. WRITE_BIN ignores
 V[47:46], and READ_BIN returns them as zero. Bits [11:10] of a READ_BIN or
-WRITE_BIN word 0 and the field of NEQ and CLEAR_BINS are ignored and echoed
-where word 0 is returned.
+WRITE_BIN word 0 are ignored and echoed where word 0 is returned. The field of
+NEQ and CLEAR_BINS is ignored and never echoed.
 
 Some requests are refused, and then the response is the error word
 {4'hE, opcode, 8'h00} alone:
@@ -740,7 +740,10 @@ address or resource has either a defined outcome or an order that is free.
      - The read takes the bank for one slot between updates, and the bank
        issues no grant for that slot. The word returned is the bin's count and
        sum after some whole number of its updates, never a mix of two. Which
-       of the queued and in-flight updates it includes is free.
+       of the queued and in-flight updates it includes is free. The bin path
+       accepts the read in the cycle in which the link logic passes it on,
+       unless a clear or an NEQ run is pending or running, so updates never
+       delay it.
    * - READ_BIN with FREEZE set and the bin path idle
      - The word returned includes every update of every record that entered
        the queues.

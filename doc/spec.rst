@@ -476,8 +476,8 @@ first-sample phase and a step of its own, which could lose or repeat a symbol
 at a frame boundary when the step changes.
 
 Core reset sets T_int and T_frame to the reset value of CDR_PERIOD. It sets
-the NCO to c0 = 0 and p0 = 0 for the frame captured in the first cycle in
-which the top's synchronized core reset is low. The NCO runs in every cycle
+the NCO to c0 = 0 and p0 = 0 for frame 0, the frame whose cycle 0 is the first
+cycle in which the top's synchronized core reset is low. The NCO runs in every cycle
 after release, with valid frames or not.
 
 The NCO state is held as c0 + 1 - 2^-16 - 64 samples, in 27 bits of 2^-16
@@ -740,7 +740,9 @@ The bank word is a count (18 bits, unsigned) and a TIE sum (28 bits, signed).
 An update adds one to the count and the TIE to the sum. When the count is
 already 2^18 - 1 the update is dropped and counted (SATURATED_DISCARD), and
 count and sum stay as they are. Stopping the whole word keeps count and sum
-consistent and keeps the sum within 511 × (2^18 - 1), inside 28 bits.
+consistent and keeps the sum within 511 × (2^18 - 1), inside 28 bits. A sum
+carried past 28 bits wraps (two's complement). Only a WRITE_BIN value can
+bring it that close.
 
 A link access accepted in cycle a reserves its bank, which gets no grant at
 the end of cycle a+1. The access enters the lookup register at the end of
@@ -1048,7 +1050,9 @@ write leaves it either untouched or fully written.
 No port accepts a transfer while the logic behind it is in reset. The link
 takes and sends no word while ``link_reset`` is high. Samples are not taken
 while the lane is in adc reset, and frames are invalid while the core is in
-reset or any lane is in adc reset.
+reset. A lane's frames are invalid while that lane is in adc reset, and every
+lane's frames are invalid from the fall of ``frame_valid`` until all lanes
+leave adc reset, in the same frame.
 
 Frame validity
 ==============
