@@ -101,7 +101,7 @@ top-clocks:
 	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_FINAL_VARIANT) $(call own_check,clock_skew_insertion) CORNERS=$$corner LANE_CLOCK_FILE=$(LANE_CLOCK_FILE) || status=1; \
 	done; exit $$status
 
-flat-timing: $(TOP_WORK)/macros/fakeregfile_32x46_slow.lib $(TOP_WORK)/macros/fakeregfile_32x46_fast.lib
+flat-timing: $(foreach corner,slow fast typical,$(TOP_WORK)/macros/fakeregfile_32x46_$(corner).lib)
 	TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	  LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_THREADS=$(FLOW_THREADS) scripts/flat_timing.sh
 
@@ -138,6 +138,6 @@ signoff-top: top-$(if $(filter eco eco2,$(TOP_FINAL_VARIANT)),$(TOP_FINAL_VARIAN
 
 signoff:
 	status=0; \
-	for target in signoff-lane signoff-top own-checks scan-shift scan-shift-cases four-state-reset-cases; do \
+	for target in signoff-lane signoff-top top-abstract own-checks scan-shift scan-shift-cases four-state-reset-cases; do \
 	  $(MAKE) -k $$target || status=1; \
 	done; exit $$status

@@ -64,7 +64,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# timing views are written without port drivers, since the model would count the driver into
+# every arc from an input
+if {![info exists ::env(WRITE_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # mean clock arrival

@@ -166,8 +166,10 @@ and is not reproduced here.
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database of each level. The
-top's views include the eight placed lanes.
+The Makefile builds these views from the routed database of each level, under
+``build/jde_lane/results/asap7/jde_lane`` and ``build/jde_top/results/asap7/jde_top``.
+The top's views include the eight placed lanes. The timing views are written
+from each mode's constraints without port drivers, one corner a session.
 
 .. list-table::
    :header-rows: 1
@@ -175,30 +177,44 @@ top's views include the eight placed lanes.
    * - View
      - Levels
      - Variants
+     - Target and file
    * - GDS
      - ``jde_top``, ``jde_lane``
      - one
+     - ``make lane-final``, ``make top-final``: ``base/6_final.gds``
    * - LEF abstract
      - ``jde_top``, ``jde_lane``
      - one
+     - ``make lane-abstract``, ``make top-abstract``: ``views/NAME.lef``
    * - Liberty timing model
      - ``jde_top``, ``jde_lane``
      - modes func and shift, corners SS, TT and FF
+     - ``make lane-abstract``, ``make top-abstract``:
+       ``views/NAME_MODE_CORNER.lib`` (corner slow, typical or fast)
    * - Verilog netlist
      - ``jde_top``, ``jde_lane``
      - final, after routing
+     - ``make lane-final``, ``make top-final``: ``base/6_final.v``
    * - SPEF
      - ``jde_top``, ``jde_lane``
      - one per corner
+     - written by sign-off: ``build/signoff/NAME/parasitics/CORNER.spef``
    * - SDC
      - ``jde_top``, ``jde_lane``
      - modes func and shift
+     - ``constraints/NAME_MODE.sdc`` with ``NAME.sdc`` and ``NAME_scan.sdc``
    * - pin order
      - ``jde_top``, ``jde_lane``
      - one
+     - written by the pin script at the floorplan: ``base/NAME.pin_order``
    * - hold-buffer report
      - ``jde_top``, ``jde_lane``
      - area against the 10% and 8% budgets
+     - ``make lane-hold-buffers``, ``make top-hold-buffers``
+
+The lane's views of the flow's constraints, in which test_mode and scan_en are
+free (``views/jde_lane_CORNER.lib``), are the ones that the top's flow and
+sign-off read.
 
 Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS, TT and
 FF. The kit's SRAM macro has a single typical Liberty model, which is used at

@@ -21,8 +21,8 @@ TOP_FLOW = mkdir -p $(TOP_WORK) && $(MAKE) --no-print-directory -C $(TOP_WORK) -
 SCAN_REPLACE = run RUN_SCRIPT=$(JDE_ROOT)/flow/scan_replace.tcl RUN_LOG_NAME_STEM=1_3_scan_replace
 CHECK_FLOORPLAN = run RUN_SCRIPT=$(JDE_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-eco lane-eco2 lane-eco3 lane-eco4 lane-eco5 lane-abstract lane-check
-.PHONY: top-macros top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-eco top-eco2 ci-flow
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-route2 lane-final lane-eco lane-eco2 lane-eco3 lane-eco4 lane-eco5 lane-abstract lane-check
+.PHONY: top-macros top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-abstract top-eco top-eco2 ci-flow
 
 # stages with content stamps
 # each stage runs the flow's own step targets, which ignore dates, and records a stamp of its inputs
@@ -42,7 +42,7 @@ LANE_STAMPS = $(LANE_RESULTS)/base/stamps
 LANE_RTL = $(addprefix $(JDE_ROOT)/rtl/,jde_pkg.sv clock_gate.sv clock_mux.sv reset_sync.sv sync_cell.sv jde_lane.sv) \
   $(sort $(wildcard $(JDE_ROOT)/rtl/lane_*.sv))
 LANE_SDC = $(sort $(wildcard $(JDE_ROOT)/constraints/jde_lane*.sdc))
-LANE_FLOORPLAN_TCL = $(addprefix $(JDE_ROOT)/flow/jde_lane/,floorplan.tcl footprint.tcl pdn.tcl)
+LANE_FLOORPLAN_TCL = $(addprefix $(JDE_ROOT)/flow/jde_lane/,floorplan.tcl footprint.tcl pdn.tcl) $(JDE_ROOT)/flow/pin_order.tcl
 LANE_PLACE_TCL = $(addprefix $(JDE_ROOT)/flow/,scan_stitch.tcl connect_supplies.tcl post_place.tcl report_timing.tcl \
   jde_lane/padding.tcl)
 LANE_CTS_TCL = $(addprefix $(JDE_ROOT)/flow/,pre_cts.tcl post_cts.tcl report_timing.tcl jde_lane/post_cts.tcl \
@@ -73,12 +73,23 @@ lane-grt: lane-cts
 	$(call stage,$(LANE_STAMPS)/grt,$(LANE_STAMPS)/cts,$(LANE_CONFIG),routing,$(JDE_ROOT)/flow/jde_lane/pre_grt.tcl $(JDE_ROOT)/flow/jde_lane/padding.tcl,\
 	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-5_1_grt)
 
+# detailed routing runs in two rounds. the first keeps its database as 5_2_route_1, from which the
+# second routes on and repairs antennas into 5_2_route
 lane-route: lane-grt
 	$(call stage,$(LANE_STAMPS)/route,$(LANE_STAMPS)/grt,$(LANE_CONFIG),detailed_routing,/dev/null,\
-	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-5_2_route && \
+	  cp $(LANE_RESULTS)/base/5_2_route.odb $(LANE_RESULTS)/base/5_2_route_1.odb && \
+	  if [ -f $(LANE_WORK)/reports/asap7/jde_lane/base/5_route_drc.rpt ]; then \
+	    cp $(LANE_WORK)/reports/asap7/jde_lane/base/5_route_drc.rpt $(LANE_WORK)/reports/asap7/jde_lane/base/5_route_drc_1.rpt; fi)
 
-lane-final: lane-route
-	$(call stage,$(LANE_STAMPS)/final,$(LANE_STAMPS)/route,$(LANE_CONFIG),routing,$(LANE_CONFIG),\
+lane-route2: lane-route
+	$(call stage,$(LANE_STAMPS)/route2,$(LANE_STAMPS)/route,$(LANE_CONFIG),second_round,$(JDE_ROOT)/flow/jde_lane/route_on.tcl,\
+	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_lane/route_on.tcl \
+	    RUN_LOG_NAME_STEM=5_2_route_2 && \
+	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc)
+
+lane-final: lane-route2
+	$(call stage,$(LANE_STAMPS)/final,$(LANE_STAMPS)/route2,$(LANE_CONFIG),routing,$(LANE_CONFIG),\
 	  $(LANE_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-finish do-gds)
 
 # lane ECO
@@ -170,24 +181,43 @@ LANE_VIEW_VARIANT = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),base,$(LANE_FINAL_VA
 LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,$(if $(filter eco eco2 eco3 eco4 eco5,$(LANE_FINAL_VARIANT)),$(LANE_FINAL_VARIANT),final))
 LANE_VIEW_SOURCE = $(LANE_RESULTS)/$(LANE_VIEW_VARIANT)/$(LANE_VIEW_STAGE)
 
+# the routed lane also gets a timing view of each sign-off mode for the hand-off, from that mode's
+# constraints; the top's flow and sign-off read the views of the flow's constraints, in which
+# test_mode and scan_en are free
+LANE_VIEW_MODES = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),func shift)
+
 lane-abstract: lane-$(LANE_VIEW_AFTER)
 	$(call stage,$(LANE_STAMPS)/abstract,$(LANE_STAMPS)/$(LANE_VIEW_AFTER),$(LANE_CONFIG),views,$(LANE_SDC) $(LANE_VIEW_SOURCE).odb,\
-	  mkdir -p $(LANE_RESULTS)/views && \
-	  cp $(LANE_VIEW_SOURCE).odb $(LANE_RESULTS)/views/$(LANE_VIEW_STAGE).odb && \
+	  rm -f $(LANE_RESULTS)/views/jde_lane.gds $(LANE_RESULTS)/views/jde_lane_*.lib && \
+	  for variant in views $(addprefix views_,$(LANE_VIEW_MODES)); do \
+	    mkdir -p $(LANE_RESULTS)/$$variant && \
+	    cp $(LANE_VIEW_SOURCE).odb $(LANE_RESULTS)/$$variant/$(LANE_VIEW_STAGE).odb && \
+	    rm -f $(LANE_RESULTS)/$$variant/$(LANE_VIEW_STAGE).spef && \
+	    if [ -f $(LANE_VIEW_SOURCE).spef ]; then cp $(LANE_VIEW_SOURCE).spef $(LANE_RESULTS)/$$variant/; fi || exit 1; \
+	  done && \
 	  cp $(JDE_ROOT)/constraints/jde_lane_flow.sdc $(LANE_RESULTS)/views/$(LANE_VIEW_STAGE).sdc && \
-	  rm -f $(LANE_RESULTS)/views/$(LANE_VIEW_STAGE).spef $(LANE_RESULTS)/views/jde_lane.gds && \
-	  if [ -f $(LANE_VIEW_SOURCE).spef ]; then cp $(LANE_VIEW_SOURCE).spef $(LANE_RESULTS)/views/; fi && \
+	  for mode in $(LANE_VIEW_MODES); do \
+	    printf 'source $$::env(JDE_ROOT)/constraints/%s\n' jde_lane_$$mode.sdc jde_lane.sdc jde_lane_scan.sdc \
+	      > $(LANE_RESULTS)/views_$$mode/$(LANE_VIEW_STAGE).sdc || exit 1; \
+	  done && \
 	  if [ -f $(LANE_VIEW_SOURCE).gds ]; then cp $(LANE_VIEW_SOURCE).gds $(LANE_RESULTS)/views/jde_lane.gds; fi && \
-	  for corner in slow fast typical; do \
-	    $(LANE_FLOW) FLOW_VARIANT=views ABSTRACT_SOURCE=$(LANE_VIEW_STAGE) CORNERS=$$corner WRITE_VIEWS=1 \
-	      do-generate_abstract || exit 1; \
+	  for variant in views $(addprefix views_,$(LANE_VIEW_MODES)); do \
+	    for corner in slow fast typical; do \
+	      $(LANE_FLOW) FLOW_VARIANT=$$variant ABSTRACT_SOURCE=$(LANE_VIEW_STAGE) CORNERS=$$corner WRITE_VIEWS=1 \
+	        do-generate_abstract || exit 1; \
+	    done; \
+	  done && \
+	  for mode in $(LANE_VIEW_MODES); do \
+	    for corner in slow fast typical; do \
+	      cp $(LANE_RESULTS)/views_$$mode/jde_lane_$$corner.lib $(LANE_RESULTS)/views/jde_lane_$${mode}_$$corner.lib || exit 1; \
+	    done; \
 	  done)
 
 # top
 # each corner reads its views under a library name of its own, since OpenSTA keeps only the first
-# library of a name. the memory's one typical view serves both corners.
+# library of a name. the memory's one typical view serves every corner.
 MEMORY_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
-TOP_MACROS = $(foreach corner,slow fast,$(TOP_WORK)/macros/jde_lane_$(corner).lib $(TOP_WORK)/macros/fakeregfile_32x46_$(corner).lib)
+TOP_MACROS = $(foreach corner,slow fast typical,$(TOP_WORK)/macros/jde_lane_$(corner).lib $(TOP_WORK)/macros/fakeregfile_32x46_$(corner).lib)
 
 $(TOP_WORK)/macros/fakeregfile_32x46_%.lib: $(MEMORY_LIB)
 	mkdir -p $(dir $@)
@@ -206,7 +236,7 @@ TOP_STAMPS = $(TOP_RESULTS)/base/stamps
 TOP_RTL = $(filter-out $(LANE_RTL),$(sort $(wildcard $(JDE_ROOT)/rtl/*.sv))) $(JDE_ROOT)/rtl/jde_pkg.sv
 TOP_SDC = $(sort $(wildcard $(JDE_ROOT)/constraints/jde_top*.sdc))
 TOP_FLOORPLAN_TCL = $(addprefix $(JDE_ROOT)/flow/jde_top/,floorplan.tcl placement.tcl lane_column.tcl pdn.tcl) \
-  $(JDE_ROOT)/flow/check_supplies.tcl
+  $(JDE_ROOT)/flow/check_supplies.tcl $(JDE_ROOT)/flow/pin_order.tcl
 TOP_VIEWS = $(TOP_MACROS) $(LANE_RESULTS)/views/jde_lane.lef
 
 top-synth: top-macros
@@ -249,6 +279,30 @@ TOP_FINAL_TCL = $(JDE_ROOT)/flow/jde_top/pre_final_report.tcl
 top-final: top-route
 	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/route,$(TOP_CONFIG),routing,$(TOP_CONFIG) $(TOP_FINAL_TCL),\
 	  $(TOP_FLOW) DONT_USE_CELLS="$(PLACE_DONT_USE)" PRE_FINAL_REPORT_TCL=$(TOP_FINAL_TCL) do-finish do-gds)
+
+# top views
+# the routed top's abstract, and a timing view of each sign-off mode at each corner for the hand-off,
+# written from that mode's constraints without port drivers, one corner a session
+TOP_VIEW_AFTER = $(if $(filter eco eco2,$(TOP_FINAL_VARIANT)),$(TOP_FINAL_VARIANT),final)
+TOP_VIEW_SOURCE = $(TOP_RESULTS)/$(TOP_FINAL_VARIANT)/6_final
+
+top-abstract: top-$(TOP_VIEW_AFTER)
+	$(call stage,$(TOP_STAMPS)/abstract,$(TOP_STAMPS)/$(TOP_VIEW_AFTER),$(TOP_CONFIG),views,$(TOP_SDC) $(TOP_VIEWS) $(TOP_VIEW_SOURCE).odb,\
+	  mkdir -p $(TOP_RESULTS)/views && rm -f $(TOP_RESULTS)/views/jde_top* && \
+	  for mode in func shift; do \
+	    mkdir -p $(TOP_RESULTS)/views_$$mode && \
+	    cp $(TOP_VIEW_SOURCE).odb $(TOP_RESULTS)/views_$$mode/6_final.odb && \
+	    rm -f $(TOP_RESULTS)/views_$$mode/6_final.spef $(TOP_RESULTS)/views_$$mode/jde_top* && \
+	    if [ -f $(TOP_VIEW_SOURCE).spef ]; then cp $(TOP_VIEW_SOURCE).spef $(TOP_RESULTS)/views_$$mode/; fi && \
+	    printf 'source $$::env(JDE_ROOT)/constraints/%s\n' jde_top_$$mode.sdc jde_top.sdc jde_top_scan.sdc \
+	      > $(TOP_RESULTS)/views_$$mode/6_final.sdc && \
+	    for corner in slow fast typical; do \
+	      $(TOP_FLOW) FLOW_VARIANT=views_$$mode ABSTRACT_SOURCE=6_final CORNERS=$$corner WRITE_VIEWS=1 \
+	        do-generate_abstract && \
+	      cp $(TOP_RESULTS)/views_$$mode/jde_top_$$corner.lib $(TOP_RESULTS)/views/jde_top_$${mode}_$$corner.lib || exit 1; \
+	    done; \
+	  done && \
+	  cp $(TOP_RESULTS)/views_func/jde_top.lef $(TOP_RESULTS)/views/jde_top.lef)
 
 # top ECO
 # a scripted round on the routed top repairs it on its extracted wires (flow/jde_top/eco.tcl),

@@ -9,7 +9,7 @@ mkdir -p build/jde_lane build/flat_timing
 lane_flow="make --no-print-directory -s -C build/jde_lane -f $FLOW_HOME/Makefile DESIGN_CONFIG=$root/flow/jde_lane/config.mk WORK_HOME=$root/build/jde_lane"
 
 failures=0
-for corner in slow fast; do
+for corner in slow fast typical; do
   cells=$($lane_flow print-$(echo $corner | tr a-z A-Z)_LIB_FILES | sed 's/^[A-Z_]*: //')
   memory=build/jde_top/macros/fakeregfile_32x46_$corner.lib
   for mode in func shift; do

@@ -20,9 +20,9 @@ if {[llength $lanes] != 8} {
 }
 
 # parasitics
-# a file name may hold %s for the corner as sign-off names it (SS, FF). a missing file does not
+# a file name may hold %s for the corner as sign-off names it (SS, TT, FF). a missing file does not
 # stop the run, so that timing can be read before routing, but it fails the check.
-set spef_corner [dict get {slow SS fast FF} $corner]
+set spef_corner [dict get {slow SS fast FF typical TT} $corner]
 set top_spef [format $::env(TOP_SPEF) $spef_corner]
 set lane_spef [format $::env(LANE_SPEF) $spef_corner]
 set missing {}

@@ -77,11 +77,16 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # detailed routing
-# the router's passes take 20 to 35 minutes each on this lane, and a run that is stopped keeps
-# nothing. the first round stops after the router's iteration 3, its fourth pass, and saves its
-# database, which the next round routes on from; antennas are repaired after the last round.
+# the router's passes take 20 to 47 minutes each on this lane, and a run that is stopped keeps
+# nothing, so detailed routing runs in two rounds that save their database. the first stops after
+# the router's iteration 3, its fourth pass.
 export DETAILED_ROUTE_END_ITERATION = 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# second round
+# the second round routes on from the first round's wires (flow/jde_lane/route_on.tcl), stops after
+# the router's iteration 7 at the latest and then repairs antennas
+export ROUTE_ON_END_ITERATION = 7
 
 # views
 # the top's sign-off times hold at the typical corner too, so the lane gets a typical view as well

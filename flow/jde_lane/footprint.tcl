@@ -55,6 +55,8 @@ if {[llength $west] + [llength $east] != $total} {
 
 place_edge $west 0
 place_edge $east $die_width
+source $::env(JDE_ROOT)/flow/pin_order.tcl
+write_pin_order $::env(RESULTS_DIR)/jde_lane.pin_order
 
 # capture registers
 # the adc capture, transfer and hold registers stay in a band beside the west pins, so the adc tree

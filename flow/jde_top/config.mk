@@ -98,3 +98,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export GDS_ALLOW_EMPTY = fakeregfile.*
 # the lanes' layout is the GDS that goes with their views
 export ADDITIONAL_GDS = $(LANE_VIEW_DIR)/jde_lane.gds
+
+# views
+# the hand-off views are written one corner a session, the typical one included
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_COPIES)/jde_lane_typical.lib $(MACRO_COPIES)/fakeregfile_32x46_typical.lib

@@ -171,3 +171,5 @@ foreach name $north {
     -force_to_die_boundary
   incr index
 }
+source $::env(JDE_ROOT)/flow/pin_order.tcl
+write_pin_order $::env(RESULTS_DIR)/jde_top.pin_order
