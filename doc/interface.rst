@@ -486,7 +486,8 @@ Signalling
 Each direction is a 16-bit valid/ready channel on ctl_clk. A word moves when
 valid and ready are both high at a rising ctl_clk edge. A source keeps valid
 and data stable until its word moves. The block does so on ``link_tx``, and
-the controller must do so on ``link_rx`` except while ``link_reset`` is high.
+the controller must do so on ``link_rx``, each except while ``link_reset`` is
+high, when a word that has not moved is dropped.
 ``link_rx_ready`` and ``link_tx_valid`` never depend on ``link_rx_valid`` or
 ``link_tx_ready`` in the same cycle. The depth of the link FIFOs is not part of
 the interface, and a controller must follow ready.

@@ -22,6 +22,7 @@ module link_reset_control (
   logic       ctl_hold_at_core;
   logic       core_hold_at_ctl;
   logic [1:0] reset_stretch;
+  logic       link_reset_tail;
 
   // both resets in each domain
   reset_sync u_ctl_reset_sync (
@@ -70,12 +71,15 @@ module link_reset_control (
   assign ctl_blocked = ctl_hold || core_hold_at_ctl;
   assign ctl_clear = ctl_hold && core_hold_at_ctl;
 
-  // link_reset outlasts the hold by two ctl_clk cycles
+  // link_reset is high from the first ctl_clk cycle of the hold, the cycle in which both link
+  // directions close, so a response word is withdrawn only while link_reset is high. it stays
+  // high for three ctl_clk cycles after the hold ends.
   always_ff @(posedge ctl_clk) begin
     reset_stretch <= {reset_stretch[0], ctl_blocked};
-    link_reset <= ctl_blocked || (|reset_stretch);
+    link_reset_tail <= ctl_blocked || (|reset_stretch);
   end
 
-  assign ctl_port_enable = !ctl_blocked && !link_reset;
+  assign link_reset = ctl_blocked || link_reset_tail;
+  assign ctl_port_enable = !link_reset;
 
 endmodule

@@ -44,6 +44,8 @@
   longint link_reset_due = -1;
   bit tx_held = 0;
   logic [15:0] tx_held_data;
+  longint withdrawn_words = 0;
+  bit hold_responses = 0;
 
   real last_core_reset_time = -1000.0;
 
@@ -244,13 +246,17 @@
     // the outputs are defined only once the power-up reset, asserted from time 0, has lasted its
     // minimum length of 16 ns; before that a block that starts from arbitrary register values may
     // show anything on the link, and the controller ignores it
-    if (tx_held && !link_reset && !(link_tx_valid && link_tx_data == tx_held_data))
-      fail("link_tx_valid or link_tx_data changed before the word moved");
+    // a word that did not move may leave link_tx only in a cycle in which link_reset is high
+    if (tx_held && link_reset !== 1'b1 && !(link_tx_valid === 1'b1 && link_tx_data === tx_held_data)) begin
+      withdrawn_words++;
+      fail($sformatf("link_tx word %h withdrawn before it moved, now valid %b data %h, link_reset %b", tx_held_data,
+                     link_tx_valid, link_tx_data, link_reset));
+    end
     if (link_tx_valid && link_tx_ready && !link_reset && $realtime >= 16.0)
       take_response_word(link_tx_data);
     tx_held = link_tx_valid && !link_tx_ready && !link_reset && $realtime >= 16.0;
     tx_held_data = link_tx_data;
-    link_tx_ready <= random.below(100) >= tx_stall_percent;
+    link_tx_ready <= random.below(100) >= tx_stall_percent && !hold_responses;
   end
 
   function automatic int response_length(request_t request, logic [15:0] header);

@@ -525,6 +525,7 @@
       start_random(8.0);
       wait_cycles(150);
     end
+    held_response_resets();
     lane_5_leading();
     go_quiet();
     wait_cycles(40);
@@ -567,6 +568,51 @@
     set_adc_reset(0);
     wait_resolved();
     wait_cycles(60);
+  endtask
+
+  // a response word held at link_tx through a ctl reset or a core reset alone, at twelve phases of ctl_clk
+  task automatic held_response_resets();
+    int phases = 12;
+    int caught[2] = '{0, 0};
+    for (int which = 0; which < 2; which++)
+      for (int phase = 0; phase < phases; phase++) begin
+        int waited = 0;
+        longint pulses = link_reset_pulses;
+        longint withdrawn = withdrawn_words;
+        link_drain();
+        hold_responses = 1;
+        void'(post(1, {4'(OP_READ_REG), 12'(REG_ID)}));
+        while (!link_tx_valid && waited < 100) begin
+          @(negedge ctl_clk);
+          waited++;
+        end
+        if (!link_tx_valid) begin
+          fail("no response word was presented on link_tx");
+          hold_responses = 0;
+          return;
+        end
+        if (link_tx_data !== {4'(OP_READ_REG), 12'(REG_ID)})
+          fail($sformatf("first response word %h, expected %h", link_tx_data, {4'(OP_READ_REG), 12'(REG_ID)}));
+
+        repeat (1 + random.below(41))
+          @(posedge ctl_clk);
+        #((phase + 0.5) * ctl_period / phases);
+        reset_pulse(which == 1, which == 0, 0, 16.0 + 4.0 * random.uniform());
+
+        waited = 0;
+        while (link_reset_pulses == pulses && waited < 10) begin
+          @(negedge ctl_clk);
+          waited++;
+        end
+        hold_responses = 0;
+        access_after_reset();
+        if (which == 1)
+          wait_resolved();
+        if (withdrawn_words > withdrawn)
+          caught[which]++;
+      end
+    $display("held response word withdrawn without link_reset after %0d of %0d ctl resets and %0d of %0d core resets",
+             caught[0], phases, caught[1], phases);
   endtask
 
   // a mix of requests that keeps both link directions busy
