@@ -84,9 +84,11 @@ export DETAILED_ROUTE_END_ITERATION = 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # second round
-# the second round routes on from the first round's wires (flow/jde_lane/route_on.tcl), stops after
-# the router's iteration 7 at the latest and then repairs antennas
-export ROUTE_ON_END_ITERATION = 7
+# the second round routes again the nets that the first round's last report names, among the
+# first round's other wires (flow/jde_lane/route_on.tcl). it does so up to three times, each time
+# for the nets still in violation and for five passes at most, and then repairs antennas.
+export ROUTE_ON_END_ITERATION = 4
+export ROUTE_ON_ROUNDS = 3
 
 # views
 # the top's sign-off times hold at the typical corner too, so the lane gets a typical view as well
