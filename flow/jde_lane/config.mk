@@ -77,10 +77,12 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # detailed routing
-# the router's passes take 20 to 47 minutes each on this lane, and a run that is stopped keeps
-# nothing, so detailed routing runs in two rounds that save their database. the first stops after
-# the router's iteration 3, its fourth pass.
-export DETAILED_ROUTE_END_ITERATION = 3
+# a run of the router that is stopped keeps nothing. the router reroutes none of the wires that it
+# reads from a database, so a later run on this one cannot take up the first run's schedule, whose
+# later passes weigh violations more: on the lane's first four passes, a second run that rerouted the
+# nets in violation left 1,672 of 1,935 after four more passes (runs/lane_route.rst). the one run
+# therefore goes to the router's iteration 15, its sixteenth pass.
+export DETAILED_ROUTE_END_ITERATION = 15
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # second round
