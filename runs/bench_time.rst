@@ -132,13 +132,22 @@ through the pop port (*Lane queue: second record's age through the pop port*, co
 the faster model (commit e7c7201), sign-off's bench runs took 56 s together at both levels, on a
 machine loaded by two place-and-route runs.
 
+Second machine
+--------------
+
+The runs of commit 46f4fb8, whose resets run holds a response word through 24 resets (4.65 us more
+simulated time), took 35.5 s of simulation in ``make ci-function SIGNOFF_THREADS=4`` beside the
+lane's clock tree, and 37.1 s in the CI run on a clean clone of commit d0e8c0e beside 11 threads
+of detailed routing, on the machine that replaced the first one. The other runs are those of the
+56 s figure, apart from the change to ``link_reset``.
+
 Not done
 --------
 
-* The runs still take 56 s against 40 s. What is left is mostly the RTL: in ``cdr_step`` the model
-  keeps about 3 G instructions with few cache misses, while the RTL's 351 M instruction-cache misses
-  remain (figures of commit 3f80750), and the rest of the lane queue's searches over all 48 slots
-  are as they were.
+* On the first machine the runs took 56 s against 40 s. What is left is mostly the RTL: in
+  ``cdr_step`` the model keeps about 3 G instructions with few cache misses, while the RTL's 351 M
+  instruction-cache misses remain (figures of commit 3f80750), and the rest of the lane queue's
+  searches over all 48 slots are as they were.
 * No figure was taken on an idle machine.
 * The 5acdd1a bench built here printed BENCH FAIL in ``bin_path`` (two register reads at 6272.4 and
   6344.4 ns), and the 32.4 s of its recorded run was not reproduced (26.5 s and 25.1 s here). The

@@ -17,8 +17,8 @@ fence at the west edge is full and its 415 cells keep no padding, which is where
 with one site on every cell stopped (DPL-0033). Global placement is unchanged; the clock-tree and
 global-routing steps source the same file, so their legalization keeps the padding.
 
-Both routing steps are now stages of their own (``lane-grt`` and ``lane-route``), and detailed
-routing stops after the router's iteration 3, its fourth pass, and saves its database
+Both routing steps became stages of their own (``lane-grt`` and ``lane-route``), and detailed
+routing stopped after the router's iteration 3, its fourth pass, and saved its database
 (``DETAILED_ROUTE_END_ITERATION = 3``, antenna repair after the last round), since a stopped router
 keeps nothing. The configuration's comment said three passes at first; it was corrected after the
 run, and the routing stage's stamp was written again by hand for the corrected file.
@@ -94,15 +94,41 @@ top's global routing shared the machine. The report of that pass, read with a sc
 end-of-line keep-outs and end-of-line spacing, 473 shorts, 315 metal spacing, 92 cut spacing and
 20 rechecks; 889 of them are on M2.
 
-Not done
---------
+Rebuild and a second round
+--------------------------
 
-The next round, which routes on from the saved database, is not written yet. A scratch session
-that loads the saved database and runs one more pass of the router was started at the end of the
-session to see whether it keeps the wires (``detailed_route`` with the flow's arguments and one
-iteration, 14 threads). At 30% of its first pass it counted 971 violations, where the first round
-had counted 9,095 at the same point, so the wires are kept and the router works on what is left;
-it was stopped there, 4 minutes into the pass, and wrote nothing.
+The lane was built again from synthesis on a new machine, with the pin order file written by the
+pin script (commit c4c4d6d): ``make lane-cts FLOW_THREADS=10``, ``make lane-grt FLOW_THREADS=10``
+and ``make lane-route FLOW_THREADS=11``, beside the top's run 16 at 4 threads. Every figure above
+came out the same (-472.3 ps placed, 222 hold buffers on the global routes, and 35,591, 11,469,
+9,625 and 1,935 violations after the four passes), in much less time:
 
-The lane after this round, drawn from ``5_2_route.odb`` without M1, M2 and M5, is
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - first machine
+     - new machine
+   * - clock tree
+     - 1 h 32 min
+     - 35 min
+   * - global routing
+     - 47 min
+     - 17 min
+   * - detailed routing, four passes
+     - 2 h 32 min
+     - 58 min (passes of 11, 16, 15 and 15 minutes)
+
+A second round loaded the saved database and ran the router again with the flow's arguments. It
+kept the wires, but it did not reroute any of them: its first three passes of about 8 minutes each
+ended with 2,175 violations each, at the same wire length of 418,237 um, and it was stopped. The
+round was then changed to destroy the wires of every net that the first round's report names (909
+of 911 nets; the other two are the supplies) and route them again from their guides among the
+other wires (commit 170af2d). Its passes left 13,080, 4,109, 3,323 and 1,672 violations, against
+1,935 before it, and it was stopped in its fifth pass. Each run of the router starts its schedule
+again, and only a long run reaches the later passes that weigh violations more. Detailed routing
+is therefore one run to the router's iteration 15 (commit d0e8c0e), and the second round is kept
+for what that run leaves.
+
+The lane after the first four passes, drawn from their database without M1, M2 and M5, is
 ``runs/jde_lane_route1.png``.

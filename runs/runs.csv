@@ -81,3 +81,8 @@ top_run15_place,jde_top,3_place,-2.1,-0.01,-12.3,,,
 top_run15_cts,jde_top,4_cts,-64.9,-0.95,15.0,,,
 top_run15_grt,jde_top,5_1_grt,-4.76,-0.01,13.87,0,,
 lane_pad_drt1,jde_lane,5_2_route,,,,,1935,
+top_run16_place,jde_top,3_place,-2.0,-0.00,-11.4,,,
+top_run16_cts,jde_top,4_cts,-57.6,-0.65,15.0,,,
+top_run16_grt,jde_top,5_1_grt,0.04,0.00,13.68,0,,
+lane_route_on,jde_lane,5_2_route,,,,,2175,
+lane_reroute,jde_lane,5_2_route,,,,,1672,
