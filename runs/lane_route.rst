@@ -128,7 +128,37 @@ other wires (commit 170af2d). Its passes left 13,080, 4,109, 3,323 and 1,672 vio
 1,935 before it, and it was stopped in its fifth pass. Each run of the router starts its schedule
 again, and only a long run reaches the later passes that weigh violations more. Detailed routing
 is therefore one run to the router's iteration 15 (commit d0e8c0e), and the second round is kept
-for what that run leaves.
+for what that run leaves, routing its nets once.
+
+That run (``make lane-route FLOW_THREADS=11``, beside a CI run at 4 threads for its first 50
+minutes) repeated the first four passes exactly and went on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - violations
+     - 940
+     - 557
+     - 408
+     - 288
+     - 171
+     - 133
+   * - minutes
+     - 11.6
+     - 10.6
+     - 8.0
+     - 6.7
+     - 8.3
+     - 10.4
+
+Its last six passes had not ended when this record was written.
 
 The lane after the first four passes, drawn from their database without M1, M2 and M5, is
 ``runs/jde_lane_route1.png``.

@@ -87,10 +87,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # second round
 # the second round routes again the nets that the first round's last report names, among the
-# first round's other wires (flow/jde_lane/route_on.tcl). it does so up to three times, each time
-# for the nets still in violation and for five passes at most, and then repairs antennas.
+# first round's other wires (flow/jde_lane/route_on.tcl), for five passes at most, and then
+# repairs antennas. each pass visits the whole lane and takes about 8 minutes however few nets it
+# routes, so the round routes them once (ROUTE_ON_ROUNDS).
 export ROUTE_ON_END_ITERATION = 4
-export ROUTE_ON_ROUNDS = 3
+export ROUTE_ON_ROUNDS = 1
 
 # views
 # the top's sign-off times hold at the typical corner too, so the lane gets a typical view as well

@@ -42,8 +42,9 @@ their records and no longer describe the RTL on main.
   none (2,175 violations after each of three passes), and one that rerouted the 909 nets in
   violation left 1,672 after four passes, since each run of the router starts its schedule again
   ([runs/lane_route.rst](runs/lane_route.rst)). Detailed routing is now one run to the router's
-  sixteenth pass (commit d0e8c0e), with the second round kept for what it leaves; that run had not
-  ended at this commit. No sign-off has run on this lane;
+  sixteenth pass (commit d0e8c0e, `make lane-route FLOW_THREADS=11`), with the second round kept for
+  what it leaves. That run had not ended at this commit: after the same first four passes it left
+  940, 557, 408, 288, 171 and 133 violations after its fifth to tenth passes. No sign-off has run on this lane;
 - the top (run 16, commit 46f4fb8, `make top-cts` and `make top-grt` with `KEEP_LANE_VIEWS=1
   LANE_VIEW_STAGE=4_cts FLOW_THREADS=4`, on the padded lane's post-CTS views): after the tree the
   grants into lane 7 missed setup by 57.6 ps (TNS -0.65 ns, with the flow's 45 ps lane-input margin
@@ -176,7 +177,7 @@ and make.
 | `make ci-flow` | the lane through detailed placement and the floorplan check |
 | `make lane-final`, `make top-final` | the flow of each level to GDS; each stage runs again only when its inputs' content changes |
 | `make lane-grt`, `make top-grt` | each level through global routing and the repair on the global routes, where runs are judged before detailed routing (`make lane-route`, `make top-route`) |
-| `make lane-route2` | the lane's second routing round: the nets that the last report of detailed routing names are routed again among the other wires, up to three times, then antennas are repaired |
+| `make lane-route2` | the lane's second routing round: the nets that the last report of detailed routing names are routed again among the other wires (`ROUTE_ON_ROUNDS` times), then antennas are repaired |
 | `make lane-eco` | the scripted ECO round on the routed lane (repair, then routing of every net from its guides), then its final report and GDS (variant eco) |
 | `make lane-eco2` | a second round on the routed ECO lane that swaps threshold voltages and keeps every wire (variant eco2) |
 | `make lane-eco3`, `make lane-eco4` | a third round that splits the grant fan-out by place, repairs and routes every net again (variant eco3), and a fourth that swaps threshold voltages on it (variant eco4); written for the lane of the previous RTL. Sign-off and the lane views take the variant named by `LANE_FINAL_VARIANT` (default base, the flow's own lane) |
