@@ -94,7 +94,7 @@ Closed:
   floorplan and scan target check, and `signoff run --early` at both levels; `.ci/run` passed on a
   clean clone of commit d0e8c0e with an empty HOME in 38 minutes 22 seconds, with
   `SIGNOFF_THREADS=4` beside the lane's 11-thread detailed routing. The commits after d0e8c0e
-  change documents, run records and signoff/pending only;
+  change documents, run records, signoff/pending and the lane's second-round settings only;
 - the bench's run time: its seven runs took 35.5 s of simulation in the function run on commit
   46f4fb8 and 37.1 s in that CI run, against 40 s, on the machine that this session's runs used. On
   the first machine they took 56 s when it was loaded (commit e7c7201) and 84 s in the CI run on
