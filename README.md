@@ -64,8 +64,9 @@ their records and no longer describe the RTL on main.
 - hand-off views: `make lane-abstract` and `make top-abstract` write each level's LEF and its
   Liberty views of func and shift at SS, TT and FF from its routed database, and each level's pin
   script writes its pin order file (553 lane pins and 1,685 top pins in this build). Neither level
-  has a routed database at this commit, so none of the routed views exists yet; the top's steps ran
-  once on run 16's post-CTS database for the func view at TT. Flat timing now runs at TT as well as
+  has a routed database at this commit, so none of the routed views exists yet. As trials of the
+  targets' steps, the top's func view at TT and shift view at SS were written from run 16's
+  post-CTS database, and the lane's func and shift views at TT from its post-CTS database. Flat timing now runs at TT as well as
   SS and FF, in both modes, and has not run on the current RTL.
 
 The last complete pair, on the previous RTL, was the lane's fourth ECO round (recorded sign-off
