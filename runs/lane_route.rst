@@ -136,29 +136,24 @@ minutes) repeated the first four passes exactly and went on:
 .. list-table::
    :header-rows: 1
 
-   * - Pass
-     - 5
-     - 6
-     - 7
-     - 8
-     - 9
-     - 10
-   * - violations
-     - 940
-     - 557
-     - 408
-     - 288
-     - 171
-     - 133
-   * - minutes
-     - 11.6
-     - 10.6
-     - 8.0
-     - 6.7
-     - 8.3
-     - 10.4
+   * - Passes
+     - violations after each
+   * - 5 to 10
+     - 940, 557, 408, 288, 171, 133
+   * - 11 to 16
+     - 91, 36, 32, 32, 6, 5
 
-Its last six passes had not ended when this record was written.
+It took 3 h 32 min in all, with passes of 7 to 12 minutes from the fifth to the twelfth and 17 to 21
+minutes for the last four, and saved its database. The five violations left are three shorts and
+two spacing violations, on M2 to M4::
+
+    Short          u_queue/_24651_ and u_queue/net7014                  M2  (104.28, 45.27)
+    Short          u_queue/_24756_ and VDD                              M3  (104.13, 44.80)
+    Short          VDD and the payload clock of column 15, row 2        M3  (158.13, 45.34)
+    Metal Spacing  u_queue/_24832_ and VDD                              M3  (104.22, 44.80)
+    Metal Spacing  u_queue/_24763_ and the payload clock of column 7    M4  (104.97, 44.86)
+
+The second round, which routes those nets again, had not ended when this record was written.
 
 The lane after the first four passes, drawn from their database without M1, M2 and M5, is
 ``runs/jde_lane_route1.png``.

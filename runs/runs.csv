@@ -86,3 +86,4 @@ top_run16_cts,jde_top,4_cts,-57.6,-0.65,15.0,,,
 top_run16_grt,jde_top,5_1_grt,0.04,0.00,13.68,0,,
 lane_route_on,jde_lane,5_2_route,,,,,2175,
 lane_reroute,jde_lane,5_2_route,,,,,1672,
+lane_drt16,jde_lane,5_2_route,,,,,5,

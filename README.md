@@ -43,8 +43,10 @@ their records and no longer describe the RTL on main.
   violation left 1,672 after four passes, since each run of the router starts its schedule again
   ([runs/lane_route.rst](runs/lane_route.rst)). Detailed routing is now one run to the router's
   sixteenth pass (commit d0e8c0e, `make lane-route FLOW_THREADS=11`), with the second round kept for
-  what it leaves. That run had not ended at this commit: after the same first four passes it left
-  940, 557, 408, 288, 171 and 133 violations after its fifth to tenth passes. No sign-off has run on this lane;
+  what it leaves. After the same first four passes it left 940, 557, 408, 288,
+  171, 133, 91, 36, 32, 32, 6 and 5 violations after its fifth to sixteenth passes, in 3 h 32 min,
+  and saved its database: three shorts and two spacing violations on M2 to M4, four of them at
+  x = 104 to 105 um in the queue. The second round for those nets had not ended at this commit. No sign-off has run on this lane;
 - the top (run 16, commit 46f4fb8, `make top-cts` and `make top-grt` with `KEEP_LANE_VIEWS=1
   LANE_VIEW_STAGE=4_cts FLOW_THREADS=4`, on the padded lane's post-CTS views): after the tree the
   grants into lane 7 missed setup by 57.6 ps (TNS -0.65 ns, with the flow's 45 ps lane-input margin
