@@ -143,8 +143,9 @@ minutes) repeated the first four passes exactly and went on:
    * - 11 to 16
      - 91, 36, 32, 32, 6, 5
 
-It took 3 h 32 min in all, with passes of 7 to 12 minutes from the fifth to the twelfth and 17 to 21
-minutes for the last four, and saved its database. The five violations left are three shorts and
+It took 3 h 32 min in all, with passes of 6.7 to 11.6 minutes from the fifth to the eleventh, 16.6
+to 21.0 minutes from the twelfth to the fifteenth and 2.7 minutes for the last, and saved its
+database. The five violations left are three shorts and
 two spacing violations, on M2 to M4::
 
     Short          u_queue/_24651_ and u_queue/net7014                  M2  (104.28, 45.27)
