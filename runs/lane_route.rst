@@ -154,7 +154,12 @@ two spacing violations, on M2 to M4::
     Metal Spacing  u_queue/_24832_ and VDD                              M3  (104.22, 44.80)
     Metal Spacing  u_queue/_24763_ and the payload clock of column 7    M4  (104.97, 44.86)
 
-The second round, which routes those nets again, had not ended when this record was written.
+The second round (``make lane-route2 FLOW_THREADS=11``) destroyed the wires of the seven nets
+that these name, apart from VDD, and routed them again among the other wires. Its first two passes
+left 457 and 315 violations, and it was stopped in its third: two of the seven are payload clock
+nets with many sinks, whose new routes among fixed wires break far more than the five violations
+they were to mend. The five violations are open, and the routed database of the sixteen passes is
+``5_2_route_1.odb``.
 
 The lane after the first four passes, drawn from their database without M1, M2 and M5, is
 ``runs/jde_lane_route1.png``.

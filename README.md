@@ -46,7 +46,10 @@ their records and no longer describe the RTL on main.
   what it leaves. After the same first four passes it left 940, 557, 408, 288,
   171, 133, 91, 36, 32, 32, 6 and 5 violations after its fifth to sixteenth passes, in 3 h 32 min,
   and saved its database: three shorts and two spacing violations on M2 to M4, four of them at
-  x = 104 to 105 um in the queue. The second round for those nets had not ended at this commit. No sign-off has run on this lane;
+  x = 104 to 105 um in the queue. The second round destroyed the wires of the seven signal and
+  clock nets in them and routed them again, which left 457 and then 315 violations after its first
+  two passes, so it was stopped: rerouting the two payload clock nets among fixed wires breaks more
+  than it mends, and the five violations are open. No sign-off has run on this lane;
 - the top (run 16, commit 46f4fb8, `make top-cts` and `make top-grt` with `KEEP_LANE_VIEWS=1
   LANE_VIEW_STAGE=4_cts FLOW_THREADS=4`, on the padded lane's post-CTS views): after the tree the
   grants into lane 7 missed setup by 57.6 ps (TNS -0.65 ns, with the flow's 45 ps lane-input margin
