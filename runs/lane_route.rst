@@ -154,12 +154,47 @@ two spacing violations, on M2 to M4::
     Metal Spacing  u_queue/_24832_ and VDD                              M3  (104.22, 44.80)
     Metal Spacing  u_queue/_24763_ and the payload clock of column 7    M4  (104.97, 44.86)
 
-The second round (``make lane-route2 FLOW_THREADS=11``) destroyed the wires of the seven nets
-that these name, apart from VDD, and routed them again among the other wires. Its first two passes
-left 457 and 315 violations, and it was stopped in its third: two of the seven are payload clock
-nets with many sinks, whose new routes among fixed wires break far more than the five violations
-they were to mend. The five violations are open, and the routed database of the sixteen passes is
-``5_2_route_1.odb``.
+Sign-off's routing check and the second round
+---------------------------------------------
+
+The database of the sixteen passes was filled and finished in a scratch variant (the flow's
+``do-5_3_fillcell do-5_route do-finish do-gds`` at 4 threads, 5 minutes) and checked with
+``signoff run signoff/jde_lane.toml --only routing,antenna,drc,lvs -j 4``. Sign-off's routing check
+finds four of the router's five violations; the fifth, the M4 spacing to the payload clock of
+column 7, is on a net with a non-default rule, which the check holds to the LEF's spacing. Its LVS
+finds two shorts, VDD to the payload clock of column 15, row 2 and to ``u_queue/_24756_``, and
+``u_queue/_24651_`` to ``u_queue/net7014``. The deck's DRC passed on 36 of the 150 windows (728 s).
+The VDD shapes in the shorts are the M3 pads of the via stacks from the M2 rails to the M5 straps
+at x = 104.13 and 158.13 um, and the cells around them, in the queue's selection band, abut on
+every side.
+
+Three second rounds started from that database, each destroying the wires of a set of nets and
+routing them again among the other wires for five passes at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets routed again
+     - violations after each pass (router)
+     - sign-off
+   * - the five signal nets named (clock nets kept)
+     - 380, 319, then stopped
+     - not run
+   * - the seven nets named (``make lane-route2 FLOW_THREADS=11``, 78 min)
+     - 457, 315, 308, 61, 53
+     - routing 17 violations, LVS 4 shorts
+   * - the 250 nets of every cell within 1 um of a violation (a scratch copy of
+       ``route_on.tcl``, 6 threads)
+     - 3,332, then 2,279 at 60% of the second pass, where it was stopped
+     - not run
+
+The router's counts on a reloaded database are not sign-off's: after the round of the seven nets it
+reported 53 where the check found 17, and it reported 380 after the first pass of a round that had
+rerouted five small nets. Each round made the lane worse than the sixteen passes had left it, and
+the short to the payload clock of column 15 came back at the same place. The second round therefore
+routes no net (``ROUTE_ON_ROUNDS = 0``), and the lane keeps the wires of the sixteen passes, with
+four routing violations and two shorts open. They sit where the M3 pads of the supply via stacks
+meet the densest cells; a new placement or supply grid there is the next step, and has not run.
 
 The lane after the first four passes, drawn from their database without M1, M2 and M5, is
 ``runs/jde_lane_route1.png``.

@@ -86,12 +86,13 @@ export DETAILED_ROUTE_END_ITERATION = 15
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # second round
-# the second round routes again the nets that the first round's last report names, among the
-# first round's other wires (flow/jde_lane/route_on.tcl), for five passes at most, and then
-# repairs antennas. each pass visits the whole lane and takes about 8 minutes however few nets it
-# routes, so the round routes them once (ROUTE_ON_ROUNDS).
+# the second round can route again the nets that the first round's last report names, among the
+# first round's other wires (flow/jde_lane/route_on.tcl), for ROUTE_ON_END_ITERATION + 1 passes,
+# and then repairs antennas. on the lane of the sixteen passes it turned the 4 violations that the
+# sign-off routing check finds into 17, and its 2 shorts into 4 (runs/lane_route.rst), so it routes
+# no net (ROUTE_ON_ROUNDS = 0) and the stage keeps the first round's wires.
 export ROUTE_ON_END_ITERATION = 4
-export ROUTE_ON_ROUNDS = 1
+export ROUTE_ON_ROUNDS = 0
 
 # views
 # the top's sign-off times hold at the typical corner too, so the lane gets a typical view as well
