@@ -141,6 +141,11 @@ lane's clock tree, and 37.1 s in the CI run on a clean clone of commit d0e8c0e b
 of detailed routing, on the machine that replaced the first one. The other runs are those of the
 56 s figure, apart from the change to ``link_reset``.
 
+The CI run on a clean clone of commit 5bdc419 (``SIGNOFF_THREADS=4``) took 50.3 s of simulation for
+the same runs, while the top's clock tree ran at 8 threads and the lane's sign-off at 6, with its
+own bench and mutant runs at the same time. The figure follows the machine's load: the 40 s were
+met beside one other run and missed beside these two.
+
 Not done
 --------
 

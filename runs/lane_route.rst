@@ -198,3 +198,65 @@ meet the densest cells; a new placement or supply grid there is the next step, a
 
 The lane after the first four passes, drawn from their database without M1, M2 and M5, is
 ``runs/jde_lane_route1.png``.
+
+Sign-off of the routed lane
+---------------------------
+
+``make signoff-lane SIGNOFF_THREADS=6`` at commit 5bdc419 signed off the lane of the sixteen passes
+(the flow's fill, final report and GDS after the second round that routes no net) in about 25 minutes:
+**SIGNOFF FAIL**, 20 checks passing (among them design, equiv, bench, coverage, mutants, gatesim,
+rtl, structure, grid, placement, power, ir, drc, parasitics and sdc). Failed or open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+   * - slack (open)
+     - setup at SS in func -54.3 ps, 414 of 8,273 endpoints, TNS -7.59 ns, worst
+       ``bin_grant_bank[16]`` to ``u_queue/g_port[3].bin_q[1]``; hold at FF -0.6 ps on one
+       endpoint in func and shift, ``u_queue/g_port[1].tie_q[7]`` to the scan input of
+       ``u_queue/g_column[6].g_row[0].bin_q[2]``
+   * - electrical
+     - slew over 320 ps on 278 pins at SS (worst 420.8 ps at
+       ``g_interpolator[1].u_interpolator/place10726/A``), 87 at TT and 91 at FF, in both modes;
+       ``scan_out[0]`` and ``scan_out[1]`` meet logic with no port buffer
+   * - clocks
+     - core_clk port skew at SS in func 55.9 ps against 50 ps (124 of 1,450 port registers over,
+       earliest ``u_queue/staged_tie[1][2]`` at 277.4 ps against a mean of 333.3 ps)
+   * - crossings
+     - the adc reset synchronizer's first stage ``u_capture.u_adc_reset_sync.u_sync.stage[0]``
+       feeds the lockup latch ``scan_chain_0_lockup_0``: it ends the chain's adc_clk segment, and
+       the stitching script moves a first stage only away from the end of the whole chain
+   * - routing, lvs
+     - the four violations and two shorts above
+   * - record
+     - the figures differ from ``runs/signoff.csv``, which holds the lane of the previous RTL
+
+The flow's last estimate on the global routes was +0.080 ps of setup; on the extracted wires the
+grant paths into the queue miss by 54.3 ps. Power at TT is 11.99 mW.
+
+The project's own checks on the same database (``make lane-hold-buffers lane-slvt lane-clocks
+scan-shift-lane FLOW_THREADS=2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - hold-buffer area
+     - pass, 2.49% against 8% (2,409 buffers, 175.62 of 7,053.24 um2)
+   * - SLVT share
+     - pass, 4.49% against 32% (2,580 of 57,474 cells)
+   * - core_clk skew and insertion at SS
+     - skew **fail**, 102.9 ps against 100 ps (4,014 sinks, 267.9 to 370.8 ps); insertion pass,
+       370.8 ps against 595 ps
+   * - core_clk skew and insertion at FF
+     - pass, 64.6 ps and 221.6 ps
+   * - adc_clk skew and insertion
+     - pass, 9.9 ps and 88.4 ps at SS, 6.0 ps and 52.0 ps at FF
+   * - scan shift
+     - pass, both chains of the final netlist
+
+The routed lane, drawn from its final database (cells and supply shapes, without M1, M2, M5 and the
+signal wires) by ``scripts/layout_picture.tcl``, is ``runs/jde_lane_route.png``.

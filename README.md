@@ -11,18 +11,20 @@ specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/integration.rst](doc/integration.rst), and the review record is
 [doc/design_review.rst](doc/design_review.rst).
 
-![lane after global routing](runs/jde_lane_grt.png)
+![routed lane](runs/jde_lane_route.png)
 
-The picture is one lane of the current RTL after global routing (run lane_queue_age_grt in the run
-table, commit eb24647), 240.35 um by 54.00 um, west edge on the left: its placed cells, drawn
-without M1, M2 and M5, and its M6 supply pins across it. The padded lane after its first round of detailed
-routing (run lane_pad_drt1, commit a59ae64) is in [runs/jde_lane_route1.png](runs/jde_lane_route1.png). The routed lane and top of the previous RTL
-are in [runs/jde_lane_route.png](runs/jde_lane_route.png) and [runs/jde_top_route.png](runs/jde_top_route.png).
+The picture is one lane of the current RTL after detailed routing and fill (its sign-off at commit
+5bdc419), 240.35 um by 54.00 um, west edge on the left: its cells and supply shapes, drawn without
+M1, M2, M5 and the signal wires, and its M6 supply pins across it. The lane after global routing
+(commit eb24647) is in [runs/jde_lane_grt.png](runs/jde_lane_grt.png), and the padded lane after
+its first four passes of detailed routing (commit a59ae64) in
+[runs/jde_lane_route1.png](runs/jde_lane_route1.png). The routed top of the previous RTL is in
+[runs/jde_top_route.png](runs/jde_top_route.png).
 
 ## State
 
-The design is **not signed off**, and at this commit neither level has a routed database or a
-sign-off run. The RTL changed three times after the freeze. Commit c452a35 changed the grant loop
+The design is **not signed off**. The lane of the current RTL is routed and fails its sign-off, and
+the top of the current RTL is not routed. The RTL changed three times after the freeze. Commit c452a35 changed the grant loop
 between the lanes' queues and the top's arbiter, whose setup misses at both levels were the reason
 ([runs/grant_loop_rtl.rst](runs/grant_loop_rtl.rst), [runs/lane_eco.rst](runs/lane_eco.rst)).
 Commit eb24647 reads the second record's age through the queue's pop port instead of searching it
@@ -34,22 +36,26 @@ figure below comes from the previous RTL (commit 5acdd1a) it says so; those runs
 their records and no longer describe the RTL on main.
 
 - the lane (lane RTL of commit eb24647, padded gates of commit 16c4ce5): built again from synthesis
-  on a new machine at commit c4c4d6d (`make lane-cts FLOW_THREADS=10`, `make lane-grt
-  FLOW_THREADS=10`, `make lane-route FLOW_THREADS=11`), it gave every figure of run lane_pad again:
-  +0.224 ps of setup and +6.0 ps of hold after the tree (1,518 hold buffers), +0.080 ps and +6.0 ps
-  on the global routes with no overflow, and 35,591, 11,469, 9,625 and 1,935 violations after the
-  first four passes of detailed routing. A second run on that database kept every wire and rerouted
-  none (2,175 violations after each of three passes), and one that rerouted the 909 nets in
-  violation left 1,672 after four passes, since each run of the router starts its schedule again
-  ([runs/lane_route.rst](runs/lane_route.rst)). Detailed routing is now one run to the router's
-  sixteenth pass (commit d0e8c0e, `make lane-route FLOW_THREADS=11`), with the second round kept for
-  what it leaves. After the same first four passes it left 940, 557, 408, 288,
-  171, 133, 91, 36, 32, 32, 6 and 5 violations after its fifth to sixteenth passes, in 3 h 32 min,
-  and saved its database: three shorts and two spacing violations on M2 to M4, four of them at
-  x = 104 to 105 um in the queue. The second round destroyed the wires of the seven signal and
-  clock nets in them and routed them again, which left 457 and then 315 violations after its first
-  two passes, so it was stopped: rerouting the two payload clock nets among fixed wires breaks more
-  than it mends, and the five violations are open. No sign-off has run on this lane;
+  on a new machine at commit c4c4d6d, it gave every figure of run lane_pad again (+0.080 ps of setup
+  and +6.0 ps of hold on the global routes with no overflow). Detailed routing is one run to the
+  router's sixteenth pass (commit d0e8c0e, `make lane-route FLOW_THREADS=11`, 3 h 32 min), which
+  left 5 router violations. Sign-off's routing check finds four of them, and its LVS two shorts
+  (VDD to a payload clock net and to a queue net, and two queue nets to each other), where the M3
+  pads of the supply via stacks meet the densest cells of the queue. Second rounds that routed
+  again the nets in them, or every net within 1 um, made the lane worse (17 violations and 4 shorts
+  after the round of the seven nets), so the second round routes no net (commit 5bdc419,
+  [runs/lane_route.rst](runs/lane_route.rst)). The lane's sign-off at commit 5bdc419
+  (`make signoff-lane SIGNOFF_THREADS=6`) is **FAIL** with 20 checks passing: setup at SS
+  -54.3 ps on 414 endpoints (TNS -7.59 ns, the grants into the queue), hold at FF -0.6 ps on one
+  scan input, slew over the limit at 278 pins at SS, `scan_out` without port buffers, core_clk port
+  skew 55.9 ps against 50 ps, the four routing violations and two shorts, and a crossing: the adc
+  reset synchronizer's first stage ends the adc_clk segment of a scan chain, which the stitching
+  script does not prevent (it moves a first stage only away from the end of the whole chain). Its
+  power is 11.99 mW at TT; IR drop, DRC, equivalence, gate simulation and the function checks
+  pass. The own checks on it: hold-buffer area 2.49%, SLVT 4.49%, core_clk skew at SS 102.9 ps
+  against 100 ps (missed) with 370.8 ps of insertion, and scan shift through both chains passes.
+  Its func and shift views at SS, TT and FF and the flow views that the top reads are written
+  from this routed database (`make lane-abstract`);
 - the top (run 16, commit 46f4fb8, `make top-cts` and `make top-grt` with `KEEP_LANE_VIEWS=1
   LANE_VIEW_STAGE=4_cts FLOW_THREADS=4`, on the padded lane's post-CTS views): after the tree the
   grants into lane 7 missed setup by 57.6 ps (TNS -0.65 ns, with the flow's 45 ps lane-input margin
@@ -68,11 +74,9 @@ their records and no longer describe the RTL on main.
 - the four-state reset check at commit 46f4fb8 passes, and fails on each of its four cases;
 - hand-off views: `make lane-abstract` and `make top-abstract` write each level's LEF and its
   Liberty views of func and shift at SS, TT and FF from its routed database, and each level's pin
-  script writes its pin order file (553 lane pins and 1,685 top pins in this build). Neither level
-  has a routed database at this commit, so none of the routed views exists yet. As trials of the
-  targets' steps, the top's func view at TT and shift view at SS were written from run 16's
-  post-CTS database, and the lane's func and shift views at TT from its post-CTS database. Flat timing now runs at TT as well as
-  SS and FF, in both modes, and has not run on the current RTL.
+  script writes its pin order file (553 lane pins and 1,685 top pins in this build). The lane's
+  views exist from its routed database; the top's need the routed top. Flat timing runs at TT as
+  well as SS and FF, in both modes, and has not run on the current RTL.
 
 The last complete pair, on the previous RTL, was the lane's fourth ECO round (recorded sign-off
 at commit 1d8137e: **OPEN** on slack alone, -21.1 ps at SS, 25 checks passing) and the top's ECO
@@ -98,18 +102,20 @@ Closed:
 - the four-state reset check on the current RTL;
 - CI: the function checks with coverage and mutants, the lane through detailed placement with the
   floorplan and scan target check, and `signoff run --early` at both levels; `.ci/run` passed on a
-  clean clone of commit d0e8c0e with an empty HOME in 38 minutes 22 seconds, with
-  `SIGNOFF_THREADS=4` beside the lane's 11-thread detailed routing. The commits after d0e8c0e
-  change documents, run records, signoff/pending and the lane's second-round settings only;
-- the bench's run time: its seven runs took 35.5 s of simulation in the function run on commit
-  46f4fb8 and 37.1 s in that CI run, against 40 s, on the machine that this session's runs used. On
-  the first machine they took 56 s when it was loaded (commit e7c7201) and 84 s in the CI run on
-  commit a59ae64 beside 11 threads of detailed routing ([runs/bench_time.rst](runs/bench_time.rst)).
+  clean clone of commit 5bdc419 with an empty HOME in 34 minutes 52 seconds, with
+  `SIGNOFF_THREADS=4` beside the top's clock tree at 8 threads and the lane's sign-off at 6;
 
 Open:
-- the lane of the current RTL: detailed routing to the end (one long run, then the second round for
-  what it leaves), GDS, its sign-off, its timing views from the routed lane, and the own checks
-  that read its final database (hold-buffer area, SLVT share, clock skew and insertion, scan shift);
+- the lane of the current RTL fails its sign-off (above): setup at SS by 54.3 ps, hold at FF by
+  0.6 ps, slew at 278 pins, the scan_out port buffers, core_clk port skew, four routing violations
+  and two shorts, and the synchronizer stage at the end of a chain segment. No ECO round or new
+  placement has run on it; its core_clk skew at SS (102.9 ps) misses the 100 ps target;
+- the bench's run time against the specification's 40 s: its seven runs took 35.5 s of simulation
+  in the function run on commit 46f4fb8 and 37.1 s in the CI run on commit d0e8c0e, but 50.3 s in
+  the CI run on commit 5bdc419, which shared the machine with the top's clock tree and the lane's
+  sign-off, whose own bench and mutant runs ran at the same time. On the first machine they took
+  56 s when it was loaded (commit e7c7201) and 84 s in the CI run on commit a59ae64 beside 11
+  threads of detailed routing ([runs/bench_time.rst](runs/bench_time.rst));
 - the lane's utilization: the specification starts partitions at 58%, and the lane is at 48.9%,
   in the outline that was sized at 52% because at 58% it did not route;
 - the top of the current RTL: built through global routing on the lane's post-CTS views only (run
