@@ -87,3 +87,8 @@ top_run16_grt,jde_top,5_1_grt,0.04,0.00,13.68,0,,
 lane_route_on,jde_lane,5_2_route,,,,,2175,
 lane_reroute,jde_lane,5_2_route,,,,,1672,
 lane_drt16,jde_lane,5_2_route,,,,,5,
+lane_route2_7nets,jde_lane,5_2_route,,,,,53,
+lane_drt16_signoff,jde_lane,6_final,-54.3,-7.59,-0.6,,4,7053.2
+top_run17_place,jde_top,3_place,-4.5,-0.01,-45.2,,,
+top_run17_cts,jde_top,4_cts,-94.6,-3.93,13.5,,,
+top_run17_grt,jde_top,5_1_grt,-6.56,-0.02,5.55,0,,

@@ -1,0 +1,53 @@
+Top run 17
+==========
+
+Run 17 builds the top from synthesis (RTL of commit 46f4fb8) on the views of the routed lane: the
+lane of the sixteen passes of detailed routing, finished at commit 5bdc419 and written by ``make
+lane-abstract FLOW_THREADS=8``, one corner a session (*Lane routing with padded gates*). The top
+ran ``make top-grt FLOW_THREADS=8``, and then ``make top-route``, ``make top-final`` and ``make
+top-abstract`` at 14 threads.
+
+Views of the routed lane
+------------------------
+
+The routed lane's LEF obstructs M1 to M6 over the whole lane, since its own wires use every one of
+them; the post-CTS lane of run 16 had no signal wires. The views' clock insertion is larger too:
+the top's feed reached the lane pins at 330.1 to 339.8 ps against a target of 223.3 ps (the top's
+mean register arrival less the lane's insertion), so the top's own tree was delayed at its root by
+6 buffers for 116.5 ps, and the link's by 19 buffers for 379.5 ps.
+
+Placement and clock tree
+------------------------
+
+The top synthesized to 64,161 cells of its own, as in run 16, and placed at -4.5 ps of setup (TNS
+-9.7 ps, ideal clocks); synthesis to placement took 18 minutes. After the tree, hold repair
+inserted 8,080 buffers in 46 minutes, and for 4,590 of its 6,130 iterations its worst endpoint
+stayed at -87.4 ps on the first stage of the link transmit
+FIFO's gray-pointer synchronizer (``u_link_port/u_tx_fifo/gen_pointer_sync[0].u_read_gray_sync/stage[0]``),
+as in run 16 at -64.4 ps. The stage's report reads::
+
+    worst slack max -94.6
+    tns max -3929.9
+    worst slack min 13.5
+
+The worst path is the grant into lane 7 (``u_bin_path/u_arbiter/g_class[0].u_class/grant_member[3]``
+to ``u_lane_7/bin_grant_bank[3]``), with 526.9 ps of slew and 174.4 ps of wire at the lane pin.
+The same report has the inverted test_mode of the core clock mux at 1,128.5 ps of slew
+(``u_core_clock_mux/_4_/A2``, 59.6 fF on ``_2_/Y`` against 46.1 fF): the mux's AO21 stood beside
+the core_clk port after placement and at (298.35, 243.54) um after the clock tree stage, 340 um
+from its inverter. What moved it was not found. The stage took 57 minutes at 8 threads.
+
+Global routing
+--------------
+
+Global routing needed 27 extra rounds (16 in run 16) and ended with no overflow, 19.24% of all
+layers in use and 1,332,727 um of wire. The repair on the global routes fixed 187 slew violations
+and inserted 400 hold buffers, and the post-route script put 128 buffers on 120 long wires. The
+stage's last report, on estimated global-route parasitics at the slow corner, reads::
+
+    worst slack max -6.56
+    tns max -17.62
+    worst slack min 5.55
+
+with the grant into lane 7 (``u_lane_7/bin_grant_bank[5]``) worst. The stage took 64 minutes at 8
+threads. Setup was within 20 ps, the bound the run set itself for routing in detail.

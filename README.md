@@ -56,13 +56,15 @@ their records and no longer describe the RTL on main.
   against 100 ps (missed) with 370.8 ps of insertion, and scan shift through both chains passes.
   Its func and shift views at SS, TT and FF and the flow views that the top reads are written
   from this routed database (`make lane-abstract`);
-- the top (run 16, commit 46f4fb8, `make top-cts` and `make top-grt` with `KEEP_LANE_VIEWS=1
-  LANE_VIEW_STAGE=4_cts FLOW_THREADS=4`, on the padded lane's post-CTS views): after the tree the
-  grants into lane 7 missed setup by 57.6 ps (TNS -0.65 ns, with the flow's 45 ps lane-input margin
-  in) with 7,073 hold buffers and +15.0 ps of hold. On the global routes, with no overflow, the
-  repairs met setup (+0.04 ps) and hold (+13.68 ps, estimated parasitics), with one pin at 392.9 ps
-  of slew against 320 ps ([runs/top_run16.rst](runs/top_run16.rst)). The top is not routed in
-  detail, and it must be built again on the routed lane's views;
+- the top (run 17, RTL of commit 46f4fb8, on the routed lane's views written at commit 5bdc419,
+  `make top-grt FLOW_THREADS=8`): the routed lane's LEF obstructs M1 to M6 over each lane and its
+  views carry more clock insertion, so the top's tree was delayed at its root by 116.5 ps to meet
+  the lanes. After the tree the grants into lane 7 missed setup by 94.6 ps (TNS -3.93 ns) with
+  8,080 hold buffers and +13.5 ps of hold. Global routing needed 27 extra rounds and ended with no
+  overflow; after the repairs on it setup reads -6.56 ps (TNS -17.6 ps, the grant into lane 7) and
+  hold +5.55 ps at SS on estimated parasitics ([runs/top_run17.rst](runs/top_run17.rst)). Detailed
+  routing, the top's GDS and views, its sign-off, flat timing and its own checks were started after
+  this commit and have no result here;
 - the bench, coverage and mutants at commit 46f4fb8 (`make ci-function SIGNOFF_THREADS=4`, beside the
   lane's clock tree): the bench passes (20 of 20 items), lines 99.4% and branches 97.4%, and
   mutants 29 of 30 (18 of 20 control), with the three survivors listed below. The bench's seven
@@ -118,12 +120,12 @@ Open:
   threads of detailed routing ([runs/bench_time.rst](runs/bench_time.rst));
 - the lane's utilization: the specification starts partitions at 58%, and the lane is at 48.9%,
   in the outline that was sized at 52% because at 58% it did not route;
-- the top of the current RTL: built through global routing on the lane's post-CTS views only (run
-  16). Its grant loop met setup there by 0.04 ps, so the loop through the arbiter and the lanes'
-  queues has little margin at this die size, and on the routed lane's views it may miss again.
-  Detailed routing, the top's views, sign-off, flat timing and the top's own checks have not run on
-  this RTL;
-- the hand-off views and flat timing at every corner, which need the routed databases;
+- the top of the current RTL: built through global routing on the routed lane's views (run 17),
+  where the grant loop into lane 7 misses setup by 6.56 ps on estimated parasitics; detailed
+  routing, the top's views, sign-off, flat timing and the top's own checks have no result at this
+  commit;
+- the top's hand-off views (LEF, func and shift at SS, TT and FF) and flat timing at every corner,
+  which need the routed top;
 - the core_clk skew across lanes and top, last read at 187.0 ps and 693.1 ps of insertion at SS on
   the previous RTL, against 100 ps and 595 ps;
 - three mutants of the top survive on the current RTL (function run on commit 46f4fb8, as in the CI
@@ -154,8 +156,8 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, adc_clk_k | 1.0 GHz | current RTL: lane +0.080 ps setup at SS after repair on the global routes (estimated, padded lane, the same again at commit c4c4d6d); top -57.6 ps after the clock tree and +0.04 ps after repair on the global routes (estimated, on the padded lane's post-CTS views). Previous RTL, signed off: lane -21.1 ps, top -21.8 ps (missed) | lane_pad_grt, top_run16_cts, top_run16_grt; previous: lane sign-off (fourth ECO round), top sign-off (ECO round on run 10) |
-| Hold, SS/TT/FF | met | current RTL: lane +6.0 ps at SS after repair on the global routes; top +15.0 ps after the clock tree and +13.68 ps on the global routes. Previous RTL: met at both levels in both modes at every corner | same |
+| core_clk, adc_clk_k | 1.0 GHz | current RTL: lane -54.3 ps at SS in its sign-off (routed, 414 endpoints, the grants into the queue; the flow estimated +0.080 ps on the global routes); top -94.6 ps after the clock tree and -6.56 ps after repair on the global routes (estimated, on the routed lane's views). Previous RTL, signed off: lane -21.1 ps, top -21.8 ps (missed) | lane sign-off at 5bdc419 (lane_drt16_signoff), top_run17_cts, top_run17_grt; previous: lane sign-off (fourth ECO round), top sign-off (ECO round on run 10) |
+| Hold, SS/TT/FF | met | current RTL: lane +10.0 ps at SS, +6.4 ps at TT, -0.6 ps at FF on one scan input (sign-off, missed); top +13.5 ps after the clock tree and +5.55 ps at SS on the global routes. Previous RTL: met at both levels in both modes at every corner | same |
 | Sample-to-TIE latency | at most 12 cycles, equal on all lanes | 11 on every lane, spread 0 | bench test=workload (function run on commit 46f4fb8) |
 | CDR correction to lanes | within 8 cycles | 5 | bench test=workload (function run on commit 46f4fb8) |
 | Dropped crossings at 14.1 GBd | 0 | 0 (RTL); 0 in 10^9 (loss model) | bench test=workload (function run on commit 46f4fb8); binpath_model, seed 1 |
@@ -165,14 +167,14 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure.
 | Lane utilization | 58% at start | started at 58% (160 and 190 rows), which did not route, then 52% at 200 rows; now 48.9% at the floorplan in the same outline (missed, listed) | lane_160rows, lane_190rows, lane_200rows; lane floorplan (commit eb24647) |
 | Top channels | at most 12 um | 3.24 um | top floorplan (commit a52be5d) |
 | Outline | about 1.3 to 1, long north-south | 360.23 um by 481.14 um, 1.34 to 1 | top floorplan (commit a52be5d) |
-| SLVT share | at most 32% | not read on the current RTL; previous RTL lane 8.73%, top 1.22% | `make lane-slvt`, `make top-slvt` |
-| Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | not read on the current RTL; previous RTL: core_clk across lanes and top 187.0 / 693.1 ps at SS (missed), lane alone 84.2 / 368.4 ps, adc_clk_k 11.8 / 92.8 ps | `make lane-clocks`, `make top-clocks` (commit 8238407) |
-| Hold-buffer area | 8% lane, 10% top | not read on the current RTL; previous RTL lane 4.71%, top 6.34% | `make lane-hold-buffers`, `make top-hold-buffers` |
+| SLVT share | at most 32% | current RTL: lane 4.49% (routed); top not read. Previous RTL lane 8.73%, top 1.22% | `make lane-slvt` at 5bdc419, `make top-slvt` |
+| Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | current RTL, lane alone at SS: core_clk 102.9 / 370.8 ps (skew missed), adc_clk 9.9 / 88.4 ps; across lanes and top not read. Previous RTL: core_clk across lanes and top 187.0 / 693.1 ps at SS (missed), lane alone 84.2 / 368.4 ps, adc_clk_k 11.8 / 92.8 ps | `make lane-clocks` at 5bdc419, `make top-clocks` (previous: commit 8238407) |
+| Hold-buffer area | 8% lane, 10% top | current RTL: lane 2.49% (2,409 buffers); top not read. Previous RTL lane 4.71%, top 6.34% | `make lane-hold-buffers` at 5bdc419, `make top-hold-buffers` |
 | Flat timing across the hierarchy | hold met at SS, TT and FF | not run on the current RTL, at any corner; TT has never been checked. Previous RTL: func SS setup -87.4 ps, hold met in both modes at SS and FF | `make flat-timing` (previous: top ECO round on run 10 with the lane's fourth ECO round) |
 | Four-state reset | no unknown control output or state | 0 unknown and 0 reset state misses from 20 to 280 ns; each of the four reset cases fails | `make four-state-reset`, `make four-state-reset-cases` (RTL of commit 46f4fb8) |
-| Scan chains | 16 chains, lockups at branch changes | not shifted on the current RTL; previous RTL: lane 2 x 2,018 with 2 lockup latches, top 16 chains of 2,597 or 2,598 registers, shift passed through every chain | `make scan-shift-lane`, `make scan-shift` |
-| Static IR drop | 0.5% lane, 2.0% top | not read on the current RTL; previous RTL lane 0.46%, top 1.85% VDD, 1.68% VSS | lane and top sign-off |
-| Power | | not read on the current RTL; previous RTL lane 12.13 mW, top with eight lanes 277.5 mW | lane and top sign-off |
+| Scan chains | 16 chains, lockups at branch changes | current RTL: the lane's 2 chains shift through its final netlist; the top not shifted. Previous RTL: lane 2 x 2,018 with 2 lockup latches, top 16 chains of 2,597 or 2,598 registers, shift passed through every chain | `make scan-shift-lane` at 5bdc419, `make scan-shift` |
+| Static IR drop | 0.5% lane, 2.0% top | current RTL: lane 0.395% VDD (2.77 mV), 0.364% VSS; top not read. Previous RTL lane 0.46%, top 1.85% VDD, 1.68% VSS | lane sign-off at 5bdc419; top sign-off |
+| Power | | current RTL: lane 11.99 mW at TT; top not read. Previous RTL lane 12.13 mW, top with eight lanes 277.5 mW | lane sign-off at 5bdc419; top sign-off |
 
 The run table is [runs/runs.csv](runs/runs.csv).
 
