@@ -92,3 +92,4 @@ lane_drt16_signoff,jde_lane,6_final,-54.3,-7.59,-0.6,,4,7053.2
 top_run17_place,jde_top,3_place,-4.5,-0.01,-45.2,,,
 top_run17_cts,jde_top,4_cts,-94.6,-3.93,13.5,,,
 top_run17_grt,jde_top,5_1_grt,-6.56,-0.02,5.55,0,,
+top_run17_drt,jde_top,5_2_route,,,,,0,

@@ -51,3 +51,10 @@ stage's last report, on estimated global-route parasitics at the slow corner, re
 
 with the grant into lane 7 (``u_lane_7/bin_grant_bank[5]``) worst. The stage took 64 minutes at 8
 threads. Setup was within 20 ps, the bound the run set itself for routing in detail.
+
+Detailed routing
+----------------
+
+``make top-route FLOW_THREADS=14`` routed the top from the saved global routes in 64 minutes (38.7 GB
+at its peak), alone on the machine. Its passes left 33,224, 6,630, 5,484, 246, 9, 8, 8 and 0
+violations, and the antenna check found no violation. The fill followed in the same stage.

@@ -24,7 +24,7 @@ its first four passes of detailed routing (commit a59ae64) in
 ## State
 
 The design is **not signed off**. The lane of the current RTL is routed and fails its sign-off, and
-the top of the current RTL is not routed. The RTL changed three times after the freeze. Commit c452a35 changed the grant loop
+the top of the current RTL is routed and has no sign-off result yet. The RTL changed three times after the freeze. Commit c452a35 changed the grant loop
 between the lanes' queues and the top's arbiter, whose setup misses at both levels were the reason
 ([runs/grant_loop_rtl.rst](runs/grant_loop_rtl.rst), [runs/lane_eco.rst](runs/lane_eco.rst)).
 Commit eb24647 reads the second record's age through the queue's pop port instead of searching it
@@ -62,9 +62,10 @@ their records and no longer describe the RTL on main.
   the lanes. After the tree the grants into lane 7 missed setup by 94.6 ps (TNS -3.93 ns) with
   8,080 hold buffers and +13.5 ps of hold. Global routing needed 27 extra rounds and ended with no
   overflow; after the repairs on it setup reads -6.56 ps (TNS -17.6 ps, the grant into lane 7) and
-  hold +5.55 ps at SS on estimated parasitics ([runs/top_run17.rst](runs/top_run17.rst)). Detailed
-  routing, the top's GDS and views, its sign-off, flat timing and its own checks were started after
-  this commit and have no result here;
+  hold +5.55 ps at SS on estimated parasitics. Detailed routing (`make top-route FLOW_THREADS=14`,
+  64 minutes) converged to no violation in eight passes, with no antenna violation
+  ([runs/top_run17.rst](runs/top_run17.rst)). The top's GDS and views, its sign-off, flat timing
+  and its own checks were started after this commit and have no result here;
 - the bench, coverage and mutants at commit 46f4fb8 (`make ci-function SIGNOFF_THREADS=4`, beside the
   lane's clock tree): the bench passes (20 of 20 items), lines 99.4% and branches 97.4%, and
   mutants 29 of 30 (18 of 20 control), with the three survivors listed below. The bench's seven
@@ -121,9 +122,9 @@ Open:
 - the lane's utilization: the specification starts partitions at 58%, and the lane is at 48.9%,
   in the outline that was sized at 52% because at 58% it did not route;
 - the top of the current RTL: built through global routing on the routed lane's views (run 17),
-  where the grant loop into lane 7 misses setup by 6.56 ps on estimated parasitics; detailed
-  routing, the top's views, sign-off, flat timing and the top's own checks have no result at this
-  commit;
+  where the grant loop into lane 7 misses setup by 6.56 ps on estimated parasitics, and routed in
+  detail with no violation; the top's views, sign-off, flat timing and the top's own checks have no
+  result at this commit;
 - the top's hand-off views (LEF, func and shift at SS, TT and FF) and flat timing at every corner,
   which need the routed top;
 - the core_clk skew across lanes and top, last read at 187.0 ps and 693.1 ps of insertion at SS on
