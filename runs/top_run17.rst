@@ -58,3 +58,6 @@ Detailed routing
 ``make top-route FLOW_THREADS=14`` routed the top from the saved global routes in 64 minutes (38.7 GB
 at its peak), alone on the machine. Its passes left 33,224, 6,630, 5,484, 246, 9, 8, 8 and 0
 violations, and the antenna check found no violation. The fill followed in the same stage.
+
+The routed top, drawn from its final database without M1, M2, M5, M8, M9 and the signal wires by
+``scripts/layout_picture.tcl`` (``PICTURE_HIDE="M8 M9"``), is ``runs/jde_top_route.png``.

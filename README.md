@@ -18,7 +18,8 @@ The picture is one lane of the current RTL after detailed routing and fill (its 
 M1, M2, M5 and the signal wires, and its M6 supply pins across it. The lane after global routing
 (commit eb24647) is in [runs/jde_lane_grt.png](runs/jde_lane_grt.png), and the padded lane after
 its first four passes of detailed routing (commit a59ae64) in
-[runs/jde_lane_route1.png](runs/jde_lane_route1.png). The routed top of the previous RTL is in
+[runs/jde_lane_route1.png](runs/jde_lane_route1.png). The routed top of run 17 (its eight lanes west,
+its memories east, drawn without M1, M2, M5, M8, M9 and the signal wires) is in
 [runs/jde_top_route.png](runs/jde_top_route.png).
 
 ## State
