@@ -61,3 +61,79 @@ violations, and the antenna check found no violation. The fill followed in the s
 
 The routed top, drawn from its final database without M1, M2, M5, M8, M9 and the signal wires by
 ``scripts/layout_picture.tcl`` (``PICTURE_HIDE="M8 M9"``), is ``runs/jde_top_route.png``.
+
+Final report, views and own checks
+----------------------------------
+
+``make top-final FLOW_THREADS=14`` wrote the GDS in 10 minutes. ``make top-abstract
+FLOW_THREADS=2`` wrote the top's LEF and its six Liberty views (func and shift at SS, TT and FF,
+one corner a session, each 1.45 to 1.47 MB) in 9 minutes. The project's own checks on the final
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - hold-buffer area
+     - pass, 5.94% against 10% (8,737 buffers, 636.93 of 10,726.55 um2)
+   * - SLVT share
+     - pass, 1.72% against 32% (1,412 of 81,871 cells)
+   * - core_clk across lanes and top, SS
+     - skew **fail**, 186.9 ps against 100 ps; insertion **fail**, 741.8 ps against 595 ps (41,363
+       sinks, 554.9 to 741.8 ps)
+   * - core_clk across lanes and top, FF
+     - skew **fail**, 115.4 ps; insertion pass, 465.4 ps
+   * - adc_clk_0 to adc_clk_7
+     - pass, 9.9 ps and 92.1 ps at SS, 6.0 ps and 54.0 ps at FF
+
+First sign-off run
+------------------
+
+``make signoff-top SIGNOFF_THREADS=12`` ran beside ``make top-abstract`` at 2 threads and a layout
+picture, and was killed by the kernel's out-of-memory handler after 11 minutes, while a 15.8 GB
+process of its own was running; it gave no verdict. The checks that had ended passed, apart from
+these:
+
+* slack (open under its pending row): setup at SS in func -63.3 ps on 102 of 21,769 endpoints (TNS
+  -2.43 ns), worst ``u_lane_0/bin_req_age[33]`` to
+  ``u_bin_path/u_arbiter/g_class[3].u_class/staged_second[4]``; hold -6.2 ps at SS, -7.4 ps at TT
+  and -6.6 ps at FF in func and shift, on scan inputs between the bin banks
+  (``u_bin_path/g_bank[15].u_bank/store_word[25]`` to the scan input of
+  ``u_bin_path/g_bank[13].u_bank/store_word[21]``); output hold in shift -8.1 ps at TT and -19.1 ps
+  at FF on ``link_tx_data[4]``;
+* electrical: slew over 320 ps at 6 pins at SS, worst 329.6 ps at ``u_bin_path/place16236/A``.
+
+Passed before the kill: lock, size, placement, structure, design, crossings, bench, equiv,
+coverage, grid, parasitics, corners, macros, gatesim and power. A second run, alone at 6 threads,
+was started into its own folder.
+
+Scan shift and flat timing
+--------------------------
+
+``make scan-shift`` shifted through the lane's 2 chains and the top's 16 chains of the final
+netlists, with the lanes' netlists in place: all pass. ``make flat-timing FLOW_THREADS=8`` read both
+final netlists with the SPEF that the first sign-off run had written for each corner (that run
+wrote them before it was killed), in both modes, about 4 to 5 minutes a corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - setup WNS
+     - hold WNS (TNS)
+   * - func SS
+     - -63.2 ps (TNS -51.7 ns)
+     - -6.2 ps (-6.2 ps)
+   * - func TT
+     - +192.0 ps
+     - -7.4 ps (-16.1 ps)
+   * - func FF
+     - +305.9 ps
+     - -16.7 ps (-65.2 ps)
+   * - shift SS
+     - +749.6 ps
+     - +2.0 ps
+   * - shift FF
+     - +855.0 ps
+     - -29.1 ps (-58.7 ps)

@@ -25,7 +25,7 @@ its memories east, drawn without M1, M2, M5, M8, M9 and the signal wires) is in
 ## State
 
 The design is **not signed off**. The lane of the current RTL is routed and fails its sign-off, and
-the top of the current RTL is routed and has no sign-off result yet. The RTL changed three times after the freeze. Commit c452a35 changed the grant loop
+the top of the current RTL is routed and misses setup and hold in sign-off. The RTL changed three times after the freeze. Commit c452a35 changed the grant loop
 between the lanes' queues and the top's arbiter, whose setup misses at both levels were the reason
 ([runs/grant_loop_rtl.rst](runs/grant_loop_rtl.rst), [runs/lane_eco.rst](runs/lane_eco.rst)).
 Commit eb24647 reads the second record's age through the queue's pop port instead of searching it
@@ -64,9 +64,18 @@ their records and no longer describe the RTL on main.
   8,080 hold buffers and +13.5 ps of hold. Global routing needed 27 extra rounds and ended with no
   overflow; after the repairs on it setup reads -6.56 ps (TNS -17.6 ps, the grant into lane 7) and
   hold +5.55 ps at SS on estimated parasitics. Detailed routing (`make top-route FLOW_THREADS=14`,
-  64 minutes) converged to no violation in eight passes, with no antenna violation
-  ([runs/top_run17.rst](runs/top_run17.rst)). The top's GDS and views, its sign-off, flat timing
-  and its own checks were started after this commit and have no result here;
+  64 minutes) converged to no violation in eight passes, with no antenna violation. `make
+  top-final` wrote its GDS and `make top-abstract` its LEF and its func and shift views at SS, TT
+  and FF. The own checks on it: hold-buffer area 5.94% and SLVT 1.72% pass; core_clk across lanes
+  and top reads 186.9 ps of skew and 741.8 ps of insertion at SS and 115.4 ps of skew at FF
+  (missed); scan shift passes through all 16 chains of the top with the lanes' netlists. Its first
+  sign-off run was killed by the out-of-memory handler, beside other runs, before its verdict; it
+  read setup -63.3 ps at SS (102 endpoints, the lanes' age requests into the arbiter), hold -6.2 to
+  -7.4 ps at SS, TT and FF on scan inputs between bin banks, output hold in shift -19.1 ps at FF on
+  `link_tx_data[4]`, and slew over the limit at 6 pins (329.6 ps). Flat timing across the
+  hierarchy on its SPEF: func setup -63.2 ps at SS, +305.9 ps at FF and +192.0 ps at TT; func hold
+  -6.2 ps at SS, -16.7 ps at FF and -7.4 ps at TT; shift setup met, shift hold +2.0 ps at SS and
+  -29.1 ps at FF ([runs/top_run17.rst](runs/top_run17.rst));
 - the bench, coverage and mutants at commit 46f4fb8 (`make ci-function SIGNOFF_THREADS=4`, beside the
   lane's clock tree): the bench passes (20 of 20 items), lines 99.4% and branches 97.4%, and
   mutants 29 of 30 (18 of 20 control), with the three survivors listed below. The bench's seven
@@ -123,11 +132,10 @@ Open:
 - the lane's utilization: the specification starts partitions at 58%, and the lane is at 48.9%,
   in the outline that was sized at 52% because at 58% it did not route;
 - the top of the current RTL: built through global routing on the routed lane's views (run 17),
-  where the grant loop into lane 7 misses setup by 6.56 ps on estimated parasitics, and routed in
-  detail with no violation; the top's views, sign-off, flat timing and the top's own checks have no
-  result at this commit;
-- the top's hand-off views (LEF, func and shift at SS, TT and FF) and flat timing at every corner,
-  which need the routed top;
+  routed in detail with no violation: setup misses by 63.3 ps at SS, hold by up to 7.4 ps on scan
+  inputs and 19.1 ps on a link output in shift, 6 pins over the slew limit, and core_clk skew and
+  insertion across lanes and top miss their targets; flat timing misses hold at every corner in
+  func and at FF in shift. A full sign-off verdict of this top is not recorded here;
 - the core_clk skew across lanes and top, last read at 187.0 ps and 693.1 ps of insertion at SS on
   the previous RTL, against 100 ps and 595 ps;
 - three mutants of the top survive on the current RTL (function run on commit 46f4fb8, as in the CI
@@ -169,12 +177,12 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure.
 | Lane utilization | 58% at start | started at 58% (160 and 190 rows), which did not route, then 52% at 200 rows; now 48.9% at the floorplan in the same outline (missed, listed) | lane_160rows, lane_190rows, lane_200rows; lane floorplan (commit eb24647) |
 | Top channels | at most 12 um | 3.24 um | top floorplan (commit a52be5d) |
 | Outline | about 1.3 to 1, long north-south | 360.23 um by 481.14 um, 1.34 to 1 | top floorplan (commit a52be5d) |
-| SLVT share | at most 32% | current RTL: lane 4.49% (routed); top not read. Previous RTL lane 8.73%, top 1.22% | `make lane-slvt` at 5bdc419, `make top-slvt` |
-| Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | current RTL, lane alone at SS: core_clk 102.9 / 370.8 ps (skew missed), adc_clk 9.9 / 88.4 ps; across lanes and top not read. Previous RTL: core_clk across lanes and top 187.0 / 693.1 ps at SS (missed), lane alone 84.2 / 368.4 ps, adc_clk_k 11.8 / 92.8 ps | `make lane-clocks` at 5bdc419, `make top-clocks` (previous: commit 8238407) |
-| Hold-buffer area | 8% lane, 10% top | current RTL: lane 2.49% (2,409 buffers); top not read. Previous RTL lane 4.71%, top 6.34% | `make lane-hold-buffers` at 5bdc419, `make top-hold-buffers` |
-| Flat timing across the hierarchy | hold met at SS, TT and FF | not run on the current RTL, at any corner; TT has never been checked. Previous RTL: func SS setup -87.4 ps, hold met in both modes at SS and FF | `make flat-timing` (previous: top ECO round on run 10 with the lane's fourth ECO round) |
+| SLVT share | at most 32% | current RTL: lane 4.49%, top 1.72% (routed). Previous RTL lane 8.73%, top 1.22% | `make lane-slvt` at 5bdc419, `make top-slvt` on run 17 |
+| Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | current RTL: core_clk across lanes and top 186.9 / 741.8 ps at SS and 115.4 / 465.4 ps at FF (missed); lane alone 102.9 / 370.8 ps at SS (skew missed); adc_clk_k 9.9 / 92.1 ps at SS. Previous RTL: core_clk across lanes and top 187.0 / 693.1 ps at SS (missed) | `make lane-clocks` at 5bdc419, `make top-clocks` on run 17 |
+| Hold-buffer area | 8% lane, 10% top | current RTL: lane 2.49% (2,409 buffers), top 5.94% (8,737 buffers). Previous RTL lane 4.71%, top 6.34% | `make lane-hold-buffers` at 5bdc419, `make top-hold-buffers` on run 17 |
+| Flat timing across the hierarchy | hold met at SS, TT and FF | current RTL (run 17 with the lane of 5bdc419): func hold -6.2 ps at SS, -7.4 ps at TT, -16.7 ps at FF; shift hold +2.0 ps at SS, -29.1 ps at FF (missed); func setup -63.2 ps at SS. Shift at TT: see runs/top_run17.rst | `make flat-timing` on the SPEF of the first sign-off run of run 17 |
 | Four-state reset | no unknown control output or state | 0 unknown and 0 reset state misses from 20 to 280 ns; each of the four reset cases fails | `make four-state-reset`, `make four-state-reset-cases` (RTL of commit 46f4fb8) |
-| Scan chains | 16 chains, lockups at branch changes | current RTL: the lane's 2 chains shift through its final netlist; the top not shifted. Previous RTL: lane 2 x 2,018 with 2 lockup latches, top 16 chains of 2,597 or 2,598 registers, shift passed through every chain | `make scan-shift-lane` at 5bdc419, `make scan-shift` |
+| Scan chains | 16 chains, lockups at branch changes | current RTL: shift passes through the lane's 2 chains and the top's 16 chains of the final netlists | `make scan-shift-lane` at 5bdc419, `make scan-shift` on run 17 |
 | Static IR drop | 0.5% lane, 2.0% top | current RTL: lane 0.395% VDD (2.77 mV), 0.364% VSS; top not read. Previous RTL lane 0.46%, top 1.85% VDD, 1.68% VSS | lane sign-off at 5bdc419; top sign-off |
 | Power | | current RTL: lane 11.99 mW at TT; top not read. Previous RTL lane 12.13 mW, top with eight lanes 277.5 mW | lane sign-off at 5bdc419; top sign-off |
 
