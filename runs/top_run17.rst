@@ -134,6 +134,9 @@ wrote them before it was killed), in both modes, about 4 to 5 minutes a corner:
    * - shift SS
      - +749.6 ps
      - +2.0 ps
+   * - shift TT
+     - +818.4 ps
+     - -19.1 ps (-33.4 ps)
    * - shift FF
      - +855.0 ps
      - -29.1 ps (-58.7 ps)

@@ -74,8 +74,8 @@ their records and no longer describe the RTL on main.
   -7.4 ps at SS, TT and FF on scan inputs between bin banks, output hold in shift -19.1 ps at FF on
   `link_tx_data[4]`, and slew over the limit at 6 pins (329.6 ps). Flat timing across the
   hierarchy on its SPEF: func setup -63.2 ps at SS, +305.9 ps at FF and +192.0 ps at TT; func hold
-  -6.2 ps at SS, -16.7 ps at FF and -7.4 ps at TT; shift setup met, shift hold +2.0 ps at SS and
-  -29.1 ps at FF ([runs/top_run17.rst](runs/top_run17.rst));
+  -6.2 ps at SS, -16.7 ps at FF and -7.4 ps at TT; shift setup met, shift hold +2.0 ps at SS,
+  -19.1 ps at TT and -29.1 ps at FF ([runs/top_run17.rst](runs/top_run17.rst));
 - the bench, coverage and mutants at commit 46f4fb8 (`make ci-function SIGNOFF_THREADS=4`, beside the
   lane's clock tree): the bench passes (20 of 20 items), lines 99.4% and branches 97.4%, and
   mutants 29 of 30 (18 of 20 control), with the three survivors listed below. The bench's seven
@@ -180,7 +180,7 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure.
 | SLVT share | at most 32% | current RTL: lane 4.49%, top 1.72% (routed). Previous RTL lane 8.73%, top 1.22% | `make lane-slvt` at 5bdc419, `make top-slvt` on run 17 |
 | Clock skew, insertion | 100 / 595 ps core, 80 / 350 ps adc | current RTL: core_clk across lanes and top 186.9 / 741.8 ps at SS and 115.4 / 465.4 ps at FF (missed); lane alone 102.9 / 370.8 ps at SS (skew missed); adc_clk_k 9.9 / 92.1 ps at SS. Previous RTL: core_clk across lanes and top 187.0 / 693.1 ps at SS (missed) | `make lane-clocks` at 5bdc419, `make top-clocks` on run 17 |
 | Hold-buffer area | 8% lane, 10% top | current RTL: lane 2.49% (2,409 buffers), top 5.94% (8,737 buffers). Previous RTL lane 4.71%, top 6.34% | `make lane-hold-buffers` at 5bdc419, `make top-hold-buffers` on run 17 |
-| Flat timing across the hierarchy | hold met at SS, TT and FF | current RTL (run 17 with the lane of 5bdc419): func hold -6.2 ps at SS, -7.4 ps at TT, -16.7 ps at FF; shift hold +2.0 ps at SS, -29.1 ps at FF (missed); func setup -63.2 ps at SS. Shift at TT: see runs/top_run17.rst | `make flat-timing` on the SPEF of the first sign-off run of run 17 |
+| Flat timing across the hierarchy | hold met at SS, TT and FF | current RTL (run 17 with the lane of 5bdc419): func hold -6.2 ps at SS, -7.4 ps at TT, -16.7 ps at FF; shift hold +2.0 ps at SS, -19.1 ps at TT, -29.1 ps at FF (missed); func setup -63.2 ps at SS | `make flat-timing` on the SPEF of the first sign-off run of run 17 |
 | Four-state reset | no unknown control output or state | 0 unknown and 0 reset state misses from 20 to 280 ns; each of the four reset cases fails | `make four-state-reset`, `make four-state-reset-cases` (RTL of commit 46f4fb8) |
 | Scan chains | 16 chains, lockups at branch changes | current RTL: shift passes through the lane's 2 chains and the top's 16 chains of the final netlists | `make scan-shift-lane` at 5bdc419, `make scan-shift` on run 17 |
 | Static IR drop | 0.5% lane, 2.0% top | current RTL: lane 0.395% VDD (2.77 mV), 0.364% VSS; top not read. Previous RTL lane 0.46%, top 1.85% VDD, 1.68% VSS | lane sign-off at 5bdc419; top sign-off |
