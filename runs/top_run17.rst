@@ -140,3 +140,15 @@ wrote them before it was killed), in both modes, about 4 to 5 minutes a corner:
    * - shift FF
      - +855.0 ps
      - -29.1 ps (-58.7 ps)
+
+Second sign-off run
+-------------------
+
+``signoff run signoff/jde_top.toml -j 6 --out build/signoff/jde_top_full`` ran alone on the
+routed top of run 17. Up to 3,211 s it had passed lock, size, placement, crossings, design,
+structure, equiv, grid, parasitics, corners, bench, power, lvs, macros, coverage, gatesim, clocks,
+exceptions, constrained, sdc, rtl and ir (static drop 1.72% on VDD and 1.76% on VSS against 2.0%),
+and had failed electrical (the 6 slew pins) and routing: one M3 corner-spacing marker between
+``net21421`` and ``u_bin_path/g_bank[2].u_bank/_0229_`` at (254.80, 71.22) um. Slack is open under
+its pending row with the figures of the first run. Its DRC and mutant checks were still running when
+this record was written.

@@ -72,7 +72,10 @@ their records and no longer describe the RTL on main.
   sign-off run was killed by the out-of-memory handler, beside other runs, before its verdict; it
   read setup -63.3 ps at SS (102 endpoints, the lanes' age requests into the arbiter), hold -6.2 to
   -7.4 ps at SS, TT and FF on scan inputs between bin banks, output hold in shift -19.1 ps at FF on
-  `link_tx_data[4]`, and slew over the limit at 6 pins (329.6 ps). Flat timing across the
+  `link_tx_data[4]`, and slew over the limit at 6 pins (329.6 ps). A second run alone passed LVS,
+  IR drop (1.72% VDD, 1.76% VSS against 2.0%), power, equivalence, crossings, gate simulation, the
+  bench and coverage, and failed routing on one M3 corner-spacing marker; its DRC and mutant checks
+  had not ended at this commit, so there is no verdict. Flat timing across the
   hierarchy on its SPEF: func setup -63.2 ps at SS, +305.9 ps at FF and +192.0 ps at TT; func hold
   -6.2 ps at SS, -16.7 ps at FF and -7.4 ps at TT; shift setup met, shift hold +2.0 ps at SS,
   -19.1 ps at TT and -29.1 ps at FF ([runs/top_run17.rst](runs/top_run17.rst));
@@ -183,7 +186,7 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure.
 | Flat timing across the hierarchy | hold met at SS, TT and FF | current RTL (run 17 with the lane of 5bdc419): func hold -6.2 ps at SS, -7.4 ps at TT, -16.7 ps at FF; shift hold +2.0 ps at SS, -19.1 ps at TT, -29.1 ps at FF (missed); func setup -63.2 ps at SS | `make flat-timing` on the SPEF of the first sign-off run of run 17 |
 | Four-state reset | no unknown control output or state | 0 unknown and 0 reset state misses from 20 to 280 ns; each of the four reset cases fails | `make four-state-reset`, `make four-state-reset-cases` (RTL of commit 46f4fb8) |
 | Scan chains | 16 chains, lockups at branch changes | current RTL: shift passes through the lane's 2 chains and the top's 16 chains of the final netlists | `make scan-shift-lane` at 5bdc419, `make scan-shift` on run 17 |
-| Static IR drop | 0.5% lane, 2.0% top | current RTL: lane 0.395% VDD (2.77 mV), 0.364% VSS; top not read. Previous RTL lane 0.46%, top 1.85% VDD, 1.68% VSS | lane sign-off at 5bdc419; top sign-off |
+| Static IR drop | 0.5% lane, 2.0% top | current RTL: lane 0.395% VDD (2.77 mV), 0.364% VSS; top 1.72% VDD, 1.76% VSS (run 17). Previous RTL lane 0.46%, top 1.85% VDD, 1.68% VSS | lane sign-off at 5bdc419; top sign-off |
 | Power | | current RTL: lane 11.99 mW at TT; top not read. Previous RTL lane 12.13 mW, top with eight lanes 277.5 mW | lane sign-off at 5bdc419; top sign-off |
 
 The run table is [runs/runs.csv](runs/runs.csv).
