@@ -74,8 +74,8 @@ their records and no longer describe the RTL on main.
   -7.4 ps at SS, TT and FF on scan inputs between bin banks, output hold in shift -19.1 ps at FF on
   `link_tx_data[4]`, and slew over the limit at 6 pins (329.6 ps). A second run alone passed LVS,
   IR drop (1.72% VDD, 1.76% VSS against 2.0%), power, equivalence, crossings, gate simulation, the
-  bench and coverage, and failed routing on one M3 corner-spacing marker; its DRC and mutant checks
-  had not ended at this commit, so there is no verdict. Flat timing across the
+  bench, coverage and mutants, and failed routing on one M3 corner-spacing marker; its DRC had not
+  ended at this commit, so there is no verdict. Flat timing across the
   hierarchy on its SPEF: func setup -63.2 ps at SS, +305.9 ps at FF and +192.0 ps at TT; func hold
   -6.2 ps at SS, -16.7 ps at FF and -7.4 ps at TT; shift setup met, shift hold +2.0 ps at SS,
   -19.1 ps at TT and -29.1 ps at FF ([runs/top_run17.rst](runs/top_run17.rst));
