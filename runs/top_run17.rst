@@ -151,4 +151,4 @@ exceptions, constrained, sdc, rtl and ir (static drop 1.72% on VDD and 1.76% on 
 and had failed electrical (the 6 slew pins) and routing: one M3 corner-spacing marker between
 ``net21421`` and ``u_bin_path/g_bank[2].u_bank/_0229_`` at (254.80, 71.22) um. Slack is open under
 its pending row with the figures of the first run. Its mutant check passed at 4,035 s; its DRC was still
-running at 5,000 s, when this record was written, so the run has no verdict here.
+running 80 minutes into the run, when this record was written, so the run has no verdict here.
