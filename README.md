@@ -90,9 +90,7 @@ their records and no longer describe the RTL on main.
 - the four-state reset check at commit 46f4fb8 passes, and fails on each of its four cases;
 - hand-off views: `make lane-abstract` and `make top-abstract` write each level's LEF and its
   Liberty views of func and shift at SS, TT and FF from its routed database, and each level's pin
-  script writes its pin order file (553 lane pins and 1,685 top pins in this build). The lane's
-  views exist from its routed database; the top's need the routed top. Flat timing runs at TT as
-  well as SS and FF, in both modes, and has not run on the current RTL.
+  script writes its pin order file (553 lane pins and 1,685 top pins in this build).
 
 The last complete pair, on the previous RTL, was the lane's fourth ECO round (recorded sign-off
 at commit 1d8137e: **OPEN** on slack alone, -21.1 ps at SS, 25 checks passing) and the top's ECO
@@ -139,8 +137,6 @@ Open:
   inputs and 19.1 ps on a link output in shift, 6 pins over the slew limit, and core_clk skew and
   insertion across lanes and top miss their targets; flat timing misses hold at every corner in
   func and at FF in shift. A full sign-off verdict of this top is not recorded here;
-- the core_clk skew across lanes and top, last read at 187.0 ps and 693.1 ps of insertion at SS on
-  the previous RTL, against 100 ps and 595 ps;
 - three mutants of the top survive on the current RTL (function run on commit 46f4fb8, as in the CI
   runs on 6fe85cc and a59ae64): the link reset clear with core_hold stuck at 1 and an arbiter
   staging reset, which show only under resets shorter than the 16 ns minimum
@@ -155,7 +151,7 @@ Open:
   not, each during a link access to a bank, where the specification withholds the grant as the
   design does. It was not confirmed that the accesses were to those banks, and records and bins
   agree ([runs/top_mutants.rst](runs/top_mutants.rst));
-- sizes: the lane synthesizes to 49,179 cells and the top's own logic to 64,132, against the plan's
+- sizes: the lane synthesizes to 49,179 cells and the top's own logic to 64,161, against the plan's
   estimates of half that, so the die is 360.23 by 481.14 um against the plan's 195 by 255 um;
 - the four-state reset check runs Icarus on a copy of the RTL with constructs that Icarus 13 cannot
   read rewritten by a patch. Core reset alone leaves no unknown state where ctl or adc reset is left
