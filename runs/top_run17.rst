@@ -150,5 +150,16 @@ structure, equiv, grid, parasitics, corners, bench, power, lvs, macros, coverage
 exceptions, constrained, sdc, rtl and ir (static drop 1.72% on VDD and 1.76% on VSS against 2.0%),
 and had failed electrical (the 6 slew pins) and routing: one M3 corner-spacing marker between
 ``net21421`` and ``u_bin_path/g_bank[2].u_bank/_0229_`` at (254.80, 71.22) um. Slack is open under
-its pending row with the figures of the first run. Its mutant check passed at 4,035 s; its DRC was still
-running 80 minutes into the run, when this record was written, so the run has no verdict here.
+its pending row with the figures of the first run. Its mutant check passed at 4,035 s. The run was ended with its
+session while its DRC was on window 322 of 363, so it printed no verdict, and frozen, antenna,
+rebuilt, levels, goals and faults had not reported.
+
+DRC alone
+---------
+
+``signoff run signoff/jde_top.toml -D variant=base --only drc -j 14 --out build/signoff/jde_top_drc``
+ran the deck alone on the same GDS, on 363 of the die's 1,813 windows, in 1,877 s: **FAIL**, 3 of
+4 items, with one M3.S.6 marker (corner-to-corner spacing between two M3 shapes, 20 nm) at
+(254.80, 71.22) um, the place of the routing check's marker. A run with --only is no sign-off.
+With electrical and routing failed and slack open in the second run and DRC failed here, the top of
+run 17 does not pass sign-off; no run gave it a full verdict.

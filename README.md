@@ -74,8 +74,9 @@ their records and no longer describe the RTL on main.
   -7.4 ps at SS, TT and FF on scan inputs between bin banks, output hold in shift -19.1 ps at FF on
   `link_tx_data[4]`, and slew over the limit at 6 pins (329.6 ps). A second run alone passed LVS,
   IR drop (1.72% VDD, 1.76% VSS against 2.0%), power, equivalence, crossings, gate simulation, the
-  bench, coverage and mutants, and failed routing on one M3 corner-spacing marker; its DRC had not
-  ended at this commit, so there is no verdict. Flat timing across the
+  bench, coverage and mutants, and failed routing on one M3 corner-spacing marker; it was ended during its DRC, which alone
+  (`--only drc`) failed on one M3 corner-to-corner marker at the same place, so the top does not
+  pass sign-off, though no run gave it a full verdict. Flat timing across the
   hierarchy on its SPEF: func setup -63.2 ps at SS, +305.9 ps at FF and +192.0 ps at TT; func hold
   -6.2 ps at SS, -16.7 ps at FF and -7.4 ps at TT; shift setup met, shift hold +2.0 ps at SS,
   -19.1 ps at TT and -29.1 ps at FF ([runs/top_run17.rst](runs/top_run17.rst));
@@ -133,10 +134,11 @@ Open:
 - the lane's utilization: the specification starts partitions at 58%, and the lane is at 48.9%,
   in the outline that was sized at 52% because at 58% it did not route;
 - the top of the current RTL: built through global routing on the routed lane's views (run 17),
-  routed in detail with no violation: setup misses by 63.3 ps at SS, hold by up to 7.4 ps on scan
+  routed in detail with no router violation: setup misses by 63.3 ps at SS, hold by up to 7.4 ps on scan
   inputs and 19.1 ps on a link output in shift, 6 pins over the slew limit, and core_clk skew and
   insertion across lanes and top miss their targets; flat timing misses hold at every corner in
-  func and at FF in shift. A full sign-off verdict of this top is not recorded here;
+  func and at FF in shift; sign-off's routing check and DRC each find one M3 corner-spacing
+  marker, at (254.80, 71.22) um in bin bank 2;
 - three mutants of the top survive on the current RTL (function run on commit 46f4fb8, as in the CI
   runs on 6fe85cc and a59ae64): the link reset clear with core_hold stuck at 1 and an arbiter
   staging reset, which show only under resets shorter than the 16 ns minimum
