@@ -129,7 +129,7 @@ bump-sites:
 # even when an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS = --record renews
 # runs/signoff.csv.
 .PHONY: signoff signoff-lane signoff-top
-signoff-lane: lane-$(if $(filter eco eco2 eco3 eco4 eco5,$(LANE_FINAL_VARIANT)),$(LANE_FINAL_VARIANT),final)
+signoff-lane: lane-$(if $(filter eco eco2 eco3 eco4 eco5 vt,$(LANE_FINAL_VARIANT)),$(LANE_FINAL_VARIANT),final)
 	$(SIGNOFF) run signoff/jde_lane.toml -D variant=$(LANE_FINAL_VARIANT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	  --out $(OUT)/jde_lane
 

@@ -21,7 +21,7 @@ TOP_FLOW = mkdir -p $(TOP_WORK) && $(MAKE) --no-print-directory -C $(TOP_WORK) -
 SCAN_REPLACE = run RUN_SCRIPT=$(JDE_ROOT)/flow/scan_replace.tcl RUN_LOG_NAME_STEM=1_3_scan_replace
 CHECK_FLOORPLAN = run RUN_SCRIPT=$(JDE_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-route2 lane-final lane-eco lane-eco2 lane-eco3 lane-eco4 lane-eco5 lane-abstract lane-check
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-route2 lane-final lane-eco lane-eco2 lane-eco3 lane-eco4 lane-eco5 lane-vt lane-abstract lane-check
 .PHONY: top-macros top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-abstract top-eco top-eco2 ci-flow
 
 # stages with content stamps
@@ -46,7 +46,7 @@ LANE_FLOORPLAN_TCL = $(addprefix $(JDE_ROOT)/flow/jde_lane/,floorplan.tcl footpr
 LANE_PLACE_TCL = $(addprefix $(JDE_ROOT)/flow/,scan_stitch.tcl connect_supplies.tcl post_place.tcl report_timing.tcl \
   jde_lane/padding.tcl)
 LANE_CTS_TCL = $(addprefix $(JDE_ROOT)/flow/,pre_cts.tcl post_cts.tcl report_timing.tcl jde_lane/post_cts.tcl \
-  jde_lane/scan_clock_balance.tcl jde_lane/padding.tcl)
+  jde_lane/scan_clock_balance.tcl jde_lane/port_clock_balance.tcl jde_lane/padding.tcl)
 
 lane-synth:
 	$(call stage,$(LANE_STAMPS)/synth,none,$(LANE_CONFIG),sources synthesis timing_corners,$(LANE_RTL) $(LANE_SDC) $(JDE_ROOT)/flow/scan_replace.tcl,\
@@ -163,6 +163,19 @@ lane-eco5: lane-eco4
 	  $(LANE_ECO5) run RUN_SCRIPT=$(JDE_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \
 	  $(LANE_ECO5) do-6_report do-gds)
 
+# threshold-voltage round on the flow's routed lane
+# the swaps of flow/jde_lane/eco2.tcl, made on the flow's routed lane (variant base) by
+# flow/jde_lane/eco2_apply.tcl, which keeps every wire, into the variant vt
+LANE_VT = $(LANE_FLOW) FLOW_VARIANT=vt DONT_USE_CELLS="$(PLACE_DONT_USE)"
+
+lane-vt: lane-final
+	$(call stage,$(LANE_STAMPS)/vt,$(LANE_STAMPS)/final,$(LANE_CONFIG),routing,$(LANE_ECO2_TCL) $(LANE_SDC),\
+	  $(LANE_VT) ECO_SOURCE_DB=$(LANE_RESULTS)/base/6_final.odb run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_lane/eco2.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco2 && \
+	  $(LANE_VT) ECO_SOURCE_DB=$(LANE_RESULTS)/base/6_final.odb run RUN_SCRIPT=$(JDE_ROOT)/flow/jde_lane/eco2_apply.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco2_apply && \
+	  $(LANE_VT) do-6_report do-gds)
+
 # lane views
 # the top's timing views and abstract come from the routed lane (LANE_VIEW_STAGE = 6_final), or from
 # the lane after its clock tree (4_cts) for an early top; before the tree the clock nets are
@@ -178,7 +191,7 @@ LANE_FINAL_VARIANT ?= base
 # the routed top comes from the flow (base) or from its ECO round (eco)
 TOP_FINAL_VARIANT ?= base
 LANE_VIEW_VARIANT = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),base,$(LANE_FINAL_VARIANT))
-LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,$(if $(filter eco eco2 eco3 eco4 eco5,$(LANE_FINAL_VARIANT)),$(LANE_FINAL_VARIANT),final))
+LANE_VIEW_AFTER = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),cts,$(if $(filter eco eco2 eco3 eco4 eco5 vt,$(LANE_FINAL_VARIANT)),$(LANE_FINAL_VARIANT),final))
 LANE_VIEW_SOURCE = $(LANE_RESULTS)/$(LANE_VIEW_VARIANT)/$(LANE_VIEW_STAGE)
 
 # the routed lane also gets a timing view of each sign-off mode for the hand-off, from that mode's

@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 # clock branches in the order a chain passes them, named by their clock mux
 set branch_order {u_adc_clock_mux u_core_clock_mux u_ctl_clock_mux}
@@ -186,19 +187,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # move a synchronizer's first stage away from the end of the chain
-  set last_branch [lindex $segments end-1]
-  set walk [lindex $segments end]
-  for {set position [expr {[llength $walk] - 1}]} {$position >= 0} {incr position -1} {
-    if {![regexp $first_stage [[lindex $walk $position 0] getName]]} {
-      break
+  # move a synchronizer's first stage away from the end of every segment: the last register of a
+  # segment feeds the lockup latch of the next branch, or the chain's output, and crossings rejects
+  # a first stage whose output reaches either
+  foreach {branch walk} $segments {
+    for {set position [expr {[llength $walk] - 1}]} {$position >= 0} {incr position -1} {
+      if {![regexp $first_stage [[lindex $walk $position 0] getName]]} {
+        break
+      }
     }
+    if {$position < 0} {
+      utl::error FLW 912 "the $branch segment of chain $chain holds synchronizer first stages only"
+    }
+    dict set segments $branch [linsert [lreplace $walk $position $position] end [lindex $walk $position]]
   }
-  if {$position < 0} {
-    utl::error FLW 912 "chain $chain ends in synchronizer first stages only"
-  }
-  set walk [linsert [lreplace $walk $position $position] end [lindex $walk $position]]
-  dict set segments $last_branch $walk
 
   puts $listing "chain $chain [$scan_in getName] [$scan_out getName]"
   if {$lane ne ""} {
@@ -256,7 +258,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $port_buffer disconnect
     $port_buffer connect $source
   } else {
-    $scan_out connect $source
+    # a port without a buffer gets one beside it, as the flow gives the other outputs, so that the
+    # chain's last register drives no port wire
+    set output_buffer [odb::dbInst_create $block $port_buffer_master "scan_chain_${chain}_output"]
+    set buffer_output [odb::dbNet_create $block "scan_chain_${chain}_output_y"]
+    [$output_buffer findITerm A] connect $source
+    [$output_buffer findITerm Y] connect $buffer_output
+    $scan_out connect $buffer_output
+    set pin_box [$scan_out getBBox]
+    set core [$block getCoreArea]
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set x [expr {min(max([$pin_box xMin], [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin] + $margin), [$core yMax] - $margin)}]
+    $output_buffer setLocation $x $y
+    $output_buffer setPlacementStatus PLACED
   }
 
   # the buffers and tie cell that drove the port until now are removed, back to the first net that

@@ -58,6 +58,11 @@ export POST_DETAIL_PLACE_TCL = $(JDE_ROOT)/flow/post_place.tcl
 # (flow/jde_lane/padding.tcl); the clock-tree and global-routing steps legalize with it too
 export PADDING_TCL = $(JDE_ROOT)/flow/jde_lane/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(PADDING_TCL)
+# the sixteen-pass routed lane broke the 320 ps slew limit at 278 pins at SS in sign-off, up to
+# 421 ps, where the flow had found 12 on the global routes: its repairs buffer to four fifths of
+# the slew and capacitance limits
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock tree
 export PRE_CTS_TCL = $(JDE_ROOT)/flow/pre_cts.tcl
@@ -65,8 +70,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(JDE_ROOT)/flow/jde_lane/post_cts.tcl
-# flat timing reads hold inside a lane a few ps worse than the lane alone
-export HOLD_SLACK_MARGIN = 6
+# port registers more than 35 ps ahead of their mean clock arrival get a delaying buffer
+# (flow/jde_lane/port_clock_balance.tcl), against sign-off's 50 ps
+export PORT_CLOCK_LEAD = 35
+# flat timing reads hold inside a lane a few ps worse than the lane alone, and the sixteen-pass
+# lane's sign-off read 6.6 ps less hold at FF than the flow's repair on the global routes
+export HOLD_SLACK_MARGIN = 10
+# setup on the global routes was +0.080 ps and -54.3 ps in sign-off of the routed lane, so the
+# repairs after the tree and on the global routes aim 40 ps above zero
+export SETUP_SLACK_MARGIN = 40
 # repair works on the worst fifth of the failing endpoints, which keeps each repair within minutes
 export TNS_END_PERCENT = 20
 
