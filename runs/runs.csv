@@ -93,3 +93,6 @@ top_run17_place,jde_top,3_place,-4.5,-0.01,-45.2,,,
 top_run17_cts,jde_top,4_cts,-94.6,-3.93,13.5,,,
 top_run17_grt,jde_top,5_1_grt,-6.56,-0.02,5.55,0,,
 top_run17_drt,jde_top,5_2_route,,,,,0,
+lane_margins_place,jde_lane,3_place,-465.6,-0.99,-16.2,,,
+lane_margins_cts,jde_lane,4_cts,9.8,0.00,6.4,,,
+lane_margins_grt,jde_lane,5_1_grt,28.0,0.00,10.0,0,,

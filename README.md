@@ -117,18 +117,21 @@ Closed:
 - the four-state reset check on the current RTL;
 - CI: the function checks with coverage and mutants, the lane through detailed placement with the
   floorplan and scan target check, and `signoff run --early` at both levels; `.ci/run` passed on a
-  clean clone of commit 5bdc419 with an empty HOME in 34 minutes 52 seconds, with
-  `SIGNOFF_THREADS=4` beside the top's clock tree at 8 threads and the lane's sign-off at 6;
+  clean clone of commit 3dd0daa with an empty HOME in 37 minutes 32 seconds, with
+  `SIGNOFF_THREADS=4` beside the lane's clock tree and global routing at 14 threads;
 
 Open:
 - the lane of the current RTL fails its sign-off (above): setup at SS by 54.3 ps, hold at FF by
   0.6 ps, slew at 278 pins, the scan_out port buffers, core_clk port skew, four routing violations
-  and two shorts, and the synchronizer stage at the end of a chain segment. No ECO round or new
-  placement has run on it; its core_clk skew at SS (102.9 ps) misses the 100 ps target;
+  and two shorts, and the synchronizer stage at the end of a chain segment; its core_clk skew at SS (102.9 ps)
+  misses the 100 ps target. The flow changes of commit 3dd0daa address each of these but the
+  routing violations, and the lane laid out with them has not been routed in detail at this
+  commit ([runs/lane_margins.rst](runs/lane_margins.rst));
 - the bench's run time against the specification's 40 s: its seven runs took 35.5 s of simulation
   in the function run on commit 46f4fb8 and 37.1 s in the CI run on commit d0e8c0e, but 50.3 s in
   the CI run on commit 5bdc419, which shared the machine with the top's clock tree and the lane's
-  sign-off, whose own bench and mutant runs ran at the same time. On the first machine they took
+  sign-off, whose own bench and mutant runs ran at the same time, and 48.3 s in the CI run on
+  commit 3dd0daa beside the lane's clock tree and global routing at 14 threads. On the first machine they took
   56 s when it was loaded (commit e7c7201) and 84 s in the CI run on commit a59ae64 beside 11
   threads of detailed routing ([runs/bench_time.rst](runs/bench_time.rst));
 - the lane's utilization: the specification starts partitions at 58%, and the lane is at 48.9%,
