@@ -31,3 +31,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 943 "[llength $::lane_clock_pins] lane clock pins taken off the tree"
+
+# clock muxes
+# the tree builder moves the gate that drives a tree's root to the middle of its sinks: in run 17
+# it took u_core_clock_mux/_4_ from beside the core_clk port to (298.35, 243.54) um and
+# u_ctl_clock_mux/_4_ to (290.20, 447.66) um, and the wire from each port to its mux, buffered
+# afterwards, added to the insertion. the muxes' gates stay where placement put them, beside their
+# ports (flow/jde_top/post_global_place.tcl)
+set mux_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_core_clock_mux/* [$inst getName]] || [string match u_ctl_clock_mux/* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr mux_cells
+  }
+}
+if {!$mux_cells} {
+  utl::error FLW 944 "no clock mux cells to hold in place"
+}
+utl::info FLW 945 "$mux_cells clock mux cells held in place for the tree"
