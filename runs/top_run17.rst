@@ -163,3 +163,16 @@ ran the deck alone on the same GDS, on 363 of the die's 1,813 windows, in 1,877 
 (254.80, 71.22) um, the place of the routing check's marker. A run with --only is no sign-off.
 With electrical and routing failed and slack open in the second run and DRC failed here, the top of
 run 17 does not pass sign-off; no run gave it a full verdict.
+
+The clock muxes and the tree
+----------------------------
+
+Placement left ``u_core_clock_mux/_4_`` (the AO21 that drives core_clk's tree) at (191.54, 477.09)
+um beside the core_clk port, and the routed top has it at (298.35, 243.54) um, with two long-wire
+buffers between the port and it; ``u_ctl_clock_mux/_4_`` went from (193.05, 477.36) to
+(290.20, 447.66) um. A probe that loaded run 17's placement, ran the top's tree hook and then only
+``repair_clock_inverters`` and ``clock_tree_synthesis`` with the flow's arguments, single-threaded
+and writing nothing, found the two gates in place before the tree and at (298.41, 244.33) and
+(291.01, 446.83) um after it: the tree builder moves the gate that drives a root toward its sinks.
+With the muxes' cells held FIRM in the tree hook (``flow/jde_top/pre_cts.tcl``, commit d8c4f55),
+the same probe left both where placement put them. No top has been built with the hold.

@@ -141,7 +141,9 @@ Open:
   inputs and 19.1 ps on a link output in shift, 6 pins over the slew limit, and core_clk skew and
   insertion across lanes and top miss their targets; flat timing misses hold at every corner in
   func and at FF in shift; sign-off's routing check and DRC each find one M3 corner-spacing
-  marker, at (254.80, 71.22) um in bin bank 2;
+  marker, at (254.80, 71.22) um in bin bank 2. The tree builder had moved the clock muxes'
+  output gates away from their ports; the flow holds them in place from commit d8c4f55, which no
+  top run has used yet;
 - three mutants of the top survive on the current RTL (function run on commit 46f4fb8, as in the CI
   runs on 6fe85cc and a59ae64): the link reset clear with core_hold stuck at 1 and an arbiter
   staging reset, which show only under resets shorter than the 16 ns minimum
