@@ -148,7 +148,8 @@ met beside one other run and missed beside these two.
 
 The CI run on a clean clone of commit 3dd0daa (``SIGNOFF_THREADS=4``, same RTL and bench) took
 48.3 s (Verilator's walltime of the seven runs: 13.7, 2.8, 6.2, 5.6, 5.0, 5.7 and 9.3 s), beside
-the lane's clock-tree repair and global routing at 14 threads.
+the lane's clock-tree repair and global routing at 14 threads. The CI run on commit d8c4f55 took 43.3 s beside the
+lane's detailed routing at 14 threads.
 
 Not done
 --------

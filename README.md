@@ -117,8 +117,8 @@ Closed:
 - the four-state reset check on the current RTL;
 - CI: the function checks with coverage and mutants, the lane through detailed placement with the
   floorplan and scan target check, and `signoff run --early` at both levels; `.ci/run` passed on a
-  clean clone of commit 3dd0daa with an empty HOME in 37 minutes 32 seconds, with
-  `SIGNOFF_THREADS=4` beside the lane's clock tree and global routing at 14 threads;
+  clean clone of commit d8c4f55 with an empty HOME in 40 minutes 26 seconds, with
+  `SIGNOFF_THREADS=4` beside the lane's detailed routing at 14 threads;
 
 Open:
 - the lane of the current RTL fails its sign-off (above): setup at SS by 54.3 ps, hold at FF by
@@ -130,8 +130,9 @@ Open:
 - the bench's run time against the specification's 40 s: its seven runs took 35.5 s of simulation
   in the function run on commit 46f4fb8 and 37.1 s in the CI run on commit d0e8c0e, but 50.3 s in
   the CI run on commit 5bdc419, which shared the machine with the top's clock tree and the lane's
-  sign-off, whose own bench and mutant runs ran at the same time, and 48.3 s in the CI run on
-  commit 3dd0daa beside the lane's clock tree and global routing at 14 threads. On the first machine they took
+  sign-off, whose own bench and mutant runs ran at the same time, 48.3 s in the CI run on
+  commit 3dd0daa beside the lane's clock tree and global routing at 14 threads, and 43.3 s in the
+  CI run on commit d8c4f55 beside the lane's detailed routing at 14 threads. On the first machine they took
   56 s when it was loaded (commit e7c7201) and 84 s in the CI run on commit a59ae64 beside 11
   threads of detailed routing ([runs/bench_time.rst](runs/bench_time.rst));
 - the lane's utilization: the specification starts partitions at 58%, and the lane is at 48.9%,
