@@ -70,3 +70,51 @@ core_clk, between a tagger register and the queue's staged-record clock gate.
 The run before it (sixteen passes, commit 5bdc419) had +0.224 ps and +6.0 ps after the tree and
 +0.080 ps and +6.0 ps on the global routes. These are the flow's estimates; detailed routing and
 sign-off follow.
+
+Detailed routing
+----------------
+
+``make lane-final FLOW_THREADS=14`` at commit 3dd0daa, to the router's iteration 15 as before; a CI
+run (4 threads) shared the machine during its first passes. Violations after each pass, against
+the sixteen-pass run of commit 5bdc419 (11 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - this run
+     - 34,864
+     - 11,348
+     - 9,838
+     - 1,626
+     - 799
+     - 498
+     - 373
+     - 268
+     - 214
+     - 130
+   * - commit 5bdc419
+     - 35,591
+     - 11,469
+     - 9,625
+     - 1,935
+     - 940
+     - 557
+     - 408
+     - 288
+     - 171
+     - 133
+
+The ten passes took 14 to 19 minutes each for the first four and 10 to 13 minutes each after,
+2 h 18 min in all. The router was in its eleventh pass when this record was written; the last
+six passes of the earlier run took 85 minutes, most of them on one worker at a time.
