@@ -125,8 +125,10 @@ Open:
   0.6 ps, slew at 278 pins, the scan_out port buffers, core_clk port skew, four routing violations
   and two shorts, and the synchronizer stage at the end of a chain segment; its core_clk skew at SS (102.9 ps)
   misses the 100 ps target. The flow changes of commit 3dd0daa address each of these but the
-  routing violations, and the lane laid out with them has not been routed in detail at this
-  commit ([runs/lane_margins.rst](runs/lane_margins.rst));
+  routing violations. The lane laid out with them reads +28.0 ps of setup and +10.0 ps of hold on
+  its global routes with no overflow; its detailed routing had 130 violations after ten of its
+  sixteen passes (133 in the earlier run) and had not ended at this commit, so it has no sign-off
+  ([runs/lane_margins.rst](runs/lane_margins.rst));
 - the bench's run time against the specification's 40 s: its seven runs took 35.5 s of simulation
   in the function run on commit 46f4fb8 and 37.1 s in the CI run on commit d0e8c0e, but 50.3 s in
   the CI run on commit 5bdc419, which shared the machine with the top's clock tree and the lane's
