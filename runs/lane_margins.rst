@@ -115,6 +115,11 @@ the sixteen-pass run of commit 5bdc419 (11 threads):
      - 171
      - 133
 
-The ten passes took 14 to 19 minutes each for the first four and 10 to 13 minutes each after,
-2 h 18 min in all. The router was in its eleventh pass when this record was written; the last
-six passes of the earlier run took 85 minutes, most of them on one worker at a time.
+The first four passes took 14 to 19 minutes each and the next six 10 to 13 minutes each; passes
+11 to 16 left 48, 10, 5, 4, 4 and 4 violations in 9, 10, 6, 3, 2 and a few minutes, where the
+earlier run's took 85 minutes in all. Detailed routing took 2 h 51 min. Its four violations lie at
+one place, (163.72, 44.40) um on M4: a short and three end-of-line keep-outs between the
+clock nets of the payload registers of queue columns 6 and 14, row 0 (``clknet_0_..._payload_clk``).
+The earlier run's five had been at the M3 pads of the supply via stacks. ``make lane-final`` then
+wrote the final database and GDS; the second routing round routes no net
+(``ROUTE_ON_ROUNDS = 0``).
