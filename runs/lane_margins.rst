@@ -123,3 +123,31 @@ clock nets of the payload registers of queue columns 6 and 14, row 0 (``clknet_0
 The earlier run's five had been at the M3 pads of the supply via stacks. ``make lane-final`` then
 wrote the final database and GDS; the second routing round routes no net
 (``ROUTE_ON_ROUNDS = 0``).
+
+Sign-off
+--------
+
+``make signoff-lane SIGNOFF_THREADS=14`` at commit 3dd0daa on this routed lane, alone, 1,182 s:
+**FAIL**, 21 checks passing, against 20 on the earlier lane.
+
+* Passed now and failed before: crossings (the adc reset synchronizer's first stage no longer ends
+  a segment) and the port-skew items of clocks (core_clk, adc_clk and scan_clk within 50 ps).
+  Electrical no longer names the scan_out ports.
+* slack (open): setup at SS -24.7 ps on 34 of 8,273 endpoints (TNS -0.35 ns), worst
+  ``bin_grant_bank[14]`` to ``u_queue/column_rank[0][45]``; the earlier lane missed by 54.3 ps on
+  414 (TNS -7.59 ns). Hold is met in both modes at every corner: +13.0 ps at SS, +6.7 ps at TT,
+  +0.5 ps at FF (the earlier lane -0.6 ps at FF).
+* electrical: slew over 320 ps at 8 pins at SS in each mode, worst 337.9 ps at
+  ``g_interpolator[5].u_interpolator/out_time[9]/D`` (278 pins and 420.8 ps before).
+* clocks: clock-pin slew at TT 61.1 ps against 60 ps at 4 of 4,099 pins, at
+  ``u_queue/g_column[14].g_row[0]`` registers, whose clock net is one of the two shorted nets.
+* routing and lvs: the router's short and three end-of-line keep-outs on M4 at (163.72, 44.40) um
+  between ``clknet_0_u_queue/g_column[14].g_row[0].payload_clk`` and
+  ``clknet_0_u_queue/g_column[6].g_row[0].payload_clk``; LVS finds that one short. The supply via
+  stacks are clean.
+* record fails, since runs/signoff.csv holds an earlier lane.
+* Power 12.16 mW at TT (11.99 mW before); static IR drop 0.456% on VDD and 0.422% on VSS against
+  0.5%; DRC, equivalence, gate simulation, bench, coverage and mutants pass.
+
+Not done in this session: the threshold-voltage round (``make lane-vt``) for the setup misses, a
+mend of the clock short, the own checks on this lane, its views, and the top on them.

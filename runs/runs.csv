@@ -97,3 +97,4 @@ lane_margins_place,jde_lane,3_place,-465.6,-0.99,-16.2,,,
 lane_margins_cts,jde_lane,4_cts,9.8,0.00,6.4,,,
 lane_margins_grt,jde_lane,5_1_grt,28.0,0.00,10.0,0,,
 lane_margins_drt,jde_lane,5_2_route,,,,,4,
+lane_margins_signoff,jde_lane,6_final,-24.7,-0.35,0.5,,4,

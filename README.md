@@ -24,7 +24,10 @@ its memories east, drawn without M1, M2, M5, M8, M9 and the signal wires) is in
 
 ## State
 
-The design is **not signed off**. The lane of the current RTL is routed and fails its sign-off, and
+The design is **not signed off**. The lane of the current RTL is routed and fails its sign-off (laid
+out again at commit 3dd0daa with repair margins and balanced port clocks: 21 checks pass, setup
+-24.7 ps at SS, one clock-net short, [runs/lane_margins.rst](runs/lane_margins.rst); the lane item
+below is the earlier lane, whose views the top of run 17 read), and
 the top of the current RTL is routed and misses setup and hold in sign-off. The RTL changed three times after the freeze. Commit c452a35 changed the grant loop
 between the lanes' queues and the top's arbiter, whose setup misses at both levels were the reason
 ([runs/grant_loop_rtl.rst](runs/grant_loop_rtl.rst), [runs/lane_eco.rst](runs/lane_eco.rst)).
@@ -125,9 +128,13 @@ Open:
   0.6 ps, slew at 278 pins, the scan_out port buffers, core_clk port skew, four routing violations
   and two shorts, and the synchronizer stage at the end of a chain segment; its core_clk skew at SS (102.9 ps)
   misses the 100 ps target. The flow changes of commit 3dd0daa address each of these but the
-  routing violations. The lane laid out with them reads +28.0 ps of setup and +10.0 ps of hold on
-  its global routes with no overflow; its detailed routing had 130 violations after ten of its
-  sixteen passes (133 in the earlier run) and had not ended at this commit, so it has no sign-off
+  routing violations. The lane laid out with them (+28.0 ps of setup and +10.0 ps of hold on its
+  global routes, 4 router violations after sixteen passes) signed off at commit 3dd0daa as
+  **FAIL** with 21 checks passing: crossings and port skew now pass and hold is met at every
+  corner (+0.5 ps at FF); setup misses by 24.7 ps at SS on 34 endpoints, 8 pins break the slew
+  limit (337.9 ps), and one short between two payload clock nets on M4 fails routing and LVS and
+  gives 4 clock pins 61.1 ps of slew at TT. The own checks, its views and the top on them have not
+  run, and the README's other lane figures are those of the earlier lane
   ([runs/lane_margins.rst](runs/lane_margins.rst));
 - the bench's run time against the specification's 40 s: its seven runs took 35.5 s of simulation
   in the function run on commit 46f4fb8 and 37.1 s in the CI run on commit d0e8c0e, but 50.3 s in
