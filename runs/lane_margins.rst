@@ -149,5 +149,11 @@ Sign-off
 * Power 12.16 mW at TT (11.99 mW before); static IR drop 0.456% on VDD and 0.422% on VSS against
   0.5%; DRC, equivalence, gate simulation, bench, coverage and mutants pass.
 
-Not done in this session: the threshold-voltage round (``make lane-vt``) for the setup misses, a
-mend of the clock short, the own checks on this lane, its views, and the top on them.
+Own checks on the same database: ``make lane-hold-buffers`` 2.96% (2,905 buffers, 211.77 of
+7,144.01 um2) against 8%; ``make lane-slvt`` 9.46% (5,514 of 58,266 cells) against 32%;
+``make lane-clocks`` core_clk skew 103.7 ps at SS against 100 ps (missed; 267.4 to 371.1 ps of
+insertion over 4,014 sinks) and 63.9 ps at FF, adc_clk 9.5 ps at SS; ``make scan-shift-lane``
+shifts through both chains.
+
+Not done yet: the threshold-voltage round (``make lane-vt``) for the setup misses, a mend of the
+clock short, the lane's views, and the top on them.

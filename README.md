@@ -133,8 +133,9 @@ Open:
   **FAIL** with 21 checks passing: crossings and port skew now pass and hold is met at every
   corner (+0.5 ps at FF); setup misses by 24.7 ps at SS on 34 endpoints, 8 pins break the slew
   limit (337.9 ps), and one short between two payload clock nets on M4 fails routing and LVS and
-  gives 4 clock pins 61.1 ps of slew at TT. The own checks, its views and the top on them have not
-  run, and the README's other lane figures are those of the earlier lane
+  gives 4 clock pins 61.1 ps of slew at TT. Own checks: hold buffers 2.96%, SLVT 9.46%, scan shift
+  passes, core_clk skew 103.7 ps at SS (missed). Its views and the top on them have not run, and
+  the README's other lane figures are those of the earlier lane
   ([runs/lane_margins.rst](runs/lane_margins.rst));
 - the bench's run time against the specification's 40 s: its seven runs took 35.5 s of simulation
   in the function run on commit 46f4fb8 and 37.1 s in the CI run on commit d0e8c0e, but 50.3 s in
