@@ -124,7 +124,7 @@ Closed:
   `SIGNOFF_THREADS=4` beside the lane's detailed routing at 14 threads;
 
 Open:
-- the lane of the current RTL fails its sign-off (above): setup at SS by 54.3 ps, hold at FF by
+- the lane of the current RTL fails its sign-off. The earlier lane (above, commit 5bdc419) missed setup at SS by 54.3 ps, hold at FF by
   0.6 ps, slew at 278 pins, the scan_out port buffers, core_clk port skew, four routing violations
   and two shorts, and the synchronizer stage at the end of a chain segment; its core_clk skew at SS (102.9 ps)
   misses the 100 ps target. The flow changes of commit 3dd0daa address each of these but the
